@@ -100,6 +100,42 @@ def case_list():
         SlotSpec(6, 1, 4, 0, l1=2, l2=11, positions=(3, 4, 5, 6), groups=((1, 0), (1, 0)),
                  taps=FR1_TAPS, snr_db=30.0, seed=801, **fr1),
     ]
+
+    # every slot changes size, gain, shifts, modulation, symbols and roots against the one before
+    cases["half_set"] = [
+        SlotSpec(106, 3, 100, 2, l1=2, l2=11, positions=(4, 9), groups=((5, 0), (21, 1)),
+                 taps=FR1_TAPS, cfo_ppm=0.05, snr_db=30.0, seed=901, **fr1),
+        SlotSpec(106, 40, 50, 1, l1=3, l2=10, comb=1, positions=(5, 12), groups=((12, 1), (2, 0)),
+                 beta=SQRT2, taps=FR1_TAPS, cfo_ppm=0.05, snr_db=28.0, seed=902, **fr1),
+        SlotSpec(106, 0, 100, 3, l1=2, l2=9, positions=(3,), groups=((27, 0), (8, 1)),
+                 beta=SQRT2, taps=FR1_TAPS, cfo_ppm=0.05, snr_db=34.0, seed=903, **fr1),
+        SlotSpec(106, 56, 50, 0, l1=0, l2=7, positions=(1, 13), groups=((16, 1), (29, 0)),
+                 taps=FR1_TAPS, cfo_ppm=0.05, snr_db=25.0, seed=904, **fr1),
+    ]
+
+    # one data symbol a slot, so that each slot's emission table falls due while the next slot
+    # is still in its capture
+    fullband = dict(taps=FR2_TAPS, cfo_ppm=0.03, **fr2)
+    cases["emission_stall"] = [
+        SlotSpec(275, 5, 270, 3, l1=2, l2=11, positions=(6,), groups=((4, 0), (19, 1)),
+                 beta=SQRT2, snr_db=35.0, seed=1001, **fullband),
+        SlotSpec(275, 0, 270, 2, l1=2, l2=9, positions=(12,), groups=((11, 1), (26, 0)),
+                 snr_db=30.0, seed=1002, **fullband),
+        SlotSpec(275, 3, 270, 1, l1=3, l2=11, positions=(0,), groups=((23, 0), (1, 0)),
+                 snr_db=25.0, seed=1003, **fullband),
+        SlotSpec(275, 5, 270, 3, l1=2, l2=7, positions=(13,), groups=((28, 1), (9, 1)),
+                 beta=SQRT2, snr_db=35.0, seed=1004, **fullband),
+    ]
+
+    # group hopping on 24-element sequences: each DMRS symbol has its own phase table, and each
+    # slot's tables differ from the slot before; the allocation sits late in a wide carrier, so
+    # that its DMRS is read after software has written the next slot's tables
+    hopping = dict(l1=2, l2=11, taps=FR2_TAPS, cfo_ppm=0.02, snr_db=30.0, **fr2)
+    cases["hopping_short"] = [
+        SlotSpec(275, 200, 4, 2, positions=(7,), groups=((3, 0), (1, 0)), seed=1101, **hopping),
+        SlotSpec(275, 230, 4, 1, comb=1, positions=(5, 13), groups=((0, 0), (2, 0)), seed=1102, **hopping),
+        SlotSpec(275, 190, 4, 3, positions=(4,), groups=((2, 0), (3, 0)), seed=1103, **hopping),
+    ]
     return cases
 
 
@@ -120,13 +156,21 @@ def register_writes(stimuli):
     return writes
 
 
+class CopiedTablesModel(slice_model.SliceModel):
+    """The phase tables are copied at slot start with the other slot registers, so a write made
+    while a slot reads its tables is not refused."""
+
+    def table_in_use(self, address):
+        return False
+
+
 def build_case(specs):
     stimuli = [stimulus.make_slot(spec) for spec in specs]
     writes = register_writes(stimuli)
     beats = []
     for slot in stimuli:
         beats.extend(stimulus.slot_beats(slot.symbols))
-    model = slice_model.SliceModel()
+    model = CopiedTablesModel()
     results = model.run(writes, beats)
     if model.format_errors:
         raise slice_model.ModelError("the generated capture has format errors")
