@@ -106,6 +106,7 @@ module evm_slice #(
   logic             table_sel;
   logic [4:0]       table_index;
   logic [11:0]      table_phase;
+  logic             slot_start;
   logic             evt_slot_done;
   logic             evt_format_error;
   logic             st_capture_busy;
@@ -143,6 +144,7 @@ module evm_slice #(
     .table_sel           (table_sel),
     .table_index         (table_index),
     .table_phase         (table_phase),
+    .slot_start          (slot_start),
     .evt_slot_done       (evt_slot_done),
     .evt_format_error    (evt_format_error),
     .st_capture_busy     (st_capture_busy),
@@ -154,7 +156,6 @@ module evm_slice #(
   // capture and slot sequencing
 
   logic        start_allowed;
-  logic        slot_start;
   logic        cap_in_slot;
   logic        sc_valid;
   logic [31:0] sc_data;

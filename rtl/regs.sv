@@ -9,7 +9,7 @@ module regs (
   input  logic [31:0]       acc_wdata,
   output logic [31:0]       acc_rdata,
 
-  // register values
+  // register values; reg_enable is ENABLE while the slot set is armed
   output logic              reg_enable,
   output logic [8:0]        reg_carrier_rb,
   output logic [8:0]        reg_rb_start,
@@ -37,6 +37,7 @@ module regs (
   output logic [11:0]       table_phase,
 
   // events and status
+  input  logic              slot_start,
   input  logic              evt_slot_done,
   input  logic              evt_format_error,
   input  logic              st_capture_busy,
@@ -50,6 +51,7 @@ module regs (
   localparam logic [15:0] ADDR_STATUS      = 16'h0002;
   localparam logic [15:0] ADDR_IRQ_STATUS  = 16'h0003;
   localparam logic [15:0] ADDR_IRQ_ENABLE  = 16'h0004;
+  localparam logic [15:0] ADDR_ARM         = 16'h0005;
   localparam logic [15:0] ADDR_CARRIER_RB  = 16'h0010;
   localparam logic [15:0] ADDR_ALLOC       = 16'h0011;
   localparam logic [15:0] ADDR_SYMBOLS     = 16'h0012;
@@ -73,11 +75,16 @@ module regs (
 
   logic              write;
   logic              table_write;
-  logic [1:0]        irq_status;
-  logic [1:0]        irq_enable;
-  logic [1:0]        irq_clear;
+  logic              enable;
+  logic              enable_next;
+  logic              armed;
+  logic              armed_next;
+  logic [2:0]        irq_status;
+  logic [2:0]        irq_enable;
+  logic [2:0]        irq_clear;
   logic [15:0]       slots_completed;
   logic [11:0]       phase_table [2][32];
+  logic [11:0]       slot_table [2][32];
   logic [31:0]       read_value;
   logic [11:0]       table_read;
 
@@ -85,24 +92,37 @@ module regs (
   assign table_write = write & (acc_addr[15:6] == 10'd1);
 
   // control and interrupt registers
-  assign irq_clear = (write && acc_addr == ADDR_IRQ_STATUS) ? acc_wdata[1:0] : 2'b00;
+  assign irq_clear = (write && acc_addr == ADDR_IRQ_STATUS) ? acc_wdata[2:0] : 3'b000;
+  assign enable_next = (write && acc_addr == ADDR_CTRL) ? acc_wdata[0] : enable;
+
+  // a write of 1 in the cycle of the slot start is lost, as it belongs to the set being taken
+  always_comb begin
+    armed_next = armed;
+    if (slot_start) begin
+      armed_next = 1'b0;
+    end else if (write && acc_addr == ADDR_ARM && acc_wdata[0]) begin
+      armed_next = 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      enable <= 1'b0;
+      armed <= 1'b0;
       reg_enable <= 1'b0;
       irq_enable <= '0;
       irq_status <= '0;
       slots_completed <= '0;
       irq <= 1'b0;
     end else begin
-      if (write && acc_addr == ADDR_CTRL) begin
-        reg_enable <= acc_wdata[0];
-      end
+      enable <= enable_next;
+      armed <= armed_next;
+      reg_enable <= enable_next & armed_next;
       if (write && acc_addr == ADDR_IRQ_ENABLE) begin
-        irq_enable <= acc_wdata[1:0];
+        irq_enable <= acc_wdata[2:0];
       end
       // an event in the cycle of a clearing write keeps its bit set
-      irq_status <= (irq_status & ~irq_clear) | {evt_format_error, evt_slot_done};
+      irq_status <= (irq_status & ~irq_clear) | {slot_start, evt_format_error, evt_slot_done};
       if (evt_slot_done) begin
         slots_completed <= slots_completed + 16'd1;
       end
@@ -212,7 +232,14 @@ module regs (
     end
   end
 
-  assign table_phase = phase_table[table_sel][table_index];
+  // slot copy for the dmrs generator
+  always_ff @(posedge clk) begin
+    if (slot_start) begin
+      slot_table <= phase_table;
+    end
+  end
+
+  assign table_phase = slot_table[table_sel][table_index];
 
   // read back
   assign table_read = phase_table[acc_addr[5]][acc_addr[4:0]];
@@ -227,7 +254,7 @@ module regs (
           read_value = ID_VALUE;
         end
         ADDR_CTRL: begin
-          read_value[0] = reg_enable;
+          read_value[0] = enable;
         end
         ADDR_STATUS: begin
           read_value[0] = st_capture_busy;
@@ -236,10 +263,13 @@ module regs (
           read_value[31:16] = slots_completed;
         end
         ADDR_IRQ_STATUS: begin
-          read_value[1:0] = irq_status;
+          read_value[2:0] = irq_status;
         end
         ADDR_IRQ_ENABLE: begin
-          read_value[1:0] = irq_enable;
+          read_value[2:0] = irq_enable;
+        end
+        ADDR_ARM: begin
+          read_value[0] = armed;
         end
         ADDR_CARRIER_RB: begin
           read_value[8:0] = reg_carrier_rb;

@@ -17,10 +17,11 @@ SEED = 20260219
 
 # register map: address -> (write mask, read-only value or None)
 ID_VALUE = 0x4C455631
-CTRL, STATUS, IRQ_STATUS, IRQ_ENABLE, MODE = 0x0001, 0x0002, 0x0003, 0x0004, 0x0019
+CTRL, STATUS, IRQ_STATUS, IRQ_ENABLE, ARM, MODE = 0x0001, 0x0002, 0x0003, 0x0004, 0x0005, 0x0019
+TABLE = 0x0040
 WRITE_MASK = {
     CTRL: 0x1,
-    IRQ_ENABLE: 0x3,
+    IRQ_ENABLE: 0x7,
     0x0010: 0x1FF,
     0x0011: 0x01FF01FF,
     0x0012: 0x1FF,
@@ -39,10 +40,12 @@ WRITE_MASK = {
     0x0025: 0x7FFFFF,
     0x0026: 0xFFFF,
 }
-for _entry in range(32):
-    WRITE_MASK[0x0040 + _entry] = 0xFFF
-    WRITE_MASK[0x0060 + _entry] = 0xFFF
+for _entry in range(64):
+    WRITE_MASK[TABLE + _entry] = 0xFFF
 GAIN = 0x0015
+
+# event bits of the bench: slot done, format error, slot start
+SLOT_START = 4
 
 
 class Registers:
@@ -50,21 +53,36 @@ class Registers:
         self.reset()
 
     def reset(self):
+        """A core reset; the slot copy of the phase tables is not reset."""
         self.value = {address: 0 for address in WRITE_MASK}
         self.irq_status = 0
+        self.armed = 0
         self.slots = 0
         self.busy = 0
+        if not hasattr(self, "slot_table"):
+            self.slot_table = [None] * 64
 
     def write(self, address, data, events=0):
-        clear = data & 0x3 if address == IRQ_STATUS else 0
+        """A write, with the events of the same cycle. A slot start copies the tables as they were
+        before the write, and a write of 1 to ARM in its cycle is lost."""
+        clear = data & 0x7 if address == IRQ_STATUS else 0
+        start = events & SLOT_START
+        self.event(events, clear)
         if address in WRITE_MASK:
             self.value[address] = data & WRITE_MASK[address]
-        self.event(events, clear)
+        if address == ARM and data & 1 and not start:
+            self.armed = 1
 
     def event(self, events, clear=0):
-        self.irq_status = (self.irq_status & ~clear) | (events & 0x3)
+        self.irq_status = (self.irq_status & ~clear) | (events & 0x7)
         if events & 1:
             self.slots = (self.slots + 1) & 0xFFFF
+        if events & SLOT_START:
+            self.slot_table = [self.value[TABLE + entry] for entry in range(64)]
+            self.armed = 0
+
+    def table(self, select, index):
+        return self.slot_table[32 * select + index]
 
     def read(self, address):
         if address == 0x0000:
@@ -73,6 +91,8 @@ class Registers:
             return self.slots << 16 | self.busy
         if address == IRQ_STATUS:
             return self.irq_status
+        if address == ARM:
+            return self.armed
         return self.value.get(address, 0)
 
     def irq(self):
@@ -82,7 +102,7 @@ class Registers:
         """The register outputs in the bench's concatenation order, most significant first."""
         v = self.value
         fields = [
-            (v[CTRL] & 1, 1),
+            (v[CTRL] & self.armed, 1),
             (v[0x0010], 9),
             (v[0x0011] & 0x1FF, 9),
             (v[0x0011] >> 16, 9),
@@ -135,7 +155,16 @@ def regs_vectors(rng):
         ops.append((OP_FLAT, 0, 0, 0, model.flat()))
 
     def table(select, index):
-        ops.append((OP_TABLE, select, index, 0, model.value[0x0040 + 32 * select + index]))
+        assert model.table(select, index) is not None
+        ops.append((OP_TABLE, select, index, 0, model.table(select, index)))
+
+    def event(events):
+        model.event(events)
+        ops.append((OP_EVENT, 0, 0, events, 0))
+
+    # slot starts and arm writes between the random operations, from their own generator so that
+    # the vectors of the other benches stay as they were
+    extra = random.Random(SEED + 1)
 
     mapped = sorted(WRITE_MASK) + [0x0000, STATUS, IRQ_STATUS, MODE]
 
@@ -151,12 +180,13 @@ def regs_vectors(rng):
         for address in mapped:
             read(address)
         flat()
+        event(SLOT_START)
         for select in range(2):
             for index in range(32):
                 table(select, index)
 
     # read-only and unmapped addresses ignore writes
-    for address in [0x0000, STATUS, MODE, 0x0005, 0x000F, 0x001A, 0x001D, 0x0023, 0x0027, 0x003F,
+    for address in [0x0000, STATUS, MODE, 0x0006, 0x000F, 0x001A, 0x001D, 0x0023, 0x0027, 0x003F,
                     0x0080, 0x0100, 0x0410, 0x8011, 0xFFFF, 0xC040]:
         write(address, rng.getrandbits(32))
         read(address)
@@ -169,7 +199,7 @@ def regs_vectors(rng):
 
     # interrupts: events, enable, write-one-to-clear, and set-wins
     write(IRQ_ENABLE, 0x3)
-    write(IRQ_STATUS, 0x3)
+    write(IRQ_STATUS, 0x7)
     read(IRQ_STATUS)
     flat()
     model.event(1)
@@ -207,21 +237,32 @@ def regs_vectors(rng):
         ops.append((OP_STATUS, 0, busy, 0, 0))
         read(STATUS)
 
+    arm_vectors(model, ops, write, read, flat, table, event, extra)
+
     # random traffic
     for _ in range(600):
         choice = rng.random()
         address = rng.choice(mapped + [rng.getrandbits(16)])
         if choice < 0.45:
             events = rng.getrandbits(2) if rng.random() < 0.2 else 0
+            if extra.random() < 0.1:
+                events |= SLOT_START
             write(address, rng.getrandbits(32), events)
         elif choice < 0.9:
             read(address)
         elif choice < 0.95:
             table(rng.getrandbits(1), rng.getrandbits(5))
         else:
-            events = rng.getrandbits(2)
-            model.event(events)
-            ops.append((OP_EVENT, 0, 0, events, 0))
+            event(rng.getrandbits(2))
+        step = extra.random()
+        if step < 0.05:
+            write(ARM, extra.getrandbits(32), SLOT_START if extra.random() < 0.3 else 0)
+        elif step < 0.1:
+            event(SLOT_START)
+        elif step < 0.15:
+            read(ARM)
+        elif step < 0.2:
+            write(IRQ_STATUS, extra.getrandbits(32), extra.getrandbits(3))
     flat()
 
     # reset clears everything but ID, and the first access after it is served
@@ -229,13 +270,103 @@ def regs_vectors(rng):
     model.busy = 7
     ops.append((OP_RESET, 0, 0, 0, 0))
     write(0x0015, 0xBEEF)
-    for address in mapped:
+    for address in mapped + [ARM]:
         read(address)
     flat()
+    event(SLOT_START)
     for select in range(2):
         for index in range(32):
             table(select, index)
     return ops
+
+
+def arm_vectors(model, ops, write, read, flat, table, event, rng):
+    """ARM, SET_TAKEN and the slot copy of the phase tables."""
+
+    # arming: 0 has no effect, 1 arms, ENABLE and ARM together let a slot start
+    write(IRQ_ENABLE, 0x4)
+    write(IRQ_STATUS, 0x7)
+    read(ARM)
+    flat()
+    write(CTRL, 1)
+    write(ARM, 0xFFFFFFFE)
+    read(ARM)
+    flat()
+    write(ARM, 1)
+    read(ARM)
+    flat()
+    write(ARM, 0xFFFFFFFF)
+    write(ARM, 0)
+    read(ARM)
+    write(CTRL, 0)
+    read(ARM)
+    flat()
+    write(CTRL, 1)
+    flat()
+
+    # the slot start takes the arm and sets SET_TAKEN
+    event(SLOT_START)
+    read(ARM)
+    read(IRQ_STATUS)
+    flat()
+    write(IRQ_STATUS, 0x3)
+    read(IRQ_STATUS)
+    write(IRQ_STATUS, 0x4)
+    read(IRQ_STATUS)
+    flat()
+
+    # a start without the arm still sets SET_TAKEN
+    event(SLOT_START)
+    read(ARM)
+    read(IRQ_STATUS)
+
+    # SET_TAKEN set-wins, and a write of 1 to ARM in the cycle of the start is lost
+    write(IRQ_STATUS, 0x4, SLOT_START)
+    read(IRQ_STATUS)
+    write(ARM, 1)
+    read(ARM)
+    write(ARM, 1, SLOT_START)
+    read(ARM)
+    flat()
+    write(ARM, 1)
+    write(IRQ_STATUS, 0x7)
+    flat()
+    write(ARM, 1)
+    read(ARM)
+    event(SLOT_START | 1)
+    read(ARM)
+    read(IRQ_STATUS)
+    flat()
+
+    # the copy follows the tables at the start and ignores later writes
+    for address in range(TABLE, TABLE + 64):
+        write(address, rng.getrandbits(32))
+    event(SLOT_START)
+    for select in range(2):
+        for index in range(32):
+            table(select, index)
+    for address in range(TABLE, TABLE + 64):
+        write(address, rng.getrandbits(32))
+    for select in range(2):
+        for index in range(32):
+            table(select, index)
+    for address in range(TABLE, TABLE + 64):
+        read(address)
+
+    # a table write in the cycle of the start reaches only the live table
+    for entry in (0, 17, 31, 32, 45, 63):
+        write(TABLE + entry, rng.getrandbits(32), SLOT_START)
+        table(entry // 32, entry % 32)
+        read(TABLE + entry)
+        write(TABLE + entry, rng.getrandbits(32))
+        event(SLOT_START)
+        table(entry // 32, entry % 32)
+        read(TABLE + entry)
+
+    # a register write in the cycle of a start still reaches the register
+    write(GAIN, 0x5A5A, SLOT_START)
+    read(GAIN)
+    flat()
 
 
 def rp_vectors(rng):

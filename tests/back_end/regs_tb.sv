@@ -41,6 +41,7 @@ module regs_tb;
   logic              table_sel = 1'b0;
   logic [4:0]        table_index = '0;
   logic [11:0]       table_phase;
+  logic              slot_start = 1'b0;
   logic              evt_slot_done = 1'b0;
   logic              evt_format_error = 1'b0;
   logic [2:0]        busy = '0;
@@ -83,6 +84,7 @@ module regs_tb;
     .table_sel           (table_sel),
     .table_index         (table_index),
     .table_phase         (table_phase),
+    .slot_start          (slot_start),
     .evt_slot_done       (evt_slot_done),
     .evt_format_error    (evt_format_error),
     .st_capture_busy     (busy[0]),
@@ -135,6 +137,7 @@ module regs_tb;
           acc_wdata = data;
           evt_slot_done = aux[0];
           evt_format_error = aux[1];
+          slot_start = aux[2];
           @(negedge clk);
           acc_valid = 1'b0;
           acc_we = 1'b0;
@@ -142,6 +145,7 @@ module regs_tb;
           acc_wdata = $urandom();
           evt_slot_done = 1'b0;
           evt_format_error = 1'b0;
+          slot_start = 1'b0;
         end
         OP_READ: begin
           acc_valid = 1'b1;
@@ -163,7 +167,7 @@ module regs_tb;
         OP_TABLE: begin
           table_sel = address[0];
           table_index = data[4:0];
-          #10 check($sformatf("table %0d entry %0d", address[0], data[4:0]), 320'(table_phase), expected);
+          #10 check($sformatf("slot table %0d entry %0d", address[0], data[4:0]), 320'(table_phase), expected);
         end
         OP_RESET: begin
           rst_n = 1'b0;
@@ -173,9 +177,11 @@ module regs_tb;
         OP_EVENT: begin
           evt_slot_done = aux[0];
           evt_format_error = aux[1];
+          slot_start = aux[2];
           @(negedge clk);
           evt_slot_done = 1'b0;
           evt_format_error = 1'b0;
+          slot_start = 1'b0;
         end
         OP_STATUS: begin
           busy = data[2:0];
