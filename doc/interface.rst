@@ -66,9 +66,9 @@ start, and dropped.
   datapath takes one subcarrier a cycle and so one beat in four cycles at
   most,
 * while the core is in reset and for two cycles after,
-* outside a slot while ``ENABLE`` is 0, or while the emission table of the
-  slot two before has not yet been sent on the result stream, since
-  ``cap_tready`` comes from a flop and cannot see ``cap_tuser`` in advance
+* outside a slot while ``ENABLE`` or ``ARM`` is 0, or while the emission
+  table of the slot two before has not yet been sent on the result stream,
+  since ``cap_tready`` comes from a flop and cannot see ``cap_tuser`` in advance
   (a stray beat then waits with the next slot's first beat),
 * at the first data symbol of a slot until the phase between the DMRS
   symbols has been measured, and
@@ -150,8 +150,9 @@ Address  Name          Type  Fields
 0x0001   CTRL          RW    0: ``ENABLE``
 0x0002   STATUS        RO    0: capture busy, 1: IDFT busy, 2: result busy,
                              31:16: slots completed
-0x0003   IRQ_STATUS    W1C   0: ``SLOT_DONE``, 1: ``FORMAT_ERROR``
-0x0004   IRQ_ENABLE    RW    0: ``SLOT_DONE``, 1: ``FORMAT_ERROR``
+0x0003   IRQ_STATUS    W1C   0: ``SLOT_DONE``, 1: ``FORMAT_ERROR``, 2: ``SET_TAKEN``
+0x0004   IRQ_ENABLE    RW    0: ``SLOT_DONE``, 1: ``FORMAT_ERROR``, 2: ``SET_TAKEN``
+0x0005   ARM           W1S   0: 1 while the slot set is armed
 0x0010   CARRIER_RB    RW    8:0: resource blocks in the carrier, 1 to 275
 0x0011   ALLOC         RW    8:0: ``RB_START``, 24:16: ``RB_NUM``
 0x0012   SYMBOLS       RW    3:0: ``L1``, 7:4: ``L2``, 8: ``COMB``
@@ -177,25 +178,34 @@ Address  Name          Type  Fields
 Unused bits read as zero. After a core reset every register is zero except
 ``ID``.
 
-The slot registers, from ``CARRIER_RB`` to ``DMRS1_CS``, are copied into the
-slot context when a slot's first beat is accepted, so software may write the
-next slot's values at any time while a slot runs. A write takes effect at
-the next slot start, and a read returns the value last written. The two
-phase tables are not copied: a slot reads them during its DMRS symbols, and
-software must not write a table that the running slot uses until its first
-data symbol has started.
+The slot registers, from ``CARRIER_RB`` to ``DMRS1_CS``, and the two phase
+tables form the slot set. The set is copied into the slot context at the
+slot start, two core cycles after the slot's first beat is accepted, and the
+slot then uses only its copy. A write takes effect at the next slot start,
+and a read returns the value last written.
+
+Software writes the next slot's set while a slot runs and then writes 1 to
+``ARM``. A slot's first beat is accepted only while ``ARM`` is 1. The slot
+start clears ``ARM`` and sets ``SET_TAKEN``, and software may write the
+following set once ``SET_TAKEN`` is set or ``ARM`` reads 0. Software must
+not write the set while ``ARM`` is 1, because a slot start between two
+writes would copy a mix of old and new values. Writing 0 to ``ARM`` has no
+effect, so only a core reset withdraws an armed set.
 
 ``rp_irq`` is high while any bit is set in both ``IRQ_STATUS`` and
 ``IRQ_ENABLE``. ``SLOT_DONE`` is set when a slot's emission table has been
-sent. Writing 1 to a bit of ``IRQ_STATUS`` clears it. Where a write clears a
-bit in the same cycle as an event sets it, the bit stays set.
+sent, and ``SET_TAKEN`` at every slot start. Writing 1 to a bit of
+``IRQ_STATUS`` clears it. Where a write clears a bit in the same cycle as an
+event sets it, the bit stays set.
 
 Where requests meet
 -------------------
 
-* A register write during a slot changes only the register, never the
-  running slot's context. A write in the same cycle as a slot start is
-  taken into that slot's context.
+* A register or table write changes only the register, never the context
+  of a slot that has started. A write that reaches the core in the cycle of
+  a slot start is not taken into that slot's context and waits for the next
+  slot start. A write of 1 to ``ARM`` in that cycle is lost and ``ARM``
+  reads 0 after it, because the write belongs to the set being taken.
 * Each IDFT buffer keeps its own size, shifts, modulation and symbol tag, so
   adjacent slots with different parameters each use their own.
 * A load into the idle IDFT buffer stays behind its unload, in the same
@@ -213,8 +223,6 @@ Where requests meet
 * The result stream sends records strictly in the order above. A stall of
   ``res_tready`` holds the record, and in time the IDFT unload and the
   capture.
-* A phase table written while a slot uses it gives that slot a mix of old
-  and new entries. Software must avoid it.
 
 Resets
 ------
