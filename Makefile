@@ -1,6 +1,11 @@
 include flow/flow.mk
 
-.PHONY: synth floorplan place
+.PHONY: synth floorplan place cts grt route finish gds
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb
+cts: $(BUILD_DIR)/4_cts.odb
+grt: $(BUILD_DIR)/5_1_grt.odb
+route: $(BUILD_DIR)/5_2_route.odb
+finish: $(BUILD_DIR)/6_final.odb
+gds: $(BUILD_DIR)/6_final.gds

@@ -74,3 +74,60 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/place.hash
 .PHONY: check-floorplan
 check-floorplan: $(BUILD_DIR)/3_place.odb
 	openroad -exit -no_init scripts/check_floorplan.tcl
+
+# clock tree, routing and finishing
+CTS_INPUTS := flow/cts.tcl flow/scan.tcl flow/libraries.tcl flow/settings/platform.tcl flow/settings/place.tcl \
+  flow/settings/cts.tcl $(wildcard constraints/*.sdc) $(BUILD_DIR)/3_place.odb
+GRT_INPUTS := flow/grt.tcl flow/libraries.tcl flow/settings/platform.tcl flow/settings/route.tcl \
+  $(wildcard constraints/*.sdc) $(BUILD_DIR)/4_cts.odb
+ROUTE_INPUTS := flow/route.tcl flow/settings/route.tcl $(BUILD_DIR)/5_1_grt.odb
+FINISH_INPUTS := flow/finish.tcl flow/settings/route.tcl $(BUILD_DIR)/5_2_route.odb
+
+$(BUILD_DIR)/cts.hash: $(CTS_INPUTS) FORCE
+	$(input_hash)
+$(BUILD_DIR)/grt.hash: $(GRT_INPUTS) FORCE
+	$(input_hash)
+$(BUILD_DIR)/route.hash: $(ROUTE_INPUTS) FORCE
+	$(input_hash)
+$(BUILD_DIR)/finish.hash: $(FINISH_INPUTS) FORCE
+	$(input_hash)
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/cts.hash
+	@mkdir -p $(LOGS)
+	$(call RUN,4_cts) openroad -exit -no_init -threads $(NUM_CORES) flow/cts.tcl \
+	  > $(LOGS)/4_cts.log 2>&1 || (tail -20 $(LOGS)/4_cts.log; exit 1)
+	@cat $(BUILD_DIR)/reports/cts_summary.txt
+
+$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/grt.hash
+	@mkdir -p $(LOGS)
+	$(call RUN,5_1_grt) openroad -exit -no_init -threads $(NUM_CORES) flow/grt.tcl \
+	  > $(LOGS)/5_1_grt.log 2>&1 || (tail -20 $(LOGS)/5_1_grt.log; exit 1)
+	@cat $(BUILD_DIR)/reports/grt_summary.txt
+
+$(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/route.hash
+	@mkdir -p $(LOGS)
+	$(call RUN,5_2_route) openroad -exit -no_init -threads $(NUM_CORES) flow/route.tcl \
+	  > $(LOGS)/5_2_route.log 2>&1 || (tail -20 $(LOGS)/5_2_route.log; exit 1)
+
+# the stream needs a technology file whose LEF paths count from the DEF's folder
+KLAYOUT_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+KIT_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+STREAM_LEFS := $(BUILD_DIR)/klayout_tech.lef $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeram_256x128.lef
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/finish.hash
+	@mkdir -p $(LOGS)
+	$(call RUN,6_finish) openroad -exit -no_init -threads $(NUM_CORES) flow/finish.tcl \
+	  > $(LOGS)/6_finish.log 2>&1 || (tail -20 $(LOGS)/6_finish.log; exit 1)
+
+# the SRAMs are abstracts without layout, so their cells stay empty in the stream
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
+	cp $(KIT_LEF)/asap7_tech_1x_201209.lef $(BUILD_DIR)/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	  --output $(BUILD_DIR)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(BUILD_DIR)
+	GDS_ALLOW_EMPTY='fakeram_.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD_DIR)/6_final.def \
+	  -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$(BUILD_DIR)/6_final.gds \
+	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
+	@! grep -q "^\[ERROR\]" $(LOGS)/6_gds.log || (grep "^\[ERROR\]" $(LOGS)/6_gds.log | head; exit 1)

@@ -39,6 +39,13 @@ foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
+  foreach pin {ENA CLK} {
+    foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        error "clock gate [$inst getName] has its $pin tied, which leaves its registers untimed or never clocked"
+      }
+    }
+  }
   set enable [$inst findITerm SE]
   set net [$enable getNet]
   if {$net eq $test_mode_net} {

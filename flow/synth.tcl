@@ -42,6 +42,11 @@ chformal -remove
 delete {t:$print}
 opt -purge
 
+# undefined values settle before clock gating, so that no gate is left with a constant enable:
+# an out-of-range array write gives an enable that is x until here and 0 afterwards
+setundef -zero
+opt -purge
+
 # clock gates for enables shared by several flops
 lassign $clock_gate_cell cell pins
 clockgate -pos $cell $pins -tie_lo $clock_gate_tie -min_net_size $clock_gate_min_flops

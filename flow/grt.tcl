@@ -1,0 +1,53 @@
+source flow/libraries.tcl
+source flow/settings/place.tcl
+source flow/settings/route.tcl
+
+read_db $build/4_cts.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $place_sdc
+unset_case_analysis [get_ports $mode_ports]
+set_propagated_clock [all_clocks]
+source $rc_script
+set_dont_use $dont_use_cells
+
+set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $route_clock_bottom_layer-$route_top_layer
+set_global_routing_layer_adjustment $route_bottom_layer-$route_top_layer $route_adjustment
+pin_access
+global_route -congestion_report_file $reports/grt_congestion.rpt -congestion_iterations 100 -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# repair with global-route parasitics, then route the changed nets again
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $grt_hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_timing.rpt
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 20 -fields {fanout input_pin} -format full_clock_expanded \
+  > $reports/grt_setup.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $reports/grt_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.txt
+
+set handle [open $reports/grt_summary.txt w]
+puts $handle [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
+puts $handle [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
+puts $handle [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
+puts $handle [format "hold_tns_ps %.1f" [sta::total_negative_slack -min]]
+puts $handle "hold_violations [sta::endpoint_violation_count min]"
+puts $handle "setup_violations [sta::endpoint_violation_count max]"
+close $handle
+puts [read [open $reports/grt_summary.txt]]
+
+write_guides $build/5_1_grt.guide
+write_db $build/5_1_grt.odb

@@ -1,0 +1,18 @@
+# scan chains as the plan gives them, with a lockup latch from clk_reg into clk_core
+set scan_chains 16
+set scan_lockup_cell DLLx1_ASAP7_75t_L
+set scan_port_buffer BUFx2_ASAP7_75t_L
+set sync_first_stage {*.stage1$*}
+
+# clock tree in LVT, estimated on M5, whose resistance is a third of the platform's default
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layer M5
+
+# SRAM clock pins join their tree this far ahead of the mean register arrival, against the plan's 40 ps
+set sram_clock_lead 60
+set sram_clock_lead_min 40
+
+# repair after the tree
+set setup_margin 0
+set hold_margin 5

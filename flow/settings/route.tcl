@@ -1,0 +1,17 @@
+# signals on M2 to M7, as the platform routes; M1 holds only the cells' own pins
+set route_bottom_layer M2
+set route_top_layer M7
+set route_clock_bottom_layer M4
+
+# global-route capacity held back on every layer for the detailed router
+set route_adjustment 0.25
+
+# repair at global route
+set grt_setup_margin 0
+set grt_hold_margin 5
+
+# detailed routing stops after this many iterations if markers remain
+set droute_iterations 64
+
+# filler cells, widest first
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
