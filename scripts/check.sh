@@ -33,7 +33,7 @@ step units_front_b tests/front_b/run.sh
 step units_back_end tests/back_end/run.sh
 step units_idft tests/idft/run.sh
 step reset_4state tb/reset_4state/run.sh
-step signoff_function signoff run signoff/evm_slice.toml --only lock,design,bench,mutants --out build/signoff-function -j 8
+step signoff_function signoff run signoff/evm_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff-function -j 8
 step flow_place make place NUM_CORES=8
 step floorplan_check make check-floorplan
 step floorplan_check_fails_on_bad_input bash -c 'openroad -exit -no_init tests/cases/floorplan/misoriented_macro.tcl && ! CHECK_ODB=build/evm_slice/misoriented_macro.odb openroad -exit -no_init scripts/check_floorplan.tcl'

@@ -10,7 +10,7 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5
 
 # SRAM clock pins join their tree this far ahead of the mean register arrival, against the plan's 40 ps
-set sram_clock_lead 60
+set sram_clock_lead 75
 set sram_clock_lead_min 40
 
 # repair after the tree
