@@ -54,7 +54,7 @@ puts [format "clock: mean clk_core register arrival %.1f ps over %d pins, %d pin
   $mean_arrival $count $unclocked]
 
 # each SRAM joins the buffer net of its own gated branch whose arrival, with the wire to the pin,
-# comes nearest the wanted lead
+# comes nearest the wanted lead; the wire is counted high so that near buffers win
 proc branch_nets {net} {
   set nets [list $net]
   set queue [list $net]
@@ -101,10 +101,13 @@ foreach inst $srams {
       continue
     }
     set driver_inst [$driver getInst]
+    if {![string match BUF* [[$driver_inst getMaster] getName]]} {
+      continue
+    }
     set arrival [get_property [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]] arrival_max_rise]
     set box [$driver_inst getBBox]
     set distance [expr {abs([$box xMin] / double($dbu) - $pin_x) + abs([$box yMin] / double($dbu) - $pin_y)}]
-    set estimate [expr {$arrival + 0.1 * $distance}]
+    set estimate [expr {$arrival + $sram_wire_delay * $distance}]
     set error [expr {abs($estimate - $target)}]
     if {$best eq "" || $error < $best_error} {
       set best $net

@@ -13,6 +13,9 @@ set clock_wire_layer M5
 set sram_clock_lead 75
 set sram_clock_lead_min 40
 
+# delay counted for each um between a tree buffer and an SRAM clock pin when choosing the buffer
+set sram_wire_delay 0.5
+
 # repair after the tree
 set setup_margin 0
 set hold_margin 5
