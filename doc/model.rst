@@ -187,7 +187,7 @@ scale reads 10.9%, while a QPSK slot at half scale reads 50%.
 Model check
 -----------
 
-``python3 model/check_model.py`` runs in about 12 s and exits with a non-zero
+``python3 model/check_model.py`` runs in about 25 s and exits with a non-zero
 status on any failure. It checks that:
 
 * the array sine and cosine equal ``sincos`` at all 65,536 phases, and the
@@ -206,12 +206,18 @@ status on any failure. It checks that:
   exact ``c`` and the exact constellation,
 * each format error sets ``FORMAT_ERROR`` and leaves the results unchanged,
   and ``ID``, ``STATUS``, ``IRQ_STATUS`` and unmapped addresses behave as
-  :doc:`interface` gives.
+  :doc:`interface` gives,
+* revision C's pi/2-BPSK decision gives the worked points of :doc:`datapath`
+  an error power of 11,553,736 (0.689 of unit power) at an even and at an odd
+  index, and on 4,096 random points picks a legal point of the index's parity,
+  the nearer of the two.
 
 The options ``--inverted-beta``, ``--open-ends`` and ``--average-first``
 build the cases again in memory with the plan's inverted ``beta`` in ``GAIN``, with the end
 subcarriers interpolated from outside the allocation, and with the DMRS
-symbols averaged before ``phi`` is removed. Each makes the check fail.
+symbols averaged before ``phi`` is removed. ``--rotated-qpsk`` replaces the
+pi/2-BPSK decision by a QPSK decision turned by 90 degrees on odd indices,
+which gives the worked points 0.406. Each makes the check fail.
 
 Not modelled
 ------------
@@ -221,7 +227,9 @@ Not modelled
 * The register port handshake, its clock crossing and read timing, the
   ``rp_irq`` level timing and the busy bits of ``STATUS``.
 * Resets in mid-slot, test mode and scan.
-* Revisions B and C.
+* Revision B, and revision C's mode bit. The pi/2-BPSK decision
+  (``decide_pi2_bpsk``) is a function of its own that no slot of revision A
+  calls.
 * A phase table written while a slot reads it. The model refuses the write.
 * On the signal side, the inter-carrier interference of a frequency error,
   phase noise, IQ imbalance, timing error and the front end's FFT.

@@ -145,6 +145,44 @@ def check_format_errors(case):
     expect(model.read(slice_model.GAIN) == 0xFFFF, "unused GAIN bits do not read as zero")
 
 
+# revision C decision: a sent (1, 1) / sqrt(2) received as (0.9, -0.1) at an even index, the same
+# turned by 90 degrees at an odd one, then random points against the nearer of their two legal points
+
+def check_pi2_bpsk():
+    unit_power = 4096 ** 2
+    xi = np.array([3686, 410])
+    xq = np.array([-410, 3686])
+    index = np.array([6, 7])
+    ref_i, ref_q = slice_model.decide_pi2_bpsk(xi, xq, index)
+    error = (xi - ref_i) ** 2 + (xq - ref_q) ** 2
+    qpsk = (xi - slice_model.decide(xi, 0)) ** 2 + (xq - slice_model.decide(xq, 0)) ** 2
+    for n, parity in enumerate(("even", "odd")):
+        expect(error[n] == 11553736, "pi/2-BPSK, %s index: error power %d (%.3f), wanted 11553736 (0.689)"
+               % (parity, error[n], error[n] / unit_power))
+        expect(qpsk[n] == 6804296, "pi/2-BPSK, %s index: QPSK decision gives %d, wanted 6804296 (0.406)"
+               % (parity, qpsk[n]))
+    print("pi/2-BPSK worked points: error power %.3f even, %.3f odd, %.3f with a QPSK decision"
+          % (error[0] / unit_power, error[1] / unit_power, qpsk[0] / unit_power))
+
+    rng = np.random.default_rng(13)
+    xi = rng.integers(-32768, 32768, 4096)
+    xq = rng.integers(-32768, 32768, 4096)
+    xi[:8] = (0, 5, -5, 7, 0, 5, -5, 7)
+    xq[:8] = (0, -5, 5, 7, 0, 5, -5, -7)
+    index = rng.integers(0, 3240, 4096)
+    index[:8] = (0, 2, 4, 6, 1, 3, 5, 7)
+    odd = index % 2 == 1
+    ref_i, ref_q = slice_model.decide_pi2_bpsk(xi, xq, index)
+    step = slice_model.DECISION_STEP[0]
+    legal = (np.abs(ref_q) == step) & (ref_i == np.where(odd, -ref_q, ref_q))
+    expect(np.all(legal), "pi/2-BPSK decision leaves the legal points at %d of 4096 points" % np.sum(~legal))
+    # the nearer of +p and -p is the one with a positive product with the point, and a tie takes Q > 0
+    product = ref_i * xi + ref_q * xq
+    nearest = (product > 0) | ((product == 0) & (ref_q > 0))
+    expect(np.all(nearest), "pi/2-BPSK decision misses the nearer legal point at %d of 4096 points"
+           % np.sum(~nearest))
+
+
 # committed files
 
 def check_files(name, case):
@@ -266,6 +304,8 @@ def main():
                         help="interpolate the allocation's end subcarriers with a zero from outside it")
     parser.add_argument("--average-first", action="store_true",
                         help="average the DMRS symbols before removing the phase between them")
+    parser.add_argument("--rotated-qpsk", action="store_true",
+                        help="decide pi/2-BPSK points by a QPSK decision turned by 90 degrees on odd indices")
     arguments = parser.parse_args()
 
     if arguments.inverted_beta:
@@ -282,12 +322,22 @@ def main():
             padded_q[empty] = slice_model.round_shift_array(padded_q[empty - 1] + padded_q[empty + 1], 1)
             return padded_i[1:size + 1], padded_q[1:size + 1]
         slice_model.interpolate_comb = open_ends
+    if arguments.rotated_qpsk:
+        def rotated_qpsk(xi, xq, index):
+            odd = (np.asarray(index) & 1) == 1
+            turned_i = np.where(odd, xq, xi)
+            turned_q = np.where(odd, -xi, xq)
+            ref_i = slice_model.decide(turned_i, 0)
+            ref_q = slice_model.decide(turned_q, 0)
+            return np.where(odd, -ref_q, ref_i), np.where(odd, ref_i, ref_q)
+        slice_model.decide_pi2_bpsk = rotated_qpsk
     if arguments.average_first:
         estimate = slice_model.channel_estimate
         slice_model.channel_estimate = lambda z1, z2, phi, context: estimate(z1, z2, 0, context)
 
     start = time.time()
     check_primitives()
+    check_pi2_bpsk()
     sizes = check_transform()
     print("IDFT equal to the IDFT model at all %d sizes" % sizes)
 

@@ -375,6 +375,16 @@ def decide(value, modulation):
     return np.where(value < 0, -reference, reference)
 
 
+# revision C only, so no slot of revision A's chain calls it
+def decide_pi2_bpsk(xi, xq, index):
+    step = DECISION_STEP[0]
+    odd = (np.asarray(index) & 1) == 1
+    upper = np.where(odd, xq - xi >= 0, xi + xq >= 0)
+    ref_q = np.where(upper, step, -step)
+    ref_i = np.where(odd, -ref_q, ref_q)
+    return ref_i, ref_q
+
+
 def evm_sums(xi, xq, modulation):
     """Error and reference sums, peak error power and its output index."""
     ref_i = decide(xi, modulation)
