@@ -144,12 +144,42 @@ QPSK        2896   1
 ``round(4096 / sqrt(2))``, ``round(4096 / sqrt(10))``,
 ``round(4096 / sqrt(42))`` and ``round(4096 / sqrt(170))``.
 
+In revision C the slot's mode bit selects pi/2-BPSK, in which a point has
+only the two legal values of its modulation symbol index (TS 38.211, clause
+5.1.1). That index is the output index ``n`` of the point (``out_index`` of
+the IDFT section), because the IDFT returns the modulation symbols of a data
+symbol in the order that transform precoding took them. M is a multiple of
+12, so ``n`` has the parity of the standard's index counted over the slot.
+The decision tests the exact 17-bit sum or difference of the point's parts
+``i`` and ``q``, and it uses the QPSK step whatever ``MOD`` holds.
+
+======= ============== ==================== ================
+``n``   Test           Reference if true    Otherwise
+======= ============== ==================== ================
+Even    ``i + q >= 0`` (2896, 2896)         (-2896, -2896)
+Odd     ``q - i >= 0`` (-2896, 2896)        (2896, -2896)
+======= ============== ==================== ================
+
+The odd references are the even ones turned by 90 degrees. A QPSK decision
+turned by 90 degrees is still the QPSK decision and cannot be used. For
+example, an even point sent as (1, 1) / sqrt(2) and received as (0.9, -0.1),
+that is (3686, -410), has ``i + q = 3276`` and takes the reference (2896,
+2896), an error power of 11,553,736 (0.689 of unit power). A QPSK decision
+takes (2896, -2896) and gives 6,804,296 (0.406), so the EVM would read too
+low on noisy signals. The same point turned by 90 degrees at an odd index,
+(410, 3686), gives the same two figures.
+
 The error power of a point is ``ei^2 + eq^2`` with ``e = v - reference``, and
 its reference power is the reference's squared magnitude. A symbol's error
 and reference sums are exact and fit 48 bits, as do the slot's. A symbol's
 peak error is its largest error power, and its peak index is the output
 index of that point, the smallest index where several points share the
 largest value.
+
+In pi/2-BPSK a part can lie on the other side of zero from its reference, so
+a part of the error reaches 35,664, while it stays below 2^15 in the other
+modes. The error power of a point is still below 2^32, so the peak field and
+the 48-bit sums hold it.
 
 In-band emission
 ----------------
