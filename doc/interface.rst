@@ -162,7 +162,8 @@ Address  Name          Type  Fields
 0x0016   IDFT_RADIX    RW    15:0: radix code of each pass, 19:16: number of passes
 0x0017   IDFT_SHIFT    RW    15:0: right shift of each pass
 0x0018   MOD           RW    1:0: 0 QPSK, 1 16QAM, 2 64QAM, 3 256QAM
-0x0019   MODE          RO    Reserved for the pi/2-BPSK mode bit, reads 0
+0x0019   MODE          RO    Reserved for the pi/2-BPSK mode bit of revision C, a
+                             slot register copied with ``MOD``, reads 0
 0x001E   IDFT_AUX0     RW    As the IDFT section gives
 0x001F   IDFT_AUX1     RW    As the IDFT section gives
 0x0020   DMRS0_ZC      RW    10:0: ``Q``, 26:16: ``NZC``, 31: ``TABLE``

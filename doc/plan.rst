@@ -562,8 +562,9 @@ Revision    Change                                             Configuration
 =========== ================================================== ================================================
 A           Base                                               ``signoff/evm_slice.toml`` (``evm_slice``)
 B           Butterfly outputs round half to even in all lanes  ``signoff/evm_slice_rb.toml`` (``evm_slice-rb``)
-C           B, plus the pi/2-BPSK mode bit and the 90 degree   ``signoff/evm_slice_rc.toml`` (``evm_slice-rc``)
-            reference rotation on odd symbols
+C           B, plus the pi/2-BPSK mode bit and a two-point     ``signoff/evm_slice_rc.toml`` (``evm_slice-rc``)
+            decision whose reference turns by 90 degrees on
+            odd modulation symbols
 =========== ================================================== ================================================
 
 Revision B belongs to the next stepping, so revisions A and B both ship.
@@ -578,13 +579,79 @@ The layout is prepared for both from the start:
 * each lane rounds its I and Q outputs in one named instance,
 * the decision reference is formed in one named instance of ``evm`` that
   already receives the output index,
-* the mode bit has a reserved register address (``MODE``),
+* the mode bit has a reserved address among the slot registers (``MODE``),
+  and the symbol tag that carries ``MOD`` through the IDFT buffers has five
+  spare bits,
 * synthesis keeps register names, and
 * the lanes and the east region stay below 60% local density.
 
 Revision B is estimated at about 25 cells for each rounding site, I and Q of
-each lane, so 200 cells at 4 lanes and 300 at 6. Revision C is estimated at
-about 60 cells (the mode flop, its read-back and the rotated reference).
+each lane, so 200 cells at 4 lanes and 300 at 6.
+
+In revision C the mode bit is bit 0 of ``MODE``, read and written like
+``MOD`` and 0 after a core reset. It is a slot register. It is copied with
+``MOD`` into the slot context at the slot start and into the symbol tag that
+each IDFT buffer keeps, so every symbol is decided in its own slot's mode.
+A single mode flop read by the decision would not do, because software
+writes the next slot's set while the symbols of the running slot are still
+in the IDFT, for up to about 11,000 cycles. The pi/2-BPSK decision is given
+in :doc:`datapath`, section EVM decisions. The records keep their format,
+and their modulation field reports ``MOD`` as written.
+
+Revision C is estimated at about 120 cells. The first estimate of 60 left out
+the two comparisons of the decision rule and the copies of the mode bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Revision C item
+     - Cells
+   * - Decision instance with the rule, ``MOD`` taken as QPSK in pi/2-BPSK
+     - 87
+   * - ``MODE`` bit 0, its write and its read-back
+     - 5
+   * - Mode bit in the slot context, the context output, the equalizer's
+       tag, the symbol and result tags of both IDFT buffers, the unload tag
+       and the first stage of ``evm``
+     - 9
+   * - Buffering and hold repair (estimate)
+     - 20
+   * - Total
+     - 121
+
+The decision instance's figure comes from a synthesis of that instance
+alone with the rule added, mapped as the flow maps its units, which gave 594
+cells against 507 without it. Its timing was not run. The 17-bit sum and
+difference lie beside the 16-bit level comparisons of 256QAM, ahead of the
+same reference register. Each copy of the mode bit is a single flop, because
+it shares the enable of the registers beside it and so their clock gate. The
+ECO keeps about 280 of its 400 cells for cells that placement moves.
+
+Revision C tests
+~~~~~~~~~~~~~~~~
+
+The test case that awaits approval consists of these runs, which come with
+revision C's patch:
+
+* The decision instance with the worked points of :doc:`datapath`, (3686,
+  -410) at an even output index and (410, 3686) at an odd one. Each must give
+  an error power of 11,553,736, where a QPSK decision gives 6,804,296. The
+  model check already holds the model's decision to these figures.
+* Noisy pi/2-BPSK slots at M = 12, 48 and 3,240, at signal-to-noise ratios
+  of 5 to 15 dB, bit-exact against the model's records once the patch
+  connects the model's slot chain to its pi/2-BPSK decision. At M = 12 the
+  storage parity differs from the output parity. Each slot's EVM must lie
+  within 0.1 percentage point of a floating-point receiver that decides
+  between the two legal points.
+* A mode change between back-to-back slots: a 16QAM slot, a pi/2-BPSK slot
+  and a QPSK slot, each set written right after ``SET_TAKEN`` while the slot
+  before still has symbols in the IDFT. Every symbol must be decided in its
+  own slot's mode.
+* ``MODE`` in the register run: bit 0 reads back as written, the other bits
+  read 0, and a core reset clears it.
+* The sign-off of ``evm_slice-rc``, which counts the added and moved cells
+  against 400.
 
 Estimated size
 --------------
