@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of the slice was reviewed once, before design work, by reviewers who
+The plan of the slice was first reviewed before design work, by reviewers who
 had only the requirements and the plan. They worked concrete cases through it
 and reported only faults that they could show, each with its failing case.
 The plan was then changed as each fix says, and :doc:`plan` contains the
@@ -135,3 +135,88 @@ results against the reference model.
        β = 1.
      - ``+case=gain_r2``, whose slots at M = 24 and 3,240 have β = √2.
        ``model/check_model.py``.
+
+Second review
+-------------
+
+The plan with these fixes was reviewed a second time in the same way, with
+cases worked by hand. R11 is R10 found again, and R13 is a case that the
+plan already handles. R14 and R15 concern revision C, which is not yet
+built, so their fixes are specified for it and their tests are among the
+revision C tests of :doc:`plan`. The runs on cases ``half_set``,
+``emission_stall`` and ``hopping_short`` are those of the sign-off
+configuration's extra bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R11
+     - The gain c = 2^S / (√M·β) divides by the DMRS amplitude where it must
+       multiply. With β = √2 every constellation arrives at half amplitude.
+     - Serious
+     - As R10.
+     - As R10.
+   * - R12
+     - Software writes slot n+1's set one register at a time while slot n
+       runs. If slot n+1's first beat arrives after ``ALLOC`` is written but
+       before ``GAIN`` and ``IDFT_SHIFT``, its context mixes old and new
+       values and the EVM is plausible but wrong. A set written before slot
+       n's first beat replaces slot n's own.
+     - Serious
+     - ``ARM`` (0x0005) is written last, and a slot's first beat waits until
+       it is set. The slot start copies the set, clears ``ARM`` and sets
+       ``SET_TAKEN`` (interrupt bit 2), after which the next set may be
+       written.
+     - Case ``half_set``: adjacent slots that change every slot register,
+       every other set written slowly while the next first beat waits.
+   * - R13
+     - Full-band slots with one data symbol each, and ``res_tready`` low
+       from cycle 9,000 to 11,000. Slot n+2 would reuse slot n's emission
+       table before it is sent.
+     - No fault
+     - None needed. The capture of a slot waits at its first beat until the
+       table of the slot two before has been sent (R4).
+     - Case ``emission_stall``: full-band slots of one data symbol, the
+       result stream held for 2,000 cycles at or near each emission table.
+       The run fails unless a stall holds a first beat.
+   * - R14
+     - Revision C as planned turns a QPSK reference by 90 degrees, which
+       leaves the QPSK set and its four-point decision. An even point sent
+       as (0.707, 0.707) and received as (0.9, -0.1) is decided as (0.707,
+       -0.707), with an error power of 0.41 where 0.69 is right, so the EVM
+       of a noisy signal reads low.
+     - Serious
+     - Specified for revision C. The decision picks between the two legal
+       points by the sign of I + Q at an even output index and of Q - I at
+       an odd one. The ECO estimate rises from 60 to about 120 cells.
+     - ``model/check_model.py`` on the worked points (it fails with
+       ``--rotated-qpsk``). The revision C tests of the worked points and of
+       noisy pi/2-BPSK slots.
+   * - R15
+     - A single mode flop decides every symbol in flight, while the
+       modulation travels with the slot context and each IDFT buffer.
+       Software writes the next set early, so the last symbols of a slot are
+       decided in the next slot's mode.
+     - Serious
+     - Specified for revision C. The mode bit is a slot register field at
+       ``MODE`` (0x0019), copied with ``MOD`` into the slot context and into
+       each IDFT buffer's tag. Its copies are in the estimate.
+     - The revision C test of a mode change between back-to-back slots.
+   * - R16
+     - Group hopping at M = 48, whose 24-element sequences come from a phase
+       table, with groups 3 and 17 on the two DMRS symbols. One table cannot
+       serve both.
+     - Serious
+     - Each DMRS symbol already has its own table (``DMRS0_TABLE``,
+       ``DMRS1_TABLE``). The tables were not copied at the slot start, so
+       the next slot's writes reached a slot still reading them. Both are
+       now part of the slot set.
+     - Case ``hopping_short``: M = 48 slots with their own table per DMRS
+       symbol, changing from slot to slot, each set written right after
+       ``SET_TAKEN``.
