@@ -90,11 +90,11 @@ proc net_driver {net} {
 
 set target [expr {$mean_arrival - $sram_clock_lead}]
 foreach inst $srams {
+  set bias([$inst getName]) 0.0
+  set candidates([$inst getName]) {}
   set pin_box [[$inst findITerm clk] getBBox]
   set pin_x [expr {[$pin_box xMin] / double($dbu)}]
   set pin_y [expr {[$pin_box yMin] / double($dbu)}]
-  set best ""
-  set best_error 0
   foreach net [branch_nets $sram_net([$inst getName])] {
     set driver [net_driver $net]
     if {$driver eq ""} {
@@ -107,18 +107,54 @@ foreach inst $srams {
     set arrival [get_property [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]] arrival_max_rise]
     set box [$driver_inst getBBox]
     set distance [expr {abs([$box xMin] / double($dbu) - $pin_x) + abs([$box yMin] / double($dbu) - $pin_y)}]
-    set estimate [expr {$arrival + $sram_wire_delay * $distance}]
-    set error [expr {abs($estimate - $target)}]
-    if {$best eq "" || $error < $best_error} {
-      set best $net
-      set best_error $error
-    }
+    lappend candidates([$inst getName]) [list $net [expr {$arrival + $sram_wire_delay * $distance}]]
   }
-  if {$best eq ""} {
+  if {[llength $candidates([$inst getName])] == 0} {
     error "clock: no tree net found for [$inst getName]"
   }
-  [$inst findITerm clk] connect $best
-  puts "clock: [$inst getName] joins [$best getName]"
+}
+
+# a few rounds, each correcting the estimate of every SRAM by what its pin measured
+for {set round 0} {$round < $sram_join_rounds} {incr round} {
+  foreach inst $srams {
+    set name [$inst getName]
+    set best ""
+    foreach candidate $candidates($name) {
+      lassign $candidate net estimate
+      set error [expr {abs($estimate + $bias($name) - $target)}]
+      if {$best eq "" || $error < $best_error} {
+        set best $net
+        set best_estimate $estimate
+        set best_error $error
+      }
+    }
+    set iterm [$inst findITerm clk]
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $best
+    set chosen($name) $best_estimate
+  }
+  estimate_parasitics -placement
+  set worst 0.0
+  foreach inst $srams {
+    set name [$inst getName]
+    set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+    set bias($name) [expr {$arrival - $chosen($name)}]
+    set worst [expr {max($worst, abs($arrival - $target))}]
+    if {![info exists kept($name)] || abs($arrival - $target) < [lindex $kept($name) 1]} {
+      set kept($name) [list [[$inst findITerm clk] getNet] [expr {abs($arrival - $target)}]]
+    }
+  }
+  puts [format "clock: SRAM join round %d, worst distance from the aimed arrival %.1f ps" $round $worst]
+}
+
+# each keeps the net that came nearest in any round
+foreach inst $srams {
+  set iterm [$inst findITerm clk]
+  $iterm disconnect
+  $iterm connect [lindex $kept([$inst getName]) 0]
+  puts "clock: [$inst getName] joins [[$iterm getNet] getName]"
 }
 estimate_parasitics -placement
 

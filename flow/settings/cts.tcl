@@ -15,6 +15,7 @@ set sram_clock_lead_min 40
 
 # delay counted for each um between a tree buffer and an SRAM clock pin when choosing the buffer
 set sram_wire_delay 0.5
+set sram_join_rounds 4
 
 # repair after the tree
 set setup_margin 0
