@@ -1,5 +1,7 @@
 include flow/flow.mk
 
+.DEFAULT_GOAL := views
+
 .PHONY: synth floorplan place cts grt route finish gds
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb

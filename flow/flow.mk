@@ -131,3 +131,22 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
 	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
 	@! grep -q "^\[ERROR\]" $(LOGS)/6_gds.log || (grep "^\[ERROR\]" $(LOGS)/6_gds.log | head; exit 1)
+
+# hand-off views: parasitics, then timing views one corner a session, abstract, netlist and constraints
+VIEWS := $(BUILD_DIR)/views
+VIEW_CORNERS := SS TT FF
+
+$(VIEWS)/$(DESIGN).spef: $(BUILD_DIR)/6_final.odb flow/extract.tcl
+	@mkdir -p $(VIEWS) $(LOGS)
+	openroad -exit -no_init -threads $(NUM_CORES) flow/extract.tcl > $(LOGS)/6_extract.log 2>&1 \
+	  || (tail -20 $(LOGS)/6_extract.log; exit 1)
+
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef flow/views.tcl constraints/evm_slice_view.sdc
+	VIEW_CORNER=$* openroad -exit -no_init -threads $(NUM_CORES) flow/views.tcl > $(LOGS)/6_view_$*.log 2>&1 \
+	  || (tail -20 $(LOGS)/6_view_$*.log; exit 1)
+
+$(VIEWS)/$(DESIGN).gds: $(BUILD_DIR)/6_final.gds
+	cp $< $@
+
+.PHONY: views
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEWS)/$(DESIGN).gds
