@@ -164,12 +164,13 @@ module reset_4state_tb;
       stop($sformatf("register write to 0x%04h not acknowledged", address));
   endtask
 
-  // the slot's registers without the phase tables, the enable last
+  // the slot's registers without the phase tables, the enable and then ARM last
   task automatic program_slot();
     for (int pass = 0; pass < 2; pass++)
       for (int i = 0; i < count_mem[0]; i++)
         if (regs_mem[i][47:32] < 16'h0040 && ((regs_mem[i][47:32] == 16'h0001) == (pass == 1)))
           reg_write(regs_mem[i][47:32], regs_mem[i][31:0]);
+    reg_write(16'h0005, 32'h1);
   endtask
 
   task automatic send_beats(input integer first, input integer last);
