@@ -137,9 +137,15 @@ def check_format_errors(case):
     expect(model.irq(), "SLOT_DONE does not raise the interrupt")
     model.write(slice_model.IRQ_STATUS, slice_model.IRQ_SLOT_DONE)
     expect(not model.irq(), "writing 1 to SLOT_DONE does not clear it")
-    model.write(0x0005, 0xFFFFFFFF)
+    expect(model.irq_status & slice_model.IRQ_SET_TAKEN and model.read(slice_model.ARM) == 0,
+           "the slot start does not take the arm and set SET_TAKEN")
+    model.write(slice_model.ARM, 0)
+    expect(model.read(slice_model.ARM) == 0, "writing 0 to ARM arms the set")
+    model.write(slice_model.ARM, 1)
+    expect(model.read(slice_model.ARM) == 1, "writing 1 to ARM does not arm the set")
+    model.write(0x0006, 0xFFFFFFFF)
     model.write(slice_model.MODE, 1)
-    expect(model.read(0x0005) == 0 and model.read(slice_model.MODE) == 0,
+    expect(model.read(0x0006) == 0 and model.read(slice_model.MODE) == 0,
            "an unmapped or read-only register keeps a write")
     model.write(slice_model.GAIN, 0xFFFFFFFF)
     expect(model.read(slice_model.GAIN) == 0xFFFF, "unused GAIN bits do not read as zero")

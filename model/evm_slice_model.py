@@ -10,6 +10,7 @@ CTRL = 0x0001
 STATUS = 0x0002
 IRQ_STATUS = 0x0003
 IRQ_ENABLE = 0x0004
+ARM = 0x0005
 CARRIER_RB = 0x0010
 ALLOC = 0x0011
 SYMBOLS = 0x0012
@@ -31,10 +32,11 @@ TABLE_ENTRIES = 32
 ID_VALUE = 0x4C455631
 IRQ_SLOT_DONE = 1
 IRQ_FORMAT_ERROR = 2
+IRQ_SET_TAKEN = 4
 
 WRITE_MASK = {
     CTRL: 0x1,
-    IRQ_ENABLE: 0x3,
+    IRQ_ENABLE: 0x7,
     CARRIER_RB: 0x1FF,
     ALLOC: 0x01FF01FF,
     SYMBOLS: 0x1FF,
@@ -412,6 +414,7 @@ class SliceModel:
     def reset(self):
         self.registers = {address: 0 for address in WRITE_MASK}
         self.irq_status = 0
+        self.armed = False
         self.slots_completed = 0
         self.slot_number = 0
         self.format_errors = 0
@@ -422,7 +425,9 @@ class SliceModel:
     # register port
     def write(self, address, data):
         if address == IRQ_STATUS:
-            self.irq_status &= ~data & 0x3
+            self.irq_status &= ~data & 0x7
+        elif address == ARM:
+            self.armed = self.armed or bool(data & 1)
         elif address in WRITE_MASK:
             self.registers[address] = data & WRITE_MASK[address]
 
@@ -433,6 +438,8 @@ class SliceModel:
             return (self.slots_completed & 0xFFFF) << 16
         if address == IRQ_STATUS:
             return self.irq_status
+        if address == ARM:
+            return int(self.armed)
         return self.registers.get(address, 0)
 
     def irq(self):
@@ -464,6 +471,10 @@ class SliceModel:
     def _start_slot(self):
         if not self.registers[CTRL] & 1:
             raise ModelError("a slot is offered while ENABLE is 0, so its first beat is never accepted")
+        if not self.armed:
+            raise ModelError("a slot is offered while its set is not armed, so its first beat waits")
+        self.armed = False
+        self.irq_status |= IRQ_SET_TAKEN
         context = SlotContext(self.registers)
         context.check()
         tables = [[self.registers[DMRS_TABLE[symbol] + n] for n in range(TABLE_ENTRIES)]
@@ -493,7 +504,7 @@ class SliceModel:
         return False
 
     def run(self, writes, beats):
-        """Stream the beats, with the writes of slot s made just after slot s - 1 starts."""
+        """Stream the beats, with the writes of slot s made just after slot s - 1 starts and ARM last."""
         pending = sorted(writes, key=lambda write: write[0])
         started = 0
 
@@ -509,6 +520,8 @@ class SliceModel:
         apply(0)
         for tuser, tlast, tdata in beats:
             starts = self._slot is None and tuser
+            if starts:
+                self.write(ARM, 1)
             self.beat(tuser, tlast, tdata)
             if starts:
                 started += 1
