@@ -260,6 +260,8 @@ module idft_sequencer #(
         digit_radix[k] <= 3'd2 + 3'(cfg_radix[2*p_index[2:0] +: 2]);
       end
       rotate <= (cfg_passes > 4'd1) && (cfg_radix[2*(cfg_passes - 4'd2) +: 2] == 2'd2);
+      // the lowest digit's pass reads uweight[0] as its stride, which is zero
+      uweight[0] <= 10'd0;
       uweight[1] <= 10'd1;
     end
     if (state == SETUP && count >= 4'd1 && count <= 4'd5) begin

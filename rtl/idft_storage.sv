@@ -20,7 +20,7 @@ module idft_storage (
   logic [2:0]  passes;
   logic [9:0]  usize;
   logic        rotate;
-  logic [11:0] upper [7];
+  logic [11:0] upper [8];
   logic [2:0]  setup;
   logic        half;
   logic [9:0]  u;
@@ -53,6 +53,9 @@ module idft_storage (
         logic [3:0] p_index;
         p_index = cfg_passes - 4'd1 - 4'(k);
         digit_radix[k] <= 3'd2 + 3'(cfg_radix[2*p_index[2:0] +: 2]);
+      end
+      // every index of the 3-bit digit count is written, so none is left without a clock
+      for (int k = 0; k < 8; k++) begin
         upper[k] <= 12'd1;
       end
     end else if (!ready && setup != 3'd0) begin
