@@ -176,6 +176,11 @@ puts [read [open $reports/cts_sram_clock.txt]]
 
 report_worst_slack -max
 report_worst_slack -min
+report_checks -path_delay max -group_path_count 10 -fields {fanout} -format full_clock_expanded \
+  > $reports/cts_tree_setup.txt
+report_check_types -max_slew -violators > $reports/cts_tree_slew.txt
+write_db $build/4_1_tree.odb
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
