@@ -34,17 +34,52 @@ puts "scan swap: $swapped flops"
 # clock gates inferred in synthesis have their scan enable tied low; in test mode it must let
 # every clock through, as the gates in the RTL do
 set test_mode_net [[$block findBTerm test_mode] getNet]
+proc tie_of {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+      return [[[$other getInst] getMaster] getName]
+    }
+  }
+  return ""
+}
+
+# a gate whose enable synthesis found always high is taken out, since the timer passes no edge
+# through it; one that is never enabled, or whose clock is tied, is an error of the RTL
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set bypassed 0
+foreach inst $gates {
+  if {[tie_of [$inst findITerm CLK]] ne ""} {
+    error "clock gate [$inst getName] has its clock tied"
+  }
+  set enable_tie [tie_of [$inst findITerm ENA]]
+  if {[string match TIELO* $enable_tie]} {
+    error "clock gate [$inst getName] is never enabled, which leaves its registers never clocked"
+  }
+  if {[string match TIEHI* $enable_tie]} {
+    set clock_net [[$inst findITerm CLK] getNet]
+    set gated_net [[$inst findITerm GCLK] getNet]
+    foreach iterm [$gated_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $clock_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $gated_net
+    incr bypassed
+  }
+}
+puts "clock gates always enabled, taken out: $bypassed"
+
 set regated 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
-  }
-  foreach pin {ENA CLK} {
-    foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
-      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-        error "clock gate [$inst getName] has its $pin tied, which leaves its registers untimed or never clocked"
-      }
-    }
   }
   set enable [$inst findITerm SE]
   set net [$enable getNet]

@@ -80,7 +80,7 @@ module idft_sequencer #(
   logic [9:0] usize;
   logic [7:0] rows;
   logic       rotate;
-  logic [9:0] uweight [7];
+  logic [9:0] uweight [8];
 
   // phase steps: of the pass, of each digit below the pass digit, and per lane
   logic [31:0] step;
@@ -260,9 +260,11 @@ module idft_sequencer #(
         digit_radix[k] <= 3'd2 + 3'(cfg_radix[2*p_index[2:0] +: 2]);
       end
       rotate <= (cfg_passes > 4'd1) && (cfg_radix[2*(cfg_passes - 4'd2) +: 2] == 2'd2);
-      // the lowest digit's pass reads uweight[0] as its stride, which is zero
+      // the lowest digit's pass reads uweight[0] as its stride, which is zero; the top index of
+      // the 3-bit digit count is written too, so that no word is left without a clock
       uweight[0] <= 10'd0;
       uweight[1] <= 10'd1;
+      uweight[7] <= 10'd0;
     end
     if (state == SETUP && count >= 4'd1 && count <= 4'd5) begin
       uweight[3'(count) + 3'd1] <= 10'(times_radix(32'(uweight[3'(count)]), digit_radix[3'(count)]));
