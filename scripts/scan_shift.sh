@@ -1,6 +1,6 @@
 #!/bin/bash
 # scan shift simulation of a stitched netlist through all 16 chains (Icarus, ASAP7 cell models)
-# usage: scan_shift.sh [--break CHAIN] NETLIST CHAIN_REPORT
+# usage: scan_shift.sh [--full] [--break CHAIN] NETLIST CHAIN_REPORT
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 bench=$root/tests/scan
@@ -11,13 +11,17 @@ fail() {
   exit 1
 }
 
+usage="usage: scan_shift.sh [--full] [--break CHAIN] NETLIST CHAIN_REPORT"
 broken=""
-if [ "${1:-}" = "--break" ]; then
-  [ $# -ge 2 ] || fail "usage: scan_shift.sh [--break CHAIN] NETLIST CHAIN_REPORT"
-  broken=$2
-  shift 2
-fi
-[ $# -eq 2 ] || fail "usage: scan_shift.sh [--break CHAIN] NETLIST CHAIN_REPORT"
+options=""
+while [ $# -gt 2 ]; do
+  case $1 in
+    --full) options="$options --full"; shift ;;
+    --break) broken=$2; options="$options --break $2"; shift 2 ;;
+    *) fail "$usage" ;;
+  esac
+done
+[ $# -eq 2 ] || fail "$usage"
 netlist=$(realpath -e "$1") || fail "no netlist $1"
 report=$(realpath -e "$2") || fail "no chain report $2"
 
@@ -37,13 +41,9 @@ sequential=$kit/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 work=$root/build/scan/shift
 [ -z "$broken" ] || work=$root/build/scan/break_$broken
+[[ $options != *--full* ]] || work=${work}_full
 rm -rf "$work"
 mkdir -p "$work"
-
-# netlist copy and the bench's chain list
-break_option=""
-[ -z "$broken" ] || break_option="--break $broken"
-python3 "$bench/prepare.py" "$netlist" "$report" "$work" $break_option || fail "netlist or chain report rejected"
 
 # kit sequential models less the scan flop, which has its own model with a clock-to-output delay
 awk '/^module SDFHx1_ASAP7_75t_R /{skip = 1} !skip {print} skip && /^endmodule/ {skip = 0}' \
@@ -51,9 +51,15 @@ awk '/^module SDFHx1_ASAP7_75t_R /{skip = 1} !skip {print} skip && /^endmodule/ 
 grep -q "^module ICGx1_ASAP7_75t_R " "$work/seq_models.v" || fail "no clock gate model in $sequential"
 grep -q "^module SDFHx1_ASAP7_75t_R " "$work/seq_models.v" && fail "scan flop model left in $work/seq_models.v"
 
+models="$models $kit/empty.v $work/seq_models.v $(echo "$bench"/models/*.v)"
+
+# netlist copy and the bench's chain list
+python3 "$bench/prepare.py" "$netlist" "$report" "$work" $options --models $models \
+  || fail "netlist or chain report rejected"
+
 start=$(date +%s)
 iverilog -g2012 -o "$work/shift.vvp" -s scan_shift_tb -I "$work" "$bench/scan_shift_tb.v" "$work/netlist.v" \
-  "$bench"/models/*.v $models "$kit/empty.v" "$work/seq_models.v" > "$work/build.log" 2>&1 \
+  $models > "$work/build.log" 2>&1 \
   || { grep -v sorry "$work/build.log" | tail -n 20; fail "bench build failed"; }
 timeout 1800 vvp -n "$work/shift.vvp" > "$work/run.log" 2>&1
 status=$?
@@ -64,5 +70,5 @@ grep "^chain" "$work/run.log"
 chains=$(grep -c "^chain .*  \(PASS\|FAIL\)" "$work/run.log")
 passes=$(grep -c "^chain .*  PASS$" "$work/run.log")
 [ "$chains" -eq 16 ] || fail "$chains chain results in $work/run.log, expected 16"
-[ "$passes" -eq 16 ] || fail "$(( 16 - passes )) chains failed"
+[ "$passes" -eq 16 ] || fail "chains failed: $(( 16 - passes )) of 16"
 echo "SCAN SHIFT PASS"

@@ -25,8 +25,8 @@ module scan_shift_tb;
 
   `include "chains.vh"
 
-  reg [DEPTH-1:0] sent [0:CHAINS-1];
-  reg [DEPTH-1:0] seen [0:CHAINS-1];
+  reg sent [0:CHAINS*DEPTH-1];
+  reg seen [0:CHAINS*DEPTH-1];
   reg [22:0] prbs [0:CHAINS-1];
   integer head_errors [0:CHAINS-1];
   integer tail_errors [0:CHAINS-1];
@@ -36,7 +36,7 @@ module scan_shift_tb;
     input integer index;
     begin
       prbs[index] = {prbs[index][21:0], prbs[index][22] ^ prbs[index][17]};
-      sent[index][cycle] = prbs[index][0];
+      sent[index*DEPTH + cycle] = prbs[index][0];
       scan_in[index] = prbs[index][0];
     end
   endtask
@@ -48,8 +48,20 @@ module scan_shift_tb;
     begin
       wrong_bits = 0;
       for (k = length; k <= cycles; k = k + 1)
-        if (seen[index][k] !== (sent[index][k - length] ^ length[0]))
+        if (seen[index*DEPTH + k] !== (sent[index*DEPTH + k - length] ^ length[0]))
           wrong_bits = wrong_bits + 1;
+    end
+  endfunction
+
+  function aligned;
+    input integer index;
+    input integer length;
+    integer k;
+    begin
+      aligned = 1;
+      for (k = length; k <= cycles && aligned; k = k + 1)
+        if (seen[index*DEPTH + k] !== (sent[index*DEPTH + k - length] ^ length[0]))
+          aligned = 0;
     end
   endfunction
 
@@ -80,8 +92,8 @@ module scan_shift_tb;
       clock = 1;
       #HALF_PERIOD;
       for (chain = 0; chain < CHAINS; chain = chain + 1) begin
-        seen[chain][cycle] = scan_out[chain];
-        if (first_qn[chain] !== !sent[chain][cycle - 1])
+        seen[chain*DEPTH + cycle] = scan_out[chain];
+        if (first_qn[chain] !== !sent[chain*DEPTH + cycle - 1])
           head_errors[chain] = head_errors[chain] + 1;
         if (last_qn[chain] !== scan_out[chain])
           tail_errors[chain] = tail_errors[chain] + 1;
@@ -96,7 +108,7 @@ module scan_shift_tb;
     for (chain = 0; chain < CHAINS; chain = chain + 1) begin
       measured = 0;
       for (delay = 1; delay <= window && measured == 0; delay = delay + 1)
-        if (wrong_bits(chain, delay) == 0)
+        if (aligned(chain, delay))
           measured = delay;
       report_errors = wrong_bits(chain, reported[chain]);
       if (measured == reported[chain] && head_errors[chain] == 0 && tail_errors[chain] == 0) begin
