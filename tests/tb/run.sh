@@ -1,20 +1,26 @@
 #!/bin/bash
 # builds the top-level bench on the RTL with the bench's own macro and clock-gate models,
-# then runs every plusargs entry of design.json, or only those given as arguments;
-# RTL_DIR points the build at another copy of the RTL
+# then runs every plusargs entry of design.json and of the directed list in signoff/evm_slice.toml,
+# or only those given as arguments; RTL_DIR points the build at another copy of the RTL, and
+# BENCH_OUT moves the build
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 rtl_dir=${RTL_DIR:-rtl}
 
-out=build/tb/bench
+out=${BENCH_OUT:-build/tb/bench}
 mkdir -p "$out"
 
 mapfile -t runs < <(python3 -c '
-import json, sys
-bench = json.load(open("design.json"))["bench"]
-for entry in sys.argv[1:] or bench["plusargs"]:
+import json, sys, tomllib
+entries = json.load(open("design.json"))["bench"]["plusargs"]
+for extra in tomllib.load(open("signoff/evm_slice.toml", "rb")).get("extra_bench", []):
+    if extra["top"] != "evm_slice_tb":
+        sys.exit("extra bench %s is not the top-level bench" % extra["top"])
+    entries += extra["plusargs"]
+for entry in sys.argv[1:] or entries:
     print(entry)
 ' "$@")
+[ "${#runs[@]}" -gt 0 ] || { echo "no bench runs read"; exit 1; }
 mapfile -t bench_files < <(python3 -c '
 import json
 for path in json.load(open("design.json"))["bench"]["files"]:
