@@ -56,3 +56,14 @@ output_ns = [0.0, 4.5]
 name = "scan_*"
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
+
+# directed runs of the top-level bench: a slot's first beat held on a half-written set, emission
+# tables under a stalled result stream, and phase tables written while a slot reads its own copy
+[[extra_bench]]
+top = "evm_slice_tb"
+files = ["tb/evm_slice_tb.sv"]
+plusargs = [
+  "+test=arming +case=half_set",
+  "+test=table_stall +case=emission_stall",
+  "+test=table_swap +case=hopping_short",
+]

@@ -8,6 +8,7 @@ module evm_slice_tb;
   localparam int MAX_SLOTS = 64;
   localparam int MAX_ERRORS = 8;
   localparam int REG_TIMEOUT = 400;
+  localparam int POLL_TIMEOUT = 60000;
 
   // the design's default LANES, which the bench cannot read through the ports
   localparam int LANES = 4;
@@ -19,6 +20,7 @@ module evm_slice_tb;
   localparam logic [15:0] ADDR_STATUS = 16'h0002;
   localparam logic [15:0] ADDR_IRQ_STATUS = 16'h0003;
   localparam logic [15:0] ADDR_IRQ_ENABLE = 16'h0004;
+  localparam logic [15:0] ADDR_ARM = 16'h0005;
   localparam logic [15:0] ADDR_CARRIER_RB = 16'h0010;
   localparam logic [15:0] ADDR_MODE = 16'h0019;
   localparam logic [15:0] ADDR_IDFT_AUX1 = 16'h001F;
@@ -27,6 +29,8 @@ module evm_slice_tb;
 
   localparam logic [31:0] IRQ_SLOT_DONE = 32'h1;
   localparam logic [31:0] IRQ_FORMAT_ERROR = 32'h2;
+  localparam logic [31:0] IRQ_SET_TAKEN = 32'h4;
+  localparam logic [31:0] IRQ_SLOTS_DONE = IRQ_SLOT_DONE | IRQ_SET_TAKEN;
 
   // register map
   typedef struct {
@@ -36,7 +40,7 @@ module evm_slice_tb;
 
   field_t rw_registers [] = '{
     '{16'h0001, 32'h0000_0001},
-    '{16'h0004, 32'h0000_0003},
+    '{16'h0004, 32'h0000_0007},
     '{16'h0010, 32'h0000_01FF},
     '{16'h0011, 32'h01FF_01FF},
     '{16'h0012, 32'h0000_01FF},
@@ -56,7 +60,7 @@ module evm_slice_tb;
   };
 
   logic [15:0] unmapped [] = '{
-    16'h0005, 16'h0008, 16'h000F, 16'h001A, 16'h001D, 16'h0023, 16'h0027, 16'h0030, 16'h003F,
+    16'h0006, 16'h0008, 16'h000F, 16'h001A, 16'h001D, 16'h0023, 16'h0027, 16'h0030, 16'h003F,
     16'h0080, 16'h0081, 16'h00A0, 16'h00FF, 16'h0100, 16'h0101, 16'h0110, 16'h0140, 16'h0200,
     16'h0400, 16'h0800, 16'h1001, 16'h1010, 16'h2000, 16'h4004, 16'h8000, 16'h8040, 16'hFFFF
   };
@@ -204,7 +208,6 @@ module evm_slice_tb;
     int lines_res;
     int slot = slot_base;
     int beat = 0;
-    bit table_mode [2] = '{1'b0, 1'b0};
 
     foreach (names[i]) begin
       file = $fopen({folder, names[i]}, "r");
@@ -226,12 +229,6 @@ module evm_slice_tb;
       finish_fail($sformatf("case %s has no capture or result lines", name));
 
     if (slot_base > 0) begin
-      for (int i = 0; i < num_regs; i++) begin
-        if (regs_mem[i][47:32] == 16'h0020)
-          table_mode[0] = regs_mem[i][31];
-        if (regs_mem[i][47:32] == 16'h0024)
-          table_mode[1] = regs_mem[i][31];
-      end
       foreach (rw_registers[i])
         if (rw_registers[i].address >= ADDR_CARRIER_RB) begin
           regs_mem[num_regs] = {8'(slot_base), 8'h00, rw_registers[i].address, 32'h0};
@@ -300,11 +297,6 @@ module evm_slice_tb;
       if (int'(regs_mem[i][63:56]) >= num_slots - slot_base)
         finish_fail($sformatf("%s: regs.hex line %0d is not a write of a slot in the case", name, i - regs_base + 1));
       regs_mem[i][63:56] = regs_mem[i][63:56] + 8'(slot_base);
-
-      // the slot before still reads its phase tables while these writes are made
-      if (regs_mem[i][63:56] == 8'(slot_base) && regs_mem[i][47:32] >= ADDR_DMRS0_TABLE
-          && regs_mem[i][47:32] < ADDR_DMRS1_TABLE + 16'd32 && (table_mode[0] || table_mode[1]))
-        finish_fail($sformatf("%s writes phase tables while the case before it uses them", name));
     end
 
     $display("case %s: %0d slots, %0d register writes, %0d capture beats, %0d result beats",
@@ -319,6 +311,9 @@ module evm_slice_tb;
   int slot_started = -1;
   int regs_done = -1;
   bit enable_requested = 1'b0;
+  bit arm_requested = 1'b0;
+  longint arm_request_cycle = 0;
+  longint arm_ack_cycle = 0;
 
   // result stream
   int res_index = 0;
@@ -521,6 +516,10 @@ module evm_slice_tb;
     reg_request_cycle = core_cycle;
     if (write && address == ADDR_CTRL && data[0])
       enable_requested = 1'b1;
+    if (write && address == ADDR_ARM && data[0]) begin
+      arm_requested = 1'b1;
+      arm_request_cycle = core_cycle;
+    end
 
     if (inject_phase == 1) begin
       repeat ($urandom_range(3, 1))
@@ -540,6 +539,8 @@ module evm_slice_tb;
     end
     read_data = rp_rdata;
     reg_ack_cycle = core_cycle;
+    if (write && address == ADDR_ARM && data[0])
+      arm_ack_cycle = core_cycle;
     last_progress = core_cycle;
 
     if (inject_phase == 2) begin
@@ -624,12 +625,17 @@ module evm_slice_tb;
       fail($sformatf("%s: rp_irq is %b, expected %b", what, rp_irq, level));
   endtask
 
-  // case registers; slot s is written after slot s-1 has started, and the enable goes last
-  task automatic write_slot_registers(input int slot);
+  // case registers; slot s is written after slot s-1 has started, the enable goes last and ARM after it
+  task automatic write_slot_registers(input int slot, input int gap = 0, input bit arm = 1'b1);
     for (int pass = 0; pass < 2; pass++)
       for (int i = 0; i < num_regs; i++)
-        if (int'(regs_mem[i][63:56]) == slot && ((regs_mem[i][47:32] == ADDR_CTRL) == (pass == 1)))
+        if (int'(regs_mem[i][63:56]) == slot && ((regs_mem[i][47:32] == ADDR_CTRL) == (pass == 1))) begin
           reg_write(regs_mem[i][47:32], regs_mem[i][31:0]);
+          repeat (gap)
+            @(core_sample);
+        end
+    if (arm)
+      reg_write(ADDR_ARM, 32'h1);
   endtask
 
   int reg_reset_slot = -1;
@@ -651,6 +657,7 @@ module evm_slice_tb;
               reg_write(regs_mem[i][47:32], regs_mem[i][31:0]);
             first_write = 1'b0;
           end
+      reg_write(ADDR_ARM, 32'h1);
       regs_done = global_slot;
     end
   endtask
@@ -663,7 +670,12 @@ module evm_slice_tb;
   bit cap_paused = 1'b0;
   bit [1:0] flag_override [int];
   bit first_offer_early = 1'b0;
+  bit offer_early = 1'b0;
   bit capture_running = 1'b0;
+  longint start_offered [int];
+  longint start_accepted [int];
+  longint dmrs_end [int];
+  longint slot_end [int];
 
   task automatic offer_beat(input logic [129:0] beat, output bit accepted);
     accepted = 1'b0;
@@ -696,12 +708,15 @@ module evm_slice_tb;
 
   // beats first to last-1 of the case; returns early on cap_abort
   task automatic drive_capture(input int repeat_index, input int first, input int last);
+    int global_slot = 0;
+    int symbols_ended = 0;
+
     capture_running = 1'b1;
     for (int i = first; i < last; i++) begin
       logic [129:0] beat = cap_mem[i];
       bit accepted;
       bit slot_start = cap_mem[i][129];
-      int global_slot = 0;
+      longint offered;
 
       if (flag_override.exists(i))
         beat[129:128] = flag_override[i];
@@ -709,7 +724,8 @@ module evm_slice_tb;
         for (int slot = 0; slot < num_slots; slot++)
           if (slot_first[slot] == i)
             global_slot = repeat_index * num_slots + slot;
-        if (!(first_offer_early && global_slot == 0))
+        symbols_ended = 0;
+        if (!offer_early && !(first_offer_early && global_slot == 0))
           while (regs_done < global_slot) begin
             @(negedge clk_core);
             cap_tvalid = 1'b0;
@@ -722,6 +738,7 @@ module evm_slice_tb;
       if (cap_gap_percent > 0 && $urandom_range(99) < cap_gap_percent)
         capture_idle($urandom_range(cap_gap_longest, 1));
 
+      offered = core_cycle;
       offer_beat(beat, accepted);
       if (!accepted) begin
         capture_running = 1'b0;
@@ -731,11 +748,23 @@ module evm_slice_tb;
       if (slot_start) begin
         if (!enable_requested)
           fail("a slot's first beat was accepted before ENABLE was written");
+        if (!arm_requested)
+          fail($sformatf("slot %0d's first beat was accepted before ARM was written", global_slot));
         if (tables_sent < global_slot - 1)
           fail($sformatf("slot %0d started before the emission table of slot %0d was sent",
                          global_slot, global_slot - 2));
+        arm_requested = 1'b0;
+        start_offered[global_slot] = offered;
+        start_accepted[global_slot] = core_cycle;
         slot_started = global_slot;
       end
+      if (cap_mem[i][128]) begin
+        symbols_ended = symbols_ended + 1;
+        if (symbols_ended == 2)
+          dmrs_end[global_slot] = core_cycle;
+      end
+      if (i + 1 == last || cap_mem[i + 1][129])
+        slot_end[global_slot] = core_cycle;
       if (i == cap_pause_after) begin
         cap_paused = 1'b1;
         capture_idle(1);
@@ -837,12 +866,12 @@ module evm_slice_tb;
   task automatic test_workload();
     run_case_plain(1);
     report_workload();
-    finish_checks(num_slots, IRQ_SLOT_DONE);
+    finish_checks(num_slots, IRQ_SLOTS_DONE);
   endtask
 
   task automatic test_case();
     run_case_plain(1);
-    finish_checks(num_slots, IRQ_SLOT_DONE);
+    finish_checks(num_slots, IRQ_SLOTS_DONE);
   endtask
 
   // random gaps and backpressure, and the result stream held at the first table until the capture
@@ -870,7 +899,7 @@ module evm_slice_tb;
       end
     join
     wait_results(res_total);
-    finish_checks(num_slots, IRQ_SLOT_DONE);
+    finish_checks(num_slots, IRQ_SLOTS_DONE);
   endtask
 
   function automatic logic [31:0] table_value(input int entry, input int salt);
@@ -896,6 +925,7 @@ module evm_slice_tb;
     logic [31:0] value;
 
     check_reset_values("reset value");
+    reg_expect(ADDR_ARM, '0, "reset value");
 
     // read-write fields, with unused bits reading zero
     foreach (patterns[p])
@@ -934,6 +964,14 @@ module evm_slice_tb;
     reg_expect(ADDR_MODE, '0, "MODE after a write");
     reg_expect(ADDR_IRQ_STATUS, '0, "IRQ_STATUS after a write at idle");
 
+    // ARM is set by a write of 1 alone and cleared only by a slot start or a core reset
+    reg_write(ADDR_ARM, 32'hFFFF_FFFE);
+    reg_expect(ADDR_ARM, '0, "ARM after a write of 0");
+    reg_write(ADDR_ARM, 32'h1);
+    reg_expect(ADDR_ARM, 32'h1, "ARM after a write of 1");
+    reg_write(ADDR_ARM, '0);
+    reg_expect(ADDR_ARM, 32'h1, "ARM after a write of 0 while armed");
+
     // unmapped addresses read zero and alias nothing
     foreach (rw_registers[i])
       reg_write(rw_registers[i].address, 32'(i * 32'h0101_0101 + 32'h0000_1001));
@@ -963,9 +1001,27 @@ module evm_slice_tb;
     fork
       begin
         logic [31:0] saved [0:31];
+        logic [31:0] enable_before;
+        logic [31:0] irq_value;
 
         write_case_registers(0, 0, num_slots - 1);
         wait (slot_started >= num_slots - 1);
+
+        // the start took the set: ARM reads 0 and SET_TAKEN is set, raises rp_irq and clears
+        reg_expect(ADDR_ARM, '0, "ARM after the slot start that took the set");
+        reg_read(ADDR_IRQ_STATUS, irq_value);
+        if (irq_value[2] !== 1'b1)
+          fail($sformatf("SET_TAKEN clear after a slot start (IRQ_STATUS %08h)", irq_value));
+        reg_read(ADDR_IRQ_ENABLE, enable_before);
+        reg_write(ADDR_IRQ_ENABLE, IRQ_SET_TAKEN);
+        irq_expect(1'b1, "SET_TAKEN enabled");
+        reg_write(ADDR_IRQ_STATUS, IRQ_SET_TAKEN);
+        irq_expect(1'b0, "SET_TAKEN cleared");
+        reg_read(ADDR_IRQ_STATUS, irq_value);
+        if (irq_value[2] !== 1'b0)
+          fail($sformatf("SET_TAKEN not cleared by a write of 1 (IRQ_STATUS %08h)", irq_value));
+        reg_write(ADDR_IRQ_ENABLE, enable_before);
+
         foreach (rw_registers[i])
           if (rw_registers[i].address >= ADDR_CARRIER_RB) begin
             reg_read(rw_registers[i].address, saved[i]);
@@ -1020,7 +1076,7 @@ module evm_slice_tb;
   task automatic test_registers();
     check_register_file();
     check_slot_context();
-    finish_checks(2 * num_slots, IRQ_SLOT_DONE);
+    finish_checks(2 * num_slots, IRQ_SLOTS_DONE);
   endtask
 
   // capture format errors, the interrupt and IRQ_STATUS write-one-to-clear
@@ -1102,8 +1158,9 @@ module evm_slice_tb;
     int second_symbol = slot_first[0] + symbol_beats;
 
     // a stray beat before any slot, with the interrupt masked, then enabled; beats outside a slot
-    // are taken only while a slot could start, so the slice is enabled first
+    // are taken only while a slot could start, so the slice is enabled and armed first
     reg_write(ADDR_CTRL, 32'h1);
+    reg_write(ADDR_ARM, 32'h1);
     send_stray_beat();
     repeat (20)
       @(core_sample);
@@ -1142,13 +1199,15 @@ module evm_slice_tb;
       fail($sformatf("STATUS %08h: capture busy is clear in the middle of a slot", value));
     drive_capture(0, second_symbol + 2, num_cap);
     wait_results(res_total);
+    reg_write(ADDR_ARM, 32'h1);
     send_stray_beat();
     expect_format_error("a stray beat after the slots");
+    reg_expect(ADDR_ARM, 32'h1, "ARM after a stray beat");
     irq_expect(1'b1, "SLOT_DONE enabled");
     reg_write(ADDR_IRQ_STATUS, IRQ_SLOT_DONE);
     irq_expect(1'b0, "SLOT_DONE cleared");
     reg_write(ADDR_IRQ_ENABLE, '0);
-    finish_checks(num_slots, '0);
+    finish_checks(num_slots, IRQ_SET_TAKEN);
   endtask
 
   // core reset alone: the pin falls at a negedge; cap_tready and res_tvalid are checked from the
@@ -1181,6 +1240,7 @@ module evm_slice_tb;
     slot_started = -1;
     regs_done = -1;
     enable_requested = 1'b0;
+    arm_requested = 1'b0;
     for (int slot = 0; slot < MAX_SLOTS; slot++)
       symbol_record_count[slot] = 0;
 
@@ -1219,6 +1279,7 @@ module evm_slice_tb;
         reg_expect(ADDR_IRQ_ENABLE, '0, "IRQ_ENABLE after a core reset");
         reg_expect(ADDR_STATUS, '0, "STATUS after a core reset");
         reg_expect(ADDR_IRQ_STATUS, '0, "IRQ_STATUS after a core reset");
+        reg_expect(ADDR_ARM, '0, "ARM after a core reset");
         write_case_registers(0, 0, num_slots - 1);
       end
       begin
@@ -1243,6 +1304,8 @@ module evm_slice_tb;
     regs_done = 0;
     drive_capture(0, 0, midpoint);
     reg_expect(ADDR_STATUS, 32'h0000_0001, "STATUS in the DMRS symbols of the first slot");
+    reg_write(ADDR_ARM, 32'h1);
+    reg_expect(ADDR_ARM, 32'h1, "ARM written during a slot");
     fork
       reset_and_restart(40, "in the DMRS symbols", cap_mem[midpoint]);
       begin
@@ -1283,7 +1346,7 @@ module evm_slice_tb;
         reset_and_restart(20, "during a transform and an unload", cap_mem[slot_first[1] - 1]);
       end
     join
-    finish_checks(num_slots, IRQ_SLOT_DONE);
+    finish_checks(num_slots, IRQ_SLOTS_DONE);
   endtask
 
   // register port reset alone, with the core's slots running on
@@ -1306,10 +1369,199 @@ module evm_slice_tb;
     wait_results(res_total);
     irq_expect(1'b1, "SLOT_DONE before a register port reset");
     reg_access_with_reset(1'b0, ADDR_IRQ_STATUS, '0, 3, value);
-    if (value !== IRQ_SLOT_DONE)
+    if (value !== IRQ_SLOTS_DONE)
       fail($sformatf("IRQ_STATUS reads %08h after a register port reset", value));
     irq_expect(1'b1, "SLOT_DONE after a register port reset");
-    finish_checks(num_slots, IRQ_SLOT_DONE);
+    finish_checks(num_slots, IRQ_SLOTS_DONE);
+  endtask
+
+  // software's loop: poll IRQ_STATUS for the start that took slot's set, clear SET_TAKEN, and
+  // expect ARM to read 0 before the next set is written
+  task automatic wait_set_taken(input int slot);
+    logic [31:0] value;
+    longint start = core_cycle;
+
+    forever begin
+      reg_read(ADDR_IRQ_STATUS, value);
+      if (value[2] === 1'b1)
+        break;
+      if (core_cycle - start > POLL_TIMEOUT)
+        finish_fail($sformatf("SET_TAKEN not set for slot %0d", slot));
+    end
+    if (slot_started < slot)
+      fail($sformatf("SET_TAKEN set before the first beat of slot %0d was accepted", slot));
+    reg_write(ADDR_IRQ_STATUS, IRQ_SET_TAKEN);
+    reg_expect(ADDR_ARM, '0, "ARM after SET_TAKEN");
+  endtask
+
+  // every first beat is offered as soon as the slot before has ended; odd slots' sets are written
+  // slowly and only half before their first beat waits, even slots' sets at once after SET_TAKEN,
+  // while the slot before still runs
+  task automatic test_arming();
+    int write_gap = 200;
+    int arm_latency_limit = 200;
+    longint arm_request [int];
+    longint arm_ack [int];
+    int slow_slots = 0;
+
+    res_total = num_res;
+    offer_early = 1'b1;
+    fork
+      for (int slot = 0; slot < num_slots; slot++) begin
+        logic [31:0] value;
+        bit slow = slot % 2 == 1;
+        int total = 0;
+        int written = 0;
+
+        if (slot > 0)
+          wait_set_taken(slot - 1);
+        for (int i = 0; i < num_regs; i++)
+          if (int'(regs_mem[i][63:56]) == slot)
+            total = total + 1;
+        for (int pass = 0; pass < 2; pass++)
+          for (int i = 0; i < num_regs; i++)
+            if (int'(regs_mem[i][63:56]) == slot && ((regs_mem[i][47:32] == ADDR_CTRL) == (pass == 1))) begin
+              if (slow && written == total / 2) begin
+                longint start = core_cycle;
+
+                while (!(cap_tvalid && cap_tuser && !cap_tready)) begin
+                  @(core_sample);
+                  if (core_cycle - start > POLL_TIMEOUT)
+                    finish_fail($sformatf("the first beat of slot %0d is never offered", slot));
+                end
+              end
+              reg_write(regs_mem[i][47:32], regs_mem[i][31:0]);
+              written = written + 1;
+              if (slow)
+                repeat (write_gap)
+                  @(core_sample);
+            end
+
+        if (slow) begin
+          @(core_sample);
+          if (!(cap_tvalid && cap_tuser && !cap_tready) || slot_started >= slot)
+            fail($sformatf("the first beat of slot %0d was not waiting while its set was written", slot));
+          reg_read(ADDR_IRQ_STATUS, value);
+          if (value[2] !== 1'b0)
+            fail($sformatf("SET_TAKEN set while the first beat of slot %0d waits for ARM (IRQ_STATUS %08h)",
+                           slot, value));
+          slow_slots = slow_slots + 1;
+        end
+        reg_write(ADDR_ARM, 32'h1);
+        arm_request[slot] = arm_request_cycle;
+        arm_ack[slot] = arm_ack_cycle;
+        regs_done = slot;
+      end
+      drive_capture(0, 0, num_cap);
+    join
+    wait_results(res_total);
+
+    if (slow_slots == 0)
+      fail("no slot was written slowly");
+    for (int slot = 1; slot < num_slots; slot += 2) begin
+      longint held = start_accepted[slot] - start_offered[slot];
+      longint latency = start_accepted[slot] - arm_ack[slot];
+
+      $display("slot %0d: first beat held %0d cycles, taken %0d cycles after ARM was acknowledged",
+               slot, held, latency);
+      if (start_accepted[slot] <= arm_request[slot])
+        fail($sformatf("slot %0d started before its ARM write was requested", slot));
+      if (latency > arm_latency_limit)
+        fail($sformatf("slot %0d started %0d cycles after its ARM write", slot, latency));
+    end
+    finish_checks(num_slots, IRQ_SLOTS_DONE);
+  endtask
+
+  // the result stream stops for 2,000 cycles at or near each slot's emission table: before its
+  // slot record, at its first beat, in its middle and at its last beat, in turn; the next slot's
+  // capture, which adds into the other table, must feel the stall
+  task automatic test_table_stall();
+    int hold_cycles = 2000;
+    int table_first [int];
+    int table_beats = 0;
+    longint next_slot_waits = 0;
+    longint first_beat_waits = 0;
+
+    for (int i = 0; i < num_res; i++)
+      if (res_mem[i][130:129] == 2'd2) begin
+        if (!table_first.exists(res_slot[i]))
+          table_first[res_slot[i]] = i;
+        if (res_slot[i] == 0)
+          table_beats = table_beats + 1;
+      end
+    if (table_first.size() != num_slots || table_beats < 4)
+      finish_fail("case has no emission table to stall");
+
+    res_total = num_res;
+    fork
+      write_case_registers(0, 0, num_slots - 1);
+      drive_capture(0, 0, num_cap);
+      for (int slot = 0; slot < num_slots; slot++) begin
+        int offsets [4] = '{-2, 0, table_beats / 2, table_beats - 1};
+        int target = table_first[slot] + offsets[slot % 4];
+        longint hold_start;
+
+        while (res_index < target || !res_tvalid)
+          @(core_sample);
+        res_hold_cycles = hold_cycles;
+        hold_start = core_cycle;
+        $display("slot %0d: result stream held from table beat %0d, %0d cycles after the data symbol was loaded",
+                 slot, offsets[slot % 4], hold_start - slot_end[slot]);
+        while (core_cycle < hold_start + hold_cycles) begin
+          @(core_sample);
+          if (cap_tvalid && !cap_tready && slot_started == slot + 1)
+            next_slot_waits = next_slot_waits + 1;
+          if (cap_tvalid && cap_tuser && !cap_tready)
+            first_beat_waits = first_beat_waits + 1;
+        end
+      end
+    join
+    wait_results(res_total);
+    $display("capture held %0d cycles inside the next slot and %0d cycles at a first beat by the stalls",
+             next_slot_waits, first_beat_waits);
+    if (next_slot_waits == 0)
+      fail("no stall reached the capture of the next slot");
+    finish_checks(num_slots, IRQ_SLOTS_DONE);
+  endtask
+
+  // each set, phase tables included, is written right after SET_TAKEN, and must be complete
+  // before the running slot's second DMRS symbol ends
+  task automatic test_table_swap();
+    longint set_done [int];
+
+    for (int slot = 1; slot < num_slots; slot++) begin
+      bit tables_written [2] = '{1'b0, 1'b0};
+
+      for (int i = 0; i < num_regs; i++)
+        if (int'(regs_mem[i][63:56]) == slot)
+          for (int d = 0; d < 2; d++)
+            if (regs_mem[i][47:32] >= ADDR_DMRS0_TABLE + 16'(32 * d) && regs_mem[i][47:32] < ADDR_DMRS0_TABLE + 16'(32 * d + 32))
+              tables_written[d] = 1'b1;
+      if (!tables_written[0] || !tables_written[1])
+        finish_fail($sformatf("case gives slot %0d no new phase table for each DMRS symbol", slot));
+    end
+
+    res_total = num_res;
+    fork
+      for (int slot = 0; slot < num_slots; slot++) begin
+        if (slot > 0)
+          wait_set_taken(slot - 1);
+        write_slot_registers(slot);
+        set_done[slot] = core_cycle;
+        regs_done = slot;
+      end
+      drive_capture(0, 0, num_cap);
+    join
+    wait_results(res_total);
+
+    for (int slot = 1; slot < num_slots; slot++) begin
+      $display("slot %0d: set written %0d cycles after slot %0d started, its second DMRS symbol ended at %0d",
+               slot, set_done[slot] - start_accepted[slot - 1], slot - 1,
+               dmrs_end[slot - 1] - start_accepted[slot - 1]);
+      if (set_done[slot] >= dmrs_end[slot - 1])
+        fail($sformatf("the set of slot %0d was written after the DMRS symbols of slot %0d", slot, slot - 1));
+    end
+    finish_checks(num_slots, IRQ_SLOTS_DONE);
   endtask
 
   // watchdog
@@ -1351,6 +1603,9 @@ module evm_slice_tb;
       "format_errors": test_format_errors();
       "core_reset": test_core_reset();
       "reg_reset": test_reg_reset();
+      "arming": test_arming();
+      "table_stall": test_table_stall();
+      "table_swap": test_table_swap();
       default: finish_fail({"unknown test ", test_name});
     endcase
 
