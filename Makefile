@@ -11,3 +11,8 @@ grt: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_2_route.odb
 finish: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
+
+# the whole sign-off of the built block, with the project's own checks
+.PHONY: signoff
+signoff: views
+	scripts/signoff.sh

@@ -53,8 +53,8 @@ set mean_arrival [expr {$sum / $count}]
 puts [format "clock: mean clk_core register arrival %.1f ps over %d pins, %d pins without a clock arrival" \
   $mean_arrival $count $unclocked]
 
-# each SRAM joins the buffer net of its own gated branch whose arrival, with the wire to the pin,
-# comes nearest the wanted lead; the wire is counted high so that near buffers win
+# the SRAMs of each gated branch get a small tree of their own, balanced among the banks, whose
+# root buffer then taps the branch where the tree's delay brings the pins to the aimed lead
 proc branch_nets {net} {
   set nets [list $net]
   set queue [list $net]
@@ -88,73 +88,113 @@ proc net_driver {net} {
   return ""
 }
 
-set target [expr {$mean_arrival - $sram_clock_lead}]
-foreach inst $srams {
-  set bias([$inst getName]) 0.0
-  set candidates([$inst getName]) {}
-  set pin_box [[$inst findITerm clk] getBBox]
-  set pin_x [expr {[$pin_box xMin] / double($dbu)}]
-  set pin_y [expr {[$pin_box yMin] / double($dbu)}]
-  foreach net [branch_nets $sram_net([$inst getName])] {
-    set driver [net_driver $net]
-    if {$driver eq ""} {
-      continue
-    }
-    set driver_inst [$driver getInst]
-    if {![string match BUF* [[$driver_inst getMaster] getName]]} {
-      continue
-    }
-    set arrival [get_property [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-    set box [$driver_inst getBBox]
-    set distance [expr {abs([$box xMin] / double($dbu) - $pin_x) + abs([$box yMin] / double($dbu) - $pin_y)}]
-    lappend candidates([$inst getName]) [list $net [expr {$arrival + $sram_wire_delay * $distance}]]
+proc driver_arrival {net} {
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    return ""
   }
-  if {[llength $candidates([$inst getName])] == 0} {
-    error "clock: no tree net found for [$inst getName]"
-  }
+  return [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
 }
 
-# a few rounds, each correcting the estimate of every SRAM by what its pin measured
-for {set round 0} {$round < $sram_join_rounds} {incr round} {
-  foreach inst $srams {
-    set name [$inst getName]
+proc mean_pin_arrival {insts} {
+  set sum 0.0
+  foreach inst $insts {
+    set sum [expr {$sum + [get_property [get_pins [$inst getName]/clk] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $insts]}]
+}
+
+# groups by the branch that clocked them in the netlist
+set groups {}
+foreach inst $srams {
+  set source $sram_net([$inst getName])
+  if {![info exists group_members([$source getName])]} {
+    lappend groups $source
+  }
+  lappend group_members([$source getName]) $inst
+}
+
+set target [expr {$mean_arrival - $sram_clock_lead}]
+set tree_nets {}
+set tree_net_names {}
+set index 0
+foreach source $groups {
+  set members $group_members([$source getName])
+  set x 0
+  set y 0
+  foreach inst $members {
+    set box [[$inst findITerm clk] getBBox]
+    incr x [$box xMin]
+    incr y [$box yMin]
+  }
+  set root [odb::dbInst_create $block [$db findMaster $sram_root_buffer] sram_clock_root_$index]
+  $root setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+  $root setPlacementStatus PLACED
+  [$root findITerm A] connect $source
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$root findITerm Y] connect $net
+  foreach inst $members {
+    [$inst findITerm clk] connect $net
+  }
+  set group_root($index) $root
+  set group_source($index) $source
+  lappend tree_nets $net
+  lappend tree_net_names [$net getName]
+  incr index
+}
+global_connect
+detailed_placement
+
+clock_tree_synthesis -clk_nets $tree_net_names -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# the root's input moves to the branch net that gives the aimed arrival, found in a few rounds
+for {set group 0} {$group < $index} {incr group} {
+  set root $group_root($group)
+  set members $group_members([$group_source($group) getName])
+  set candidates {}
+  set root_box [$root getBBox]
+  foreach net [branch_nets $group_source($group)] {
+    if {[lsearch -exact $tree_nets $net] >= 0} {
+      continue
+    }
+    set arrival [driver_arrival $net]
+    if {$arrival eq ""} {
+      continue
+    }
+    set driver_box [[[net_driver $net] getInst] getBBox]
+    set distance [expr {(abs([$driver_box xMin] - [$root_box xMin]) + abs([$driver_box yMin] - [$root_box yMin])) / double($dbu)}]
+    lappend candidates [list $net [expr {$arrival + $sram_wire_delay * $distance}]]
+  }
+  set bias 0.0
+  set kept ""
+  for {set round 0} {$round < $sram_join_rounds} {incr round} {
+    set tree_delay [expr {[mean_pin_arrival $members] - [get_property [get_pins [$root getName]/A] arrival_max_rise]}]
     set best ""
-    foreach candidate $candidates($name) {
+    foreach candidate $candidates {
       lassign $candidate net estimate
-      set error [expr {abs($estimate + $bias($name) - $target)}]
+      set error [expr {abs($estimate + $bias + $tree_delay - $target)}]
       if {$best eq "" || $error < $best_error} {
         set best $net
         set best_estimate $estimate
         set best_error $error
       }
     }
-    set iterm [$inst findITerm clk]
-    if {[$iterm getNet] ne "NULL"} {
-      $iterm disconnect
-    }
-    $iterm connect $best
-    set chosen($name) $best_estimate
-  }
-  estimate_parasitics -placement
-  set worst 0.0
-  foreach inst $srams {
-    set name [$inst getName]
-    set arrival [get_property [get_pins $name/clk] arrival_max_rise]
-    set bias($name) [expr {$arrival - $chosen($name)}]
-    set worst [expr {max($worst, abs($arrival - $target))}]
-    if {![info exists kept($name)] || abs($arrival - $target) < [lindex $kept($name) 1]} {
-      set kept($name) [list [[$inst findITerm clk] getNet] [expr {abs($arrival - $target)}]]
+    [$root findITerm A] disconnect
+    [$root findITerm A] connect $best
+    estimate_parasitics -placement
+    set input_arrival [get_property [get_pins [$root getName]/A] arrival_max_rise]
+    set bias [expr {$input_arrival - $best_estimate}]
+    set miss [expr {abs([mean_pin_arrival $members] - $target)}]
+    puts [format "clock: SRAM tree %d round %d taps %s, %.1f ps from the aimed arrival" $group $round [$best getName] $miss]
+    if {$kept eq "" || $miss < [lindex $kept 1]} {
+      set kept [list $best $miss]
     }
   }
-  puts [format "clock: SRAM join round %d, worst distance from the aimed arrival %.1f ps" $round $worst]
-}
-
-# each keeps the net that came nearest in any round
-foreach inst $srams {
-  set iterm [$inst findITerm clk]
-  $iterm disconnect
-  $iterm connect [lindex $kept([$inst getName]) 0]
-  puts "clock: [$inst getName] joins [[$iterm getNet] getName]"
+  [$root findITerm A] disconnect
+  [$root findITerm A] connect [lindex $kept 0]
 }
 estimate_parasitics -placement
 
@@ -182,8 +222,8 @@ report_check_types -max_slew -violators > $reports/cts_tree_slew.txt
 write_db $build/4_1_tree.odb
 
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -15,8 +15,12 @@ set sram_clock_lead_min 40
 
 # delay counted for each um between a tree buffer and an SRAM clock pin when choosing the buffer
 set sram_wire_delay 0.5
-set sram_join_rounds 4
+set sram_join_rounds 3
+set sram_root_buffer BUFx8_ASAP7_75t_L
 
 # repair after the tree
 set setup_margin 0
 set hold_margin 5
+
+# share of the failing endpoints whose total slack setup repair works on, to bound its run time
+set repair_tns_percent 30
