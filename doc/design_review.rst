@@ -143,9 +143,9 @@ The plan with these fixes was reviewed a second time in the same way, with
 cases worked by hand. R11 is R10 found again, and R13 is a case that the
 plan already handles. R14 and R15 concern revision C, which is not yet
 built, so their fixes are specified for it and their tests are among the
-revision C tests of :doc:`plan`. The runs on cases ``half_set``,
-``emission_stall`` and ``hopping_short`` are those of the sign-off
-configuration's extra bench.
+revision C tests of :doc:`plan`. The runs ``+test=arming +case=half_set``,
+``+test=table_stall +case=emission_stall`` and ``+test=table_swap
++case=hopping_short`` are those of the sign-off configuration's extra bench.
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +173,7 @@ configuration's extra bench.
        it is set. The slot start copies the set, clears ``ARM`` and sets
        ``SET_TAKEN`` (interrupt bit 2), after which the next set may be
        written.
-     - Case ``half_set``: adjacent slots that change every slot register,
+     - ``+test=arming +case=half_set``: adjacent slots that change every slot register,
        every other set written slowly while the next first beat waits.
    * - R13
      - Full-band slots with one data symbol each, and ``res_tready`` low
@@ -182,9 +182,12 @@ configuration's extra bench.
      - No fault
      - None needed. The capture of a slot waits at its first beat until the
        table of the slot two before has been sent (R4).
-     - Case ``emission_stall``: full-band slots of one data symbol, the
-       result stream held for 2,000 cycles at or near each emission table.
-       The run fails unless a stall holds a first beat.
+     - ``+test=table_stall +case=emission_stall``: full-band slots of one
+       data symbol, the result stream held for 2,000 cycles at or near each
+       emission table. The run fails unless a stall holds a first beat. The
+       stall reaches the capture inside slot n+1, so slot n+2's first beat
+       is never offered during it and the wait for the table of two slots
+       before is not exercised by this run; it stays a listed weakness.
    * - R14
      - Revision C as planned turns a QPSK reference by 90 degrees, which
        leaves the QPSK set and its four-point decision. An even point sent
@@ -217,6 +220,6 @@ configuration's extra bench.
        ``DMRS1_TABLE``). The tables were not copied at the slot start, so
        the next slot's writes reached a slot still reading them. Both are
        now part of the slot set.
-     - Case ``hopping_short``: M = 48 slots with their own table per DMRS
+     - ``+test=table_swap +case=hopping_short``: M = 48 slots with their own table per DMRS
        symbol, changing from slot to slot, each set written right after
        ``SET_TAKEN``.
