@@ -1,4 +1,4 @@
-include = "signoff/evm_slice.limits.toml"
+include = ["signoff/evm_slice.limits.toml", "signoff/evm_slice.bumps.toml"]
 design = "design.json"
 
 [files]
@@ -19,6 +19,14 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram_256x128"
+
+# supply bumps of the four-slice top over the slice, as the feed points of the drop analysis
+# (signoff/evm_slice.bumps.toml, generated from the power grid)
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_15"]
+reason = "lockup latch of scan chain 15, between its clk_reg flops and its clk_core flops"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
