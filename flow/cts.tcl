@@ -104,22 +104,26 @@ proc mean_pin_arrival {insts} {
   return [expr {$sum / [llength $insts]}]
 }
 
-# groups by the branch that clocked them in the netlist
+# groups by the branch that clocked them in the netlist and by macro column, since one tree over
+# all sixteen banks came out deep and 94 ps wide in a trial
 set groups {}
 foreach inst $srams {
   set source $sram_net([$inst getName])
-  if {![info exists group_members([$source getName])]} {
-    lappend groups $source
+  set key "[$source getName] [[$inst getBBox] xMin]"
+  if {![info exists group_members($key)]} {
+    lappend groups $key
+    set group_net($key) $source
   }
-  lappend group_members([$source getName]) $inst
+  lappend group_members($key) $inst
 }
 
 set target [expr {$mean_arrival - $sram_clock_lead}]
 set tree_nets {}
 set tree_net_names {}
 set index 0
-foreach source $groups {
-  set members $group_members([$source getName])
+foreach key $groups {
+  set source $group_net($key)
+  set members $group_members($key)
   set x 0
   set y 0
   foreach inst $members {
@@ -139,6 +143,7 @@ foreach source $groups {
   }
   set group_root($index) $root
   set group_source($index) $source
+  set group_insts($index) $members
   lappend tree_nets $net
   lappend tree_net_names [$net getName]
   incr index
@@ -150,11 +155,11 @@ clock_tree_synthesis -clk_nets $tree_net_names -buf_list $clock_buffers -sink_cl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# the root's input moves to the branch net that gives the aimed arrival, found in a few rounds
+# the root's input moves to the branch net that gives the aimed arrival, found in a few rounds,
+# all trees at once since each round needs the parasitics again
 for {set group 0} {$group < $index} {incr group} {
   set root $group_root($group)
-  set members $group_members([$group_source($group) getName])
-  set candidates {}
+  set candidates($group) {}
   set root_box [$root getBBox]
   foreach net [branch_nets $group_source($group)] {
     if {[lsearch -exact $tree_nets $net] >= 0} {
@@ -166,16 +171,19 @@ for {set group 0} {$group < $index} {incr group} {
     }
     set driver_box [[[net_driver $net] getInst] getBBox]
     set distance [expr {(abs([$driver_box xMin] - [$root_box xMin]) + abs([$driver_box yMin] - [$root_box yMin])) / double($dbu)}]
-    lappend candidates [list $net [expr {$arrival + $sram_wire_delay * $distance}]]
+    lappend candidates($group) [list $net [expr {$arrival + $sram_wire_delay * $distance}]]
   }
-  set bias 0.0
-  set kept ""
-  for {set round 0} {$round < $sram_join_rounds} {incr round} {
-    set tree_delay [expr {[mean_pin_arrival $members] - [get_property [get_pins [$root getName]/A] arrival_max_rise]}]
+  set bias($group) 0.0
+  set kept($group) ""
+  set tree_delay($group) [expr {[mean_pin_arrival $group_insts($group)] - [get_property [get_pins [$root getName]/A] arrival_max_rise]}]
+}
+for {set round 0} {$round < $sram_join_rounds} {incr round} {
+  for {set group 0} {$group < $index} {incr group} {
+    set root $group_root($group)
     set best ""
-    foreach candidate $candidates {
+    foreach candidate $candidates($group) {
       lassign $candidate net estimate
-      set error [expr {abs($estimate + $bias + $tree_delay - $target)}]
+      set error [expr {abs($estimate + $bias($group) + $tree_delay($group) - $target)}]
       if {$best eq "" || $error < $best_error} {
         set best $net
         set best_estimate $estimate
@@ -184,17 +192,26 @@ for {set group 0} {$group < $index} {incr group} {
     }
     [$root findITerm A] disconnect
     [$root findITerm A] connect $best
-    estimate_parasitics -placement
+    set chosen($group) [list $best $best_estimate]
+  }
+  estimate_parasitics -placement
+  for {set group 0} {$group < $index} {incr group} {
+    set root $group_root($group)
+    lassign $chosen($group) best best_estimate
     set input_arrival [get_property [get_pins [$root getName]/A] arrival_max_rise]
-    set bias [expr {$input_arrival - $best_estimate}]
-    set miss [expr {abs([mean_pin_arrival $members] - $target)}]
+    set bias($group) [expr {$input_arrival - $best_estimate}]
+    set tree_delay($group) [expr {[mean_pin_arrival $group_insts($group)] - $input_arrival}]
+    set miss [expr {abs([mean_pin_arrival $group_insts($group)] - $target)}]
     puts [format "clock: SRAM tree %d round %d taps %s, %.1f ps from the aimed arrival" $group $round [$best getName] $miss]
-    if {$kept eq "" || $miss < [lindex $kept 1]} {
-      set kept [list $best $miss]
+    if {$kept($group) eq "" || $miss < [lindex $kept($group) 1]} {
+      set kept($group) [list $best $miss]
     }
   }
+}
+for {set group 0} {$group < $index} {incr group} {
+  set root $group_root($group)
   [$root findITerm A] disconnect
-  [$root findITerm A] connect [lindex $kept 0]
+  [$root findITerm A] connect [lindex $kept($group) 0]
 }
 estimate_parasitics -placement
 
