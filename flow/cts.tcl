@@ -53,8 +53,9 @@ set mean_arrival [expr {$sum / $count}]
 puts [format "clock: mean clk_core register arrival %.1f ps over %d pins, %d pins without a clock arrival" \
   $mean_arrival $count $unclocked]
 
-# the SRAMs of each gated branch get a small tree of their own, balanced among the banks, whose
-# root buffer then taps the branch where the tree's delay brings the pins to the aimed lead
+# the SRAMs of each gated branch and macro column share a root buffer of their own, which then taps
+# the branch where its delay brings the pins to the aimed lead; the tree builder, given these nets,
+# made them about 500 ps deep in a trial
 proc branch_nets {net} {
   set nets [list $net]
   set queue [list $net]
@@ -104,8 +105,7 @@ proc mean_pin_arrival {insts} {
   return [expr {$sum / [llength $insts]}]
 }
 
-# groups by the branch that clocked them in the netlist and by macro column, since one tree over
-# all sixteen banks came out deep and 94 ps wide in a trial
+# groups by the branch that clocked them in the netlist and by macro column
 set groups {}
 foreach inst $srams {
   set source $sram_net([$inst getName])
@@ -151,7 +151,6 @@ foreach key $groups {
 global_connect
 detailed_placement
 
-clock_tree_synthesis -clk_nets $tree_net_names -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

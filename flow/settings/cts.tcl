@@ -16,7 +16,7 @@ set sram_clock_lead_min 40
 # delay counted for each um between a tree buffer and an SRAM clock pin when choosing the buffer
 set sram_wire_delay 0.5
 set sram_join_rounds 3
-set sram_root_buffer BUFx8_ASAP7_75t_L
+set sram_root_buffer BUFx12_ASAP7_75t_L
 
 # repair after the tree
 set setup_margin 0
