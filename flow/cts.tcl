@@ -164,11 +164,13 @@ for {set group 0} {$group < $index} {incr group} {
     if {[lsearch -exact $tree_nets $net] >= 0} {
       continue
     }
-    set arrival [driver_arrival $net]
-    if {$arrival eq ""} {
+    # a clock gate drives its own output too weakly for a long wire to a root buffer
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
-    set driver_box [[[net_driver $net] getInst] getBBox]
+    set arrival [driver_arrival $net]
+    set driver_box [[$driver getInst] getBBox]
     set distance [expr {(abs([$driver_box xMin] - [$root_box xMin]) + abs([$driver_box yMin] - [$root_box yMin])) / double($dbu)}]
     lappend candidates($group) [list $net [expr {$arrival + $sram_wire_delay * $distance}]]
   }
