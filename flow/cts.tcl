@@ -11,7 +11,7 @@ source flow/scan.tcl
 global_connect
 
 read_sdc $place_sdc
-unset_case_analysis [get_ports $mode_ports]
+unset_case_analysis [get_ports $repair_free_ports]
 source $rc_script
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -219,7 +219,7 @@ estimate_parasitics -placement
 # the tree is built: constraints again, with port budgets counted from the mean arrival
 set ::clock_tree_built 1
 read_sdc $place_sdc
-unset_case_analysis [get_ports $mode_ports]
+unset_case_analysis [get_ports $repair_free_ports]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -6,7 +6,7 @@ read_db $build/4_cts.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $place_sdc
-unset_case_analysis [get_ports $mode_ports]
+unset_case_analysis [get_ports $repair_free_ports]
 set_propagated_clock [all_clocks]
 source $rc_script
 set_dont_use $dont_use_cells

@@ -24,3 +24,7 @@ set hold_margin 5
 
 # share of the failing endpoints whose total slack setup repair works on, to bound its run time
 set repair_tns_percent 30
+
+# scan enable stays free in repair so that shift paths get hold repair; test_mode keeps its functional
+# value, since free it sends the reset pins past their synchronizers to every register
+set repair_free_ports scan_en

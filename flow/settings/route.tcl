@@ -15,3 +15,7 @@ set droute_iterations 64
 
 # filler cells, widest first
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# scan enable stays free in repair so that shift paths get hold repair; test_mode keeps its functional
+# value, since free it sends the reset pins past their synchronizers to every register
+set repair_free_ports scan_en
