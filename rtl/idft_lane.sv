@@ -141,6 +141,13 @@ module idft_lane #(
     endcase
   endfunction
 
+  // booth digit of the constant: magnitude one or two, and its sign
+  typedef struct packed {
+    logic one;
+    logic two;
+    logic negate;
+  } digit_t;
+
   // the plan of the next cycle's operations is worked out a cycle ahead and registered
   typedef struct packed {
     logic load_a0;
@@ -163,7 +170,7 @@ module idft_lane #(
     logic to_v;
     logic cu_run;
     cu_source_t cu_source;
-    logic [15:0] cu_constant;
+    logic [3:0] cu_carries;
     logic to_k;
     logic to_p;
     logic to_q;
@@ -180,6 +187,8 @@ module idft_lane #(
 
   plan_t plan;
   plan_t control;
+  logic [15:0] plan_constant;
+  digit_t [7:0] plan_digits;
 
   always_comb begin
     plan.load_a0 = 1'b0;
@@ -194,7 +203,7 @@ module idft_lane #(
     {plan.to_t1, plan.to_t2, plan.to_g, plan.to_u, plan.to_e, plan.to_t3, plan.to_t4, plan.to_eh, plan.to_v} = '0;
     plan.cu_run = 1'b0;
     plan.cu_source = C_T3;
-    plan.cu_constant = constant_value(USE_ONE);
+    plan_constant = constant_value(USE_ONE);
     {plan.to_k, plan.to_p, plan.to_q, plan.to_r} = '0;
     plan.ox_source = OX_G;
     plan.ox_negate = 1'b0;
@@ -235,7 +244,7 @@ module idft_lane #(
             plan.to_e = 1'b1;
             plan.cu_run = 1'b1;
             plan.cu_source = C_U;
-            plan.cu_constant = constant_value(USE_K5);
+            plan_constant = constant_value(USE_K5);
             plan.to_k = 1'b1;
             // y2 = e - K + j P + j R
             plan.ox_source = OX_E2;
@@ -256,7 +265,7 @@ module idft_lane #(
             plan.to_t3 = 1'b1;
             plan.cu_run = 1'b1;
             plan.cu_source = C_V;
-            plan.cu_constant = constant_value(USE_P);
+            plan_constant = constant_value(USE_P);
             plan.to_p = 1'b1;
             // y0 = g + t2
             plan.ox_source = OX_G;
@@ -273,7 +282,7 @@ module idft_lane #(
             plan.to_eh = 1'b1;
             plan.cu_run = 1'b1;
             plan.cu_source = C_T4;
-            plan.cu_constant = constant_value(USE_R);
+            plan_constant = constant_value(USE_R);
             plan.to_r = 1'b1;
             // y1 = e + K + j P + j Q
             plan.ox_source = OX_E2;
@@ -293,7 +302,7 @@ module idft_lane #(
             plan.to_t4 = 1'b1;
             plan.cu_run = 1'b1;
             plan.cu_source = C_T3;
-            plan.cu_constant = constant_value(USE_Q);
+            plan_constant = constant_value(USE_Q);
             plan.to_q = 1'b1;
             // y4 = e + K - j P - j Q
             plan.ox_source = OX_E2;
@@ -418,7 +427,7 @@ module idft_lane #(
             plan.to_e = 1'b1;
             plan.cu_run = 1'b1;
             plan.cu_source = C_T3;
-            plan.cu_constant = constant_value(USE_K3);
+            plan_constant = constant_value(USE_K3);
             plan.to_k = 1'b1;
             // y2 = e - j K
             plan.ox_source = OX_E3;
@@ -455,7 +464,7 @@ module idft_lane #(
           plan.to_t3 = 1'b1;
           plan.cu_run = 1'b1;
           plan.cu_source = C_T3;
-          plan.cu_constant = constant_value(USE_ONE);
+          plan_constant = constant_value(USE_ONE);
           plan.to_k = 1'b1;
           // y1 = K
           plan.ox_source = OX_ZERO;
@@ -463,6 +472,15 @@ module idft_lane #(
         end
       end
     endcase
+
+    // booth recoding of the constant, and the count of negated rows whose carries the sum adds
+    plan.cu_carries = '0;
+    for (int i = 0; i < 8; i++) begin
+      logic [2:0] bits;
+      bits = {plan_constant[2*i+1], plan_constant[2*i], (i == 0) ? 1'b0 : plan_constant[2*i-1]};
+      plan_digits[i] = booth_digit(bits);
+      plan.cu_carries = plan.cu_carries + 4'(plan_digits[i].negate);
+    end
   end
 
 
@@ -486,6 +504,25 @@ module idft_lane #(
     y2_pick[3] <= plan.y2_source == Z_T4;
   end
 
+  // operand select and digits of the constant multiplier, one copy for each half to halve
+  // their fan-out; keep stops synthesis from merging the equal registers
+  logic [3:0]   cu_pick_re;
+  logic [3:0]   cu_pick_im;
+  digit_t [7:0] cu_digits_re;
+  digit_t [7:0] cu_digits_im;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    cu_pick_re <= 4'd1 << plan.cu_source;
+    cu_digits_re <= plan_digits;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    cu_pick_im <= 4'd1 << plan.cu_source;
+    cu_digits_im <= plan_digits;
+  end
+
   logic load_a0;
   logic load_h;
   logic y1_subtract;
@@ -500,8 +537,7 @@ module idft_lane #(
   logic to_eh;
   logic to_v;
   logic cu_run;
-  cu_source_t cu_source;
-  logic [15:0] cu_constant;
+  logic [3:0] cu_carries;
   logic to_k;
   logic to_p;
   logic to_q;
@@ -529,8 +565,7 @@ module idft_lane #(
   assign to_eh = control.to_eh;
   assign to_v = control.to_v;
   assign cu_run = control.cu_run;
-  assign cu_source = control.cu_source;
-  assign cu_constant = control.cu_constant;
+  assign cu_carries = control.cu_carries;
   assign to_k = control.to_k;
   assign to_p = control.to_p;
   assign to_q = control.to_q;
@@ -637,22 +672,23 @@ module idft_lane #(
     return (bits[2] & ~(bits[1] & bits[0])) ^ (flip & (one | two));
   endfunction
 
+  function automatic digit_t booth_digit(input logic [2:0] bits);
+    digit_t digit;
+    digit.one = bits[1] ^ bits[0];
+    digit.two = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+    digit.negate = booth_neg(bits, 1'b0);
+    return digit;
+  endfunction
+
   function automatic logic [PW-1:0] constant_row(input logic signed [CXW-1:0] x,
-                                                 input logic [2:0] bits, input int i);
-    logic                one;
-    logic                two;
+                                                 input digit_t digit, input int i);
     logic signed [CXW:0] mag;
     logic [CFW-1:0]      wide;
     logic [PW-1:0]       part;
     logic [PW-1:0]       top;
-    one = bits[1] ^ bits[0];
-    two = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
-    mag = one ? (CXW+1)'(x) : two ? ((CXW+1)'(x) <<< 1) : '0;
+    mag = ({(CXW+1){digit.one}} & (CXW+1)'(x)) | ({(CXW+1){digit.two}} & ((CXW+1)'(x) <<< 1));
     wide = CFW'(mag) << (2 * i);
-    part = wide[CFW-1:CDROP];
-    if (booth_neg(bits, 1'b0)) begin
-      part = ~part;
-    end
+    part = wide[CFW-1:CDROP] ^ {PW{digit.negate}};
     top = PW'(1) << (row_width(CXW, CDROP, PW, i) - 1);
     return (part & ((top << 1) - PW'(1))) ^ top;
   endfunction
@@ -668,26 +704,25 @@ module idft_lane #(
 
   localparam logic [PW-1:0] CONSTANT_OFFSET = constant_offset();
 
-  value_t        cu_in;
-  logic [15:0]   cu_value;
+  function automatic logic [VW-1:0] pick_part(input logic select, input logic [VW-1:0] part);
+    return select ? part : '0;
+  endfunction
+
+  logic signed [VW-1:0] cu_in_re;
+  logic signed [VW-1:0] cu_in_im;
   logic [PW-1:0] cu_re;
   logic [PW-1:0] cu_im;
 
   always_comb begin
-    case (cu_source)
-      C_U: cu_in = u;
-      C_V: cu_in = v;
-      C_T4: cu_in = t4;
-      default: cu_in = t3;
-    endcase
-    cu_value = cu_constant;
-    cu_re = CONSTANT_OFFSET;
-    cu_im = CONSTANT_OFFSET;
+    cu_in_re = pick_part(cu_pick_re[C_U], u.re) | pick_part(cu_pick_re[C_V], v.re)
+             | pick_part(cu_pick_re[C_T3], t3.re) | pick_part(cu_pick_re[C_T4], t4.re);
+    cu_in_im = pick_part(cu_pick_im[C_U], u.im) | pick_part(cu_pick_im[C_V], v.im)
+             | pick_part(cu_pick_im[C_T3], t3.im) | pick_part(cu_pick_im[C_T4], t4.im);
+    cu_re = CONSTANT_OFFSET + PW'(cu_carries);
+    cu_im = CONSTANT_OFFSET + PW'(cu_carries);
     for (int i = 0; i < 8; i++) begin
-      logic [2:0] bits;
-      bits = {cu_value[2*i+1], cu_value[2*i], (i == 0) ? 1'b0 : cu_value[2*i-1]};
-      cu_re = cu_re + constant_row(cu_in.re, bits, i) + PW'(booth_neg(bits, 1'b0));
-      cu_im = cu_im + constant_row(cu_in.im, bits, i) + PW'(booth_neg(bits, 1'b0));
+      cu_re = cu_re + constant_row(cu_in_re, cu_digits_re[i], i);
+      cu_im = cu_im + constant_row(cu_in_im, cu_digits_im[i], i);
     end
   end
 
