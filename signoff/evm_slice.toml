@@ -28,6 +28,11 @@ what = "latch"
 names = ["scan_lockup_15"]
 reason = "lockup latch of scan chain 15, between its clk_reg flops and its clk_core flops"
 
+[[allow]]
+what = "constant_output"
+names = ["res_tdata[126]", "res_tdata[127]"]
+reason = "bits 127:126 of every result beat are zero in every record"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -75,3 +80,40 @@ plusargs = [
   "+test=table_stall +case=emission_stall",
   "+test=table_swap +case=hopping_short",
 ]
+
+# crossings between clk_reg and clk_core, all in the register port, and the reset pins
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rp_if.req_cdc*"]
+reason = "register port request, clk_reg to clk_core, held until the acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rp_if.ack_cdc*"]
+reason = "register port acknowledge, clk_core to clk_reg, held until the request falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.irq$*"]
+reason = "interrupt level, clk_core to clk_reg"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_reg.rst_n_synced*"]
+reason = "the register port's reset, clk_reg to clk_core, so that the core side of the port waits for it"
+
+[[crossing]]
+scheme = "other"
+from = ["rp_we", "rp_addr", "rp_wdata"]
+reason = "held by the host while rp_req is high, and taken in clk_core only once the request has passed u_rp_if.u_req_sync; the host's hold is a rule of the port, checked by the bench"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.acc_rdata*"]
+reason = "held in clk_core until the acknowledge falls, and taken in clk_reg only once the acknowledge has passed u_rp_if.u_ack_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "each reset pin passes a two-flop synchronizer in its own domain"
