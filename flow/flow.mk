@@ -78,12 +78,16 @@ check-floorplan: $(BUILD_DIR)/3_place.odb
 # clock tree, routing and finishing
 CTS_INPUTS := flow/cts.tcl flow/scan.tcl flow/libraries.tcl flow/settings/platform.tcl flow/settings/place.tcl \
   flow/settings/cts.tcl $(wildcard constraints/*.sdc) $(BUILD_DIR)/3_place.odb
+CTS_REPAIR_INPUTS := flow/cts_repair.tcl flow/libraries.tcl flow/settings/platform.tcl flow/settings/place.tcl \
+  flow/settings/cts.tcl $(wildcard constraints/*.sdc) $(BUILD_DIR)/4_1_tree.odb
 GRT_INPUTS := flow/grt.tcl flow/libraries.tcl flow/settings/platform.tcl flow/settings/route.tcl \
   $(wildcard constraints/*.sdc) $(BUILD_DIR)/4_cts.odb
 ROUTE_INPUTS := flow/route.tcl flow/settings/route.tcl $(BUILD_DIR)/5_1_grt.odb
 FINISH_INPUTS := flow/finish.tcl flow/settings/route.tcl $(BUILD_DIR)/5_2_route.odb
 
 $(BUILD_DIR)/cts.hash: $(CTS_INPUTS) FORCE
+	$(input_hash)
+$(BUILD_DIR)/cts_repair.hash: $(CTS_REPAIR_INPUTS) FORCE
 	$(input_hash)
 $(BUILD_DIR)/grt.hash: $(GRT_INPUTS) FORCE
 	$(input_hash)
@@ -92,10 +96,16 @@ $(BUILD_DIR)/route.hash: $(ROUTE_INPUTS) FORCE
 $(BUILD_DIR)/finish.hash: $(FINISH_INPUTS) FORCE
 	$(input_hash)
 
-$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/cts.hash
+$(BUILD_DIR)/4_1_tree.odb: $(BUILD_DIR)/cts.hash
 	@mkdir -p $(LOGS)
-	$(call RUN,4_cts) openroad -exit -no_init -threads $(NUM_CORES) flow/cts.tcl \
-	  > $(LOGS)/4_cts.log 2>&1 || (tail -20 $(LOGS)/4_cts.log; exit 1)
+	$(call RUN,4_1_tree) openroad -exit -no_init -threads $(NUM_CORES) flow/cts.tcl \
+	  > $(LOGS)/4_1_tree.log 2>&1 || (tail -20 $(LOGS)/4_1_tree.log; exit 1)
+	@cat $(BUILD_DIR)/reports/cts_sram_clock.txt
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/cts_repair.hash
+	@mkdir -p $(LOGS)
+	$(call RUN,4_2_repair) openroad -exit -no_init -threads $(NUM_CORES) flow/cts_repair.tcl \
+	  > $(LOGS)/4_2_repair.log 2>&1 || (tail -20 $(LOGS)/4_2_repair.log; exit 1)
 	@cat $(BUILD_DIR)/reports/cts_summary.txt
 
 $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/grt.hash

@@ -25,6 +25,10 @@ set hold_margin 5
 # share of the failing endpoints whose total slack setup repair works on, to bound its run time
 set repair_tns_percent 30
 
+# iterations of setup repair after the tree: in r05 it took the worst slack from -364 to -184 ps in
+# the first 220 and then gained 20 ps in 1,600 more
+set repair_iterations 400
+
 # scan enable stays free in repair so that shift paths get hold repair; test_mode keeps its functional
 # value, since free it sends the reset pins past their synchronizers to every register
 set repair_free_ports scan_en
