@@ -92,7 +92,8 @@ module cfo (
 
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (!rst_n | zs_valid | norm_valid | sym_begin | unit_busy),
+    .rst_n       (rst_n),
+    .enable      (zs_valid | norm_valid | sym_begin | unit_busy),
     .test_enable (test_mode),
     .gated_clk   (gated_clk)
   );
@@ -114,14 +115,16 @@ module cfo (
 
   clock_gate u_latest_gate (
     .clk         (gated_clk),
-    .enable      (!rst_n | dmrs_end),
+    .rst_n       (rst_n),
+    .enable      (dmrs_end),
     .test_enable (test_mode),
     .gated_clk   (latest_clk)
   );
 
   clock_gate u_slot_gate (
     .clk         (gated_clk),
-    .enable      (!rst_n | norm_take),
+    .rst_n       (rst_n),
+    .enable      (norm_take),
     .test_enable (test_mode),
     .gated_clk   (slot_clk)
   );
@@ -377,7 +380,8 @@ module cfo (
 
   clock_gate u_product_gate (
     .clk         (gated_clk),
-    .enable      (!rst_n | theta_start | gain_step | product_step | (state == GAIN_SUM) | (state == PRODUCT_SUM)),
+    .rst_n       (rst_n),
+    .enable      (theta_start | gain_step | product_step | (state == GAIN_SUM) | (state == PRODUCT_SUM)),
     .test_enable (test_mode),
     .gated_clk   (product_clk)
   );
@@ -551,35 +555,40 @@ module cfo (
 
   clock_gate u_xy_low_gate (
     .clk         (gated_clk),
-    .enable      (!rst_n | xy_load | (xy_step & !half)),
+    .rst_n       (rst_n),
+    .enable      (xy_load | (xy_step & !half)),
     .test_enable (test_mode),
     .gated_clk   (xy_low_clk)
   );
 
   clock_gate u_xy_high_gate (
     .clk         (gated_clk),
-    .enable      (!rst_n | xy_load | (xy_step & half)),
+    .rst_n       (rst_n),
+    .enable      (xy_load | (xy_step & half)),
     .test_enable (test_mode),
     .gated_clk   (xy_high_clk)
   );
 
   clock_gate u_z_low_gate (
     .clk         (gated_clk),
-    .enable      (!rst_n | xy_load | (z_step & !half)),
+    .rst_n       (rst_n),
+    .enable      (xy_load | (z_step & !half)),
     .test_enable (test_mode),
     .gated_clk   (z_low_clk)
   );
 
   clock_gate u_z_high_gate (
     .clk         (gated_clk),
-    .enable      (!rst_n | xy_load | (z_step & half)),
+    .rst_n       (rst_n),
+    .enable      (xy_load | (z_step & half)),
     .test_enable (test_mode),
     .gated_clk   (z_high_clk)
   );
 
   clock_gate u_sigma_gate (
     .clk         (gated_clk),
-    .enable      (!rst_n | ((xy_step | z_step) & !half)),
+    .rst_n       (rst_n),
+    .enable      ((xy_step | z_step) & !half),
     .test_enable (test_mode),
     .gated_clk   (sigma_clk)
   );
@@ -652,7 +661,8 @@ module cfo (
 
   clock_gate u_phi_gate (
     .clk         (gated_clk),
-    .enable      (!rst_n | (state == SLOT)),
+    .rst_n       (rst_n),
+    .enable      (state == SLOT),
     .test_enable (test_mode),
     .gated_clk   (phi_clk)
   );
@@ -673,7 +683,8 @@ module cfo (
 
   clock_gate u_phi_out_gate (
     .clk         (gated_clk),
-    .enable      (!rst_n | ((state == OUTPUT) & !job_theta)),
+    .rst_n       (rst_n),
+    .enable      ((state == OUTPUT) & !job_theta),
     .test_enable (test_mode),
     .gated_clk   (phi_out_clk)
   );

@@ -41,7 +41,8 @@ module chest (
 
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (!rst_n | zs_valid | sym_begin | w_take | phi_rot_valid | norm_take | unit_busy),
+    .rst_n       (rst_n),
+    .enable      (zs_valid | sym_begin | w_take | phi_rot_valid | norm_take | unit_busy),
     .test_enable (test_mode),
     .gated_clk   (gated_clk)
   );
@@ -102,7 +103,8 @@ module chest (
 
   clock_gate u_element_gate (
     .clk         (gated_clk),
-    .enable      (!rst_n | zs_valid),
+    .rst_n       (rst_n),
+    .enable      (zs_valid),
     .test_enable (test_mode),
     .gated_clk   (element_clk)
   );
@@ -214,14 +216,16 @@ module chest (
 
   clock_gate u_hold_gate (
     .clk         (gated_clk),
-    .enable      (!rst_n | dmrs_return[2] | engine_return[2]),
+    .rst_n       (rst_n),
+    .enable      (dmrs_return[2] | engine_return[2]),
     .test_enable (test_mode),
     .gated_clk   (hold_clk)
   );
 
   clock_gate u_fetch_gate (
     .clk         (gated_clk),
-    .enable      (!rst_n | fetch_return[2]),
+    .rst_n       (rst_n),
+    .enable      (fetch_return[2]),
     .test_enable (test_mode),
     .gated_clk   (fetch_clk)
   );
@@ -369,7 +373,8 @@ module chest (
 
   clock_gate u_b_booth_gate (
     .clk         (gated_clk),
-    .enable      (!rst_n | dmrs_return[2] | corr_stage[1] | (engine_active & (tick[0] | tick[2]))),
+    .rst_n       (rst_n),
+    .enable      (dmrs_return[2] | corr_stage[1] | (engine_active & (tick[0] | tick[2]))),
     .test_enable (test_mode),
     .gated_clk   (b_booth_clk)
   );
@@ -501,21 +506,24 @@ module chest (
 
     clock_gate u_low_gate (
       .clk         (gated_clk),
-      .enable      (!rst_n | acc_add[part] | (norm_shift != 2'd0)),
+      .rst_n       (rst_n),
+      .enable      (acc_add[part] | (norm_shift != 2'd0)),
       .test_enable (test_mode),
       .gated_clk   (low_clk)
     );
 
     clock_gate u_middle_gate (
       .clk         (gated_clk),
-      .enable      (!rst_n | add_stage[1] | (norm_shift != 2'd0)),
+      .rst_n       (rst_n),
+      .enable      (add_stage[1] | (norm_shift != 2'd0)),
       .test_enable (test_mode),
       .gated_clk   (middle_clk)
     );
 
     clock_gate u_high_gate (
       .clk         (gated_clk),
-      .enable      (!rst_n | add_stage[2] | (norm_shift != 2'd0)),
+      .rst_n       (rst_n),
+      .enable      (add_stage[2] | (norm_shift != 2'd0)),
       .test_enable (test_mode),
       .gated_clk   (high_clk)
     );
@@ -657,7 +665,8 @@ module chest (
   for (genvar k = 0; k < 5; k++) begin : g_tick_gate
     clock_gate u_tick_gate (
       .clk         (gated_clk),
-      .enable      (!rst_n | (engine_active & tick[k])),
+      .rst_n       (rst_n),
+      .enable      (engine_active & tick[k]),
       .test_enable (test_mode),
       .gated_clk   (tick_clk[k])
     );
@@ -665,35 +674,40 @@ module chest (
 
   clock_gate u_tick_14_gate (
     .clk         (gated_clk),
-    .enable      (!rst_n | (engine_active & (tick[1] | tick[4]))),
+    .rst_n       (rst_n),
+    .enable      (engine_active & (tick[1] | tick[4])),
     .test_enable (test_mode),
     .gated_clk   (tick_14_clk)
   );
 
   clock_gate u_tick_20_gate (
     .clk         (gated_clk),
-    .enable      (!rst_n | (engine_active & (tick[2] | tick[0]))),
+    .rst_n       (rst_n),
+    .enable      (engine_active & (tick[2] | tick[0])),
     .test_enable (test_mode),
     .gated_clk   (tick_20_clk)
   );
 
   clock_gate u_tick_31_gate (
     .clk         (gated_clk),
-    .enable      (!rst_n | (engine_active & (tick[3] | tick[1]))),
+    .rst_n       (rst_n),
+    .enable      (engine_active & (tick[3] | tick[1])),
     .test_enable (test_mode),
     .gated_clk   (tick_31_clk)
   );
 
   clock_gate u_tick_42_gate (
     .clk         (gated_clk),
-    .enable      (!rst_n | (engine_active & (tick[4] | tick[2]))),
+    .rst_n       (rst_n),
+    .enable      (engine_active & (tick[4] | tick[2])),
     .test_enable (test_mode),
     .gated_clk   (tick_42_clk)
   );
 
   clock_gate u_divide_gate (
     .clk         (gated_clk),
-    .enable      (!rst_n | engine_active),
+    .rst_n       (rst_n),
+    .enable      (engine_active),
     .test_enable (test_mode),
     .gated_clk   (divide_clk)
   );
@@ -829,42 +843,48 @@ module chest (
 
   clock_gate u_comb_i_gate (
     .clk         (gated_clk),
-    .enable      (!rst_n | (engine_active & !tick_b & tick[3])),
+    .rst_n       (rst_n),
+    .enable      (engine_active & !tick_b & tick[3]),
     .test_enable (test_mode),
     .gated_clk   (comb_i_clk)
   );
 
   clock_gate u_comb_q_gate (
     .clk         (gated_clk),
-    .enable      (!rst_n | (engine_active & !tick_b & tick[4])),
+    .rst_n       (rst_n),
+    .enable      (engine_active & !tick_b & tick[4]),
     .test_enable (test_mode),
     .gated_clk   (comb_q_clk)
   );
 
   clock_gate u_entry_i_gate (
     .clk         (gated_clk),
-    .enable      (!rst_n | emit_i_first | emit_i_second),
+    .rst_n       (rst_n),
+    .enable      (emit_i_first | emit_i_second),
     .test_enable (test_mode),
     .gated_clk   (entry_i_clk)
   );
 
   clock_gate u_entry_q_gate (
     .clk         (gated_clk),
-    .enable      (!rst_n | emit_q_first | emit_q_second),
+    .rst_n       (rst_n),
+    .enable      (emit_q_first | emit_q_second),
     .test_enable (test_mode),
     .gated_clk   (entry_q_clk)
   );
 
   clock_gate u_previous_i_gate (
     .clk         (gated_clk),
-    .enable      (!rst_n | emit_i_first),
+    .rst_n       (rst_n),
+    .enable      (emit_i_first),
     .test_enable (test_mode),
     .gated_clk   (previous_i_clk)
   );
 
   clock_gate u_previous_q_gate (
     .clk         (gated_clk),
-    .enable      (!rst_n | emit_q_first),
+    .rst_n       (rst_n),
+    .enable      (emit_q_first),
     .test_enable (test_mode),
     .gated_clk   (previous_q_clk)
   );
@@ -1230,7 +1250,8 @@ module chest (
 
     clock_gate u_address_gate (
       .clk         (gated_clk),
-      .enable      (!rst_n | address_load[k]),
+      .rst_n       (rst_n),
+      .enable      (address_load[k]),
       .test_enable (test_mode),
       .gated_clk   (address_clk)
     );
@@ -1259,7 +1280,8 @@ module chest (
 
     clock_gate u_wdata_gate (
       .clk         (gated_clk),
-      .enable      (!rst_n | z1_write | merge_write | field_weight),
+      .rst_n       (rst_n),
+      .enable      (z1_write | merge_write | field_weight),
       .test_enable (test_mode),
       .gated_clk   (field_clk)
     );

@@ -78,10 +78,11 @@ module despread #(
   logic [15:0] z_part;
   logic [15:0] zi_hold;
 
-  assign clock_enable = !rst_n | el_valid | busy | zs_valid;
+  assign clock_enable = el_valid | busy | zs_valid;
 
   clock_gate u_clock_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (clock_enable),
     .test_enable (test_mode),
     .gated_clk   (gated_clk)

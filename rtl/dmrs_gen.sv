@@ -79,10 +79,11 @@ module dmrs_gen (
 
   logic [4:0]  outstanding;
 
-  assign clock_enable = !rst_n | el_valid | busy;
+  assign clock_enable = el_valid | busy;
 
   clock_gate u_clock_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (clock_enable),
     .test_enable (test_mode),
     .gated_clk   (gated_clk)

@@ -50,11 +50,12 @@ module emis_acc (
   logic [127:0] mem_wdata;
   logic [127:0] mem_rdata;
 
-  assign clock_enable = !rst_n | em_valid | sum_busy | (east_valid != 2'b00) | store_busy
+  assign clock_enable = em_valid | sum_busy | (east_valid != 2'b00) | store_busy
                         | emis_rd_valid;
 
   clock_gate u_clock_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (clock_enable),
     .test_enable (test_mode),
     .gated_clk   (gated_clk)

@@ -58,7 +58,8 @@ module eq (
 
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (!rst_n | ds_valid | theta_rot_valid | unit_busy),
+    .rst_n       (rst_n),
+    .enable      (ds_valid | theta_rot_valid | unit_busy),
     .test_enable (test_mode),
     .gated_clk   (gated_clk)
   );
@@ -120,7 +121,8 @@ module eq (
 
   clock_gate u_config_gate (
     .clk         (gated_clk),
-    .enable      (!rst_n | (take & ds_first)),
+    .rst_n       (rst_n),
+    .enable      (take & ds_first),
     .test_enable (test_mode),
     .gated_clk   (config_clk)
   );
@@ -155,7 +157,8 @@ module eq (
 
   clock_gate u_rotation_gate (
     .clk         (gated_clk),
-    .enable      (!rst_n | theta_rot_valid),
+    .rst_n       (rst_n),
+    .enable      (theta_rot_valid),
     .test_enable (test_mode),
     .gated_clk   (rotation_clk)
   );
@@ -335,7 +338,8 @@ module eq (
 
     clock_gate u_entry_gate (
       .clk         (gated_clk),
-      .enable      (!rst_n | (push & (queue_write == 4'(entry)))),
+      .rst_n       (rst_n),
+      .enable      (push & (queue_write == 4'(entry))),
       .test_enable (test_mode),
       .gated_clk   (entry_clk)
     );
@@ -395,7 +399,8 @@ module eq (
 
   clock_gate u_output_gate (
     .clk         (gated_clk),
-    .enable      (!rst_n | pop),
+    .rst_n       (rst_n),
+    .enable      (pop),
     .test_enable (test_mode),
     .gated_clk   (output_clk)
   );

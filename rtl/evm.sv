@@ -129,7 +129,8 @@ module evm (
   // clock gate
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (!rst_n | take | (|valid) | finish | flush | result_taken | (out_ready == closing)),
+    .rst_n       (rst_n),
+    .enable      (take | (|valid) | finish | flush | result_taken | (out_ready == closing)),
     .test_enable (test_mode),
     .gated_clk   (gated_clk)
   );

@@ -83,7 +83,8 @@ module idft #(
   // clock gate, kept running through reset
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (busy | load_start | load_valid | !rst_n),
+    .rst_n       (rst_n),
+    .enable      (busy | load_start | load_valid),
     .test_enable (test_mode),
     .gated_clk   (gated_clk)
   );
