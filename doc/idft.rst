@@ -403,8 +403,9 @@ loading, the symbols in both buffers and the result that is unloading, and
 the next symbol starts in buffer 0. ``load_ready`` and ``out_valid`` are low
 while ``rst_n`` is low. The memories keep their contents, which no later
 symbol reads before writing. The clock gate's enable is ``busy``,
-``load_start``, ``load_valid`` or a low ``rst_n``, so the unit's clock runs
-through a reset and from the first cycle of a load.
+``load_start`` or ``load_valid``, and the gate is also open while ``rst_n`` is
+low (from the second cycle of a reset), so the unit's clock runs through a
+reset and from the first cycle of a load.
 
 Implementation
 --------------

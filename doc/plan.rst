@@ -484,9 +484,30 @@ corner. The insertion delay is expected at about 300 ps at SS (estimate).
 
 Clock gates are ``ICGx1`` cells behind the ``clock_gate`` wrapper, with
 ``test_mode`` on the test enable. Each unit has its own gate, closed while the
-unit is idle. Every gate's enable includes its domain's synchronized reset,
-so every gated unit is clocked while reset is asserted. The port-facing units
-(``cap_if``, ``res_if``, ``rp_if``) and ``regs`` and ``seq`` are not gated.
+unit is idle. The port-facing units (``cap_if``, ``res_if``, ``rp_if``) and
+``regs`` and ``seq`` are not gated.
+
+Every gate is also held open while its domain's synchronized reset is
+asserted, so every gated unit is clocked during a reset. The wrapper takes the
+reset through a flop of its own on the gate's input clock and ORs its copy
+into the cell's enable. The reset fans out to every control flop of the core,
+and its buffer tree would otherwise lie in the gating check, which starts from
+the gate's early clock.
+
+The copy lags the reset by one cycle at both ends. A gate on ``clk_core``
+opens from the second cycle of a reset, and a gate whose clock comes from
+another gate opens from the third. With the reset held for four cycles, the
+control flops of a nested unit still see it on two clock edges, and one edge
+is enough because each of them takes the reset directly. When the reset ends,
+each gate passes one more edge with the reset already released. The registers
+that move on that edge are the element index in ``chest``, the slot and lane
+phases of the IDFT, its twiddle request, the ready flag of its digit tables and
+its write step. Each of them is reloaded before it is next used or takes a
+value that it can also hold when the unit is idle. The write step is the
+exception. Until the first transform after power-up its latency is unknown, so
+it can take an unknown step and write one stray word into a bank at the next
+IDFT clock edge. Both buffers are empty after a reset and no symbol reads a
+word before writing it, so the stray word is never read.
 
 ``clk_reg`` enters on the south edge beside ``clk_core`` and runs north to a
 small tree at the north end of the lanes region, which clocks the
