@@ -238,3 +238,4 @@ report_checks -path_delay max -group_path_count 10 -fields {fanout} -format full
   > $reports/cts_tree_setup.txt
 report_check_types -max_slew -violators > $reports/cts_tree_slew.txt
 write_db $build/4_1_tree.odb
+write_verilog $build/4_1_tree.v
