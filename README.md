@@ -8,71 +8,87 @@ points, up to 3,240, four lanes), and reports EVM per symbol and per slot
 with the in-band emission of every resource block. It is hardened as one flat
 block in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with 21 SRAMs.
 
-![Placed layout, run r04 (RTL 3cddb77): macros grey, cells coloured by unit](runs/place.png)
+![Placed layout, run r05 (RTL a3e0e95): macros grey, cells coloured by unit](runs/place.png)
 
 The specification is in `doc/`: `doc/plan.rst` (design, floorplan, clocking,
-budgets), `doc/interface.rst` (ports, registers, records, resets),
+budgets, revisions), `doc/interface.rst` (ports, registers, records, resets),
 `doc/datapath.rst` (bit-exact arithmetic), `doc/idft.rst` (bank mapping and
 pass schedule), `doc/model.rst` (reference model), `doc/design_review.rst`
-and `doc/integration.rst`.
+(both reviews of the plan) and `doc/integration.rst`.
 
 ## State
 
-Revision A is in its first implementation pass. The RTL of every unit, the
-bit-exact model, the top-level testbench and the flow through placement
-exist; the design is not signed off. Each figure below names the run or
-commit it comes from.
+Revision A is in its first implementation pass, and is not signed off. The RTL
+is not frozen. The flow runs from synthesis through the clock tree and its
+repair; global and detailed routing, fill, the stream and the hand-off views
+are scripted (`make route finish gds views`, `make signoff`) but have not run,
+because no run has yet reached a clock tree whose timing is near its target.
+Each figure below names the run or commit it comes from.
 
 | Target (the specification's) | Required | Measured | Source |
 |---|---|---|---|
 | Full-band symbol (M = 3,240) at 4 lanes | at most 6,000 cycles | 5,767 cycles | `signoff run --only bench`, run `test=workload,case=workload` |
 | Full-band symbol within the 120 kHz symbol | at most 8,900 cycles | 5,767 cycles | same run |
-| Bench runs bit-exact against the model | 12 runs pass | 12 of 12 pass, 43 s in all | `signoff run --only lock,design,bench` |
-| Core clock at SS, placed, ideal clock | WNS no worse than -50 ps | -46.5 ps in run r04; -72.8 ps in the CI flow of commit `67c05c1` (same RTL, later floorplan scripts) | `runs/runs.md`, `runs/r04_staged_idft.rst` |
-| Hold at FF, placed, ideal clock | repairable | -17.9 ps, 287 register-to-SRAM endpoints, before the clock tree | run r04 |
+| Bench runs bit-exact against the model | every run passes | 12 runs of `design.json` and 3 directed runs pass | `signoff run --only lock,design,bench,coverage,mutants`, commit 9b82017 |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.3% of branches | same run |
+| Mutants | 26 of 30, 14 of 20 in control | 90% and 75%, eight survivors (below) | same run |
+| Core clock at SS, placed, ideal clock | WNS no worse than -50 ps | -77.6 ps (r05); -46.5 ps in r04 | `runs/r05_first_clock_tree.rst` |
+| Core clock at SS after the clock tree | no negative slack at sign-off | -165 ps after 400 iterations of repair, 1,078 endpoints (r05) | same |
+| Hold after the clock tree | no negative slack at sign-off | 5,898 endpoints, worst -158 ps before hold repair (r05) | same |
+| SRAM clock lead over the mean register arrival | at least 40 ps, banks within 30 ps | 54 to 110 ps at SS; IDFT banks spread 54.8 ps (r05); FF and TT not run | same |
 | Setup / hold uncertainty | 30 / 8 ps | in the SDC of both modes | `constraints/` |
-| SLVT share | at most 32% of cells | 2.7% | run r04 |
-| Starting utilization | 46% | 46.0% at floorplan, 47.7% placed | run r04 |
-| Cells | about 50,000 | 107,364 at synthesis (run r04, RTL `1a55ba7`) | `runs/synth_cells.txt` |
-| Signals on M1 to M7, M8 and M9 for power | | set in the flow; not routed yet | `flow/` |
-| Static IR drop per rail | at most 3% | not run | |
+| SLVT share | at most 32% of cells | 2.4% (r05 placement) | `runs/r05_first_clock_tree.rst` |
+| Starting utilization | 46% | 46.0% at floorplan, 47.7% placed (r05) | same |
+| Cells | about 50,000 | 108,981 at synthesis (r05, RTL a3e0e95); 107,891 at a later RTL | `runs/synth_cells.txt` |
+| Scan | 16 chains within one flop, lockup latch into `clk_core` | 16 chains of 1,007 and 1,008, `scan_lockup_15` (r05); shift simulation passed on the trial netlist of r04's placement | `reports/scan_chains.txt`, `scripts/scan_shift.sh` |
+| Crossings and structure | sign-off checks pass | pass on r05's clock-tree database | `signoff run --only crossings,structure` |
+| Signals on M1 to M7, M8 and M9 for power | | routing scripted on M2 to M7; not routed | `flow/` |
+| Static IR drop per rail | at most 3% | not run; feed points at the plan's bumps are in `signoff/evm_slice.bumps.toml` | |
 | Cells added or moved per ECO | at most 400 | not run | |
 
 ### Open
 
-- **Size.** The first synthesis of the full RTL gave 241,066 cells, of which
-  the IDFT was 149,939; the IDFT lanes, front end B and synthesis-inferred
-  clock gating then brought it to 104,192 (run r02), and the IDFT has since
-  been cut further (57,206 cells alone, without clock gating, by its own
-  count); run r04's synthesis of the current RTL gives 107,364 cells, of
-  which the IDFT is 53,834. The plan's 50,000 rested on estimates of 5,000 cells a lane and
-  12,000 for the channel estimate, equalizer and frequency error, which the
-  function at 1.0 GHz does not fit (see `doc/idft.rst` and
-  `runs/synth_cells.txt`). `LANES` is 4, the smallest value allowed, and the
-  planned size is being corrected rather than the function, as the plan
-  allows. A new synthesis and placement of the current RTL is the next run.
-- **Timing.** Run r04 places within the 5% target at SS (-46.5 ps, 389
-  failing endpoints, all in the IDFT lanes and sequencer but `cap_tready`),
-  but the same RTL with the later floorplan scripts read -72.8 ps in the CI
-  flow, so the margin is not yet held. The limiting paths are the lanes'
-  operand and butterfly selects (one control bit fanning out to about 30
-  adder selects), the sequencer's step adders, and `cap_tready`, which is
-  `ready & rst_n` and so -40.6 ps behind the core reset's buffer tree.
-- **Not yet built:** scan stitching, clock tree, routing, GDS, the hand-off
-  views, and the project's own clock, scan-shift, IR-drop and ECO scripts.
-  Coverage is not yet in CI, and the RTL is not frozen.
-- **Surviving mutants.** The mutants check passes its bars (2 of 2 items,
-  463 s on 8 threads, commit `3cddb77`), with eight survivors that still need
-  a better test: a reset constant of `u_dmrs_gen.outstanding`, the reset of
+- **Clock tree and timing.** In r05 the tree builder balanced the gated
+  branches with chains of delay buffers and left a mean register arrival of
+  597 ps, with leaf nets from 522 to 690 ps. The unit clock gates are clocked
+  250 to 470 ps before their registers, and their enables took the
+  synchronized reset through its whole buffer tree, so the gating checks
+  missed by up to 364 ps; the gates now take the reset through a flop of their
+  own (commit 1f39eab), not yet placed. Hold misses at 5,898 endpoints come
+  from the skew between branches and the 5% derate on some 600 ps of tree;
+  padding the early leaves made hold worse (r05 record). The next step is a
+  shallower tree (fewer levels of gating), then bounded hold repair, then
+  routing.
+- **Placed timing.** The IDFT lanes' constant multiplier and operand selects
+  miss by up to 78 ps at placement (r05). The constant's Booth recoding is now
+  registered with the plan (commit aac7a5b), which a lane-only synthesis could
+  not show as a gain; the output-sum select is next.
+- **Size.** 108,981 cells at synthesis against the planned 50,000 (the IDFT
+  53,450 of them, `LANES` = 4, the smallest value allowed). The sign-off limit
+  is 100,000 cells as placed. The plan's 50,000 rested on estimates of 5,000
+  cells a lane and 12,000 for the channel estimate, equalizer and frequency
+  error, which the function at 1.0 GHz does not fit; the planned size is being
+  corrected rather than the function. `scripts/layout_report.py` reports the
+  miss.
+- **Not yet run:** global and detailed routing, fill, GDS, the hand-off views,
+  the clock report at each corner, the static IR drop, power, DRC and LVS, and
+  a whole `signoff run`. RTL freeze is not declared.
+- **Surviving mutants.** Eight survivors still need a better test: a reset
+  constant of `u_dmrs_gen.outstanding`, the reset of
   `u_idft.u_unload.read_valid`, a decision-boundary constant bit in
   `u_evm.u_decide`, `out_last` stuck at 1 into `u_evm.sr_tag`, the start
   condition of `u_idft.u_sequencer.usize`, `zs_start_early` into
   `u_seq.ctx_carrier_rb`, a term of `u_emis_acc.u_store.busy`, and
   `u_cfo.norm_take`'s idle condition.
+- **Known weaknesses.** The emission-table run of the second review stalls the
+  capture inside the next slot, so the wait for the table of two slots before
+  is not exercised by it. After a core reset the IDFT sequencer's write
+  latency is unknown until the first transform, so one stray write can reach
+  an empty IDFT bank; every word is written before it is read.
 - **Tool finding.** Yosys's Verilog for a variable part-select write in
   `chest` read back wrongly under Verilator (zeros in the written lanes), so
   every bench run failed on the RTL as Yosys reads it, which is the first
-  step of the mutants check. The RTL now writes named lanes instead.
+  step of the mutants check. The RTL writes named lanes instead.
 
 ## Tools
 
@@ -83,17 +99,22 @@ platform is read from `$FLOW_HOME`.
 
 ## Build and test
 
-- `make synth floorplan place` runs the flow into `build/evm_slice/`
-  (`NUM_CORES`, default 8); `make check-floorplan` holds the placed design to
-  the floorplan and scan targets.
+- `make synth floorplan place tree cts grt route finish gds` runs the flow
+  stage by stage into `build/evm_slice/` (`NUM_CORES`, default 8); each stage
+  runs again only when the content of its inputs changes. `make` builds the
+  hand-off views (`views`: SPEF, Liberty at SS, TT and FF one corner a
+  session, LEF abstract, netlist, SDC and GDS), and `make signoff` runs
+  `signoff run` in full with the project's own checks (scan shift, four-state
+  reset, clock report at each corner, layout report).
+- `make check-floorplan` holds the placed design to the floorplan and scan
+  targets.
 - `python3 model/make_cases.py` regenerates the test cases in
   `tests/cases/` from the model.
 - The test command is `scripts/check.sh`, which CI runs through `.ci/run`:
-  the lock, the model checks, every unit testbench, `signoff run --only
-  lock,design,bench,mutants`, the four-state reset simulation
-  (`tb/reset_4state/run.sh`, Icarus), the flow through placement, the
-  floorplan check (and its failure on a mis-oriented macro), and `signoff run
-  --early` on the placed database. It ends in a line `N passed, N failed`. A
-  run from a clean clone of commit `67c05c1` passed all twelve steps of that
-  commit in about 56 minutes; the flow through placement is most of it (about
-  38 minutes on 8 threads), well over the 20 minutes aimed at.
+  the lock, the model checks, every unit testbench, the four-state reset
+  simulation (`tb/reset_4state/run.sh`, Icarus), `signoff run --only
+  lock,design,bench,coverage,mutants`, the flow through placement, the
+  floorplan check and its failure on a mis-oriented macro, the clock tree
+  stage, the scan shift simulation of its netlist and its failure on a broken
+  chain, and `signoff run --early` on the placed database. It ends in a line
+  `N passed, N failed`.
