@@ -26,7 +26,9 @@ set ::clock_tree_built 1
 read_sdc constraints/evm_slice_func.sdc
 set_propagated_clock [all_clocks]
 if {$::env(CLOCK_SPEF) eq "estimate"} {
+  # as the flow estimates the tree, on M5
   source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 } else {
   read_spef $::env(CLOCK_SPEF)
@@ -79,14 +81,17 @@ foreach clock {clk_core clk_reg} {
 set port_inputs [get_ports {cap_* res_tready rp_req rp_we rp_addr* rp_wdata*}]
 set port_outputs [get_ports {cap_tready res_tdata* res_tvalid res_tlast res_tuser* rp_rdata* rp_ack rp_irq}]
 set port_registers {}
-foreach pin [all_fanout -from $port_inputs -endpoints_only -flat] {
-  lappend port_registers [[sta::sta_to_db_pin $pin] getInst]
-}
-foreach pin [all_fanin -to $port_outputs -startpoints_only -flat] {
-  if {[get_property $pin is_port]} {
-    continue
+foreach path_end [find_timing_paths -from $port_inputs -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set pin [get_property $path_end endpoint]
+  if {![get_property $pin is_port]} {
+    lappend port_registers [[sta::sta_to_db_pin $pin] getInst]
   }
-  lappend port_registers [[sta::sta_to_db_pin $pin] getInst]
+}
+foreach path_end [find_timing_paths -to $port_outputs -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [get_property $path_end startpoint]
+  if {![get_property $pin is_port]} {
+    lappend port_registers [[sta::sta_to_db_pin $pin] getInst]
+  }
 }
 foreach clock {clk_core clk_reg} {
   set late {}
