@@ -136,6 +136,13 @@ def case_list():
         SlotSpec(275, 230, 4, 1, comb=1, positions=(5, 13), groups=((0, 0), (2, 0)), seed=1102, **hopping),
         SlotSpec(275, 190, 4, 3, positions=(4,), groups=((2, 0), (3, 0)), seed=1103, **hopping),
     ]
+
+    # a noisy 256QAM slot whose seed puts two equalized points at Q = -627, one above the decision
+    # threshold -2D = -628, so that a threshold off by one changes the error sums
+    cases["decision_edge"] = [
+        SlotSpec(106, 3, 100, 3, l1=2, l2=11, positions=(4, 6, 9, 13), groups=((9, 1), (21, 0)),
+                 beta=SQRT2, taps=FR1_TAPS, cfo_ppm=0.05, snr_db=20.0, seed=1204, **fr1),
+    ]
     return cases
 
 

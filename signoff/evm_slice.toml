@@ -79,6 +79,7 @@ plusargs = [
   "+test=arming +case=half_set",
   "+test=table_stall +case=emission_stall",
   "+test=table_swap +case=hopping_short",
+  "+test=case +case=decision_edge",
 ]
 
 # crossings between clk_reg and clk_core, all in the register port, and the reset pins
