@@ -143,6 +143,13 @@ def case_list():
         SlotSpec(106, 3, 100, 3, l1=2, l2=11, positions=(4, 6, 9, 13), groups=((9, 1), (21, 0)),
                  beta=SQRT2, taps=FR1_TAPS, cfo_ppm=0.05, snr_db=20.0, seed=1204, **fr1),
     ]
+
+    # three identical clean slots that fill the carrier, so every slot measures the same phi. The
+    # rotation of each later slot's first data symbol starts from the phi of the slot before, which
+    # is the same here, and the slot's own correlation arrives while it runs and must wait for it
+    repeat = dict(l1=2, l2=11, comb=1, positions=(3, 6), groups=((0, 0), (0, 0)), taps=FR1_TAPS,
+                  cfo_ppm=0.05, seed=1501, **fr1)
+    cases["phi_repeat"] = [SlotSpec(4, 0, 4, 1, **repeat) for _ in range(3)]
     return cases
 
 

@@ -80,6 +80,7 @@ plusargs = [
   "+test=table_stall +case=emission_stall",
   "+test=table_swap +case=hopping_short",
   "+test=case +case=decision_edge",
+  "+test=case +case=phi_repeat",
 ]
 
 # crossings between clk_reg and clk_core, all in the register port, and the reset pins
