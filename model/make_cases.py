@@ -144,6 +144,16 @@ def case_list():
                  beta=SQRT2, taps=FR1_TAPS, cfo_ppm=0.05, snr_db=20.0, seed=1204, **fr1),
     ]
 
+    # the allocation fills the carrier, so the first data subcarrier follows the last DMRS element
+    # by one or two subcarriers and reaches the equalizer before the despreader has finished. The
+    # first data symbol must still be rotated by its own slot's phi, not by the phi of the slot before
+    full = dict(l1=2, l2=11, taps=FR1_TAPS, cfo_ppm=0.05, snr_db=30.0, **fr1)
+    cases["full_carrier"] = [
+        SlotSpec(4, 0, 4, 1, comb=1, positions=(3,), groups=((0, 0), (0, 0)), seed=1401, **full),
+        SlotSpec(4, 0, 4, 1, comb=1, positions=(4, 5), groups=((0, 0), (0, 0)), seed=1402, **full),
+        SlotSpec(4, 0, 4, 1, comb=0, positions=(0, 13), groups=((0, 0), (0, 0)), seed=1403, **full),
+    ]
+
     # three identical clean slots that fill the carrier, so every slot measures the same phi. The
     # rotation of each later slot's first data symbol starts from the phi of the slot before, which
     # is the same here, and the slot's own correlation arrives while it runs and must wait for it

@@ -81,6 +81,7 @@ plusargs = [
   "+test=table_swap +case=hopping_short",
   "+test=case +case=decision_edge",
   "+test=case +case=phi_repeat",
+  "+test=case +case=full_carrier",
 ]
 
 # crossings between clk_reg and clk_core, all in the register port, and the reset pins
