@@ -101,12 +101,31 @@ endpoints (3,873 scan inputs, 1,874 data inputs, the rest SRAM inputs), worst
 registers at 445 ps) and captured at a late one (``u_seq`` context at 653 ps),
 with 5% derate on both sides of some 600 ps of tree.
 
-An experiment delayed every leaf net earlier than the 90th percentile of the
+With hold repair run to its end, the repaired tree stage closed at::
+
+    setup_wns_ps -163.0
+    setup_tns_ps -52372.1
+    setup_violations 854
+    hold_wns_ps -38.3
+    hold_violations 193
+    cells 139114
+
+Hold repair inserted 15,210 buffers, which took the cells from about 121,000
+to 139,114 and the cell area from 17,523 to 19,158 um2.
+
+Two experiments on the tree, neither in the flow:
+
+- Moving each clock gate to the net of its parent branch whose estimated
+  arrival brings its registers nearest the median (171 gates moved, no cell
+  added) spread the register arrivals from 488-695 to 514-893 ps and raised
+  the failing hold endpoints to 8,338: the estimate of the wire to a distant
+  tap was too poor for a single pass.
+- An experiment delayed every leaf net earlier than the 90th percentile of the
 leaf arrivals with BUFx2 chains ahead of its driver: 2,363 buffers narrowed
 the leaf arrivals from 522-690 to 601-688 ps, and the failing setup endpoints
 fell from 1,079 to 967, but the failing hold endpoints rose from 5,898 to
 6,624, since the added buffers lengthen the clock paths that the derate acts
-on. It is not in the flow.
+on.
 
 What this run decided
 ---------------------

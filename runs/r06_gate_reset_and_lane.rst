@@ -1,0 +1,43 @@
+Run r06: clock gates with their own reset flop, and the lanes' registered Booth digits
+=====================================================================================
+
+RTL of commit 83dcb69, the flow of commit 4d1d886. Against r05 the RTL passes
+the core reset to each clock gate's wrapper, which registers it beside the gate
+(so the reset's buffer tree leaves the gating checks), and the IDFT lanes take
+the constant multiplier's Booth digits and operand select as registered copies
+for the real and imaginary rows, decoded a cycle ahead with the plan.
+
+Synthesis and placement
+-----------------------
+
+Synthesis gave 107,891 cells and 16,489 flops (1,090 fewer cells than r05).
+
+=================================  ============  ============
+Figure (SS setup, FF hold)         r05           r06
+=================================  ============  ============
+Setup WNS, ideal clocks            -77.6 ps      -34.3 ps
+Setup TNS                          -22.4 ns      -3.26 ns
+Failing setup endpoints            507           230
+Hold WNS at FF, ideal clocks       -17.9 ps      -17.7 ps
+Utilization                        47.7%         47.6%
+SLVT share                         2.4%          2.9%
+=================================  ============  ============
+
+Placed timing is inside the 5% target. What fails, by register group::
+
+    1    -34.3   cap_tready             (ready & rst_n behind the reset's buffers)
+    2    -32.8   u_idft.u_sequencer.theta
+    84   -31.1   u_idft lanes k, p, q, r
+    25   -30.8   u_idft lanes out_point (rounding)
+    106  -29.9   u_idft lanes operand_re/im
+    7    -21.1   u_idft.u_sequencer step, digit_step, read_step
+    3    -18.7   u_cap_if.ready, in_slot
+
+Clock tree
+----------
+
+The mean register arrival is 654.8 ps at SS. Before repair the worst setup
+paths are no longer gating checks but the lanes' constant multiplier, at
+-124 ps from ``cu_pick_re`` to ``p``, some 90 ps worse than at placement: the
+launching and capturing registers sit on different leaves of a tree about
+650 ps deep. 607 endpoints fail before repair, against 1,079 in r05.

@@ -8,7 +8,7 @@ points, up to 3,240, four lanes), and reports EVM per symbol and per slot
 with the in-band emission of every resource block. It is hardened as one flat
 block in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with 21 SRAMs.
 
-![Placed layout, run r05 (RTL a3e0e95): macros grey, cells coloured by unit](runs/place.png)
+![Placed layout, run r06 (RTL 83dcb69): macros grey, cells coloured by unit](runs/place.png)
 
 The specification is in `doc/`: `doc/plan.rst` (design, floorplan, clocking,
 budgets, revisions), `doc/interface.rst` (ports, registers, records, resets),
@@ -32,13 +32,13 @@ Each figure below names the run or commit it comes from.
 | Bench runs bit-exact against the model | every run passes | 12 runs of `design.json` and 3 directed runs pass | `signoff run --only lock,design,bench,coverage,mutants`, commit 9b82017 |
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.3% of branches | same run |
 | Mutants | 26 of 30, 14 of 20 in control | 90% and 75%, eight survivors (below) | same run |
-| Core clock at SS, placed, ideal clock | WNS no worse than -50 ps | -77.6 ps (r05); -46.5 ps in r04 | `runs/r05_first_clock_tree.rst` |
+| Core clock at SS, placed, ideal clock | WNS no worse than -50 ps | -34.3 ps, 230 endpoints (r06); -77.6 ps in r05 | `runs/r06_gate_reset_and_lane.rst` |
 | Core clock at SS after the clock tree | no negative slack at sign-off | -165 ps after 400 iterations of repair, 1,078 endpoints (r05) | same |
 | Hold after the clock tree | no negative slack at sign-off | 5,898 endpoints, worst -158 ps before hold repair (r05) | same |
 | SRAM clock lead over the mean register arrival | at least 40 ps, banks within 30 ps | 54 to 110 ps at SS; IDFT banks spread 54.8 ps (r05); FF and TT not run | same |
 | Setup / hold uncertainty | 30 / 8 ps | in the SDC of both modes | `constraints/` |
-| SLVT share | at most 32% of cells | 2.4% (r05 placement) | `runs/r05_first_clock_tree.rst` |
-| Starting utilization | 46% | 46.0% at floorplan, 47.7% placed (r05) | same |
+| SLVT share | at most 32% of cells | 2.9% (r06 placement) | `runs/r06_gate_reset_and_lane.rst` |
+| Starting utilization | 46% | 46.0% at floorplan, 47.6% placed (r06) | same |
 | Cells | about 50,000 | 108,981 at synthesis (r05, RTL a3e0e95); 107,891 at a later RTL | `runs/synth_cells.txt` |
 | Scan | 16 chains within one flop, lockup latch into `clk_core` | 16 chains of 1,007 and 1,008, `scan_lockup_15` (r05); shift simulation passed on the trial netlist of r04's placement | `reports/scan_chains.txt`, `scripts/scan_shift.sh` |
 | Crossings and structure | sign-off checks pass | pass on r05's clock-tree database | `signoff run --only crossings,structure` |
@@ -59,10 +59,11 @@ Each figure below names the run or commit it comes from.
   padding the early leaves made hold worse (r05 record). The next step is a
   shallower tree (fewer levels of gating), then bounded hold repair, then
   routing.
-- **Placed timing.** The IDFT lanes' constant multiplier and operand selects
-  miss by up to 78 ps at placement (r05). The constant's Booth recoding is now
-  registered with the plan (commit aac7a5b), which a lane-only synthesis could
-  not show as a gain; the output-sum select is next.
+- **Placed timing.** With the lanes' Booth digits and operand select
+  registered (commit aac7a5b), r06 places at -34.3 ps (230 endpoints), inside
+  the 5% target; `cap_tready` (`ready & rst_n`), the sequencer's `theta` and
+  the lanes remain the limiting paths. After the tree the lanes lose about
+  90 ps more to the skew between leaves.
 - **Size.** 108,981 cells at synthesis against the planned 50,000 (the IDFT
   53,450 of them, `LANES` = 4, the smallest value allowed). The sign-off limit
   is 100,000 cells as placed. The plan's 50,000 rested on estimates of 5,000
