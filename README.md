@@ -74,13 +74,18 @@ Each figure below names the run or commit it comes from.
 - **Not yet run:** global and detailed routing, fill, GDS, the hand-off views,
   the clock report at each corner, the static IR drop, power, DRC and LVS, and
   a whole `signoff run`. RTL freeze is not declared.
-- **Surviving mutants.** Eight survivors still need a better test: a reset
-  constant of `u_dmrs_gen.outstanding`, the reset of
-  `u_idft.u_unload.read_valid`, a decision-boundary constant bit in
-  `u_evm.u_decide`, `out_last` stuck at 1 into `u_evm.sr_tag`, the start
-  condition of `u_idft.u_sequencer.usize`, `zs_start_early` into
-  `u_seq.ctx_carrier_rb`, a term of `u_emis_acc.u_store.busy`, and
-  `u_cfo.norm_take`'s idle condition.
+- **Surviving mutants.** Two directed runs kill two of the eight survivors of
+  the earlier draw (`decision_edge`, points next to a 256QAM decision
+  threshold; `phi_repeat`, identical slots that fill a small carrier). The
+  draw moved with commit 1f39eab; its survivors are a reset constant of
+  `u_dmrs_gen.outstanding`, the reset of `u_idft.u_unload.read_valid`,
+  `out_last` stuck at 1 into `u_evm.sr_tag`, the start condition of
+  `u_idft.u_sequencer.usize`, `zs_start_early` into `u_seq.ctx_carrier_rb`,
+  a term of `u_emis_acc.u_store.busy`, and `rst_n_q` stuck at 1 in a clock
+  gate of `chest`'s weight addresses. Reading the RTL, none of these changes
+  what the ports see (they add idle clock edges, or change a register that is
+  reloaded before it is read); no proof of that has been run, so they stay
+  listed.
 - **Known weaknesses.** The emission-table run of the second review stalls the
   capture inside the next slot, so the wait for the table of two slots before
   is not exercised by it. After a core reset the IDFT sequencer's write
