@@ -41,3 +41,19 @@ paths are no longer gating checks but the lanes' constant multiplier, at
 -124 ps from ``cu_pick_re`` to ``p``, some 90 ps worse than at placement: the
 launching and capturing registers sit on different leaves of a tree about
 650 ps deep. 607 endpoints fail before repair, against 1,079 in r05.
+
+After 400 iterations of setup repair and hold repair to its end (it stopped
+with RSZ-0064, unable to repair every hold check within the margin), the tree
+stage closed at::
+
+    setup_wns_ps -100.1     (r05: -163.0)
+    setup_tns_ps -15321.0   (r05: -52372.1)
+    setup_violations 513    (r05: 854)
+    hold_wns_ps -92.1       (r05: -38.3)
+    hold_violations 948     (r05: 193)
+    cells 136632            (r05: 139114)
+
+Hold before repair missed at 7,413 endpoints (worst -181 ps, TNS -159 ns),
+more than in r05, with the deeper tree (655 against 597 ps). The skew between
+branches and the derate on a tree this deep remain the limit after placement;
+routing waits for a shallower tree.
