@@ -147,11 +147,12 @@ module cfo (
   end
 
   // requests: the rotation by -phi follows the angle of a slot with data symbols, and every data symbol's
-  // rotation waits for it. a data symbol may start before its slot's angle is known, so the previous
-  // slot's rotation is forgotten at the end of each DMRS
+  // rotation waits for it. a slot's first data symbol can start before that slot's DMRS has ended, so the
+  // rotation by -phi allows exactly as many symbol rotations as its slot has data symbols, and the next
+  // slot's first symbol waits for the next angle
   logic       theta_pending;
   logic       theta_start;
-  logic       phi_ready;
+  logic [3:0] symbols_left;
   logic       job_theta;
   logic [4:0] count;
   logic       half;
@@ -159,22 +160,22 @@ module cfo (
   logic       map_second;
   logic [3:0] theta_pos;
 
-  assign theta_start = (state == IDLE) & !norm_valid & theta_pending & phi_ready;
+  assign theta_start = (state == IDLE) & !norm_valid & theta_pending & (symbols_left != 4'd0);
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       theta_pending <= 1'b0;
-      phi_ready <= 1'b0;
+      symbols_left <= 4'd0;
     end else begin
       if (sym_begin) begin
         theta_pending <= 1'b1;
       end else if (theta_start) begin
         theta_pending <= 1'b0;
       end
-      if (dmrs_end) begin
-        phi_ready <= 1'b0;
-      end else if ((state == OUTPUT) & !job_theta) begin
-        phi_ready <= 1'b1;
+      if ((state == OUTPUT) & !job_theta) begin
+        symbols_left <= si_n_data;
+      end else if (theta_start) begin
+        symbols_left <= symbols_left - 4'd1;
       end
     end
   end
