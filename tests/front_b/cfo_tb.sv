@@ -115,6 +115,7 @@ module cfo_tb;
       phi_seen++;
     end
     if (theta_rot_valid) begin
+      check("theta rotation before its slot's phi", 64'(phi_seen), 64'd1);
       check("theta rotation", 64'({theta_sin, theta_cos}), 64'(expect_theta[theta_seen]));
       if (clock_count - mark < latency_theta) begin
         latency_theta = clock_count - mark;
@@ -168,6 +169,12 @@ module cfo_tb;
       phi_seen = 0;
       theta_seen = 0;
 
+      // a slot's first data symbol can reach cfo before its DMRS has ended
+      if (early == 2 && count > 0) begin
+        begin_symbol(positions[0]);
+        tick(index % 4);
+      end
+
       // the context goes with the last element of the second DMRS symbol
       zs_valid = 1'b1;
       zs_second = 1'b1;
@@ -192,7 +199,7 @@ module cfo_tb;
       norm_q = 'x;
 
       // a data symbol that starts before the phase is known waits for it
-      if (early != 0 && count > 0) begin
+      if (early == 1 && count > 0) begin
         begin_symbol(positions[0]);
       end
       // a slot without data symbols gets its slot information but no rotation

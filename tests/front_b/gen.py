@@ -153,15 +153,17 @@ def cfo_cases(rng):
         phi = nm.angle((ci, cq))
         rot = nm.sincos((-phi) & 0xFFFF)
         slot = rng.randint(0, 65535)
-        n_data = len(positions) + rng.randint(0, 3) if positions or index % 4 else 0
+        n_data = len(positions)
         carrier = rng.randint(1, 275)
         start = rng.randint(0, 511)
         number = rng.randint(0, 511)
-        early = index % 3 == 0
+        # the first data symbol starts after the rotation by -phi (0), after the correlation is taken (1)
+        # or before the DMRS ends (2)
+        early = index % 3
         norm = scaled((ci, cq))
         lines.append("%06x %06x %x %05x %04x %x %03x %03x %03x %d %d" % (
             norm[0] & ((1 << 21) - 1), norm[1] & ((1 << 21) - 1), l1, recip, slot, n_data,
-            carrier, start, number, len(positions), int(early)))
+            carrier, start, number, len(positions), early))
         lines.append("%04x %08x" % (phi & 0xFFFF, pack(rot)))
         for pos in positions:
             th = theta(phi, pos, l1, recip)

@@ -2,7 +2,7 @@
 set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-out=$root/build/front_b/bench
+out=${BENCH_OUT:-$root/build/front_b/bench}
 mkdir -p "$out"
 
 python3 "$here/gen.py" "$out/vectors"
