@@ -86,6 +86,12 @@ Each figure below names the run or commit it comes from.
   what the ports see (they add idle clock edges, or change a register that is
   reloaded before it is read); no proof of that has been run, so they stay
   listed.
+- **Fault found and fixed.** The directed run `full_carrier` (slots whose
+  allocation fills a 4 RB carrier) found that a slot's first data symbol
+  could be rotated by the previous slot's angle when it reached `cfo` before
+  the slot's last DMRS element. `cfo` now counts the symbols that each angle
+  serves (commit 1daf85c); the run and the unit bench's new orderings pass.
+  Runs r05 and r06 were made before this fix.
 - **Known weaknesses.** The emission-table run of the second review stalls the
   capture inside the next slot, so the wait for the table of two slots before
   is not exercised by it. After a core reset the IDFT sequencer's write
