@@ -57,3 +57,23 @@ Hold before repair missed at 7,413 endpoints (worst -181 ps, TNS -159 ns),
 more than in r05, with the deeper tree (655 against 597 ps). The skew between
 branches and the derate on a tree this deep remain the limit after placement;
 routing waits for a shallower tree.
+
+Global route
+------------
+
+Global routing on M2 to M7 (clocks on M4 to M7, 25% of every layer held back)
+needed extra iterations and then closed with no overflow::
+
+    Layer   Resource   Demand    Usage   Overflow
+    M2      1552906    399046    25.70%  0
+    M3      2039892    506035    24.81%  0
+    M4      1575075    180296    11.45%  0
+    M5      1702868    175102    10.28%  0
+    M6      1258755    171735    13.64%  0
+    M7      1272314     18714     1.47%  0
+    Total   9401810   1450928    15.43%  0
+    wirelength 1,044,611 um, 137,159 nets, 4 min 54 s
+
+With global-route parasitics the worst setup slack is -137.2 ps and the worst
+hold slack -89.8 ps, before the repair of that stage. Detailed routing was not
+started, since timing is not near its target.
