@@ -29,9 +29,9 @@ Each figure below names the run or commit it comes from.
 |---|---|---|---|
 | Full-band symbol (M = 3,240) at 4 lanes | at most 6,000 cycles | 5,767 cycles | `signoff run --only bench`, run `test=workload,case=workload` |
 | Full-band symbol within the 120 kHz symbol | at most 8,900 cycles | 5,767 cycles | same run |
-| Bench runs bit-exact against the model | every run passes | 12 runs of `design.json` and 3 directed runs pass | `signoff run --only lock,design,bench,coverage,mutants`, commit 9b82017 |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.3% of branches | same run |
-| Mutants | 26 of 30, 14 of 20 in control | 90% and 75%, eight survivors (below) | same run |
+| Bench runs bit-exact against the model | every run passes | 12 runs of `design.json` and 6 directed runs pass | `signoff run --only lock,design,bench,coverage,mutants`, commit a7c0ee9 |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.3% of branches (98.2% by the twelve runs alone) | same run |
+| Mutants | 26 of 30, 14 of 20 in control | 90% and 75% (86.7% and 75% by the twelve runs alone), eight survivors (below) | same run |
 | Core clock at SS, placed, ideal clock | WNS no worse than -50 ps | -34.3 ps, 230 endpoints (r06); -77.6 ps in r05 | `runs/r06_gate_reset_and_lane.rst` |
 | Core clock at SS after the clock tree | no negative slack at sign-off | -165 ps after 400 iterations of repair, 1,078 endpoints (r05) | same |
 | Hold after the clock tree | no negative slack at sign-off | 5,898 endpoints, worst -158 ps before hold repair (r05) | same |
@@ -74,18 +74,18 @@ Each figure below names the run or commit it comes from.
 - **Not yet run:** global and detailed routing, fill, GDS, the hand-off views,
   the clock report at each corner, the static IR drop, power, DRC and LVS, and
   a whole `signoff run`. RTL freeze is not declared.
-- **Surviving mutants.** Two directed runs kill two of the eight survivors of
-  the earlier draw (`decision_edge`, points next to a 256QAM decision
-  threshold; `phi_repeat`, identical slots that fill a small carrier). The
-  draw moved with commit 1f39eab; its survivors are a reset constant of
+- **Surviving mutants.** The directed run `decision_edge` (points next to a
+  256QAM decision threshold) kills one survivor of the earlier draw. Eight
+  survive the draw of commit a7c0ee9: a reset constant of
   `u_dmrs_gen.outstanding`, the reset of `u_idft.u_unload.read_valid`,
   `out_last` stuck at 1 into `u_evm.sr_tag`, the start condition of
   `u_idft.u_sequencer.usize`, `zs_start_early` into `u_seq.ctx_carrier_rb`,
-  a term of `u_emis_acc.u_store.busy`, and `rst_n_q` stuck at 1 in a clock
-  gate of `chest`'s weight addresses. Reading the RTL, none of these changes
-  what the ports see (they add idle clock edges, or change a register that is
-  reloaded before it is read); no proof of that has been run, so they stay
-  listed.
+  a term of `u_emis_acc.u_store.busy`, `rst_n_q` stuck at 1 in a clock gate
+  of `chest`'s weight addresses, and `u_cfo.norm_take`'s idle condition
+  (killed by `phi_repeat` only while the fault below was in the RTL). Reading
+  the RTL, none of these changes what the ports see (they add idle clock
+  edges, or change a register that is reloaded before it is read); no proof
+  of that has been run, so they stay listed.
 - **Fault found and fixed.** The directed run `full_carrier` (slots whose
   allocation fills a 4 RB carrier) found that a slot's first data symbol
   could be rotated by the previous slot's angle when it reached `cfo` before
