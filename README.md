@@ -19,10 +19,11 @@ pass schedule), `doc/model.rst` (reference model), `doc/design_review.rst`
 ## State
 
 Revision A is in its first implementation pass, and is not signed off. The RTL
-is not frozen. The flow runs from synthesis through the clock tree and its
-repair; global and detailed routing, fill, the stream and the hand-off views
-are scripted (`make route finish gds views`, `make signoff`) but have not run,
-because no run has yet reached a clock tree whose timing is near its target.
+is not frozen. The flow has run from synthesis through the clock tree, its
+repair and global routing (run r06, no overflow); detailed routing, fill, the
+stream and the hand-off views are scripted (`make route finish gds views`,
+`make signoff`) but have not run, because no run has yet reached a clock tree
+whose timing is near its target.
 Each figure below names the run or commit it comes from.
 
 | Target (the specification's) | Required | Measured | Source |
@@ -42,7 +43,7 @@ Each figure below names the run or commit it comes from.
 | Cells | about 50,000 | 108,981 at synthesis (r05, RTL a3e0e95); 107,891 at a later RTL | `runs/synth_cells.txt` |
 | Scan | 16 chains within one flop, lockup latch into `clk_core` | 16 chains of 1,007 and 1,008, `scan_lockup_15` (r05); shift simulation passed on the trial netlist of r04's placement | `reports/scan_chains.txt`, `scripts/scan_shift.sh` |
 | Crossings and structure | sign-off checks pass | pass on r05's clock-tree database | `signoff run --only crossings,structure` |
-| Signals on M1 to M7, M8 and M9 for power | | routing scripted on M2 to M7; not routed | `flow/` |
+| Signals on M1 to M7, M8 and M9 for power | | global route on M2 to M7 with no overflow, 15.4% of the resource (r06); not routed in detail | `runs/r06_gate_reset_and_lane.rst` |
 | Static IR drop per rail | at most 3% | not run; feed points at the plan's bumps are in `signoff/evm_slice.bumps.toml` | |
 | Cells added or moved per ECO | at most 400 | not run | |
 
@@ -130,3 +131,7 @@ platform is read from `$FLOW_HOME`.
   stage, the scan shift simulation of its netlist and its failure on a broken
   chain, and `signoff run --early` on the placed database. It ends in a line
   `N passed, N failed`.
+  A run of `.ci/run` from a clean clone of commit 82bf140 took 69 minutes
+  and passed 15 of its 16 steps; the sign-off function step failed on the
+  `full_carrier` run, whose fault is fixed in commit 1daf85c, and that step
+  passes on commit a7c0ee9.
