@@ -52,9 +52,11 @@ of the IDFT model. The order of the butterflies within a pass changes no
 value, so the bank schedule is left to the IDFT model. The model check shows
 that both give the same points at all 53 sizes.
 
-The model refuses two inputs that the slice cannot run as intended: a slot
-offered while ``ENABLE`` is 0, and a write that changes a phase table entry
-that the running slot reads.
+The model refuses a slot offered while ``ENABLE`` is 0. It arms each slot's
+set (``ARM``) just before the slot's first beat, and a slot start clears
+``ARM`` and sets ``SET_TAKEN``. The phase tables are copied at the slot start
+with the other slot registers, so a table written while a slot runs reaches
+only the slots after it.
 
 Stimulus
 --------
@@ -147,13 +149,12 @@ File           Line
                ``res_tdata`` in 127:0
 ============== ===============================================================
 
-The writes of slot s must be made after the first beat of slot s - 1 has been
-accepted, and must be complete before the first beat of slot s is offered.
+The writes of slot s are made after slot s - 1 has started, and ``ARM`` is
+written last.
 Slot 0 writes every slot register, its phase table entries, ``IRQ_ENABLE``
 and then ``CTRL.ENABLE``. Later slots write only the registers and table
-entries that change. Because the writes of slot s can land while slot s - 1
-still reads its DMRS, no case changes a table entry that the slot before it
-reads. Table slots and ZC slots alternate where their tables differ, and in
+entries that change. The writes of slot s can land while slot s - 1 still
+reads its DMRS (``hopping_short`` does so on purpose). Table slots and ZC slots alternate where their tables differ, and in
 ``edges_r3`` the M = 12 slots use group 18 with the port 1 cover, whose six
 entries are the first six of group 0 at M = 24.
 
@@ -230,6 +231,5 @@ Not modelled
 * Revision B, and revision C's mode bit. The pi/2-BPSK decision
   (``decide_pi2_bpsk``) is a function of its own that no slot of revision A
   calls.
-* A phase table written while a slot reads it. The model refuses the write.
 * On the signal side, the inter-carrier interference of a frequency error,
   phase noise, IQ imbalance, timing error and the front end's FFT.

@@ -492,17 +492,6 @@ class SliceModel:
         self.slots_completed += 1
         self.irq_status |= IRQ_SLOT_DONE
 
-    def table_in_use(self, address):
-        """True where the running slot reads this phase table entry."""
-        if self._slot is None:
-            return False
-        context = self._slot["context"]
-        for symbol in range(2):
-            entry = address - DMRS_TABLE[symbol]
-            if 0 <= entry < TABLE_ENTRIES:
-                return bool(context.dmrs[symbol]["table_mode"]) and entry < context.size // 2
-        return False
-
     def run(self, writes, beats):
         """Stream the beats, with the writes of slot s made just after slot s - 1 starts and ARM last."""
         pending = sorted(writes, key=lambda write: write[0])
@@ -511,10 +500,6 @@ class SliceModel:
         def apply(slot_index):
             while pending and pending[0][0] <= slot_index:
                 _, address, data = pending.pop(0)
-                changed = self.registers.get(address) != data & WRITE_MASK.get(address, 0)
-                if changed and self.table_in_use(address):
-                    raise ModelError("phase table entry 0x%04x is written while the running slot reads it"
-                                     % address)
                 self.write(address, data)
 
         apply(0)

@@ -180,21 +180,13 @@ def register_writes(stimuli):
     return writes
 
 
-class CopiedTablesModel(slice_model.SliceModel):
-    """The phase tables are copied at slot start with the other slot registers, so a write made
-    while a slot reads its tables is not refused."""
-
-    def table_in_use(self, address):
-        return False
-
-
 def build_case(specs):
     stimuli = [stimulus.make_slot(spec) for spec in specs]
     writes = register_writes(stimuli)
     beats = []
     for slot in stimuli:
         beats.extend(stimulus.slot_beats(slot.symbols))
-    model = CopiedTablesModel()
+    model = slice_model.SliceModel()
     results = model.run(writes, beats)
     if model.format_errors:
         raise slice_model.ModelError("the generated capture has format errors")
