@@ -34,14 +34,14 @@ Each figure below names the run or commit it comes from.
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.3% of branches (98.2% by the twelve runs alone) | same run |
 | Mutants | 26 of 30, 14 of 20 in control | 90% and 75% (86.7% and 75% by the twelve runs alone), eight survivors (below) | same run |
 | Core clock at SS, placed, ideal clock | WNS no worse than -50 ps | -34.3 ps, 230 endpoints (r06); -77.6 ps in r05 | `runs/r06_gate_reset_and_lane.rst` |
-| Core clock at SS after the clock tree | no negative slack at sign-off | -165 ps after 400 iterations of repair, 1,078 endpoints (r05) | same |
-| Hold after the clock tree | no negative slack at sign-off | 5,898 endpoints, worst -158 ps before hold repair (r05) | same |
-| SRAM clock lead over the mean register arrival | at least 40 ps, banks within 30 ps | 54 to 110 ps at SS; IDFT banks spread 54.8 ps (r05); FF and TT not run | same |
+| Core clock at SS after the clock tree | no negative slack at sign-off | -100.1 ps, 513 endpoints, after 400 iterations of repair (r06); -163.0 ps in r05 | `runs/r06_gate_reset_and_lane.rst` |
+| Hold after the clock tree | no negative slack at sign-off | 948 endpoints, worst -92.1 ps, left by hold repair (r06; 7,413 before it) | same |
+| SRAM clock lead over the mean register arrival | at least 40 ps, banks within 30 ps | 54 to 110 ps at SS; IDFT banks spread 54.8 ps (r05, the flow's estimate); the clock report at each corner is not run on a routed tree | `runs/r05_first_clock_tree.rst` |
 | Setup / hold uncertainty | 30 / 8 ps | in the SDC of both modes | `constraints/` |
 | SLVT share | at most 32% of cells | 2.9% (r06 placement) | `runs/r06_gate_reset_and_lane.rst` |
 | Starting utilization | 46% | 46.0% at floorplan, 47.6% placed (r06) | same |
 | Cells | about 50,000 | 108,981 at synthesis (r05, RTL a3e0e95); 107,891 at a later RTL | `runs/synth_cells.txt` |
-| Scan | 16 chains within one flop, lockup latch into `clk_core` | 16 chains of 1,007 and 1,008, `scan_lockup_15` (r05); shift simulation passed on the trial netlist of r04's placement | `reports/scan_chains.txt`, `scripts/scan_shift.sh` |
+| Scan | 16 chains within one flop, lockup latch into `clk_core` | 16 chains of 1,007 and 1,008, `scan_lockup_15` (r05); the shift simulation passes on the clock-tree netlist of the clean-clone CI run of 82bf140, and fails there with chain 15 broken | `scripts/scan_shift.sh` |
 | Crossings and structure | sign-off checks pass | pass on r05's clock-tree database | `signoff run --only crossings,structure` |
 | Signals on M1 to M7, M8 and M9 for power | | global route on M2 to M7 with no overflow, 15.4% of the resource (r06); not routed in detail | `runs/r06_gate_reset_and_lane.rst` |
 | Static IR drop per rail | at most 3% | not run; feed points at the plan's bumps are in `signoff/evm_slice.bumps.toml` | |
@@ -55,9 +55,11 @@ Each figure below names the run or commit it comes from.
   250 to 470 ps before their registers, and their enables took the
   synchronized reset through its whole buffer tree, so the gating checks
   missed by up to 364 ps; the gates now take the reset through a flop of their
-  own (commit 1f39eab), not yet placed. Hold misses at 5,898 endpoints come
-  from the skew between branches and the 5% derate on some 600 ps of tree;
-  padding the early leaves made hold worse (r05 record). The next step is a
+  own (commit 1f39eab), and in r06 no gating check is among the worst paths.
+  The tree is still about 650 ps deep (r06); the skew between its branches and
+  the 5% derate on it cost the lanes about 90 ps against placement and leave
+  948 hold endpoints after repair. Padding the early leaves, or moving gates
+  to other taps, made hold worse (r05 record). The next step is a
   shallower tree (fewer levels of gating), then bounded hold repair, then
   routing.
 - **Placed timing.** With the lanes' Booth digits and operand select
@@ -66,8 +68,9 @@ Each figure below names the run or commit it comes from.
   the lanes remain the limiting paths. After the tree the lanes lose about
   90 ps more to the skew between leaves.
 - **Size.** 108,981 cells at synthesis against the planned 50,000 (the IDFT
-  53,450 of them, `LANES` = 4, the smallest value allowed). The sign-off limit
-  is 100,000 cells as placed. The plan's 50,000 rested on estimates of 5,000
+  53,450 of them, `LANES` = 4, the smallest value allowed). The
+  specification's ceiling is 100,000 cells as placed (twice the plan); r06
+  placed 118,516 cells and had 136,632 after the tree's hold repair, over it. The plan's 50,000 rested on estimates of 5,000
   cells a lane and 12,000 for the channel estimate, equalizer and frequency
   error, which the function at 1.0 GHz does not fit; the planned size is being
   corrected rather than the function. `scripts/layout_report.py` reports the
