@@ -75,5 +75,7 @@ needed extra iterations and then closed with no overflow::
     wirelength 1,044,611 um, 137,159 nets, 4 min 54 s
 
 With global-route parasitics the worst setup slack is -137.2 ps and the worst
-hold slack -89.8 ps, before the repair of that stage. Detailed routing was not
-started, since timing is not near its target.
+hold slack -89.8 ps, before the repair of that stage. That repair was stopped
+after 30 minutes without a finished iteration (867 failing endpoints), so the
+stage wrote no database. Detailed routing was not started, since timing is
+not near its target.
