@@ -33,7 +33,7 @@ Each figure below names the run or commit it comes from.
 | Bench runs bit-exact against the model | every run passes | 12 runs of `design.json` and 6 directed runs pass | `signoff run --only lock,design,bench,coverage,mutants`, commit a7c0ee9 |
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.3% of branches (98.2% by the twelve runs alone) | same run |
 | Mutants | 26 of 30, 14 of 20 in control | 90% and 75% (86.7% and 75% by the twelve runs alone), eight survivors (below) | same run |
-| Core clock at SS, placed, ideal clock | WNS no worse than -50 ps | -34.3 ps, 230 endpoints (r06); -77.6 ps in r05 | `runs/r06_gate_reset_and_lane.rst` |
+| Core clock at SS, placed, ideal clock | WNS no worse than -50 ps | -34.3 ps, 230 endpoints (r06); -76.2 ps, 519 endpoints, in r07, whose RTL differs only in `cfo` | `runs/r06_gate_reset_and_lane.rst`, `runs/r07_placement_check.rst` |
 | Core clock at SS after the clock tree | no negative slack at sign-off | -100.1 ps, 513 endpoints, after 400 iterations of repair (r06); -163.0 ps in r05 | `runs/r06_gate_reset_and_lane.rst` |
 | Hold after the clock tree | no negative slack at sign-off | 948 endpoints, worst -92.1 ps, left by hold repair (r06; 7,413 before it) | same |
 | SRAM clock lead over the mean register arrival | at least 40 ps, banks within 30 ps | 54 to 110 ps at SS; IDFT banks spread 54.8 ps (r05, the flow's estimate); the clock report at each corner is not run on a routed tree | `runs/r05_first_clock_tree.rst` |
@@ -64,9 +64,11 @@ Each figure below names the run or commit it comes from.
   routing.
 - **Placed timing.** With the lanes' Booth digits and operand select
   registered (commit aac7a5b), r06 places at -34.3 ps (230 endpoints), inside
-  the 5% target; `cap_tready` (`ready & rst_n`), the sequencer's `theta` and
-  the lanes remain the limiting paths. After the tree the lanes lose about
-  90 ps more to the skew between leaves.
+  the 5% target, but r07, whose RTL adds only the `cfo` fix, places at
+  -76.2 ps (519 endpoints): the margin is not held. `cap_tready`
+  (`ready & rst_n`), the register block's phase-table writes, the sequencer's
+  `theta` and the lanes' output-sum select are the limiting paths. After the
+  tree the lanes lose about 90 ps more to the skew between leaves.
 - **Size.** 108,981 cells at synthesis against the planned 50,000 (the IDFT
   53,450 of them, `LANES` = 4, the smallest value allowed). The
   specification's ceiling is 100,000 cells as placed (twice the plan); r06

@@ -12,3 +12,4 @@ come with routing. Area is the core area, with the utilization of cells and macr
 | r04 | 3cddb77 | detailed placement | 107,364 | -46.5 | -7.46 | -17.9 | not run | not run | 74,222 at 47.7% | [r04](r04_staged_idft.rst) |
 | r05 | a3e0e95 | clock tree and its repair (global route started, stopped) | 108,981 | -77.6 placed; -163.0 after the tree | -22.4 placed; -52.4 after the tree | -38.3 after 15,210 hold buffers | not run | not run | 74,957 at 47.7% | [r05](r05_first_clock_tree.rst) |
 | r06 | 83dcb69 | global route (its repair stopped) | 107,891 | -34.3 placed; -100.1 after the tree; -137.2 at global route | -3.26 placed; -15.3 after the tree | -92.1 after the tree, 948 endpoints | 0 | not run | 74,945 at 47.6% | [r06](r06_gate_reset_and_lane.rst) |
+| r07 | 2217ada | detailed placement | 107,995 | -76.2 | -17.6 | -16.0 | not run | not run | 74,957 at 47.6% | [r07](r07_placement_check.rst) |
