@@ -86,14 +86,19 @@ module cfo (
   endfunction
 
   logic   gated_clk;
+  logic   unit_enable;
   logic   unit_busy;
   state_t state;
   state_t next_state;
 
+  // every clock gate of the unit takes clk_core itself, with the unit's enable in its own, so that the
+  // tree has one level of gating
+  assign unit_enable = zs_valid | norm_valid | sym_begin | unit_busy;
+
   clock_gate u_clock_gate (
     .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (zs_valid | norm_valid | sym_begin | unit_busy),
+    .enable      (unit_enable),
     .test_enable (test_mode),
     .gated_clk   (gated_clk)
   );
@@ -114,17 +119,17 @@ module cfo (
   assign norm_take = norm_valid & (state == IDLE);
 
   clock_gate u_latest_gate (
-    .clk         (gated_clk),
+    .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (dmrs_end),
+    .enable      (unit_enable & (dmrs_end)),
     .test_enable (test_mode),
     .gated_clk   (latest_clk)
   );
 
   clock_gate u_slot_gate (
-    .clk         (gated_clk),
+    .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (norm_take),
+    .enable      (unit_enable & (norm_take)),
     .test_enable (test_mode),
     .gated_clk   (slot_clk)
   );
@@ -380,9 +385,9 @@ module cfo (
   );
 
   clock_gate u_product_gate (
-    .clk         (gated_clk),
+    .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (theta_start | gain_step | product_step | (state == GAIN_SUM) | (state == PRODUCT_SUM)),
+    .enable      (unit_enable & (theta_start | gain_step | product_step | (state == GAIN_SUM) | (state == PRODUCT_SUM))),
     .test_enable (test_mode),
     .gated_clk   (product_clk)
   );
@@ -555,41 +560,41 @@ module cfo (
   assign xy_load = norm_take | (state == ROTATE_LOAD);
 
   clock_gate u_xy_low_gate (
-    .clk         (gated_clk),
+    .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (xy_load | (xy_step & !half)),
+    .enable      (unit_enable & (xy_load | (xy_step & !half))),
     .test_enable (test_mode),
     .gated_clk   (xy_low_clk)
   );
 
   clock_gate u_xy_high_gate (
-    .clk         (gated_clk),
+    .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (xy_load | (xy_step & half)),
+    .enable      (unit_enable & (xy_load | (xy_step & half))),
     .test_enable (test_mode),
     .gated_clk   (xy_high_clk)
   );
 
   clock_gate u_z_low_gate (
-    .clk         (gated_clk),
+    .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (xy_load | (z_step & !half)),
+    .enable      (unit_enable & (xy_load | (z_step & !half))),
     .test_enable (test_mode),
     .gated_clk   (z_low_clk)
   );
 
   clock_gate u_z_high_gate (
-    .clk         (gated_clk),
+    .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (xy_load | (z_step & half)),
+    .enable      (unit_enable & (xy_load | (z_step & half))),
     .test_enable (test_mode),
     .gated_clk   (z_high_clk)
   );
 
   clock_gate u_sigma_gate (
-    .clk         (gated_clk),
+    .clk         (clk),
     .rst_n       (rst_n),
-    .enable      ((xy_step | z_step) & !half),
+    .enable      (unit_enable & ((xy_step | z_step) & !half)),
     .test_enable (test_mode),
     .gated_clk   (sigma_clk)
   );
@@ -661,9 +666,9 @@ module cfo (
   logic phi_clk;
 
   clock_gate u_phi_gate (
-    .clk         (gated_clk),
+    .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (state == SLOT),
+    .enable      (unit_enable & (state == SLOT)),
     .test_enable (test_mode),
     .gated_clk   (phi_clk)
   );
@@ -683,9 +688,9 @@ module cfo (
   logic phi_out_clk;
 
   clock_gate u_phi_out_gate (
-    .clk         (gated_clk),
+    .clk         (clk),
     .rst_n       (rst_n),
-    .enable      ((state == OUTPUT) & !job_theta),
+    .enable      (unit_enable & ((state == OUTPUT) & !job_theta)),
     .test_enable (test_mode),
     .gated_clk   (phi_out_clk)
   );

@@ -37,12 +37,17 @@ module chest (
 );
 
   logic gated_clk;
+  logic unit_enable;
   logic unit_busy;
+
+  // every clock gate of the unit takes clk_core itself, with the unit's enable in its own, so that the
+  // tree has one level of gating
+  assign unit_enable = zs_valid | sym_begin | w_take | phi_rot_valid | norm_take | unit_busy;
 
   clock_gate u_clock_gate (
     .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (zs_valid | sym_begin | w_take | phi_rot_valid | norm_take | unit_busy),
+    .enable      (unit_enable),
     .test_enable (test_mode),
     .gated_clk   (gated_clk)
   );
@@ -102,9 +107,9 @@ module chest (
   assign element = zs_start ? 11'd0 : element_next;
 
   clock_gate u_element_gate (
-    .clk         (gated_clk),
+    .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (zs_valid),
+    .enable      (unit_enable & (zs_valid)),
     .test_enable (test_mode),
     .gated_clk   (element_clk)
   );
@@ -215,17 +220,17 @@ module chest (
   logic fetch_clk;
 
   clock_gate u_hold_gate (
-    .clk         (gated_clk),
+    .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (dmrs_return[2] | engine_return[2]),
+    .enable      (unit_enable & (dmrs_return[2] | engine_return[2])),
     .test_enable (test_mode),
     .gated_clk   (hold_clk)
   );
 
   clock_gate u_fetch_gate (
-    .clk         (gated_clk),
+    .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (fetch_return[2]),
+    .enable      (unit_enable & (fetch_return[2])),
     .test_enable (test_mode),
     .gated_clk   (fetch_clk)
   );
@@ -372,9 +377,9 @@ module chest (
   logic b_booth_clk;
 
   clock_gate u_b_booth_gate (
-    .clk         (gated_clk),
+    .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (dmrs_return[2] | corr_stage[1] | (engine_active & (tick[0] | tick[2]))),
+    .enable      (unit_enable & (dmrs_return[2] | corr_stage[1] | (engine_active & (tick[0] | tick[2])))),
     .test_enable (test_mode),
     .gated_clk   (b_booth_clk)
   );
@@ -505,25 +510,25 @@ module chest (
     logic high_clk;
 
     clock_gate u_low_gate (
-      .clk         (gated_clk),
+      .clk         (clk),
       .rst_n       (rst_n),
-      .enable      (acc_add[part] | (norm_shift != 2'd0)),
+      .enable      (unit_enable & (acc_add[part] | (norm_shift != 2'd0))),
       .test_enable (test_mode),
       .gated_clk   (low_clk)
     );
 
     clock_gate u_middle_gate (
-      .clk         (gated_clk),
+      .clk         (clk),
       .rst_n       (rst_n),
-      .enable      (add_stage[1] | (norm_shift != 2'd0)),
+      .enable      (unit_enable & (add_stage[1] | (norm_shift != 2'd0))),
       .test_enable (test_mode),
       .gated_clk   (middle_clk)
     );
 
     clock_gate u_high_gate (
-      .clk         (gated_clk),
+      .clk         (clk),
       .rst_n       (rst_n),
-      .enable      (add_stage[2] | (norm_shift != 2'd0)),
+      .enable      (unit_enable & (add_stage[2] | (norm_shift != 2'd0))),
       .test_enable (test_mode),
       .gated_clk   (high_clk)
     );
@@ -664,50 +669,50 @@ module chest (
 
   for (genvar k = 0; k < 5; k++) begin : g_tick_gate
     clock_gate u_tick_gate (
-      .clk         (gated_clk),
+      .clk         (clk),
       .rst_n       (rst_n),
-      .enable      (engine_active & tick[k]),
+      .enable      (unit_enable & (engine_active & tick[k])),
       .test_enable (test_mode),
       .gated_clk   (tick_clk[k])
     );
   end
 
   clock_gate u_tick_14_gate (
-    .clk         (gated_clk),
+    .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (engine_active & (tick[1] | tick[4])),
+    .enable      (unit_enable & (engine_active & (tick[1] | tick[4]))),
     .test_enable (test_mode),
     .gated_clk   (tick_14_clk)
   );
 
   clock_gate u_tick_20_gate (
-    .clk         (gated_clk),
+    .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (engine_active & (tick[2] | tick[0])),
+    .enable      (unit_enable & (engine_active & (tick[2] | tick[0]))),
     .test_enable (test_mode),
     .gated_clk   (tick_20_clk)
   );
 
   clock_gate u_tick_31_gate (
-    .clk         (gated_clk),
+    .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (engine_active & (tick[3] | tick[1])),
+    .enable      (unit_enable & (engine_active & (tick[3] | tick[1]))),
     .test_enable (test_mode),
     .gated_clk   (tick_31_clk)
   );
 
   clock_gate u_tick_42_gate (
-    .clk         (gated_clk),
+    .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (engine_active & (tick[4] | tick[2])),
+    .enable      (unit_enable & (engine_active & (tick[4] | tick[2]))),
     .test_enable (test_mode),
     .gated_clk   (tick_42_clk)
   );
 
   clock_gate u_divide_gate (
-    .clk         (gated_clk),
+    .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (engine_active),
+    .enable      (unit_enable & (engine_active)),
     .test_enable (test_mode),
     .gated_clk   (divide_clk)
   );
@@ -842,49 +847,49 @@ module chest (
   logic previous_q_clk;
 
   clock_gate u_comb_i_gate (
-    .clk         (gated_clk),
+    .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (engine_active & !tick_b & tick[3]),
+    .enable      (unit_enable & (engine_active & !tick_b & tick[3])),
     .test_enable (test_mode),
     .gated_clk   (comb_i_clk)
   );
 
   clock_gate u_comb_q_gate (
-    .clk         (gated_clk),
+    .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (engine_active & !tick_b & tick[4]),
+    .enable      (unit_enable & (engine_active & !tick_b & tick[4])),
     .test_enable (test_mode),
     .gated_clk   (comb_q_clk)
   );
 
   clock_gate u_entry_i_gate (
-    .clk         (gated_clk),
+    .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (emit_i_first | emit_i_second),
+    .enable      (unit_enable & (emit_i_first | emit_i_second)),
     .test_enable (test_mode),
     .gated_clk   (entry_i_clk)
   );
 
   clock_gate u_entry_q_gate (
-    .clk         (gated_clk),
+    .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (emit_q_first | emit_q_second),
+    .enable      (unit_enable & (emit_q_first | emit_q_second)),
     .test_enable (test_mode),
     .gated_clk   (entry_q_clk)
   );
 
   clock_gate u_previous_i_gate (
-    .clk         (gated_clk),
+    .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (emit_i_first),
+    .enable      (unit_enable & (emit_i_first)),
     .test_enable (test_mode),
     .gated_clk   (previous_i_clk)
   );
 
   clock_gate u_previous_q_gate (
-    .clk         (gated_clk),
+    .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (emit_q_first),
+    .enable      (unit_enable & (emit_q_first)),
     .test_enable (test_mode),
     .gated_clk   (previous_q_clk)
   );
@@ -1249,9 +1254,9 @@ module chest (
     logic address_clk;
 
     clock_gate u_address_gate (
-      .clk         (gated_clk),
+      .clk         (clk),
       .rst_n       (rst_n),
-      .enable      (address_load[k]),
+      .enable      (unit_enable & (address_load[k])),
       .test_enable (test_mode),
       .gated_clk   (address_clk)
     );
@@ -1279,9 +1284,9 @@ module chest (
     assign field_weight = (weight_lane == 2'(field / 2)) & ((field % 2 == 0) ? weight_i_done : weight_done);
 
     clock_gate u_wdata_gate (
-      .clk         (gated_clk),
+      .clk         (clk),
       .rst_n       (rst_n),
-      .enable      (z1_write | merge_write | field_weight),
+      .enable      (unit_enable & (z1_write | merge_write | field_weight)),
       .test_enable (test_mode),
       .gated_clk   (field_clk)
     );

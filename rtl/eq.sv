@@ -50,16 +50,21 @@ module eq (
   localparam int DEPTH = 9;
 
   logic gated_clk;
+  logic unit_enable;
   logic unit_busy;
   logic take;
 
   assign take = ds_valid & ds_ready;
   assign w_take = take;
 
+  // every clock gate of the unit takes clk_core itself, with the unit's enable in its own, so that the
+  // tree has one level of gating
+  assign unit_enable = ds_valid | theta_rot_valid | unit_busy;
+
   clock_gate u_clock_gate (
     .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (ds_valid | theta_rot_valid | unit_busy),
+    .enable      (unit_enable),
     .test_enable (test_mode),
     .gated_clk   (gated_clk)
   );
@@ -120,9 +125,9 @@ module eq (
   logic config_clk;
 
   clock_gate u_config_gate (
-    .clk         (gated_clk),
+    .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (take & ds_first),
+    .enable      (unit_enable & (take & ds_first)),
     .test_enable (test_mode),
     .gated_clk   (config_clk)
   );
@@ -156,9 +161,9 @@ module eq (
   logic        rotation_clk;
 
   clock_gate u_rotation_gate (
-    .clk         (gated_clk),
+    .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (theta_rot_valid),
+    .enable      (unit_enable & (theta_rot_valid)),
     .test_enable (test_mode),
     .gated_clk   (rotation_clk)
   );
@@ -337,9 +342,9 @@ module eq (
     logic entry_clk;
 
     clock_gate u_entry_gate (
-      .clk         (gated_clk),
+      .clk         (clk),
       .rst_n       (rst_n),
-      .enable      (push & (queue_write == 4'(entry))),
+      .enable      (unit_enable & (push & (queue_write == 4'(entry)))),
       .test_enable (test_mode),
       .gated_clk   (entry_clk)
     );
@@ -398,9 +403,9 @@ module eq (
   logic output_clk;
 
   clock_gate u_output_gate (
-    .clk         (gated_clk),
+    .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (pop),
+    .enable      (unit_enable & (pop)),
     .test_enable (test_mode),
     .gated_clk   (output_clk)
   );
