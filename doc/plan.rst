@@ -473,18 +473,38 @@ channel, both buffer channels, the lanes, and the east region. The tree
 builder clusters the registers below the branch taps. The trunk and branches
 are routed on M5 to M7 with double width and spacing.
 
-The 21 macro clock pins are kept off the tree builder's macro tree. They are
-hung on the register tree afterwards, at taps chosen so that every SRAM clock
-pin arrives at least 40 ps before the mean register arrival at every corner
-(about 75 ps at SS, because buffer delays at FF are about half those at SS),
-with at most 30 ps between any two banks. The macros' 50 ps input hold then
-needs little padding, and the bank read path gains the same time. Registers
-on port paths must lie within 30 ps of the mean register arrival at every
-corner. The insertion delay is expected at about 300 ps at SS (estimate).
+The 21 macro clock pins are kept off the tree builder's macro tree. Each SRAM
+gets a copy of its clock gate (the same clock, enable and test enable) beside
+it, clocked through a tap buffer from the nearest net of the free tree. Every
+SRAM clock pin must arrive at least 40 ps before the mean register arrival at
+every corner (aimed at 75 ps at SS, because buffer delays at FF are about half
+those at SS), with at most 30 ps between any two banks. The macros' 50 ps input
+hold then needs little padding, and the bank read path gains the same time.
+Registers on port paths must lie within 30 ps of the mean register arrival at
+every corner.
+
+The tree builder's own latency balancing is not used. Its delay buffers
+balanced whole gated sub-trees by an estimate made before legalisation, and in
+r08 left the means of the gated branches 180 ps apart on a tree whose mean
+arrival was 645 ps, two thirds of it delay buffers. The tree stage takes them
+out and balances the built tree by its timed arrivals instead: each branch (a
+gate's or a buffer's input, or the registers on one net) gets a chain of
+buffers in front of it for its need, counted from the latest register
+arrival of the unpadded tree, highest in the tree first; an SRAM pin counts
+as if it arrived 75 ps later than it does. Three rounds, each timed again,
+take up what the first round's estimate of a chain buffer left. The unpadded
+tree's latest arrival is set by registers behind two gates (a unit's gate and
+a gate that synthesis added for an enable), so the insertion delay is that of
+two gates and three tree levels, not the 300 ps first estimated.
 
 Clock gates are ``ICGx1`` cells behind the ``clock_gate`` wrapper, with
 ``test_mode`` on the test enable. Each unit has its own gate, closed while the
-unit is idle. The port-facing units (``cap_if``, ``res_if``, ``rp_if``) and
+unit is idle; the finer gates of ``cfo``, ``chest`` and ``eq`` take
+``clk_core`` themselves, with the unit's enable ANDed into their own, so that
+no gate of the RTL is clocked by another. Before the tree is built, a gate
+with more than 400 registers is split into copies by the location of its
+registers, and every gate is swapped to ``ICGx4`` (an ``ICGx1`` took 87 ps to
+drive a tree's top buffer). The port-facing units (``cap_if``, ``res_if``, ``rp_if``) and
 ``regs`` and ``seq`` are not gated.
 
 Every gate is also held open while its domain's synchronized reset is
@@ -495,10 +515,10 @@ and its buffer tree would otherwise lie in the gating check, which starts from
 the gate's early clock.
 
 The copy lags the reset by one cycle at both ends. A gate on ``clk_core``
-opens from the second cycle of a reset, and a gate whose clock comes from
-another gate opens from the third. With the reset held for four cycles, the
-control flops of a nested unit still see it on two clock edges, and one edge
-is enough because each of them takes the reset directly. When the reset ends,
+opens from the second cycle of a reset; since no gate of the RTL is clocked by
+another, every gate of the RTL opens then. With the reset held for four
+cycles, the control flops of each unit see it on three clock edges, and one
+edge is enough because each of them takes the reset directly. When the reset ends,
 each gate passes one more edge with the reset already released. The registers
 that move on that edge are the element index in ``chest``, the slot and lane
 phases of the IDFT, its twiddle request, the ready flag of its digit tables and

@@ -30,57 +30,44 @@ foreach inst [$block getInsts] {
   }
 }
 
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets
-
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# mean late arrival at the clk_core registers
-set sum 0.0
-set count 0
-set unclocked 0
-foreach pin [all_registers -clock clk_core -clock_pins] {
-  set arrival [get_property $pin arrival_max_rise]
-  if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
-    set sum [expr {$sum + $arrival}]
-    incr count
-  } else {
-    incr unclocked
+# wide clock gates split by location, then legalised
+source flow/clone_gates.tcl
+foreach inst $srams {
+  set source $sram_net([$inst getName])
+  if {![info exists clone_nets([$source getName])]} {
+    continue
   }
-}
-set mean_arrival [expr {$sum / $count}]
-puts [format "clock: mean clk_core register arrival %.1f ps over %d pins, %d pins without a clock arrival" \
-  $mean_arrival $count $unclocked]
-
-# the SRAMs of each gated branch and macro column share a root buffer of their own, which then taps
-# the branch where its delay brings the pins to the aimed lead; the tree builder, given these nets,
-# made them about 500 ps deep in a trial
-proc branch_nets {net} {
-  set nets [list $net]
-  set queue [list $net]
-  while {[llength $queue] > 0} {
-    set current [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$current getITerms] {
+  # the copy of the SRAM's gate nearest to its clock pin
+  set pin_box [[$inst findITerm clk] getBBox]
+  set best_distance -1
+  foreach net $clone_nets([$source getName]) {
+    foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} {
-        continue
-      }
-      set out [[$inst findITerm Y] getNet]
-      if {$out ne "NULL"} {
-        lappend nets $out
-        lappend queue $out
+        set gate_box [[$iterm getInst] getBBox]
       }
     }
+    set distance [expr {abs([$gate_box xMin] - [$pin_box xMin]) + abs([$gate_box yMin] - [$pin_box yMin])}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best_distance $distance
+      set sram_net([$inst getName]) $net
+    }
   }
-  return $nets
 }
+global_connect
+detailed_placement
 
-proc net_driver {net} {
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -repair_clock_nets -delay_buffer_derate $clock_delay_buffer_derate
+
+set_propagated_clock [all_clocks]
+
+# each SRAM gets a copy of its clock gate of its own (same clock, enable and test enable), placed
+# beside it and clocked through a tap buffer from the nearest net of the free tree; the balancing
+# then puts a chain in front of the tap that brings the pin $sram_clock_lead ps ahead of the
+# registers. Earlier trials tapped the finished tree under the unit's gate, and missed the lead by
+# up to 60 ps once the tree was balanced; hung from the top of the gated net, or with one gate copy
+# for a column of four SRAMs (82 ps of wire after the gate), they set the whole tree's target.
+proc tree_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       return $iterm
@@ -88,28 +75,30 @@ proc net_driver {net} {
   }
   return ""
 }
-
-proc driver_arrival {net} {
-  set driver [net_driver $net]
-  if {$driver eq ""} {
-    return ""
+set free_nets {}
+set queue [list [$block findNet clk_core]]
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  lappend free_nets $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        lappend queue $out
+      }
+    }
   }
-  return [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
 }
 
-proc mean_pin_arrival {insts} {
-  set sum 0.0
-  foreach inst $insts {
-    set sum [expr {$sum + [get_property [get_pins [$inst getName]/clk] arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $insts]}]
-}
-
-# groups by the branch that clocked them in the netlist and by macro column
 set groups {}
 foreach inst $srams {
   set source $sram_net([$inst getName])
-  set key "[$source getName] [[$inst getBBox] xMin]"
+  set key [$inst getName]
   if {![info exists group_members($key)]} {
     lappend groups $key
     set group_net($key) $source
@@ -117,9 +106,6 @@ foreach inst $srams {
   lappend group_members($key) $inst
 }
 
-set target [expr {$mean_arrival - $sram_clock_lead}]
-set tree_nets {}
-set tree_net_names {}
 set index 0
 foreach key $groups {
   set source $group_net($key)
@@ -131,90 +117,108 @@ foreach key $groups {
     incr x [$box xMin]
     incr y [$box yMin]
   }
-  set root [odb::dbInst_create $block [$db findMaster $sram_root_buffer] sram_clock_root_$index]
-  $root setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+  set x [expr {$x / [llength $members]}]
+  set y [expr {$y / [llength $members]}]
+  set source_driver [tree_driver $source]
+  set gate ""
+  if {$source_driver ne ""} {
+    set gate [$source_driver getInst]
+  }
+  # the free tree's net whose driver lies nearest
+  set best ""
+  foreach net $free_nets {
+    set driver [tree_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set box [[$driver getInst] getBBox]
+    set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  # a buffer beside that net's driver takes the long wire to the SRAM's gate, which would otherwise
+  # load the net and slow its registers (by up to 140 ps on a trunk net in a trial)
+  set tap [odb::dbInst_create $block [$db findMaster $sram_tap_buffer] sram_clock_tap_$index]
+  set tap_box [[[tree_driver $best] getInst] getBBox]
+  $tap setLocation [$tap_box xMin] [$tap_box yMin]
+  $tap setPlacementStatus PLACED
+  [$tap findITerm A] connect $best
+  set tap_net [odb::dbNet_create $block sram_clock_tap_$index]
+  $tap_net setSigType CLOCK
+  [$tap findITerm Y] connect $tap_net
+  set best $tap_net
+  if {$gate ne "" && [string match ICG* [[$gate getMaster] getName]]} {
+    set root [odb::dbInst_create $block [$gate getMaster] sram_clock_gate_$index]
+    [$root findITerm CLK] connect $best
+    [$root findITerm ENA] connect [[$gate findITerm ENA] getNet]
+    [$root findITerm SE] connect [[$gate findITerm SE] getNet]
+    set output [$root findITerm GCLK]
+  } elseif {[$source getName] eq "clk_core" || [lsearch -exact $free_nets $source] >= 0} {
+    set root [odb::dbInst_create $block [$db findMaster $sram_root_buffer] sram_clock_root_$index]
+    [$root findITerm A] connect $best
+    set output [$root findITerm Y]
+  } else {
+    error "cts: the SRAMs' clock net [$source getName] is driven neither by a gate nor by the free tree"
+  }
+  $root setLocation $x $y
   $root setPlacementStatus PLACED
-  [$root findITerm A] connect $source
   set net [odb::dbNet_create $block sram_clock_$index]
   $net setSigType CLOCK
-  [$root findITerm Y] connect $net
+  $output connect $net
   foreach inst $members {
     [$inst findITerm clk] connect $net
   }
-  set group_root($index) $root
-  set group_source($index) $source
-  set group_insts($index) $members
-  lappend tree_nets $net
-  lappend tree_net_names [$net getName]
+  puts [format "clock: SRAM group %d (%d macros) clocked by %s through %s" $index [llength $members] \
+    [$root getName] [$tap getName]]
   incr index
+}
+# a gate whose net clocked only SRAMs now drives nothing, and goes
+set sources {}
+foreach key $groups {
+  if {[lsearch -exact $sources $group_net($key)] < 0} {
+    lappend sources $group_net($key)
+  }
+}
+foreach source $sources {
+  set driver [tree_driver $source]
+  if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  if {[llength [$source getITerms]] == 1} {
+    puts "clock: [[$driver getInst] getName] clocked only SRAMs, and is taken out"
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $source
+  }
 }
 global_connect
 detailed_placement
-
-set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source flow/balance.tcl
+global_connect
+detailed_placement
 estimate_parasitics -placement
 
-# the root's input moves to the branch net that gives the aimed arrival, found in a few rounds,
-# all trees at once since each round needs the parasitics again
-for {set group 0} {$group < $index} {incr group} {
-  set root $group_root($group)
-  set candidates($group) {}
-  set root_box [$root getBBox]
-  foreach net [branch_nets $group_source($group)] {
-    if {[lsearch -exact $tree_nets $net] >= 0} {
-      continue
-    }
-    # a clock gate drives its own output too weakly for a long wire to a root buffer
-    set driver [net_driver $net]
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    set arrival [driver_arrival $net]
-    set driver_box [[$driver getInst] getBBox]
-    set distance [expr {(abs([$driver_box xMin] - [$root_box xMin]) + abs([$driver_box yMin] - [$root_box yMin])) / double($dbu)}]
-    lappend candidates($group) [list $net [expr {$arrival + $sram_wire_delay * $distance}]]
+# mean late arrival at the clk_core registers
+set sum 0.0
+set count 0
+set unclocked 0
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  if {[[[sta::sta_to_db_pin $pin] getInst] isBlock]} {
+    continue
   }
-  set bias($group) 0.0
-  set kept($group) ""
-  set tree_delay($group) [expr {[mean_pin_arrival $group_insts($group)] - [get_property [get_pins [$root getName]/A] arrival_max_rise]}]
-}
-for {set round 0} {$round < $sram_join_rounds} {incr round} {
-  for {set group 0} {$group < $index} {incr group} {
-    set root $group_root($group)
-    set best ""
-    foreach candidate $candidates($group) {
-      lassign $candidate net estimate
-      set error [expr {abs($estimate + $bias($group) + $tree_delay($group) - $target)}]
-      if {$best eq "" || $error < $best_error} {
-        set best $net
-        set best_estimate $estimate
-        set best_error $error
-      }
-    }
-    [$root findITerm A] disconnect
-    [$root findITerm A] connect $best
-    set chosen($group) [list $best $best_estimate]
-  }
-  estimate_parasitics -placement
-  for {set group 0} {$group < $index} {incr group} {
-    set root $group_root($group)
-    lassign $chosen($group) best best_estimate
-    set input_arrival [get_property [get_pins [$root getName]/A] arrival_max_rise]
-    set bias($group) [expr {$input_arrival - $best_estimate}]
-    set tree_delay($group) [expr {[mean_pin_arrival $group_insts($group)] - $input_arrival}]
-    set miss [expr {abs([mean_pin_arrival $group_insts($group)] - $target)}]
-    puts [format "clock: SRAM tree %d round %d taps %s, %.1f ps from the aimed arrival" $group $round [$best getName] $miss]
-    if {$kept($group) eq "" || $miss < [lindex $kept($group) 1]} {
-      set kept($group) [list $best $miss]
-    }
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+    set sum [expr {$sum + $arrival}]
+    incr count
+  } else {
+    incr unclocked
   }
 }
-for {set group 0} {$group < $index} {incr group} {
-  set root $group_root($group)
-  [$root findITerm A] disconnect
-  [$root findITerm A] connect [lindex $kept($group) 0]
-}
-estimate_parasitics -placement
+set mean_arrival [expr {$sum / $count}]
+puts [format "clock: mean clk_core register arrival %.1f ps over %d pins, %d pins without a clock arrival" \
+  $mean_arrival $count $unclocked]
 
 # the tree is built: constraints again, with port budgets counted from the mean arrival
 set ::clock_tree_built 1

@@ -27,8 +27,11 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $grt_hold_margin
+if {$grt_setup_iterations > 0} {
+  repair_timing -setup -setup_margin $grt_setup_margin -repair_tns $grt_repair_tns_percent \
+    -max_iterations $grt_setup_iterations -verbose
+}
+repair_timing -hold -hold_margin $grt_hold_margin -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_timing.rpt

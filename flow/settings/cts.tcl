@@ -13,9 +13,6 @@ set clock_wire_layer M5
 set sram_clock_lead 75
 set sram_clock_lead_min 40
 
-# delay counted for each um between a tree buffer and an SRAM clock pin when choosing the buffer
-set sram_wire_delay 0.5
-set sram_join_rounds 3
 set sram_root_buffer BUFx12_ASAP7_75t_L
 
 # repair after the tree
@@ -32,3 +29,21 @@ set repair_iterations 400
 # scan enable stays free in repair so that shift paths get hold repair; test_mode keeps its functional
 # value, since free it sends the reset pins past their synchronizers to every register
 set repair_free_ports scan_en
+
+# a clock gate with more sinks than this is split by location into copies of at most about this many
+set gate_clone_sinks 400
+set gate_master ICGx4_ASAP7_75t_L
+
+# the tree builder's own latency balancing: in r08 its delay buffers (281) left the gated branches'
+# mean arrivals spread from 546 to 727 ps. A derate of 0 did not turn it off (214 delay buffers), so
+# flow/balance.tcl takes out the buffers of this name and balances the tree by its timed arrivals
+set clock_delay_buffer_derate 0
+set balance_strip_pattern delaybuf_*
+
+# delay chains of the tree's own balancing (flow/balance.tcl): the buffer, its delay as counted
+# when choosing a chain's length in the first round (r08 measured 31 ps at SS with placement
+# parasitics), and the rounds, each timed again
+set balance_buffer BUFx4_ASAP7_75t_L
+set balance_step 31
+set balance_rounds 3
+set sram_tap_buffer BUFx16f_ASAP7_75t_L

@@ -10,6 +10,11 @@ set route_adjustment 0.25
 set grt_setup_margin 0
 set grt_hold_margin 5
 
+# setup repair at global route is bounded: in r06 its first iteration had not finished after
+# 30 minutes on 867 failing endpoints, so it works on a share of them for a set number of moves
+set grt_setup_iterations 100
+set grt_repair_tns_percent 10
+
 # detailed routing stops after this many iterations if markers remain
 set droute_iterations 64
 
