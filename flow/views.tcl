@@ -1,6 +1,7 @@
 # hand-off views at one corner a session, since with several corners loaded the fast view takes
 # the slow clock-to-output and hides hold misses at the top
 source flow/settings/platform.tcl
+set top evm_slice
 set build $::env(BUILD_DIR)
 set corner $::env(VIEW_CORNER)
 set views $build/views

@@ -18,8 +18,14 @@ set grt_repair_tns_percent 10
 # detailed routing stops after this many iterations if markers remain
 set droute_iterations 64
 
-# filler cells, widest first
-set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# filler cells, decaps first, in each threshold flavour: the placer fills a gap only with a cell of
+# its neighbours' implant (DPL-0050 with RVT fillers alone beside LVT cells)
+set filler_cells {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${cell}_ASAP7_75t_$vt
+  }
+}
 
 # scan enable stays free in repair so that shift paths get hold repair; test_mode keeps its functional
 # value, since free it sends the reset pins past their synchronizers to every register
