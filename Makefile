@@ -2,7 +2,7 @@ include flow/flow.mk
 
 .DEFAULT_GOAL := views
 
-.PHONY: synth floorplan place tree cts grt route finish gds
+.PHONY: synth floorplan place tree cts grt route eco finish gds
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb
@@ -10,6 +10,7 @@ tree: $(BUILD_DIR)/4_1_tree.odb
 cts: $(BUILD_DIR)/4_cts.odb
 grt: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_2_route.odb
+eco: $(BUILD_DIR)/5_3_eco.odb
 finish: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 

@@ -83,7 +83,9 @@ CTS_REPAIR_INPUTS := flow/cts_repair.tcl flow/libraries.tcl flow/settings/platfo
 GRT_INPUTS := flow/grt.tcl flow/libraries.tcl flow/settings/platform.tcl flow/settings/route.tcl \
   $(wildcard constraints/*.sdc) $(BUILD_DIR)/4_cts.odb
 ROUTE_INPUTS := flow/route.tcl flow/settings/route.tcl $(BUILD_DIR)/5_1_grt.odb
-FINISH_INPUTS := flow/finish.tcl flow/settings/route.tcl $(BUILD_DIR)/5_2_route.odb
+ECO_INPUTS := flow/eco.tcl flow/libraries.tcl flow/settings/platform.tcl flow/settings/place.tcl \
+  flow/settings/route.tcl $(wildcard constraints/*.sdc) $(BUILD_DIR)/5_2_route.odb
+FINISH_INPUTS := flow/finish.tcl flow/settings/route.tcl $(BUILD_DIR)/5_3_eco.odb
 
 $(BUILD_DIR)/cts.hash: $(CTS_INPUTS) FORCE
 	$(input_hash)
@@ -92,6 +94,8 @@ $(BUILD_DIR)/cts_repair.hash: $(CTS_REPAIR_INPUTS) FORCE
 $(BUILD_DIR)/grt.hash: $(GRT_INPUTS) FORCE
 	$(input_hash)
 $(BUILD_DIR)/route.hash: $(ROUTE_INPUTS) FORCE
+	$(input_hash)
+$(BUILD_DIR)/eco.hash: $(ECO_INPUTS) FORCE
 	$(input_hash)
 $(BUILD_DIR)/finish.hash: $(FINISH_INPUTS) FORCE
 	$(input_hash)
@@ -118,6 +122,11 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/route.hash
 	@mkdir -p $(LOGS)
 	$(call RUN,5_2_route) openroad -exit -no_init -threads $(NUM_CORES) flow/route.tcl \
 	  > $(LOGS)/5_2_route.log 2>&1 || (tail -20 $(LOGS)/5_2_route.log; exit 1)
+
+$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/eco.hash
+	@mkdir -p $(LOGS)
+	$(call RUN,5_3_eco) openroad -exit -no_init -threads $(NUM_CORES) flow/eco.tcl \
+	  > $(LOGS)/5_3_eco.log 2>&1 || (tail -20 $(LOGS)/5_3_eco.log; exit 1)
 
 # the stream needs a technology file whose LEF paths count from the DEF's folder
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt

@@ -30,3 +30,9 @@ foreach vt {L R SL} {
 # scan enable stays free in repair so that shift paths get hold repair; test_mode keeps its functional
 # value, since free it sends the reset pins past their synchronizers to every register
 set repair_free_ports scan_en
+
+# ECO on the routed database (flow/eco.tcl): margins and bounds of its repair
+set eco_setup_margin 0
+set eco_hold_margin 2
+set eco_setup_iterations 100
+set eco_repair_tns_percent 10

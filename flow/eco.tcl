@@ -1,0 +1,105 @@
+# ECO on the routed database: timing repair with extracted parasitics, then the changed nets
+# routed again. Reads 5_2_route.odb, writes 5_3_eco.odb and reports/eco_summary.txt.
+#
+# The round: extraction, setup and hold repair (each bounded), legalisation of the new and resized
+# cells with every other cell held, the wires of each net whose pins were added, moved or resized
+# taken out, incremental global route and detailed route. It runs before fill, so no filler has to
+# be taken out first.
+
+source flow/libraries.tcl
+source flow/settings/place.tcl
+source flow/settings/route.tcl
+
+read_db $build/5_2_route.odb
+set block [ord::get_db_block]
+if {![design_is_routed]} {
+  error "eco: the database is not routed"
+}
+set ::clock_tree_built 1
+read_sdc $place_sdc
+unset_case_analysis [get_ports $repair_free_ports]
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $route_clock_bottom_layer-$route_top_layer
+
+proc extract {} {
+  global platform_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+}
+
+proc summary {stage} {
+  global reports
+  set handle [open $reports/eco_summary.txt a]
+  puts $handle [format "%s setup_wns_ps %.1f setup_tns_ps %.1f setup_violations %d hold_wns_ps %.1f hold_violations %d" \
+    $stage [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::endpoint_violation_count max] \
+    [sta::worst_slack -min] [sta::endpoint_violation_count min]]
+  close $handle
+}
+
+file delete $reports/eco_summary.txt
+extract
+summary before
+
+# each cell's master and place before the repair
+foreach inst [$block getInsts] {
+  set before([$inst getId]) [list [[$inst getMaster] getName] [$inst getLocation]]
+  $inst setPlacementStatus LOCKED
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_repair_tns_percent \
+  -max_iterations $eco_setup_iterations -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
+
+# new and resized cells are legalised; the rest stay where they are
+set changed {}
+foreach inst [$block getInsts] {
+  set id [$inst getId]
+  if {![info exists before($id)] || [lindex $before($id) 0] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach inst [$block getInsts] {
+  set id [$inst getId]
+  if {[info exists before($id)] && [lindex $before($id) 1] ne [$inst getLocation]} {
+    lappend changed $inst
+  }
+}
+
+# the wires of every net on a changed cell go, and those nets are routed again
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getId] $net
+    }
+  }
+}
+dict for {id net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $changed] cells added, resized or moved; [dict size $nets] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $route_bottom_layer \
+  -top_routing_layer $route_top_layer -droute_end_iter $droute_iterations -verbose 1
+if {![design_is_routed]} {
+  error "eco: nets are left unrouted"
+}
+
+extract
+summary after
+puts [read [open $reports/eco_summary.txt]]
+write_db $build/5_3_eco.odb
