@@ -15,6 +15,10 @@ set grt_hold_margin 5
 set grt_setup_iterations 100
 set grt_repair_tns_percent 10
 
+# hold repair at global route is bounded too: in r09 it took the total from -14.3 ns to -0.85 ns in
+# 1,600 iterations (about 20 minutes), then inserted 350 buffers in 370 more without moving it
+set grt_hold_iterations 800
+
 # detailed routing stops after this many iterations if markers remain
 set droute_iterations 64
 
