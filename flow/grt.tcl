@@ -31,7 +31,9 @@ if {$grt_setup_iterations > 0} {
   repair_timing -setup -setup_margin $grt_setup_margin -repair_tns $grt_repair_tns_percent \
     -max_iterations $grt_setup_iterations -verbose
 }
-repair_timing -hold -hold_margin $grt_hold_margin -max_iterations $grt_hold_iterations -verbose
+if {$grt_hold_repair} {
+  repair_timing -hold -hold_margin $grt_hold_margin -verbose
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_timing.rpt

@@ -12,12 +12,13 @@ set grt_hold_margin 5
 
 # setup repair at global route is bounded: in r06 its first iteration had not finished after
 # 30 minutes on 867 failing endpoints, so it works on a share of them for a set number of moves
-set grt_setup_iterations 100
+set grt_setup_iterations 0
 set grt_repair_tns_percent 10
 
-# hold repair at global route is bounded too: in r09 it took the total from -14.3 ns to -0.85 ns in
-# 1,600 iterations (about 20 minutes), then inserted 350 buffers in 370 more without moving it
-set grt_hold_iterations 800
+# no hold repair at global route: in r09 it took the total from -14.3 ns to -0.85 ns in 1,600
+# iterations (about 20 minutes), then inserted buffers for 800 more without moving it, and
+# -max_iterations does not bound it; hold is left to the ECO on the routed database
+set grt_hold_repair 0
 
 # detailed routing stops after this many iterations if markers remain
 set droute_iterations 64
