@@ -11,7 +11,6 @@ if {![grt::have_routes]} {
 set_propagated_clock [all_clocks]
 
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log \
-  -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
   -droute_end_iter $droute_iterations -verbose 1
 
 if {![design_is_routed]} {
