@@ -542,14 +542,6 @@ module idft_lane #(
   logic to_p;
   logic to_q;
   logic to_r;
-  ox_source_t ox_source;
-  logic ox_negate;
-  oy_source_t oy_source;
-  logic [1:0] oy_turn;
-  oz_source_t oz_source;
-  logic [1:0] oz_turn;
-  ow_source_t ow_source;
-  logic [1:0] ow_turn;
 
   assign load_a0 = control.load_a0;
   assign load_h = control.load_h;
@@ -570,14 +562,6 @@ module idft_lane #(
   assign to_p = control.to_p;
   assign to_q = control.to_q;
   assign to_r = control.to_r;
-  assign ox_source = control.ox_source;
-  assign ox_negate = control.ox_negate;
-  assign oy_source = control.oy_source;
-  assign oy_turn = control.oy_turn;
-  assign oz_source = control.oz_source;
-  assign oz_turn = control.oz_turn;
-  assign ow_source = control.ow_source;
-  assign ow_turn = control.ow_turn;
 
   // butterfly registers
   point_t   a0;
@@ -760,46 +744,102 @@ module idft_lane #(
     endcase
   endfunction
 
-  wide_t      term_x;
-  wide_t      pick_y;
-  wide_t      pick_z;
-  wide_t      pick_w;
-  wide_t      term_y;
-  wide_t      term_z;
-  wide_t      term_w;
-  wide_t      total;
+  // output sum selects, registered one-hot in a copy for each third of the sum's width, so that
+  // each copy drives eight bits of both parts; keep stops synthesis from merging the copies
+  localparam int SUM_GROUPS = 3;
+  localparam int GROUP_BITS = OW / SUM_GROUPS;
+
+  typedef struct packed {
+    logic       x_e2;
+    logic       x_e3;
+    logic       x_q;
+    logic       x_g;
+    logic       x_negate;
+    logic       y_t2;
+    logic       y_k;
+    logic [1:0] y_turn;
+    logic       z_p;
+    logic       z_eh;
+    logic [1:0] z_turn;
+    logic       w_q;
+    logic       w_r;
+    logic [1:0] w_turn;
+  } sum_select_t;
+
+  sum_select_t                  plan_sum;
+  sum_select_t [SUM_GROUPS-1:0] sum_select;
 
   always_comb begin
-    case (ox_source)
-      OX_E2: term_x = '{re: OW'(e.re) <<< 2, im: OW'(e.im) <<< 2};
-      OX_E3: term_x = '{re: OW'(e.re) <<< 3, im: OW'(e.im) <<< 3};
-      OX_Q: term_x = '{re: OW'(q.re), im: OW'(q.im)};
-      OX_G: term_x = '{re: OW'(g.re) <<< 4, im: OW'(g.im) <<< 4};
-      default: term_x = '0;
-    endcase
-    term_x = '{re: term_x.re ^ {OW{ox_negate}}, im: term_x.im ^ {OW{ox_negate}}};
-    case (oy_source)
-      OY_T2: pick_y = '{re: OW'(t2.re) <<< 4, im: OW'(t2.im) <<< 4};
-      OY_K: pick_y = '{re: OW'(k.re), im: OW'(k.im)};
-      default: pick_y = '0;
-    endcase
-    case (oz_source)
-      OZ_P: pick_z = '{re: OW'(p.re), im: OW'(p.im)};
-      OZ_EH: pick_z = '{re: OW'(eh.re) <<< 4, im: OW'(eh.im) <<< 4};
-      default: pick_z = '0;
-    endcase
-    case (ow_source)
-      OW_Q: pick_w = '{re: OW'(q.re), im: OW'(q.im)};
-      OW_R: pick_w = '{re: OW'(r.re), im: OW'(r.im)};
-      default: pick_w = '0;
-    endcase
-    term_y = turn(pick_y.re, pick_y.im, oy_turn);
-    term_z = turn(pick_z.re, pick_z.im, oz_turn);
-    term_w = turn(pick_w.re, pick_w.im, ow_turn);
-    total.re = term_x.re + term_y.re + term_z.re + term_w.re + OW'(ox_negate)
-             + OW'(carries(oy_turn)[0]) + OW'(carries(oz_turn)[0]) + OW'(carries(ow_turn)[0]);
-    total.im = term_x.im + term_y.im + term_z.im + term_w.im + OW'(ox_negate)
-             + OW'(carries(oy_turn)[1]) + OW'(carries(oz_turn)[1]) + OW'(carries(ow_turn)[1]);
+    plan_sum.x_e2 = plan.ox_source == OX_E2;
+    plan_sum.x_e3 = plan.ox_source == OX_E3;
+    plan_sum.x_q = plan.ox_source == OX_Q;
+    plan_sum.x_g = plan.ox_source == OX_G;
+    plan_sum.x_negate = plan.ox_negate;
+    plan_sum.y_t2 = plan.oy_source == OY_T2;
+    plan_sum.y_k = plan.oy_source == OY_K;
+    plan_sum.y_turn = plan.oy_turn;
+    plan_sum.z_p = plan.oz_source == OZ_P;
+    plan_sum.z_eh = plan.oz_source == OZ_EH;
+    plan_sum.z_turn = plan.oz_turn;
+    plan_sum.w_q = plan.ow_source == OW_Q;
+    plan_sum.w_r = plan.ow_source == OW_R;
+    plan_sum.w_turn = plan.ow_turn;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    sum_select <= {SUM_GROUPS{plan_sum}};
+  end
+
+  function automatic wide_t pick_wide(input logic select, input wide_t value);
+    return select ? value : '0;
+  endfunction
+
+  wide_t term_x;
+  wide_t term_y;
+  wide_t term_z;
+  wide_t term_w;
+  wide_t total;
+
+  always_comb begin
+    for (int part = 0; part < SUM_GROUPS; part++) begin
+      sum_select_t select;
+      wide_t       x;
+      wide_t       y;
+      wide_t       z;
+      wide_t       w;
+      select = sum_select[part];
+      x = pick_wide(select.x_e2, '{re: OW'(e.re) <<< 2, im: OW'(e.im) <<< 2})
+        | pick_wide(select.x_e3, '{re: OW'(e.re) <<< 3, im: OW'(e.im) <<< 3})
+        | pick_wide(select.x_q, '{re: OW'(q.re), im: OW'(q.im)})
+        | pick_wide(select.x_g, '{re: OW'(g.re) <<< 4, im: OW'(g.im) <<< 4});
+      x = '{re: x.re ^ {OW{select.x_negate}}, im: x.im ^ {OW{select.x_negate}}};
+      y = pick_wide(select.y_t2, '{re: OW'(t2.re) <<< 4, im: OW'(t2.im) <<< 4})
+        | pick_wide(select.y_k, '{re: OW'(k.re), im: OW'(k.im)});
+      z = pick_wide(select.z_p, '{re: OW'(p.re), im: OW'(p.im)})
+        | pick_wide(select.z_eh, '{re: OW'(eh.re) <<< 4, im: OW'(eh.im) <<< 4});
+      w = pick_wide(select.w_q, '{re: OW'(q.re), im: OW'(q.im)})
+        | pick_wide(select.w_r, '{re: OW'(r.re), im: OW'(r.im)});
+      y = turn(y.re, y.im, select.y_turn);
+      z = turn(z.re, z.im, select.z_turn);
+      w = turn(w.re, w.im, select.w_turn);
+      term_x.re[part * GROUP_BITS +: GROUP_BITS] = x.re[part * GROUP_BITS +: GROUP_BITS];
+      term_x.im[part * GROUP_BITS +: GROUP_BITS] = x.im[part * GROUP_BITS +: GROUP_BITS];
+      term_y.re[part * GROUP_BITS +: GROUP_BITS] = y.re[part * GROUP_BITS +: GROUP_BITS];
+      term_y.im[part * GROUP_BITS +: GROUP_BITS] = y.im[part * GROUP_BITS +: GROUP_BITS];
+      term_z.re[part * GROUP_BITS +: GROUP_BITS] = z.re[part * GROUP_BITS +: GROUP_BITS];
+      term_z.im[part * GROUP_BITS +: GROUP_BITS] = z.im[part * GROUP_BITS +: GROUP_BITS];
+      term_w.re[part * GROUP_BITS +: GROUP_BITS] = w.re[part * GROUP_BITS +: GROUP_BITS];
+      term_w.im[part * GROUP_BITS +: GROUP_BITS] = w.im[part * GROUP_BITS +: GROUP_BITS];
+    end
+
+    // the carries come in at the lowest bit, from the lowest third's copy
+    total.re = term_x.re + term_y.re + term_z.re + term_w.re + OW'(sum_select[0].x_negate)
+             + OW'(carries(sum_select[0].y_turn)[0]) + OW'(carries(sum_select[0].z_turn)[0])
+             + OW'(carries(sum_select[0].w_turn)[0]);
+    total.im = term_x.im + term_y.im + term_z.im + term_w.im + OW'(sum_select[0].x_negate)
+             + OW'(carries(sum_select[0].y_turn)[1]) + OW'(carries(sum_select[0].z_turn)[1])
+             + OW'(carries(sum_select[0].w_turn)[1]);
   end
 
   // floor to three fraction bits of the output step, and keep 20 bits
