@@ -4,9 +4,10 @@ Run r09: one level of gating in the RTL, and a tree balanced on its timed arriva
 RTL of commit 407468a, in which every clock gate of ``cfo``, ``chest`` and
 ``eq`` takes ``clk_core`` itself with its unit's enable ANDed into its own.
 Synthesis, floorplan and placement at six threads with the flow of that
-commit; the tree stage and everything after it at eight threads with the flow
-of commit ec4c3db (tree) and 1123847 (fill and views), in which the tree stage
-is as the r08 record and ``doc/plan.rst`` (Clock tree) describe.
+commit; the tree stage and its repair at eight threads with the flow of commit
+ec4c3db, in which the tree stage is as the r08 record and ``doc/plan.rst``
+(Clock tree) describe; global route at twelve threads with that of commit
+5c32c85 and detailed route at thirteen with that of commit b52b825.
 
 Placement
 ---------
@@ -39,7 +40,11 @@ taken out, and three rounds of balancing put in 1,100 buffers in chains (about
     round 0  registers from 256.9 to 566.0 ps, mean 419.2 ps, target 566.0 ps
     round 1  registers from 480.4 to 547.7 ps, mean 516.6 ps
     round 2  registers from 533.4 to 582.9 ps, mean 563.7 ps
-    after    mean clk_core register arrival 565.2 ps
+    after    registers from 532.6 to 585.5 ps, mean 565.2 ps
+
+By chain of gates (``runs/r09_clock_branches.txt``), 13,754 of the 16,313
+registers arrive between 550 and 575 ps; 1,534 are free, 9,494 behind one
+gate and 5,285 behind two.
 
 Each SRAM is clocked by a copy of its gate beside it, through a tap from the
 nearest net of the free tree, and counted in the balancing as if 75 ps later.
@@ -115,3 +120,32 @@ core. Its hottest parts, with 470 gcells above 80% of their tracks, lie in the
 channel estimate's region west of the weight SRAMs, in the ``cfo`` and
 ``despread`` channel, and east of the second buffer column beside ``evm``;
 none overflowed.
+
+Detailed route
+--------------
+
+Detailed routing started from that database at 13 threads (its first start
+stopped at once on a layer option that the router no longer takes). Pin access
+took 4 minutes, and the first iteration 26 minutes at 5 CPU hours, with a peak
+of 43.9 GB, nearly all of this machine's 47 GB; a placement started beside it
+had to be stopped. It left 35,040 violations on 862,009 um of wire and
+1,367,994 vias, most of them on M2 and M3::
+
+    Viol/Layer      M1     M2     M3     M4     M5     M6     M7
+    EOL              0   1841    314    114      9      6      0
+    Metal Spacing  239    843   1748    242    127     31      0
+    Recheck         33   7011   4115    703    135     44     10
+    Short            0   3229    600    139    150     39      2
+    eolKeepOut       0  10953   1080    512     57     21      0
+
+The second iteration took 33.5 minutes (peak 46.3 GB) and left 3,806
+violations, and the third took 17.1 minutes and left 2,376. The run was
+stopped in its fourth iteration at the end of the session, so r09 has no
+routed database, and fill, the stream, the views and the sign-off run were not
+reached with it.
+
+M2 carries a quarter of the global route's demand at 25% usage with the same
+quarter held back as on the upper layers, and it is also the layer of the
+cells' pin access. The next attempt holds more of M2 and M3 back at global
+route, so that the router's demand moves to M4 to M6, which are 10 to 14%
+used, and runs at fewer threads to stay within memory.

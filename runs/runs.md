@@ -13,3 +13,5 @@ come with routing. Area is the core area, with the utilization of cells and macr
 | r05 | a3e0e95 | clock tree and its repair (global route started, stopped) | 108,981 | -77.6 placed; -163.0 after the tree | -22.4 placed; -52.4 after the tree | -38.3 after 15,210 hold buffers | not run | not run | 74,957 at 47.7% | [r05](r05_first_clock_tree.rst) |
 | r06 | 83dcb69 | global route (its repair stopped) | 107,891 | -34.3 placed; -100.1 after the tree; -137.2 at global route | -3.26 placed; -15.3 after the tree | -92.1 after the tree, 948 endpoints | 0 | not run | 74,945 at 47.6% | [r06](r06_gate_reset_and_lane.rst) |
 | r07 | 2217ada | detailed placement | 107,995 | -76.2 | -17.6 | -16.0 | not run | not run | 74,957 at 47.6% | [r07](r07_placement_check.rst) |
+| r08 | 6276fc0 | clock tree (four trials of the tree stage on one placement) | 107,995 | -95.5 placed; -212 before the tree's repair | not run | -391 before repair | not run | not run | 74,957 at 47.7% | [r08](r08_tree_structure.rst) |
+| r09 | 407468a | detailed route (stopped after three iterations) | 108,667 | -64.9 placed; -96.7 after the tree; -225.5 at global route | -14.5 placed; -25.9 after the tree | -0.4 after the tree, 1 endpoint | 0 | 2,376 after three iterations of detailed routing | 75,108 at 47.6% | [r09](r09_balanced_tree.rst) |
