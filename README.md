@@ -25,7 +25,8 @@ routing with no overflow. Its detailed routing was stopped at the end of the
 session after three of its iterations, with 2,376 violations left, so no run
 has yet a routed database, GDS, hand-off views or a whole `signoff run`. The
 RTL at the head of the branch adds to r09's the lanes' select copies of commit
-68e4811, which no run has placed yet.
+68e4811, which r10 placed (-60.8 ps, a fifth of r09's total negative slack)
+and took through the tree stage, but not further.
 Each figure below names the run or commit it comes from.
 
 | Target (the specification's) | Required | Measured | Source |
@@ -35,7 +36,7 @@ Each figure below names the run or commit it comes from.
 | Bench runs bit-exact against the model | every run passes | 12 runs of `design.json` and 6 directed runs pass | `signoff run --only lock,design,bench,coverage,mutants`, commit 407468a |
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.3% of branches (98.2% by the twelve runs alone) | same run |
 | Mutants | 26 of 30, 14 of 20 in control | 90% and 75% (86.7% and 75% by the twelve runs alone), eight survivors (below) | same run |
-| Core clock at SS, placed, ideal clock | WNS no worse than -50 ps | -64.9 ps, 470 endpoints (r09); -34.3 ps in r06, -76.2 ps in r07 | `runs/r09_balanced_tree.rst` |
+| Core clock at SS, placed, ideal clock | WNS no worse than -50 ps | -60.8 ps, 216 endpoints, TNS -2.78 ns (r10, RTL 68e4811); -64.9 ps, 470 endpoints, TNS -14.5 ns in r09 | `runs/r10_lane_selects.rst`, `runs/r09_balanced_tree.rst` |
 | Core clock at SS after the clock tree | no negative slack at sign-off | -96.7 ps, 552 endpoints, after 400 iterations of repair (r09; r06: -100.1 ps) | `runs/r09_balanced_tree.rst` |
 | Hold after the clock tree | no negative slack at sign-off | 1 endpoint, -0.4 ps, after 10,577 hold buffers (r09; r06: 948 endpoints left) | same |
 | Clock tree | clock gates balanced with their free branches | registers from 533 to 586 ps at SS, mean 565.2 ps (r09, the flow's estimate, `runs/r09_clock_branches.txt`; r06: 655 ps, r08: branches 180 ps apart) | same |
@@ -63,8 +64,9 @@ Each figure below names the run or commit it comes from.
   The lanes' output-sum selects are now registered in three kept copies
   (commit 68e4811: proven equal to the old lane by Yosys for two of its four
   parameter sets, equal over 8 million random cycles in all four, and passing
-  the bench, the unit benches, the four-state simulation, coverage and mutants), but no
-  run has placed that RTL yet: r09 is of the RTL before it. For `cap_tready`,
+  the bench, the unit benches, the four-state simulation, coverage and mutants), and r10
+  placed it at -60.8 ps with a fifth of r09's total negative slack; the lanes'
+  butterfly registers are now the worst. For `cap_tready`,
   a version driven by a flop of `cap_if` with the same value in every cycle
   needs the reset synchronizer's first stage as its next value, and that
   stage may feed nothing but the second (the sign-off crossings check fails
@@ -74,8 +76,8 @@ Each figure below names the run or commit it comes from.
   hold misses return: 1,584 endpoints, worst -89.9 ps, in the database that
   went to detailed routing, whose repair now falls to the ECO stage.
 - **Placed timing.** The placed margin is not held: -34.3 ps (r06), -76.2 ps
-  (r07), -64.9 ps (r09), on RTL that differs little; placement moves by some
-  20 ps with the thread count alone (r08).
+  (r07), -64.9 ps (r09), -60.8 ps (r10), on RTL that differs little;
+  placement moves by some 20 ps with the thread count alone (r08).
 - **Size.** About 108,700 cells at synthesis against the planned 50,000 (the
   IDFT 53,450 of them, `LANES` = 4, the smallest value allowed). The
   specification's ceiling is 100,000 cells as placed (twice the plan); r09

@@ -15,3 +15,4 @@ come with routing. Area is the core area, with the utilization of cells and macr
 | r07 | 2217ada | detailed placement | 107,995 | -76.2 | -17.6 | -16.0 | not run | not run | 74,957 at 47.6% | [r07](r07_placement_check.rst) |
 | r08 | 6276fc0 | clock tree (four trials of the tree stage on one placement) | 107,995 | -95.5 placed; -212 before the tree's repair | not run | -391 before repair | not run | not run | 74,957 at 47.7% | [r08](r08_tree_structure.rst) |
 | r09 | 407468a | detailed route (stopped after three iterations) | 108,667 | -64.9 placed; -96.7 after the tree; -225.5 at global route | -14.5 placed; -25.9 after the tree | -0.4 after the tree, 1 endpoint | 0 | 2,376 after three iterations of detailed routing | 75,108 at 47.6% | [r09](r09_balanced_tree.rst) |
+| r10 | 68e4811 | clock tree (no repair) | 108,414 | -60.8 placed; -423 before the tree's repair | -2.78 placed | -66.7 before the tree's repair | not run | not run | 75,156 at 46.0% (floorplan) | [r10](r10_lane_selects.rst) |
