@@ -50,7 +50,10 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_repair_tns_percent \
   -max_iterations $eco_setup_iterations -verbose
-repair_timing -hold -hold_margin $eco_hold_margin -verbose
+if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_passes $eco_hold_passes \
+             -max_buffer_percent $eco_hold_buffer_percent -verbose} message]} {
+  puts "eco: hold repair stopped: $message"
+}
 
 # new and resized cells are legalised; the rest stay where they are
 set changed {}

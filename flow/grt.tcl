@@ -12,7 +12,9 @@ source $rc_script
 set_dont_use $dont_use_cells
 
 set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $route_clock_bottom_layer-$route_top_layer
-set_global_routing_layer_adjustment $route_bottom_layer-$route_top_layer $route_adjustment
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 pin_access
 global_route -congestion_report_file $reports/grt_congestion.rpt -congestion_iterations 100 -verbose
 
@@ -32,7 +34,11 @@ if {$grt_setup_iterations > 0} {
     -max_iterations $grt_setup_iterations -verbose
 }
 if {$grt_hold_repair} {
-  repair_timing -hold -hold_margin $grt_hold_margin -verbose
+  # stopping at the buffer bound (RSZ-0060) ends the repair; the figures below then show what is left
+  if {[catch {repair_timing -hold -hold_margin $grt_hold_margin -max_passes $grt_hold_passes \
+               -max_buffer_percent $grt_hold_buffer_percent -verbose} message]} {
+    puts "grt: hold repair stopped: $message"
+  }
 }
 global_route -start_incremental
 detailed_placement

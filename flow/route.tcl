@@ -10,7 +10,7 @@ if {![grt::have_routes]} {
 }
 set_propagated_clock [all_clocks]
 
-detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log \
+detailed_route -output_drc $reports/route_drc.rpt \
   -droute_end_iter $droute_iterations -verbose 1
 
 if {![design_is_routed]} {

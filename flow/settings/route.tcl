@@ -3,8 +3,11 @@ set route_bottom_layer M2
 set route_top_layer M7
 set route_clock_bottom_layer M4
 
-# global-route capacity held back on every layer for the detailed router
-set route_adjustment 0.25
+# global-route capacity held back for the detailed router, by layer. r09 (a flat 0.25) left M2 and
+# M3 at 25% usage and M4 to M7 at 2 to 14%, and detailed routing's first iteration then found 35,040
+# violations, mostly end-of-line and short markers on M2 and M3 among the cells' pins: more of M2
+# and M3 is held back so that the global route lifts longer wires to M4 and M5
+set route_adjustments {M2 0.6 M3 0.5 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 
 # repair at global route
 set grt_setup_margin 0
@@ -15,10 +18,13 @@ set grt_hold_margin 5
 set grt_setup_iterations 0
 set grt_repair_tns_percent 10
 
-# no hold repair at global route: in r09 it took the total from -14.3 ns to -0.85 ns in 1,600
-# iterations (about 20 minutes), then inserted buffers for 800 more without moving it, and
-# -max_iterations does not bound it; hold is left to the ECO on the routed database
-set grt_hold_repair 0
+# hold repair at global route, bounded by passes and buffers: in r09 it took the total from -14.3 ns
+# to -0.85 ns in 1,600 passes (about 20 minutes), then inserted buffers for 800 more without
+# moving it; -max_iterations does not bound hold repair, -max_passes does. Hold buffers inserted
+# here are routed with everything else, where the ECO would route them again in its own pass
+set grt_hold_repair 1
+set grt_hold_passes 1600
+set grt_hold_buffer_percent 4
 
 # detailed routing stops after this many iterations if markers remain
 set droute_iterations 64
@@ -41,3 +47,5 @@ set eco_setup_margin 0
 set eco_hold_margin 2
 set eco_setup_iterations 100
 set eco_repair_tns_percent 10
+set eco_hold_passes 400
+set eco_hold_buffer_percent 1
