@@ -1,10 +1,6 @@
-# ECO on the routed database: timing repair with extracted parasitics, then the changed nets
-# routed again. Reads 5_2_route.odb, writes 5_3_eco.odb and reports/eco_summary.txt.
-#
-# The round: extraction, setup and hold repair (each bounded), legalisation of the new and resized
-# cells with every other cell held, the wires of each net whose pins were added, moved or resized
-# taken out, incremental global route and detailed route. It runs before fill, so no filler has to
-# be taken out first.
+# ECO on the routed database: timing repair on the routed design's extracted parasitics (written by
+# flow/extract.tcl in a session of its own), then the changed nets routed again. It runs before fill,
+# so no filler has to be taken out first.
 
 source flow/libraries.tcl
 source flow/settings/place.tcl
@@ -19,14 +15,9 @@ set ::clock_tree_built 1
 read_sdc $place_sdc
 unset_case_analysis [get_ports $repair_free_ports]
 set_propagated_clock [all_clocks]
+source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $route_clock_bottom_layer-$route_top_layer
-
-proc extract {} {
-  global platform_dir
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-}
 
 proc summary {stage} {
   global reports
@@ -38,7 +29,7 @@ proc summary {stage} {
 }
 
 file delete $reports/eco_summary.txt
-extract
+read_spef $build/5_2_route.spef
 summary before
 
 # each cell's master and place before the repair
@@ -101,7 +92,9 @@ if {![design_is_routed]} {
   error "eco: nets are left unrouted"
 }
 
-extract
+# the database is written ahead of extraction, which drops the router's patches
+write_db $build/5_3_eco.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 summary after
 puts [read [open $reports/eco_summary.txt]]
-write_db $build/5_3_eco.odb

@@ -84,7 +84,7 @@ GRT_INPUTS := flow/grt.tcl flow/libraries.tcl flow/settings/platform.tcl flow/se
   $(wildcard constraints/*.sdc) $(BUILD_DIR)/4_cts.odb
 ROUTE_INPUTS := flow/route.tcl flow/settings/route.tcl $(BUILD_DIR)/5_1_grt.odb
 ECO_INPUTS := flow/eco.tcl flow/libraries.tcl flow/settings/platform.tcl flow/settings/place.tcl \
-  flow/settings/route.tcl $(wildcard constraints/*.sdc) $(BUILD_DIR)/5_2_route.odb
+  flow/settings/route.tcl flow/extract.tcl $(wildcard constraints/*.sdc) $(BUILD_DIR)/5_2_route.odb
 FINISH_INPUTS := flow/finish.tcl flow/settings/route.tcl $(BUILD_DIR)/5_3_eco.odb
 
 $(BUILD_DIR)/cts.hash: $(CTS_INPUTS) FORCE
@@ -125,6 +125,9 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/route.hash
 
 $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/eco.hash
 	@mkdir -p $(LOGS)
+	EXTRACT_DB=$(BUILD_DIR)/5_2_route.odb EXTRACT_SPEF=$(BUILD_DIR)/5_2_route.spef \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/extract.tcl > $(LOGS)/5_3_extract.log 2>&1 \
+	  || (tail -20 $(LOGS)/5_3_extract.log; exit 1)
 	$(call RUN,5_3_eco) openroad -exit -no_init -threads $(NUM_CORES) flow/eco.tcl \
 	  > $(LOGS)/5_3_eco.log 2>&1 || (tail -20 $(LOGS)/5_3_eco.log; exit 1)
 
