@@ -87,7 +87,7 @@ dict for {id net} $nets {
 puts "eco: [llength $changed] cells added, resized or moved; [dict size $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $eco_droute_iterations -verbose 1
 if {![design_is_routed]} {
   error "eco: nets are left unrouted"
 }

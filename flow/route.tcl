@@ -11,7 +11,8 @@ if {![grt::have_routes]} {
 set_propagated_clock [all_clocks]
 
 detailed_route -output_drc $reports/route_drc.rpt \
-  -droute_end_iter $droute_iterations -verbose 1
+  -droute_end_iter $droute_iterations \
+  -drc_report_iter_step 1 -verbose 1
 
 if {![design_is_routed]} {
   error "route: nets are left unrouted"

@@ -26,8 +26,12 @@ set grt_hold_repair 1
 set grt_hold_passes 1600
 set grt_hold_buffer_percent 4
 
-# detailed routing stops after this many iterations if markers remain
-set droute_iterations 64
+# detailed routing stops after this many iterations if markers remain. In r11 the count fell from
+# 27,088 to 2,459, 1,255 and 27 in four iterations, and then stayed at 14 through twelve more of two
+# to three minutes each; markers left after six go to the ECO stage, whose own routing pass works
+# on them again
+set droute_iterations 6
+set eco_droute_iterations 6
 
 # filler cells, decaps first, in each threshold flavour: the placer fills a gap only with a cell of
 # its neighbours' implant (DPL-0050 with RVT fillers alone beside LVT cells)
