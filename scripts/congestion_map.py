@@ -11,18 +11,32 @@ give it, not its own overflow count, and it leaves out blockages over macros, wh
 blocked, so the usage there reads low.
 """
 
+import re
 import sys
 from collections import defaultdict
 
 import klayout.db as db
 import klayout.lay as lay
 
-# pitch (um) and direction of each signal layer, and the share held back (flow/settings/route.tcl)
+# pitch (um) of each signal layer; the share held back is read from the flow's route settings
 PITCHES = {"M2": 0.039, "M3": 0.036, "M4": 0.048, "M5": 0.048, "M6": 0.064, "M7": 0.064}
-HELD_BACK = 0.25
+ROUTE_SETTINGS = "flow/settings/route.tcl"
 BINS = [(0.0, "#ffffff"), (0.10, "#d9f0d3"), (0.20, "#a6dba0"), (0.30, "#fee08b"),
         (0.45, "#fdae61"), (0.60, "#f46d43"), (0.80, "#a50026")]
 DBU = 1000
+
+
+def read_held_back(path):
+    with open(path) as handle:
+        match = re.search(r"set route_adjustments \{([^}]*)\}", handle.read())
+    if not match:
+        sys.exit("congestion map: no route_adjustments in " + path)
+    fields = match.group(1).split()
+    held = {layer: float(share) for layer, share in zip(fields[0::2], fields[1::2])}
+    missing = set(PITCHES) - set(held)
+    if missing:
+        sys.exit("congestion map: no adjustment for " + " ".join(sorted(missing)))
+    return held
 
 
 def read_guides(path):
@@ -47,7 +61,8 @@ def main():
         for gx in range(x0 // gcell, (x1 - 1) // gcell + 1):
             for gy in range(y0 // gcell, (y1 - 1) // gcell + 1):
                 demand[(gx, gy)] += 1
-    tracks = sum(gcell / DBU / pitch * (1 - HELD_BACK) for pitch in PITCHES.values())
+    held = read_held_back(ROUTE_SETTINGS)
+    tracks = sum(gcell / DBU / pitch * (1 - held[layer]) for layer, pitch in PITCHES.items())
 
     layout = db.Layout()
     layout.dbu = 1.0 / DBU
