@@ -39,8 +39,10 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+# sizing, threshold swaps and pin swaps only: on the routed parasitics, buffer removal crashed the
+# repair (signal 11 in UnbufferMove, r11) and rebuffering failed on every net it tried (RSZ-0075)
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_repair_tns_percent \
-  -max_iterations $eco_setup_iterations -verbose
+  -max_iterations $eco_setup_iterations -skip_buffer_removal -skip_buffering -skip_gate_cloning -verbose
 if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_passes $eco_hold_passes \
              -max_buffer_percent $eco_hold_buffer_percent -verbose} message]} {
   puts "eco: hold repair stopped: $message"

@@ -166,14 +166,16 @@ puts [format "lanes and buffer channels: %.0f um2 of cells, %.0f%% density" $lan
 if {$lanes_width <= 0 || $lanes_density > $region_density} {
   error [format "core is %.1f um wide, too narrow for the regions at %.0f%%" $core_width [expr {100 * $region_density}]]
 }
-set stack_height [expr {4 * $bank_height}]
+set bank_pitch [expr {$bank_height + $macro_stack_gap}]
+set weight_pitch [expr {$weight_height + $macro_stack_gap}]
+set stack_height [expr {4 * $bank_height + 3 * $macro_stack_gap}]
 set stack_y [expr {($core_height - $stack_height) / 2}]
 if {$stack_y < 2 * $macro_halo_y} {
   error [format "core is %.1f um tall, too low for a stack of four banks" $core_height]
 }
 
 # stack bottoms on whole rows that are also whole M4 pitches, so that the pins sit on tracks;
-# banks above them follow at their own height, which is a whole number of M4 pitches
+# banks above them follow at their own height and the gap, each a whole number of M4 pitches
 set y_step [expr {$row_height * 8}]
 set stack_y [expr {[snap [expr {$core_margin + $stack_y}] $y_step] - $core_margin}]
 proc place_bank {inst x y orientation} {
@@ -185,20 +187,20 @@ proc place_bank {inst x y orientation} {
 
 # weight banks 0 and 1 west of the front-end channel, 2 and 3 east of it
 foreach bank {0 1} {
-  place_bank $role(weight_$bank) $weight_a_x [expr {$stack_y + $bank * $weight_height}] MY
+  place_bank $role(weight_$bank) $weight_a_x [expr {$stack_y + $bank * $weight_pitch}] MY
 }
 foreach bank {2 3} {
-  place_bank $role(weight_$bank) $weight_b_x [expr {$stack_y + ($bank - 2) * $weight_height}] R0
+  place_bank $role(weight_$bank) $weight_b_x [expr {$stack_y + ($bank - 2) * $weight_pitch}] R0
 }
 
 # each buffer as two stacks of four banks facing its channel
 foreach buffer {0 1} base [list $buffer_0_x $buffer_1_x] {
   foreach bank {0 1 2 3} {
-    place_bank $role(buffer_${buffer}_$bank) $base [expr {$stack_y + $bank * $bank_height}] MY
+    place_bank $role(buffer_${buffer}_$bank) $base [expr {$stack_y + $bank * $bank_pitch}] MY
   }
   foreach bank {4 5 6 7} {
     place_bank $role(buffer_${buffer}_$bank) [expr {$base + $column_width + $buffer_channel_width}] \
-      [expr {$stack_y + ($bank - 4) * $bank_height}] R0
+      [expr {$stack_y + ($bank - 4) * $bank_pitch}] R0
   }
 }
 

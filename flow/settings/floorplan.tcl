@@ -20,6 +20,11 @@ set east_region_units {u_evm u_res_if}
 set macro_halo_x 2.16
 set macro_halo_y 1.08
 
+# gap between banks stacked in a column, a whole number of M4 pitches. Abutted banks left each upper
+# bank's lowest read-data pin (rd_out[0], on M4 0.05 um above its edge) too close to the obstruction
+# of the bank below, a spacing marker that no routing iteration could remove (14 in r11)
+set macro_stack_gap 0.48
+
 # macro origins are snapped to whole rows and to this step in x
 set macro_step_x 0.432
 
