@@ -2,7 +2,7 @@ source flow/libraries.tcl
 source flow/settings/place.tcl
 source flow/settings/route.tcl
 
-read_db $build/5_3_eco.odb
+read_db $build/$::env(FINISH_SOURCE).odb
 set block [ord::get_db_block]
 
 filler_placement $filler_cells

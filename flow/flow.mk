@@ -85,7 +85,11 @@ GRT_INPUTS := flow/grt.tcl flow/libraries.tcl flow/settings/platform.tcl flow/se
 ROUTE_INPUTS := flow/route.tcl flow/settings/route.tcl $(BUILD_DIR)/5_1_grt.odb
 ECO_INPUTS := flow/eco.tcl flow/libraries.tcl flow/settings/platform.tcl flow/settings/place.tcl \
   flow/settings/route.tcl flow/extract.tcl $(wildcard constraints/*.sdc) $(BUILD_DIR)/5_2_route.odb
-FINISH_INPUTS := flow/finish.tcl flow/settings/route.tcl $(BUILD_DIR)/5_3_eco.odb
+# SKIP_ECO=1 finishes the routed database as it stands, without the ECO stage
+SKIP_ECO ?= 0
+FINISH_SOURCE := $(if $(filter 1,$(SKIP_ECO)),5_2_route,5_3_eco)
+export FINISH_SOURCE
+FINISH_INPUTS := flow/finish.tcl flow/settings/route.tcl $(BUILD_DIR)/$(FINISH_SOURCE).odb
 
 $(BUILD_DIR)/cts.hash: $(CTS_INPUTS) FORCE
 	$(input_hash)

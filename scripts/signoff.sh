@@ -28,7 +28,8 @@ step() {
   fi
 }
 
-step signoff signoff run signoff/evm_slice.toml --out "$out" -j 8
+# SIGNOFF_ARGS passes more options to the command, such as --record after a change that moves the figures
+step signoff signoff run signoff/evm_slice.toml --out "$out" -j 8 ${SIGNOFF_ARGS:-}
 step scan_shift scripts/scan_shift.sh "$build/6_final.v" "$build/reports/scan_chains.txt"
 step reset_4state tb/reset_4state/run.sh
 for corner in SS TT FF; do
