@@ -145,7 +145,7 @@ foreach key $groups {
   $tap setLocation [$tap_box xMin] [$tap_box yMin]
   $tap setPlacementStatus PLACED
   [$tap findITerm A] connect $best
-  set tap_net [odb::dbNet_create $block sram_clock_tap_$index]
+  set tap_net [odb::dbNet_create $block sram_clock_tap_net_$index]
   $tap_net setSigType CLOCK
   [$tap findITerm Y] connect $tap_net
   set best $tap_net
