@@ -86,11 +86,11 @@ def expect(name, cell, role):
 
 
 for chain, (length, first, last) in enumerate(chains):
-    expect(first, "SDFHx1", f"chain {chain} first flop")
-    expect(last, "SDFHx1", f"chain {chain} last flop")
+    expect(first, "SDFHx", f"chain {chain} first flop")
+    expect(last, "SDFHx", f"chain {chain} last flop")
 latch, feeder = lockup
-expect(latch, "DLLx1", "lockup latch")
-expect(feeder, "SDFHx1", "flop ahead of the lockup latch")
+expect(latch, "DLLx", "lockup latch")
+expect(feeder, "SDFHx", "flop ahead of the lockup latch")
 if pins[latch].get("D") != pins[feeder].get("QN"):
     fail(f"lockup latch {latch} is not driven by {feeder}")
 
@@ -102,7 +102,7 @@ if args.broken is not None:
     first = chains[args.broken][1]
     head_net = pins[first]["SI"]
     second = [name for name, connections in pins.items()
-              if cells[name].startswith("SDFHx1") and connections.get("SI") == pins[first]["QN"]]
+              if cells[name].startswith("SDFHx") and connections.get("SI") == pins[first]["QN"]]
     if len(second) != 1:
         fail(f"chain {args.broken}: {len(second)} flops follow {first}")
     second = second[0]
@@ -113,12 +113,13 @@ if args.broken is not None:
 
 # shift cone: what drives scan_out, and the scan and clock pins behind it
 # flop D and clock-gate ENA pins are left undriven, so a scan enable or test mode that misses
-# a cell shows as X at scan_out instead of passing on functional data
-shift_pins = {"SDFHx1": ("SI", "SE", "CLK"), "DLLx1": ("D", "CLK"), "ICGx1": ("SE", "CLK")}
+# a cell shows as X at scan_out instead of passing on functional data; cells of every drive
+# strength count, since repair resizes them
+shift_pins = {"SDFH": ("SI", "SE", "CLK"), "DLL": ("D", "CLK"), "ICG": ("SE", "CLK")}
 kept = {name for chain in chains for name in chain[1:]}
 nets = [net for net in assigned if net.startswith("scan_out[")]
 nets += [net for net in driver if net.startswith("scan_out[")]
-nets += [pins[name].get(pin_name) for name in kept for pin_name in shift_pins["SDFHx1"]]
+nets += [pins[name].get(pin_name) for name in kept for pin_name in shift_pins["SDFH"]]
 visited = set()
 while nets:
     net = nets.pop()
@@ -131,7 +132,7 @@ while nets:
     if name is None or name in kept:
         continue
     kept.add(name)
-    base = cells[name].split("_ASAP7_")[0]
+    base = re.sub(r"x(p)?\d+$", "", cells[name].split("_ASAP7_")[0])
     for pin_name, pin_net in pins[name].items():
         if pin_name in outputs[cells[name]]:
             continue
