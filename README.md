@@ -18,90 +18,100 @@ pass schedule), `doc/model.rst` (reference model), `doc/design_review.rst`
 
 ## State
 
-Revision A is in its first implementation pass, and is not signed off. The RTL
-is not frozen. The latest run, r09 (RTL of commit 407468a, flow of commits
-ec4c3db to b52b825), went through the clock tree, its repair and global
-routing with no overflow. Its detailed routing was stopped at the end of the
-session after three of its iterations, with 2,376 violations left, so no run
-has yet a routed database, GDS, hand-off views or a whole `signoff run`. The
-RTL at the head of the branch adds to r09's the lanes' select copies of commit
-68e4811, which r10 placed (-60.8 ps, a fifth of r09's total negative slack)
-and took through the tree stage, but not further.
-Each figure below names the run or commit it comes from.
+Revision A has had its first whole `signoff run`, and is not signed off. Run
+r11 (RTL of commit 68e4811) went from synthesis through the clock tree,
+global route, detailed route, fill and the stream to the hand-off views, and
+`signoff run signoff/evm_slice.toml` then ended in SIGNOFF FAIL (23 checks passed, five failed: rtl, routing, slack, clocks and electrical); its five failed
+checks now stand in `signoff/pending`, each with its figure and cause. The run record is
+`runs/r11_routed.rst`. The RTL is frozen at commit 68e4811 (below). Each figure
+below names the run or commit it comes from; the flow of r11 is described in
+its record, and the flow fixes found by it (commits c52108b
+to ac899a6) have not yet been run to the end.
+
+![Routed layout of r11 (RTL 68e4811): M2 to M7, with the M5 to M7 straps of the grid; SRAMs white](runs/r11_layout.png)
 
 | Target (the specification's) | Required | Measured | Source |
 |---|---|---|---|
-| Full-band symbol (M = 3,240) at 4 lanes | at most 6,000 cycles | 5,767 cycles | `signoff run --only bench`, run `test=workload,case=workload` |
-| Full-band symbol within the 120 kHz symbol | at most 8,900 cycles | 5,767 cycles | same run |
-| Bench runs bit-exact against the model | every run passes | 12 runs of `design.json` and 6 directed runs pass | `signoff run --only lock,design,bench,coverage,mutants`, commit 407468a |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.3% of branches (98.2% by the twelve runs alone) | same run |
-| Mutants | 26 of 30, 14 of 20 in control | 90% and 75% (86.7% and 75% by the twelve runs alone), eight survivors (below) | same run |
-| Core clock at SS, placed, ideal clock | WNS no worse than -50 ps | -60.8 ps, 216 endpoints, TNS -2.78 ns (r10, RTL 68e4811); -64.9 ps, 470 endpoints, TNS -14.5 ns in r09 | `runs/r10_lane_selects.rst`, `runs/r09_balanced_tree.rst` |
-| Core clock at SS after the clock tree | no negative slack at sign-off | -96.7 ps, 552 endpoints, after 400 iterations of repair (r09; r06: -100.1 ps) | `runs/r09_balanced_tree.rst` |
-| Hold after the clock tree | no negative slack at sign-off | 1 endpoint, -0.4 ps, after 10,577 hold buffers (r09; r06: 948 endpoints left) | same |
-| Clock tree | clock gates balanced with their free branches | registers from 533 to 586 ps at SS, mean 565.2 ps (r09, the flow's estimate, `runs/r09_clock_branches.txt`; r06: 655 ps, r08: branches 180 ps apart) | same |
-| SRAM clock lead over the mean register arrival | at least 40 ps, banks within 30 ps | 55.7 to 92.0 ps at SS, IDFT banks within 25.3 ps (r09, the flow's estimate); not yet measured on extracted parasitics at every corner | same |
-| Setup / hold uncertainty | 30 / 8 ps | in the SDC of both modes | `constraints/` |
-| SLVT share | at most 32% of cells | 2.1% (r09 placement) | same |
-| Starting utilization | 46% | 46.0% at floorplan, 47.6% placed (r09) | same |
-| Cells | about 50,000; at most 100,000 as placed | 108,667 at synthesis (r09); 119,556 placed and 134,471 after the tree's repair (r09) | `runs/synth_cells.txt`, `runs/r09_balanced_tree.rst` |
-| Scan | 16 chains within one flop, lockup latch into `clk_core` | 16 chains of 1,022 (r09), `scan_lockup_15`; the shift simulation passes on r09's clock-tree netlist, and fails with chain 15 broken (CI) | `scripts/scan_shift.sh` |
-| Crossings and structure | sign-off checks pass | pass on r05's clock-tree database; not run on r09 | `signoff run --only crossings,structure` |
-| Signals on M1 to M7, M8 and M9 for power | | global route on M2 to M7 with no overflow, 15.6% of the resource (r09); congestion picture `runs/r09_congestion.png`; detailed routing stopped after three iterations with 2,376 violations (35,040 after the first, mostly on M2 and M3) | `runs/r09_balanced_tree.rst` |
-| Static IR drop per rail | at most 3% | not run; feed points at the plan's bumps are in `signoff/evm_slice.bumps.toml` | |
-| Cells added or moved per ECO | at most 400 | not run | |
+| Full-band symbol (M = 3,240) at 4 lanes | at most 6,000 cycles | 5,767 cycles | r11 sign-off, run `test=workload,case=workload` |
+| Full-band symbol within the 120 kHz symbol | at most 8,900 cycles | 5,767 cycles | same |
+| Bench runs bit-exact against the model | every run passes | 12 runs of `design.json` and 6 directed runs pass, on the RTL and (gatesim) on the synthesized and the final netlist from four starts each | r11 sign-off |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.3% of branches (98.2% by the twelve runs alone) | same |
+| Mutants | 26 of 30, 14 of 20 in control | pass (86.7% and 75% by the twelve runs alone); eight survivors, argued unobservable in `tests/tb/survivors.rst`, not proved | same |
+| Core clock at SS, placed, ideal clock | WNS no worse than -50 ps | -60.8 ps, 216 endpoints, TNS -2.78 ns | r10 (the placement of r11), `runs/r10_lane_selects.rst` |
+| Setup at SS after routing (extracted) | no negative slack | -103.7 ps, 489 endpoints, TNS -15.9 ns (IDFT lanes); `cap_tready` -11.8 ps | r11 sign-off |
+| Hold after routing (extracted) | no negative slack | -11.2 ps at FF, 223 endpoints (48 at TT, 11 at SS), scan shift paths in both modes | same |
+| Clock tree | clock gates balanced with their free branches; clock-pin slew at most 60 ps at TT | port registers within 12 ps at SS and 14 ps at FF; clock-pin slew up to 90.5 ps at TT on 48 of 16,500 pins | r11 sign-off and `scripts/clock_report.tcl` |
+| SRAM clock lead over the mean register arrival | at least 40 ps, banks within 30 ps, every corner | SS: 59.0 to 95.8 ps, IDFT banks within 36.8 ps (miss); TT: banks within 23.9 ps; FF: 34.3 to 63.8 ps (`u_emis_acc` under 40, miss), banks within 18.7 ps | r11, `runs/r11_clock_SS.txt` and the TT and FF reports |
+| Setup / hold uncertainty | 30 / 8 ps | in the SDC of both modes; sign-off's sdc check passes | r11 sign-off |
+| SLVT share | at most 32% of cells | 3.7% of 134,657 | r11, `scripts/layout_report.py` |
+| Starting utilization | 46% | 46.0% at floorplan, 47.2% placed; 49.5% final | same |
+| Cells | about 50,000; at most 100,000 | 108,414 at synthesis (sign-off's size check passes); 134,657 as placed at the end, 2.69 times the plan | same |
+| Scan | 16 chains within one flop, lockup latch into `clk_core` | 16 chains of 1,031; the shift simulation passes on the final netlist, and fails with chain 3 broken | r11, `scripts/scan_shift.sh` |
+| Crossings, structure, equivalence, LVS | sign-off checks pass | pass | r11 sign-off |
+| Signals on M1 to M7, M8 and M9 for power | no overflow, no routing violation | global route without overflow (M2 34%, M3 29%, M4 19%); detailed route left 14 M4 spacing markers, all at the joints of abutted SRAM stacks (miss; floorplan fixed in c52108b, not yet run) | r11, `runs/r11_congestion.png` |
+| DRC | clean | pass on the 161 windows of 805 that the deck samples | r11 sign-off |
+| Static IR drop per rail | at most 3% | 1.49% on VDD, 1.61% on VSS | r11 sign-off, feed points at the plan's bumps |
+| Electrical | Liberty's limits | 94 pins over the slew limit at SS, all on `test_mode` into clock gates' SE pins (0.77 ns) | r11 sign-off |
+| Cells added or moved per ECO | at most 400 | the ECO of r11 changed 1,012 cells, and its routing pass was stopped; r11 was finished without it | `runs/r11_routed.rst` |
 
 ### Open
 
-- **Timing.** The clock tree is no longer the blocker: in r09 the registers'
-  arrivals lie within 50 ps of each other at SS (mean 565 ps), and hold after
-  the tree's repair is clean but for one endpoint. Setup is not: -96.7 ps
-  after the tree and -225.5 ps at global route (1,289 endpoints, before any repair of that stage). The limiting paths are
-  `cap_tready` (`ready & rst_n`, with the synchronized core reset coming from
-  the middle of the core through its buffer tree) and, in the IDFT lanes, each
-  lane's `control` register into its `operand_re` and `operand_im` registers (a
-  select with a fanout of about forty), with the lanes' output sums behind them.
-  The lanes' output-sum selects are now registered in three kept copies
-  (commit 68e4811: proven equal to the old lane by Yosys for two of its four
-  parameter sets, equal over 8 million random cycles in all four, and passing
-  the bench, the unit benches, the four-state simulation, coverage and mutants), and r10
-  placed it at -60.8 ps with a fifth of r09's total negative slack; the lanes'
-  butterfly registers are now the worst. For `cap_tready`,
-  a version driven by a flop of `cap_if` with the same value in every cycle
-  needs the reset synchronizer's first stage as its next value, and that
-  stage may feed nothing but the second (the sign-off crossings check fails
-  it), so it was not taken; a third synchronizer stage would allow it at the
-  cost of one more cycle of reset latency, a change to the interface. With global-route
-  parasitics the tree's balance, made on the flow's M5 estimate, loosens, and
-  hold misses return: 1,584 endpoints, worst -89.9 ps, in the database that
-  went to detailed routing, whose repair now falls to the ECO stage.
-- **Placed timing.** The placed margin is not held: -34.3 ps (r06), -76.2 ps
-  (r07), -64.9 ps (r09), -60.8 ps (r10), on RTL that differs little;
-  placement moves by some 20 ps with the thread count alone (r08).
-- **Size.** About 108,700 cells at synthesis against the planned 50,000 (the
-  IDFT 53,450 of them, `LANES` = 4, the smallest value allowed). The
-  specification's ceiling is 100,000 cells as placed (twice the plan); r09
-  placed 119,556 and had 134,471 after the tree's repair, over it. The plan's
-  50,000 rested on estimates of 5,000 cells a lane and 12,000 for the channel
+- **Timing.** Setup misses by 103.7 ps at SS after routing (489 endpoints),
+  all but `cap_tready` (-11.8 ps) in the IDFT lanes: a select register's
+  fanout (`y2_pick`, `cu_pick_re`, `sum_select`, 150 ps of clock-to-output on
+  an SDFHx1) ahead of the butterfly's carry chains. Repair by sizing at the
+  ECO took it to -85.5 ps. The placed target (-50 ps) is missed by the same
+  paths (-60.8 ps in r10). Hold misses by up to 11.2 ps at FF on 223 scan
+  shift endpoints, which the unfinished ECO had repaired.
+- **ECO stage.** It ran on r11 (setup by sizing alone, as buffer removal
+  crashed the resizer on routed parasitics), but changed 1,012 cells against
+  the 400 allowed, and its routing pass covered the whole die in every
+  iteration (17 to 19 minutes each, 47.8 GB), so it was stopped and r11 was
+  finished without it. Repair belongs before detailed routing.
+- **Clock tree on routed parasitics.** The balance is made on the flow's M5
+  estimate and loosens once routed: registers spread over 90.8 ps at SS
+  (464 to 555 ps), IDFT banks 36.8 ps apart at SS, one SRAM 34.3 ps ahead at
+  FF, and 48 clock pins over 60 ps of slew at TT.
+- **`test_mode` slew.** The SRAM gate copies join `test_mode` after the tree's
+  repair, which holds that net constant, so 94 SE pins see up to 0.77 ns.
+- **rtl check.** 52 registers of the final netlist differ from the RTL
+  (`u_chest.acc_value` bits 33 to 43 and 77 to 85), 131 are undecided and
+  6,429 have no partner by name; the netlists are proved equal to each other
+  and pass every bench run. The cause is not yet known.
+- **Routing.** 14 markers at the SRAM stacks' joints (see the table). The
+  fix, 0.48 um between stacked banks, is in the floorplan and has passed
+  placement and the floorplan check in CI, but no run has routed it.
+- **Size.** 108,414 cells at synthesis against the planned 50,000 (the IDFT
+  about half, `LANES` = 4, the smallest value allowed); 134,657 as placed at
+  the end, over the specification's ceiling of 100,000. The plan's 50,000
+  rested on estimates of 5,000 cells a lane and 12,000 for the channel
   estimate, equalizer and frequency error, which the function at 1.0 GHz does
   not fit; the planned size is being corrected rather than the function.
-  `scripts/layout_report.py` reports the miss.
-- **Not yet run:** detailed routing to the end (it needs about 44 GB at
-  13 threads, and peaked at 46.3 GB of the machine's 47), the ECO stage on the routed database
-  (`make eco`, written, never run), fill, the stream and the hand-off views of
-  a routed design (`make finish gds views` ran to the end only on a placed
-  database, as a trial of the scripts), the clock report on extracted
-  parasitics at each corner, the static IR drop, power, DRC, LVS and a whole
-  `signoff run`. RTL freeze is not declared.
-- **Surviving mutants.** Eight survive the draw of commit 407468a, the same as
-  at a7c0ee9: a reset constant of `u_dmrs_gen.outstanding`, the reset of
+  Sign-off's size check (the synthesized netlist against 1.5 times the plan's
+  figure in the limits) passes; `scripts/layout_report.py` reports the miss.
+- **Not run:** `make signoff` from a clean checkout (r11 was built stage by
+  stage, see its record), a routed run of the fixes found by r11, and the
+  ECO to its end.
+
+### RTL freeze
+
+The RTL is frozen at commit 68e4811, the RTL of r10 and r11. From here an RTL
+change names in its commit the report, review finding or failing test that
+calls for it. The timing report of r11 already calls for one in the IDFT
+lanes (above).
+
+- **Surviving mutants.** Eight survive the draw, the same at commits a7c0ee9,
+  407468a and 68e4811 (r11's sign-off): a reset constant of `u_dmrs_gen.outstanding`, the reset of
   `u_idft.u_unload.read_valid`, `out_last` stuck at 1 into `u_evm.sr_tag`, the
   start condition of `u_idft.u_sequencer.usize`, `zs_start_early` into
   `u_seq.ctx_carrier_rb`, a term of `u_emis_acc.u_store.busy`, `rst_n_q` stuck
   at 1 in a clock gate of `chest`'s weight addresses, and `u_cfo.norm_take`'s
-  idle condition. Reading the RTL, none of these changes what the ports see
-  (they add idle clock edges, or change a register that is reloaded before it
-  is read); no proof of that has been run, so they stay listed.
+  idle condition. `tests/tb/survivors.rst` traces each to the ports: none
+  changes what the ports see under the stimulus that the specification
+  allows. Monitors in a scratch copy of the RTL watched four of those
+  arguments through every bench run without a failure; an equivalence proof
+  of one (`emis_acc`) did not finish in 25 minutes, and the other three rest
+  on reading the RTL. No proof has been completed, so they stay listed.
 - **Fault found and fixed.** The directed run `full_carrier` (slots whose
   allocation fills a 4 RB carrier) found that a slot's first data symbol
   could be rotated by the previous slot's angle when it reached `cfo` before
@@ -137,13 +147,16 @@ platform is read from `$FLOW_HOME`.
   hand-off views (`views`: SPEF, Liberty at SS, TT and FF one corner a
   session, LEF abstract, netlist, SDC and GDS), and `make signoff` runs
   `signoff run` in full with the project's own checks (scan shift, four-state
-  reset, clock report at each corner, layout report). Detailed routing of this
-  design needs about 44 GB at 13 threads (r09), nearly all of this machine's
+  reset, clock report at each corner, layout report); `SIGNOFF_ARGS=--record`
+  renews `runs/signoff.csv`, which the command writes and its record check
+  reads. `SKIP_ECO=1` finishes the routed database without the ECO stage.
+  Detailed routing of this design peaks at 45 to 46 GB at 11 or 13 threads
+  (r09, r11) and takes about 75 minutes at 11, nearly all of this machine's
   memory: run nothing else beside it.
 - `scripts/clock_branches.tcl` prints a built tree's register arrivals by
   the chain of clock gates above them, `scripts/congestion_map.py` draws the
   routing usage from the global route's guides, and `scripts/gds_picture.py`
-  draws a streamed layout.
+  draws the signal layers of a streamed layout.
 - `make check-floorplan` holds the placed design to the floorplan and scan
   targets.
 - `python3 model/make_cases.py` regenerates the test cases in
@@ -156,5 +169,4 @@ platform is read from `$FLOW_HOME`.
   stage, the scan shift simulation of its netlist and its failure on a broken
   chain, and `signoff run --early` on the placed database. It ends in a line
   `N passed, N failed`.
-  The CI run of the last landing (commit 6276fc0) passed in 76 minutes. The
-  tree stage now also splits and balances the tree (about three minutes more).
+  The CI run of the last landing (commit af9f9b0) passed in 31 minutes.
