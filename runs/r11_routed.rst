@@ -113,7 +113,8 @@ constrained, exceptions, coverage and mutants), and five failed::
 Each stands in ``signoff/pending`` with its cause. The DRC deck ran on 161 of
 the die's 805 windows (its own sampling); IR drop was 1.49% on VDD and 1.61% on VSS,
 fed at the plan's bumps. The rtl check matched 52
-registers that differ (``u_chest.acc_value`` bits 33 to 43 and 77 to 85), 131
+registers that differ (``u_chest.acc_value`` bits 33 to 43 and 77 to 85, the high third
+of each accumulator part, behind its own clock gate), 131
 undecided and 6,429 without a partner by name; the netlists are proved equal
 to each other and pass every bench run, so its cause is not yet known.
 

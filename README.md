@@ -75,7 +75,8 @@ to ac899a6) have not yet been run to the end.
 - **`test_mode` slew.** The SRAM gate copies join `test_mode` after the tree's
   repair, which holds that net constant, so 94 SE pins see up to 0.77 ns.
 - **rtl check.** 52 registers of the final netlist differ from the RTL
-  (`u_chest.acc_value` bits 33 to 43 and 77 to 85), 131 are undecided and
+  (`u_chest.acc_value` bits 33 to 43 and 77 to 85, the high third of each
+  accumulator part, behind its own clock gate), 131 are undecided and
   6,429 have no partner by name; the netlists are proved equal to each other
   and pass every bench run. The cause is not yet known.
 - **Routing.** 14 markers at the SRAM stacks' joints (see the table). The
