@@ -352,9 +352,13 @@ up to 290 um.
 The x coordinates are from the core's west edge. The densities are those of
 the cell estimate (see `Estimated size`_) over the region's free area. Each
 macro is placed with its pin edge on the boundary of the channel it faces.
-Four stacked banks are 168 um tall, and so are two stacked weight banks. The
-stacks are centred, which leaves a strip of 12.66 um to the north and to the
-south where horizontal routes and cells can pass the stacks.
+Banks in a stack stand 0.48 um (ten M4 pitches) apart, so four stacked banks
+are 169.44 um tall and two stacked weight banks 168.48 um. Abutted banks put
+each upper bank's lowest read-data pin, 0.05 um above its edge on M4, within
+the spacing of the obstruction of the bank below, a marker that routing cannot
+remove (run r11). The stacks are centred, which leaves a strip of about 12 um
+to the north and to the south where horizontal routes and cells can pass
+them.
 
 The buffer channel's width is set by routing, not by cells. About 730 nets run
 its length: the eight banks' read data (512), the write data (128), and the
