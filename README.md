@@ -61,7 +61,9 @@ to ac899a6) have not yet been run to the end.
   fanout (`y2_pick`, `cu_pick_re`, `sum_select`, 150 ps of clock-to-output on
   an SDFHx1) ahead of the butterfly's carry chains. Repair by sizing at the
   ECO took it to -85.5 ps. The placed target (-50 ps) is missed by the same
-  paths (-60.8 ps in r10). Hold misses by up to 11.2 ps at FF on 223 scan
+  paths and by `cap_tready`: -60.8 ps in r10, and -63.7 ps (`cap_tready`;
+  the lanes -51.7 ps, TNS -1.90 ns) in the placement that a local run of the
+  CI script made of commit ac899a6, the first with the stacks' gap. Hold misses by up to 11.2 ps at FF on 223 scan
   shift endpoints, which the unfinished ECO had repaired.
 - **ECO stage.** It ran on r11 (setup by sizing alone, as buffer removal
   crashed the resizer on routed parasitics), but changed 1,012 cells against
