@@ -110,7 +110,9 @@ constrained, exceptions, coverage and mutants), and five failed::
     FAIL  clocks       slew/func/TT: 90.487 ps (at most 60), 48 of 16500 pins
     FAIL  electrical   slew/func/SS: 94 pins over; worst sram_clock_gate_5/SE 0.7655 ns
 
-Each stands in ``signoff/pending`` with its cause. The DRC deck ran on 161 of
+Of the 94 slew misses at SS, 71 are clock gates' SE pins on ``test_mode``,
+three are pins of two placement buffers and 20 are IDFT gate inputs over by
+at most 9 ps. Each failed check stands in ``signoff/pending`` with its cause. The DRC deck ran on 161 of
 the die's 805 windows (its own sampling); IR drop was 1.49% on VDD and 1.61% on VSS,
 fed at the plan's bumps. The rtl check matched 52
 registers that differ (``u_chest.acc_value`` bits 33 to 43 and 77 to 85, the high third

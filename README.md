@@ -51,7 +51,7 @@ to ac899a6) have not yet been run to the end.
 | Signals on M1 to M7, M8 and M9 for power | no overflow, no routing violation | global route without overflow (M2 34%, M3 29%, M4 19%); detailed route left 14 M4 spacing markers, all at the joints of abutted SRAM stacks (miss; floorplan fixed in c52108b, not yet run) | r11, `runs/r11_congestion.png` |
 | DRC | clean | pass on the 161 windows of 805 that the deck samples | r11 sign-off |
 | Static IR drop per rail | at most 3% | 1.49% on VDD, 1.61% on VSS | r11 sign-off, feed points at the plan's bumps |
-| Electrical | Liberty's limits | 94 pins over the slew limit at SS, all on `test_mode` into clock gates' SE pins (0.77 ns) | r11 sign-off |
+| Electrical | Liberty's limits | 94 pins over the slew limit at SS: 71 clock gates' SE pins on `test_mode` (up to 0.77 ns), three pins of two placement buffers (`place24958`, `place24959`, up to 0.66 ns) and 20 IDFT gate inputs by at most 9 ps | r11 sign-off, `max_slew.rpt` at SS |
 | Cells added or moved per ECO | at most 400 | the ECO of r11 changed 1,012 cells, and its routing pass was stopped; r11 was finished without it | `runs/r11_routed.rst` |
 
 ### Open
@@ -75,7 +75,9 @@ to ac899a6) have not yet been run to the end.
   (464 to 555 ps), IDFT banks 36.8 ps apart at SS, one SRAM 34.3 ps ahead at
   FF, and 48 clock pins over 60 ps of slew at TT.
 - **`test_mode` slew.** The SRAM gate copies join `test_mode` after the tree's
-  repair, which holds that net constant, so 94 SE pins see up to 0.77 ns.
+  repair, which holds that net constant, so 71 SE pins see up to 0.77 ns
+  at SS; 23 more pins (two placement buffers, 20 IDFT gate inputs by at most
+  9 ps) are over the limit too.
 - **rtl check.** 52 registers of the final netlist differ from the RTL
   (`u_chest.acc_value` bits 33 to 43 and 77 to 85, the high third of each
   accumulator part, behind its own clock gate), 131 are undecided and
