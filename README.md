@@ -39,7 +39,7 @@ to ac899a6) have not yet been run to the end.
 | Mutants | 26 of 30, 14 of 20 in control | pass (86.7% and 75% by the twelve runs alone); eight survivors, argued unobservable in `tests/tb/survivors.rst`, not proved | same |
 | Core clock at SS, placed, ideal clock | WNS no worse than -50 ps | -60.8 ps, 216 endpoints, TNS -2.78 ns | r10 (the placement of r11), `runs/r10_lane_selects.rst` |
 | Setup at SS after routing (extracted) | no negative slack | -103.7 ps, 489 endpoints, TNS -15.9 ns (IDFT lanes); `cap_tready` -11.8 ps | r11 sign-off |
-| Hold after routing (extracted) | no negative slack | -11.2 ps at FF, 223 endpoints (48 at TT, 11 at SS), scan shift paths in both modes | same |
+| Hold after routing (extracted) | no negative slack | -11.2 ps at FF, 223 endpoints (48 at TT, 11 at SS), the ten worst reported into scan inputs (SI), in both modes | same |
 | Clock tree | clock gates balanced with their free branches; clock-pin slew at most 60 ps at TT | port registers within 12 ps at SS and 14 ps at FF; clock-pin slew up to 90.5 ps at TT on 48 of 16,500 pins | r11 sign-off and `scripts/clock_report.tcl` |
 | SRAM clock lead over the mean register arrival | at least 40 ps, banks within 30 ps, every corner | SS: 59.0 to 95.8 ps, IDFT banks within 36.8 ps (miss); TT: banks within 23.9 ps; FF: 34.3 to 63.8 ps (`u_emis_acc` under 40, miss), banks within 18.7 ps | r11, `runs/r11_clock_SS.txt` and the TT and FF reports |
 | Setup / hold uncertainty | 30 / 8 ps | in the SDC of both modes; sign-off's sdc check passes | r11 sign-off |
@@ -63,8 +63,9 @@ to ac899a6) have not yet been run to the end.
   ECO took it to -85.5 ps. The placed target (-50 ps) is missed by the same
   paths and by `cap_tready`: -60.8 ps in r10, and -63.7 ps (`cap_tready`;
   the lanes -51.7 ps, TNS -1.90 ns) in the placement that a local run of the
-  CI script made of commit ac899a6, the first with the stacks' gap. Hold misses by up to 11.2 ps at FF on 223 scan
-  shift endpoints, which the unfinished ECO had repaired.
+  CI script made of commit ac899a6, the first with the stacks' gap. Hold misses by up to 11.2 ps at FF on 223 endpoints,
+  the ten worst of them scan inputs (SI), which the unfinished ECO had
+  repaired.
 - **ECO stage.** It ran on r11 (setup by sizing alone, as buffer removal
   crashed the resizer on routed parasitics), but changed 1,012 cells against
   the 400 allowed, and its routing pass covered the whole die in every
