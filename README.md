@@ -57,15 +57,16 @@ to ac899a6) have not yet been run to the end.
 ### Open
 
 - **Timing.** Setup misses by 103.7 ps at SS after routing (489 endpoints),
-  all but `cap_tready` (-11.8 ps) in the IDFT lanes: a select register's
-  fanout (`y2_pick`, `cu_pick_re`, `sum_select`, 150 ps of clock-to-output on
-  an SDFHx1) ahead of the butterfly's carry chains. Repair by sizing at the
+  the worst of them in the IDFT lanes, and `cap_tready` at -11.8 ps. In the
+  lanes, a select register's
+  fanout (`y2_pick`, `cu_pick_re`, `sum_select`; about 150 ps of clock-to-output
+  on an SDFHx1 at global route) ahead of the butterfly's carry chains. Repair by sizing at the
   ECO took it to -85.5 ps. The placed target (-50 ps) is missed by the same
   paths and by `cap_tready`: -60.8 ps in r10, and -63.7 ps (`cap_tready`;
   the lanes -51.7 ps, TNS -1.90 ns) in the placement that a local run of the
   CI script made of commit ac899a6, the first with the stacks' gap. Hold misses by up to 11.2 ps at FF on 223 endpoints,
-  the ten worst of them scan inputs (SI), which the unfinished ECO had
-  repaired.
+  the ten worst of them scan inputs (SI); the unfinished ECO's repair had
+  brought hold to its 2 ps margin.
 - **ECO stage.** It ran on r11 (setup by sizing alone, as buffer removal
   crashed the resizer on routed parasitics), but changed 1,012 cells against
   the 400 allowed, and its routing pass covered the whole die in every
