@@ -17,7 +17,12 @@ set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# test_mode is held at its functional value for timing, and so is a constant that repair_design
+# leaves alone; freed here, its net to every clock gate's SE pin is buffered (r11: 71 SE pins at up
+# to 0.77 ns of slew, over the 0.32 ns limit)
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_iterations $repair_iterations -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement

@@ -31,7 +31,7 @@ global_route -end_incremental -congestion_report_file $reports/grt_congestion_re
 estimate_parasitics -global_routing
 if {$grt_setup_iterations > 0} {
   repair_timing -setup -setup_margin $grt_setup_margin -repair_tns $grt_repair_tns_percent \
-    -max_iterations $grt_setup_iterations -verbose
+    -max_iterations $grt_setup_iterations -skip_buffer_removal -skip_buffering -skip_gate_cloning -verbose
 }
 if {$grt_hold_repair} {
   # stopping at the buffer bound (RSZ-0060) ends the repair; the figures below then show what is left

@@ -13,9 +13,10 @@ set route_adjustments {M2 0.6 M3 0.5 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set grt_setup_margin 0
 set grt_hold_margin 5
 
-# setup repair at global route is bounded: in r06 its first iteration had not finished after
-# 30 minutes on 867 failing endpoints, so it works on a share of them for a set number of moves
-set grt_setup_iterations 0
+# setup repair at global route by sizing, threshold and pin swaps alone, bounded: in r06 the full
+# set of moves had not finished its first iteration after 30 minutes on 867 failing endpoints, and
+# in r11's ECO these moves alone took setup from -103.7 to -85.5 ps in under two minutes
+set grt_setup_iterations 100
 set grt_repair_tns_percent 10
 
 # hold repair at global route, bounded by passes and buffers: in r09 it took the total from -14.3 ns
