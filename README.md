@@ -26,7 +26,8 @@ checks now stand in `signoff/pending`, each with its figure and cause. The run r
 `runs/r11_routed.rst`. The RTL is frozen at commit 68e4811 (below). Each figure
 below names the run or commit it comes from; the flow of r11 is described in
 its record, and the flow fixes found by it (commits c52108b
-to ac899a6) have not yet been run to the end.
+to ac899a6, and f43938f: `test_mode` buffered in the tree's repair, setup
+repair by sizing at global route) have not yet been run to the end.
 
 ![Routed layout of r11 (RTL 68e4811): M2 to M7, with the M5 to M7 straps of the grid; SRAMs white](runs/r11_layout.png)
 
