@@ -11,20 +11,20 @@ the one before; the later commits change no input of the earlier stages.
 Tree repair and global route
 ----------------------------
 
-=====================================  ==================  ==================
-Figure (SS setup, FF hold)             r09                 r11
-=====================================  ==================  ==================
-Setup WNS after the tree's repair      -96.7 ps            -87.2 ps
-Setup TNS after the tree's repair      -25.9 ns            -12.7 ns
-Failing setup endpoints                552                 409
-Hold after the tree's repair           -0.4 ps, 1          -3.7 ps, 2
-Hold buffers of the tree's repair      10,577              10,618
-Cells after the tree's repair          134,471             133,881
-Global route usage M2 / M3 / M4        25.5 / 25.1 / 11.2% 33.9 / 29.2 / 19.1%
-Overflow                               0                   0
-Setup WNS at global route              -225.5 ps           -125.2 ps
-Hold at global route                   -89.9 ps, 1,584     +5.0 ps after repair
-=====================================  ==================  ==================
+=================================  ===================  ====================
+Figure (SS setup, FF hold)         r09                  r11
+=================================  ===================  ====================
+Setup WNS after the tree's repair  -96.7 ps             -87.2 ps
+Setup TNS after the tree's repair  -25.9 ns             -12.7 ns
+Failing setup endpoints            552                  409
+Hold after the tree's repair       -0.4 ps, 1           -3.7 ps, 2
+Hold buffers of the tree's repair  10,577               10,618
+Cells after the tree's repair      134,471              133,881
+Global route usage M2 / M3 / M4    25.5 / 25.1 / 11.2%  33.9 / 29.2 / 19.1%
+Overflow                           0                    0
+Setup WNS at global route          -225.5 ps            -125.2 ps
+Hold at global route               -89.9 ps, 1,584      +5.0 ps after repair
+=================================  ===================  ====================
 
 Global route now holds back 0.6 of M2 and 0.5 of M3 (0.2 of M4 to M7) in
 place of a flat 0.25, so that longer wires go to M4 and M5, which r09 left at

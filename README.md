@@ -68,6 +68,13 @@ repair by sizing at global route) have not yet been run to the end.
   CI script made of commit ac899a6, the first with the stacks' gap. Hold misses by up to 11.2 ps at FF on 223 endpoints,
   the ten worst of them scan inputs (SI); the unfinished ECO's repair had
   brought hold to its 2 ps margin.
+- **Run r12** (`runs/r12_fixes_to_global_route.rst`) took the fixes after
+  r11 from synthesis to global route at 14 threads: placed at -41.4 ps (the
+  placed target met, though the same RTL placed at -60.8 and -63.7 ps at
+  eight threads), but -221.5 ps of setup and 1,875 hold endpoints at global
+  route before repair (r11: -135.6 ps, 772), not yet explained; sizing took
+  setup to -196.2 ps, and the stage's hold repair was still running at the
+  end of the session.
 - **ECO stage.** It ran on r11 (setup by sizing alone, as buffer removal
   crashed the resizer on routed parasitics), but changed 1,012 cells against
   the 400 allowed, and its routing pass covered the whole die in every

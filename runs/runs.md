@@ -17,3 +17,4 @@ come with routing. Area is the core area, with the utilization of cells and macr
 | r09 | 407468a | detailed route (stopped after three iterations) | 108,667 | -64.9 placed; -96.7 after the tree; -225.5 at global route | -14.5 placed; -25.9 after the tree | -0.4 after the tree, 1 endpoint | 0 | 2,376 after three iterations of detailed routing | 75,108 at 47.6% | [r09](r09_balanced_tree.rst) |
 | r10 | 68e4811 | clock tree (no repair) | 108,414 | -60.8 placed; -423 before the tree's repair | -2.78 placed | -66.7 before the tree's repair | not run | not run | 75,156 at 46.0% (floorplan) | [r10](r10_lane_selects.rst) |
 | r11 | 68e4811 | sign-off (the placement and tree of r10; tree repair, global and detailed route, finish and views; the ECO stopped) | 108,414 | -87.2 after the tree; -125.2 at global route; -103.7 routed and extracted | -12.7 after the tree; -40.3 at global route; -15.9 routed | -3.7 after the tree, 2 endpoints; +5.0 at global route after 765 buffers; -11.2 routed (FF, 223 endpoints) | 0 | 14 (M4 spacing at the SRAM stacks' joints) | 75,156 at 49.5% (final) | [r11](r11_routed.rst) |
+| r12 | 68e4811 | global route (hold repair unfinished at the session's end) | 108,414 | -41.4 placed; -89.4 after the tree; -221.5 at global route, -196.2 after sizing | -1.36 placed; -19.3 after the tree | 0.0 after the tree, 1 endpoint; -49.9 at global route, 1,875 endpoints | 0 | not run | 75,156 at 47.6% | [r12](r12_fixes_to_global_route.rst) |
