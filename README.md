@@ -38,7 +38,7 @@ repair by sizing at global route) have not yet been run to the end.
 | Bench runs bit-exact against the model | every run passes | 12 runs of `design.json` and 6 directed runs pass, on the RTL and (gatesim) on the synthesized and the final netlist from four starts each | r11 sign-off |
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.3% of branches (98.2% by the twelve runs alone) | same |
 | Mutants | 26 of 30, 14 of 20 in control | pass (86.7% and 75% by the twelve runs alone); eight survivors, argued unobservable in `tests/tb/survivors.rst`, not proved | same |
-| Core clock at SS, placed, ideal clock | WNS no worse than -50 ps | -60.8 ps, 216 endpoints, TNS -2.78 ns | r10 (the placement of r11), `runs/r10_lane_selects.rst` |
+| Core clock at SS, placed, ideal clock | WNS no worse than -50 ps | -60.8 ps, 216 endpoints, TNS -2.78 ns (r10, the placement of r11, eight threads); -41.4 ps, 108 endpoints, TNS -1.36 ns (r12, 14 threads); not held across thread counts | `runs/r10_lane_selects.rst`, `runs/r12_fixes_to_global_route.rst` |
 | Setup at SS after routing (extracted) | no negative slack | -103.7 ps, 489 endpoints, TNS -15.9 ns (IDFT lanes); `cap_tready` -11.8 ps | r11 sign-off |
 | Hold after routing (extracted) | no negative slack | -11.2 ps at FF, 223 endpoints (48 at TT, 11 at SS), the ten worst reported into scan inputs (SI), in both modes | same |
 | Clock tree | clock gates balanced with their free branches; clock-pin slew at most 60 ps at TT | port registers within 12 ps at SS and 14 ps at FF; clock-pin slew up to 90.5 ps at TT on 48 of 16,500 pins | r11 sign-off and `scripts/clock_report.tcl` |
