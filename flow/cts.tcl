@@ -61,6 +61,83 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 
 set_propagated_clock [all_clocks]
 
+# Leaf nets whose sinks spread wide get a buffer for each group of nearby sinks. The global router
+# holds only nets that drive no register to the clock layers, so a leaf net is routed on M2 and M3:
+# in r13, leaf nets of gated branches spanning up to 110 um gave 71 ps of clock-pin slew at TT.
+# With a buffer at each group, the long span moves to a net of buffers, which is routed on the
+# clock layers, and the balancing below counts the new buffers.
+proc leaf_groups {items limit} {
+  set xs [lsort -integer [lmap item $items {lindex $item 1}]]
+  set ys [lsort -integer [lmap item $items {lindex $item 2}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $items] < 2 || $width + $height <= $limit} {
+    return [list $items]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set items [lsort -integer -index $axis $items]
+  set half [expr {[llength $items] / 2}]
+  return [concat [leaf_groups [lrange $items 0 [expr {$half - 1}]] $limit] \
+            [leaf_groups [lrange $items $half end] $limit]]
+}
+set leaf_split_nets 0
+set leaf_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set items {}
+  set registers 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+      continue
+    }
+    if {[$inst isBlock]} {
+      continue
+    }
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      incr registers
+    }
+    set box [$inst getBBox]
+    lappend items [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {$driver eq "" || $registers == 0} {
+    continue
+  }
+  set groups [leaf_groups $items [expr {round($leaf_span_limit * $dbu)}]]
+  if {[llength $groups] < 2} {
+    continue
+  }
+  foreach group [leaf_groups $items [expr {round($leaf_group_span * $dbu)}]] {
+    set x 0
+    set y 0
+    foreach item $group {
+      incr x [lindex $item 1]
+      incr y [lindex $item 2]
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster $leaf_buffer] clock_leaf_$leaf_buffers]
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set leaf [odb::dbNet_create $block clock_leaf_net_$leaf_buffers]
+    $leaf setSigType CLOCK
+    [$buffer findITerm Y] connect $leaf
+    foreach item $group {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    incr leaf_buffers
+  }
+  incr leaf_split_nets
+}
+puts "clock: $leaf_split_nets leaf nets over $leaf_span_limit um split by $leaf_buffers buffers"
+global_connect
+detailed_placement
+
 # each SRAM gets a copy of its clock gate of its own (same clock, enable and test enable), placed
 # beside it and clocked through a tap buffer from the nearest net of the free tree; the balancing
 # then puts a chain in front of the tap that brings the pin $sram_clock_lead ps ahead of the

@@ -87,7 +87,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# new and resized cells keep a site clear on each side, so that no cell beside them loses a pin's
+# access point to them
+dict for {id inst} $changed {
+  dpl::set_padding_inst $inst 1 1
+}
 detailed_placement
+dict for {id inst} $changed {
+  dpl::set_padding_inst $inst 0 0
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
@@ -144,38 +152,35 @@ close $handle
 puts "eco: $added cells added, $resized resized, $moved moved, $rewired reconnected (pin swaps or merged nets), $swapped threshold swaps in place; [dict size $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-# the router stops when a pin has lost its access point (DRT-1231), on nets that the repair did not
-# touch (r13: SE pins of scan flops); the wires of those pins' nets go too, and routing starts again
+# access points of every pin again, since incremental routing recomputes them only for the changed
+# cells, and r13's ECO stopped on pins of unchanged scan flops without access (DRT-1231)
+pin_access -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer
+
+# should routing still stop on a pin without access, every signal wire goes and the whole design is
+# routed again along the global route's guides, as in the routing stage
 set route_log $build/5_3_eco_route.log
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
-  set route_command [list detailed_route -output_drc $reports/eco_drc.rpt \
-                       -droute_end_iter $eco_droute_iterations -verbose 1]
-  if {![catch {tee -file $route_log $route_command} message]} {
-    break
-  }
-  if {$attempt == 3 || $message ne "DRT-1231"} {
+set route_command [list detailed_route -output_drc $reports/eco_drc.rpt \
+                     -droute_end_iter $eco_droute_iterations -verbose 1]
+if {[catch {tee -file $route_log $route_command} message]} {
+  if {$message ne "DRT-1231"} {
     error "eco: detailed routing stopped: $message"
   }
-  set handle [open $route_log]
-  set text [read $handle]
-  close $handle
   set cleared 0
-  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco: no cell for pin $pin"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr cleared
     }
   }
-  if {$cleared == 0} {
-    error "eco: routing stopped on pins without access, and none of their nets had wires left"
+  puts "eco: routing stopped on a pin without access; the wires of all $cleared nets taken out and routed again"
+  set handle [open $reports/eco_summary.txt a]
+  puts $handle "incremental routing stopped on DRT-1231; all $cleared nets routed again"
+  close $handle
+  set route_command [list detailed_route -output_drc $reports/eco_drc.rpt \
+                       -droute_end_iter $droute_iterations -verbose 1]
+  if {[catch {tee -file $route_log.full $route_command} message]} {
+    error "eco: detailed routing of the whole design stopped: $message"
   }
-  puts "eco: routing stopped on pins without access (attempt $attempt); the wires of $cleared more nets taken out"
 }
 if {![design_is_routed]} {
   error "eco: nets are left unrouted"

@@ -23,7 +23,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair with global-route parasitics, then route the changed nets again
-repair_design
+repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_design.rpt
@@ -40,6 +40,8 @@ if {$grt_hold_repair} {
     puts "grt: hold repair stopped: $message"
   }
 }
+# slew again, since timing repair works on the drivers and hold buffers drive nets of their own
+repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_timing.rpt

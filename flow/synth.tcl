@@ -33,6 +33,77 @@ foreach pattern $synth_dont_use {
 read_slang --keep-hierarchy --no-implicit-memories --top $top {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
+# registers of unpacked arrays are named by element and bit, as the RTL reads (x_stage[5][0]), not by
+# their bit in the flattened array (x_stage[100]): r14's rtl check left 394 such registers of the RTL
+# without a partner. read_slang names each element's register $driver$ARRAY[ELEMENT] and connects
+# its output to a slice of the array's wire, which gives the element and bit of every wire bit
+proc name_array_bits {} {
+  set modules [split [string trim [tee -q -s result.string select -list-mod * A:liberty_cell %d]] "\n"]
+  set renamed 0
+  set kept 0
+  foreach module $modules {
+    set text [tee -q -s result.string dump "$module/t:\$*dff*"]
+    set records {}
+    foreach {match array element wire high low} [regexp -all -inline \
+        {cell \$\S+ \$driver\$(\S+)\[(\d+)\]\n(?:    [^\n]*\n)*?    connect \\Q \\(\S+) \[(\d+)(?::(\d+))?\]} $text] {
+      if {$low eq ""} {
+        set low $high
+      }
+      if {$array eq $wire} {
+        lappend records [list $wire $element $high $low]
+      }
+    }
+    # an unpacked array keeps its first element in the top bits of the wire, a packed one in the
+    # bottom bits; packed arrays keep their flat names, as the RTL reads them
+    set elements {}
+    foreach record $records {
+      dict lappend elements [lindex $record 0] [list [lindex $record 1] [lindex $record 3]]
+    }
+    set unpacked {}
+    dict for {wire slices} $elements {
+      set slices [lsort -integer -index 0 $slices]
+      if {[llength $slices] < 2} {
+        continue
+      }
+      set descending 1
+      for {set i 1} {$i < [llength $slices]} {incr i} {
+        if {[lindex $slices $i 1] >= [lindex $slices [expr {$i - 1}] 1]} {
+          set descending 0
+        }
+      }
+      if {$descending} {
+        dict set unpacked $wire 1
+      }
+    }
+    set kept_records {}
+    foreach record $records {
+      if {[dict exists $unpacked [lindex $record 0]]} {
+        lappend kept_records $record
+      }
+    }
+    set records $kept_records
+    if {[llength $records] == 0} {
+      continue
+    }
+    splitnets $module
+    yosys cd $module
+    foreach record $records {
+      lassign $record wire element high low
+      for {set bit $low} {$bit <= $high} {incr bit} {
+        # a port keeps its name (splitnets leaves ports whole)
+        if {[catch {yosys rename "$wire\[$bit\]" "$wire\[$element\]\[[expr {$bit - $low}]\]"}]} {
+          incr kept
+        } else {
+          incr renamed
+        }
+      }
+    }
+    yosys cd ..
+  }
+  puts "array register bits named by element: $renamed, kept as they were: $kept"
+}
+name_array_bits
+
 # keep the units, the instances of the top, and flatten what lies below them
 set units [split [string trim [tee -q -s result.string select -list-mod $top/c:* %M A:liberty_cell %d]] "\n"]
 setattr -mod -unset keep_hierarchy

@@ -9,6 +9,12 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5
 
+# leaf nets whose sinks span more than this (half perimeter, um) are split into groups of at most
+# the group span, each behind a buffer of its own
+set leaf_span_limit 60
+set leaf_group_span 40
+set leaf_buffer BUFx8_ASAP7_75t_L
+
 # SRAM clock pins join their tree this far ahead of the mean register arrival, against the plan's 40 ps
 set sram_clock_lead 75
 set sram_clock_lead_min 40

@@ -11,6 +11,12 @@ set route_adjustments {M2 0.6 M3 0.5 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 
 # repair at global route
 set grt_setup_margin 0
+
+# slew and capacitance margins (percent) of the repair at global route: r13's routed design kept
+# the 23 slew misses that the global route's report had shown after repair (400 against 405 ps
+# extracted, on a flop's output with 19 loads), and r14's repair left 4 pins at 329 ps
+set grt_slew_margin 10
+set grt_cap_margin 10
 set grt_hold_margin 5
 
 # setup repair at global route by sizing, threshold and pin swaps alone, bounded: in r06 the full
@@ -34,8 +40,8 @@ set grt_hold_buffer_percent 4
 set droute_iterations 6
 
 # the ECO's routing pass works over the whole die in every iteration (17 to 19 minutes each on
-# r11), and markers left by detailed routing stay put after a few iterations, so it is held to two
-set eco_droute_iterations 2
+# r11), so it is bounded; r13's second ECO left 3,005 markers after two
+set eco_droute_iterations 4
 
 # filler cells, decaps first, in each threshold flavour: the placer fills a gap only with a cell of
 # its neighbours' implant (DPL-0050 with RVT fillers alone beside LVT cells)
