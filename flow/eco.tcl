@@ -154,7 +154,7 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 
 # access points of every pin again, since incremental routing recomputes them only for the changed
 # cells, and r13's ECO stopped on pins of unchanged scan flops without access (DRT-1231)
-pin_access -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer
+pin_access
 
 # should routing still stop on a pin without access, every signal wire goes and the whole design is
 # routed again along the global route's guides, as in the routing stage
