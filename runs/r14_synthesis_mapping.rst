@@ -89,3 +89,31 @@ are mostly the CORDIC stages of ``dmrs_gen`` (``x_stage`` and ``y_stage``,
 (``x_stage[100]``) where the RTL names element and bit (``x_stage[5][0]``),
 and the IDFT's ``upper`` and ``digit_value`` arrays. Naming those registers
 alike is the next step for this check.
+
+Detailed routing and the ECO's repair
+-------------------------------------
+
+r14 was then routed at 12 threads from its global-route database, with the
+routing settings of commit 89925d8 (unchanged for this stage). Detailed
+routing took 72 minutes and peaked at 45.6 GB, with another run's synthesis
+to global route and two CI runs beside it (up to 9 GB in swap): 28,620
+markers after the first iteration, then 2,729, 1,462, 34, 3, 3 and none.
+
+The ECO script of commit 89925d8 then ran on the routed database up to its
+routing pass, from a scratch copy of the script that writes the database
+and stops there. Its figures are the flow's, with the SS and FF corners and
+the parasitics of the flow's own extraction:
+
+===================================  ==================  ==================
+Figure                               routed, extracted   after the repair
+===================================  ==================  ==================
+Setup WNS at SS                      -59.3 ps, 82        -10.9 ps
+Setup TNS                            -1.45 ns
+Hold WNS                             -15.2 ps, 187       +2.0 ps
+===================================  ==================  ==================
+
+The repair added 393 hold buffers (the resizer's summary line reported
+13), resized 5 cells, moved 3 and swapped the threshold of 47 in place, so
+401 cells were added or moved. The setup figure after the repair is read on
+the routed parasitics with the changed nets unrouted, and the routing pass,
+where r13's ECO stopped, was not run on r14.
