@@ -8,7 +8,7 @@ points, up to 3,240, four lanes), and reports EVM per symbol and per slot
 with the in-band emission of every resource block. It is hardened as one flat
 block in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with 21 SRAMs.
 
-![Placed layout, run r13 (RTL 68e4811): macros grey, cells coloured by unit](runs/place.png)
+![Placed layout, run r15: macros grey, cells coloured by unit](runs/place.png)
 
 The specification is in `doc/`: `doc/plan.rst` (design, floorplan, clocking,
 budgets, revisions), `doc/interface.rst` (ports, registers, records, resets),
@@ -18,98 +18,100 @@ pass schedule), `doc/model.rst` (reference model), `doc/design_review.rst`
 
 ## State
 
-Revision A has been built and run through a whole sign-off from a clean
-checkout, and is not signed off. Run r13 (RTL of commit 68e4811, flow of
-commits 696fdb5 to ea15dc0) ran `make` and `make signoff` in a fresh clone with an empty build folder, from synthesis to GDS, the
-hand-off views and a whole `signoff run` in both modes at every corner
-(record `runs/r13_release.rst`, check lines `runs/r13_signoff.txt`). The
-verdict is SIGNOFF FAIL with 23 checks passed: slack, clocks, electrical and
-rtl are open under their rows in `signoff/pending`, and routing failed only
-on its stale pending row (detailed routing ended with no marker), which is
-now removed. The ECO stage stopped in its routing pass (DRT-1231) and r13
-was finished without it (`SKIP_ECO=1`); the stage has no routed result yet.
+Revision A has been built from a clean checkout and signed off twice, and
+is not signed off. Run r15 (commit 89925d8 up to detailed routing, d67f049
+from the ECO stage on, where only the ECO script differs) ran `make` and
+`make signoff` at 12 threads in a fresh clone with an empty build folder,
+from synthesis to GDS, the hand-off views and a whole `signoff run` in both
+modes at every corner (record `runs/r15_release.rst`, check lines
+`runs/r15_signoff.txt`). The verdict is SIGNOFF FAIL with 24 checks passed:
+slack, clocks and rtl are open under their rows in `signoff/pending`, and
+electrical failed only on its stale pending row, which is now removed.
 
-After r13, synthesis maps without abc's `dc2` step, which had built the
-adders as ripple-like chains. Run r14 (commit 80d09d2 with the RTL of
-69676a1) placed at -37.2 ps with two failing endpoints and reached -34.9 ps
-after repair at global route, against -157.4 ps in r13
-(`runs/r14_synthesis_mapping.rst`); it has not been routed.
+Against r13, synthesis without abc's `dc2` step took the routed setup from
+-134.1 to -23.5 ps before the ECO stage, and the ECO's sizing and 427 hold
+buffers took sign-off's figures to -6.2 ps of setup (2 endpoints) and -15.2
+ps of hold at FF (25 endpoints, into scan inputs). Electrical now passes,
+and clock-pin slew fell from 71.3 ps on 29 pins to 65.4 ps on 18. The ECO
+stage's routing did not converge: incremental routing stopped on a pin
+without access (DRT-1231) as in r13, and the whole-design pass that followed
+in the same session stalled at 1,570 markers, where the routing stage had
+reached none from the same guides. Sign-off's routing and DRC checks pass
+on that layout, but the markers stand.
 
-![Routed layout of r13 (RTL 68e4811): M2 to M7, with the M5 to M7 straps of the grid; SRAMs white](runs/r13_layout.png)
+![Routed layout of r15: M2 to M7, with the M5 to M7 straps of the grid; SRAMs white](runs/r15_layout.png)
 
 | Target (the specification's) | Required | Measured | Source |
 |---|---|---|---|
-| Full-band symbol (M = 3,240) at 4 lanes | at most 6,000 cycles | 5,767 cycles | r13 sign-off, run `test=workload,case=workload` |
+| Full-band symbol (M = 3,240) at 4 lanes | at most 6,000 cycles | 5,767 cycles | r15 sign-off, run `test=workload,case=workload` |
 | Full-band symbol within the 120 kHz symbol | at most 8,900 cycles | 5,767 cycles | same |
-| Bench runs bit-exact against the model | every run passes | 12 runs of `design.json` and 6 directed runs pass, on the RTL and (gatesim) on the synthesized and the final netlist | r13 sign-off |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.3% of branches (98.2% by the twelve runs alone) | same |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 15 of 20 caught (86.7% and 75% by the twelve runs alone); eight survivors, the same as in r11, argued unobservable in `tests/tb/survivors.rst`, not proved | same |
-| Core clock at SS, placed, ideal clock | WNS no worse than -50 ps | -37.2 ps, 2 endpoints, TNS -0.04 ns (r14, eight threads); -54.0 ps, 115 endpoints, TNS -2.41 ns in r13 (14 threads), before the synthesis change | `runs/r14_synthesis_mapping.rst` |
-| Setup at SS after routing (extracted) | no negative slack | -134.1 ps, 557 endpoints, TNS -16.1 ns (IDFT lanes' output sum); `cap_tready` passes. r14, not routed: -34.9 ps at global route | r13 sign-off |
-| Hold after routing (extracted) | no negative slack | -8.9 ps at FF (223 endpoints), -10.1 ps at TT (13), -15.4 ps at SS (8), into scan inputs, in both modes | same |
-| Clock tree | clock gates balanced with their free branches; clock-pin slew at most 60 ps at TT | port registers within 11 ps at SS and TT, 14 ps at FF; clock-pin slew up to 71.3 ps at TT on 29 of 16,500 pins (miss) | r13 sign-off and `runs/r13_clock_TT.txt` |
-| SRAM clock lead over the mean register arrival | at least 40 ps, banks within 30 ps, every corner | SS: 49.7 to 91.5 ps, IDFT banks within 39.3 ps (miss); TT: from 37.7 ps (`u_emis_acc`, miss), banks within 30.3 ps (miss); FF: from 24.7 ps (`u_emis_acc`, and one IDFT bank at 30.6, miss), banks within 33.2 ps (miss) | `runs/r13_clock_SS.txt` and the TT and FF reports |
-| Setup / hold uncertainty | 30 / 8 ps | in the SDC of both modes; sign-off's sdc check passes | r13 sign-off |
-| SLVT share | at most 32% of cells | 4.3% of 133,896 | r13, `runs/r13_layout_report.txt` |
-| Starting utilization | 46% | 46.0% at floorplan, 47.2% placed; 49.5% final | same |
-| Cells | about 50,000; at most 100,000 | 108,414 at synthesis in r13 and 111,207 in r14 (sign-off's size check passes); 133,896 as placed at the end of r13, 2.68 times the plan | same, and `runs/r14_synthesis_mapping.rst` |
-| Scan | 16 chains within one flop, lockup latch into `clk_core` | 16 chains of 1,031 or 1,032; the shift simulation passes on the final netlist (and in CI fails with a chain broken) | r13, `scripts/scan_shift.sh` |
-| Crossings, structure, equivalence, LVS, gatesim | sign-off checks pass | pass | r13 sign-off |
-| Signals on M1 to M7, M8 and M9 for power | no overflow, no routing violation | global route without overflow (M2 34%, M3 29%, M4 19%); detailed routing 27,392 markers in its first iteration and none after its fifth; the routing rules pass | r13, `runs/r13_congestion.png` |
-| DRC | clean | pass on the 161 windows of 805 that the deck samples | r13 sign-off |
-| Static IR drop per rail | at most 3% | 1.72% on VDD, 1.61% on VSS | r13 sign-off, feed points at the plan's bumps |
-| Electrical | Liberty's limits | 23 pins over the slew limit at SS, worst 0.41 ns (limit 0.32) on an IDFT scan input and a placement buffer; the 71 clock-gate SE pins of r11 pass | r13 sign-off |
-| Cells added or moved per ECO | at most 400 | 483 (470 hold buffers, 11 resized, 2 moved) in a second run of r13's ECO (miss; hold buffers now bounded to 0.25% of the cells); the ECO has no routed result | `runs/r13_release.rst` |
+| Bench runs bit-exact against the model | every run passes | 12 runs of `design.json` and 6 directed runs pass, on the RTL and (gatesim) on the synthesized and the final netlist | r15 sign-off |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.2% of branches by the twelve runs alone | same |
+| Mutants | 26 of 30, 14 of 20 in control | 86.7% of all caught by the twelve runs alone; eight survivors, the same as in r11 and r13, argued unobservable in `tests/tb/survivors.rst`, not proved | same |
+| Core clock at SS, placed, ideal clock | WNS no worse than -50 ps | -42.7 ps, TNS -0.05 ns (r15, 12 threads); -37.2 ps in r14 (eight threads) | `runs/r15_release.rst` |
+| Setup at SS after routing (extracted) | no negative slack | -6.2 ps on 2 endpoints (an IDFT state register into an SRAM write-data pin), TNS -0.007 ns; -23.5 ps on 13 endpoints on the flow's extraction before the ECO stage. r13: -134.1 ps | r15 sign-off |
+| Hold after routing (extracted) | no negative slack | -15.2 ps at FF (25 endpoints), -8.9 ps at TT (5), -4.3 ps at SS (1), into scan inputs, in both modes | same |
+| Clock tree | clock gates balanced with their free branches; clock-pin slew at most 60 ps at TT | port registers within 14 ps of the mean at SS, 13 at TT and 12 at FF (29 ps early at SS); clock-pin slew up to 65.4 ps at TT on 18 of 16,435 pins (miss; r13: 71.3 ps on 29) | r15 sign-off and `runs/r15_clock_TT.txt` |
+| SRAM clock lead over the mean register arrival | at least 40 ps, banks within 30 ps, every corner | SS: every SRAM 40 ps or more ahead, IDFT banks within 27.9 ps; TT: from 39.7 ps (`u_idft.u_buf0_bank5`, miss), banks within 32.4 ps (miss); FF: from 31.1 ps (the same bank, miss), banks within 36.3 ps (miss) | `runs/r15_clock_SS.txt` and the TT and FF reports |
+| Setup / hold uncertainty | 30 / 8 ps | in the SDC of both modes; sign-off's sdc check passes | r15 sign-off |
+| SLVT share | at most 32% of cells | 2.0% of 134,584 | r15, `runs/r15_layout_report.txt` |
+| Starting utilization | 46% | 46.0% at floorplan, 46.8% placed; 49.3% final | same |
+| Cells | about 50,000; at most 100,000 | 110,449 at synthesis in r15 (sign-off's size check passes); 134,584 as placed at the end of r15, 2.69 times the plan | same |
+| Scan | 16 chains within one flop, lockup latch into `clk_core` | 16 chains of 1,027 or 1,028; the shift simulation passes on the final netlist (and in CI fails with a chain broken) | r15, `scripts/scan_shift.sh` |
+| Crossings, structure, equivalence, LVS, gatesim | sign-off checks pass | pass | r15 sign-off |
+| Signals on M1 to M7, M8 and M9 for power | no overflow, no routing violation | global route without overflow (M2 34%, M3 29%, M4 18%); detailed routing 28,270 markers in its first iteration and none after its seventh; the ECO stage's routing left 1,570 (miss), which sign-off's routing check does not see | r15, `runs/r15_congestion.png` |
+| DRC | clean | pass on the 161 windows of 805 that the deck samples; the ECO's 1,570 router markers are not all inside them | r15 sign-off |
+| Static IR drop per rail | at most 3% | 1.52% on VDD, 1.61% on VSS | r15 sign-off, feed points at the plan's bumps |
+| Electrical | Liberty's limits | pass (r13: 23 pins over the slew limit) | r15 sign-off |
+| Cells added or moved per ECO | at most 400 | 428 in the ECO stage of r15 (427 hold buffers, 1 resized; miss) | `runs/r15_release.rst` |
 
 ### Open
 
-- **Timing.** Setup misses by 134.1 ps at SS after routing in r13 (557
-  endpoints), the worst in the IDFT lanes' output sum (`eh` into
-  `operand_im`). Unplaced timing traced the depth to abc's `dc2` step, which
-  turned the Kogge-Stone adders into ripple-like chains (a carry-save rewrite
-  of the RTL was bit-identical and gained nothing). Without it, r14 places at
-  -37.2 ps (`cap_tready`; the IDFT at -2.1 ps) and reaches -34.9 ps with 214
-  endpoints after repair at global route. r14 has not been routed, and its
-  netlist (arrays read as registers, 64 fewer flops) has not yet been
-  simulated at gate level. Hold misses by up to 15.4 ps into scan inputs.
-- **ECO stage.** On r13 it took setup from -134.1 to -81.9 ps by sizing,
-  then its routing pass stopped on two SE pins without access points
-  (DRT-1231) on nets it had not touched. Run again with those nets' wires
-  taken out, its routing left 3,005 markers after two iterations and
-  stopped on a third SE pin, so the retry does not converge, and it added
-  470 hold buffers against the 400-cell limit. `make signoff` stops in this
-  stage until it is reworked; r13 was finished with `SKIP_ECO=1`.
-- **Clock tree on routed parasitics.** Registers spread over 84 ps at SS,
-  the IDFT banks over 30.3 to 39.3 ps, `u_emis_acc`'s SRAM leads by only
-  24.7 ps at FF, and 29 clock pins exceed 60 ps of slew at TT. The leaf
-  clock nets are routed on M2 and M3 (half of the clock wiring in r12), since
-  the global router holds only non-leaf clock nets to the clock layers and
-  the flow's clock wire estimate covers only those. A second balancing on
-  global-route parasitics was tried on r12 and made setup worse.
-- **rtl check.** 55 registers of r13's final netlist differ from the RTL,
-  1,975 have no partner and 987 are undecided; equiv and gatesim pass. Two
-  causes are fixed: `chest`'s split `product_sign` register (RTL commit
-  69676a1) and array words merged by memory mapping (synthesis, commit
-  80d09d2). The check alone on r14's global-route database reads 147
-  registers differing and every macro input matching; what is left comes
-  through unpacked arrays that the netlist names by flat bit (`x_stage[100]`
-  where the RTL reads `x_stage[5][0]`). A trial that renames those registers
-  in synthesis took the count to 49 on a floorplan database; it is not part
-  of the flow yet.
+- **Timing.** r15 misses setup by 6.2 ps on two endpoints (an IDFT state
+  register into an SRAM's write data) and hold by up to 15.2 ps at FF on 25
+  endpoints, all scan inputs, in both modes. The ECO stage's own extraction
+  read +0.8 and -0.6 ps on the same design, so its hold repair needs more
+  margin against sign-off's parasitics. `cap_tready` was the worst endpoint
+  at global route (-74.1 ps, from the core reset synchronizer through the
+  reset's test bypass and buffer tree) and passes routed; a register at the
+  port would take it off the reset tree.
+- **ECO stage.** On r15 it repaired setup and hold on the routed parasitics
+  with 427 hold buffers and one resized cell (428 cells added or moved,
+  against the 400 allowed). Its incremental routing stopped on DRT-1231 at
+  an SI pin in its third iteration, although every access point had been
+  computed again before it, and the whole-design pass that followed in the
+  same session stalled at 1,570 markers (metal spacing on M1 and M2, mostly
+  at the pins of the clock tree's balancing buffers), where the routing
+  stage had converged to none from the same guides. That pass should run in
+  a session of its own, as the routing stage does; the stage took 2 h 40
+  min. Sign-off's routing check and its DRC windows pass on r15's layout,
+  but the markers stand.
+- **Clock tree on routed parasitics.** Clock-pin slew reaches 65.4 ps at TT
+  on 18 pins (limit 60); the leaf nets wider than 60 um are now split, and
+  the misses are on narrower leaf nets of `u_emis_acc`, which are routed on
+  M2 and M3. Registers spread over 78 ps at SS, the IDFT banks over 27.9 to
+  36.3 ps, and `u_idft.u_buf0_bank5` leads by only 31.1 ps at FF.
+- **rtl check.** 65 of r15's 16,763 registers differ from the RTL and 1,118
+  are undecided; every macro input matches, and equiv and gatesim pass.
+  Every difference comes through the IDFT lanes' `partial_re` and
+  `partial_im`, which the check names by flat bit (`partial_im[45]`) and
+  synthesis since commit 89925d8 by element and bit (`partial_im[0][22]`).
+  These arrays are assigned whole, and the renaming has to leave such
+  arrays flat.
 - **Repeatability.** Two syntheses of the same RTL and scripts name some
   nets differently (914 lines of r12's and r13's netlists), and placement
   follows: -41.4 ps in r12 and -54.0 ps in r13 at 14 threads.
-- **Size.** 108,414 cells at synthesis against the planned 50,000 (the IDFT
-  about half, `LANES` = 4, the smallest value allowed), 111,207 without
-  `dc2`; 133,896 as placed at the end of r13, over the specification's
-  ceiling of 100,000. The plan's 50,000 rested on estimates of 5,000 cells a
-  lane and 12,000 for the channel estimate, equalizer and frequency error,
-  which the function at 1.0 GHz does not fit; the planned size is being
-  corrected rather than the function. Sign-off's size check (the
-  synthesized netlist against 1.5 times the plan's figure in the limits)
-  passes; `scripts/layout_report.py` reports the miss.
-- **Not run:** a routed run and a whole sign-off of the synthesis change and
-  the RTL change after r13; the ECO stage to a routed result.
+- **Size.** 110,449 cells at synthesis against the planned 50,000 (the IDFT
+  about half, `LANES` = 4, the smallest value allowed); 134,584 as placed at
+  the end of r15, over the specification's ceiling of 100,000. The plan's
+  50,000 rested on estimates of 5,000 cells a lane and 12,000 for the
+  channel estimate, equalizer and frequency error, which the function at
+  1.0 GHz does not fit; the planned size is being corrected rather than the
+  function. Sign-off's size check (the synthesized netlist against 1.5
+  times the plan's figure in the limits) passes; `scripts/layout_report.py`
+  reports the miss.
+- **Not run:** the two functional ECOs of the requirements and their
+  sign-off.
 
 ### RTL freeze
 
@@ -170,12 +172,12 @@ platform is read from `$FLOW_HOME`.
   reset, clock report at each corner, layout report), and renews
   `runs/signoff.csv`, which the command writes and its record check reads
   (`SIGNOFF_ARGS=` compares with the committed file instead). `SKIP_ECO=1`
-  finishes the routed database without the ECO stage. At 14 threads r13
-  took about three and a half hours: synthesis to the tree's repair 40
-  minutes, global route 20, detailed routing 67, and the sign-off 50.
-  Detailed routing peaks at 45 to 46 GB (r09, r11, r13) and the ECO's at
-  about 44 GB, nearly all of this machine's memory: run nothing else beside
-  them.
+  finishes the routed database without the ECO stage. At 12 threads r15
+  took about six hours: synthesis to the tree's repair 33 minutes, global
+  route 22, detailed routing 61 (48.4 GB), the ECO stage 2 h 40 min (49.0
+  GB, most of it in its two routing passes), and the sign-off 44. Detailed
+  routing and the ECO's routing peak at 45 to 49 GB, all of this machine's
+  memory and some swap: run nothing else beside them.
 - `scripts/clock_branches.tcl` prints a built tree's register arrivals by
   the chain of clock gates above them, `scripts/congestion_map.py` draws the
   routing usage from the global route's guides, and `scripts/gds_picture.py`
@@ -191,7 +193,9 @@ platform is read from `$FLOW_HOME`.
   floorplan check and its failure on a mis-oriented macro, the clock tree
   stage, the scan shift simulation of its netlist and its failure on a broken
   chain, and `signoff run --early` on the placed database. It ends in a line
-  `N passed, N failed`.
-  The CI run of the last landing (commit af9f9b0) passed in 31 minutes; local
-  runs of the CI script on commits 80d09d2 and f623b3a passed (16 passed)
-  in 39 and 42 minutes beside other runs.
+  `N passed, N failed` with the run's time. The function checks and the
+  flow run side by side, eight threads each, and the run fails unless all 16
+  steps report. A local run of the CI script on commit 36a968f passed in
+  20.4 minutes beside a detailed routing run (the sequential script took 33
+  minutes on commit 89925d8 beside the same runs; the CI run of the last
+  landing, commit b653ccc, took 29 minutes).

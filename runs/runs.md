@@ -19,4 +19,5 @@ come with routing. Area is the core area, with the utilization of cells and macr
 | r11 | 68e4811 | sign-off (the placement and tree of r10; tree repair, global and detailed route, finish and views; the ECO stopped) | 108,414 | -87.2 after the tree; -125.2 at global route; -103.7 routed and extracted | -12.7 after the tree; -40.3 at global route; -15.9 routed | -3.7 after the tree, 2 endpoints; +5.0 at global route after 765 buffers; -11.2 routed (FF, 223 endpoints) | 0 | 14 (M4 spacing at the SRAM stacks' joints) | 75,156 at 49.5% (final) | [r11](r11_routed.rst) |
 | r12 | 68e4811 | global route (hold repair unfinished at the session's end) | 108,414 | -41.4 placed; -89.4 after the tree; -221.5 at global route, -196.2 after sizing | -1.36 placed; -19.3 after the tree | 0.0 after the tree, 1 endpoint; -49.9 at global route, 1,875 endpoints | 0 | not run | 75,156 at 47.6% | [r12](r12_fixes_to_global_route.rst) |
 | r13 | 68e4811 | sign-off from a clean checkout (`make signoff`; the ECO stopped in its routing pass, finished without it) | 108,414 | -54.0 placed; -86.5 after the tree; -157.4 at global route; -134.1 routed and extracted | -2.41 placed; -14.0 after the tree; -37.2 at global route; -16.1 routed | +0.2 after the tree; +5.0 at global route after 702 buffers; -8.9 routed (FF, 223 endpoints), -15.4 at SS | 0 | 0 | 75,156 at 49.5% (final) | [r13](r13_release.rst) |
-| r14 | 69676a1 | global route and its repair (synthesis without abc's dc2) | 111,207 | -37.2 placed; -63.3 after the tree; -112.4 at global route, -34.9 after repair | -0.04 placed; -1.85 after the tree; -2.97 at global route | -1.6 after the tree, 3 endpoints, after 12,969 buffers; -3.6 at global route, 1 endpoint, after 16 buffers | 0 | not run | 76,059 at 47.1% (placed) | [r14](r14_synthesis_mapping.rst) |
+| r14 | 69676a1 | detailed route (12 threads), and the ECO's repair up to its routing pass (synthesis without abc's dc2) | 111,207 | -37.2 placed; -63.3 after the tree; -112.4 at global route, -34.9 after repair; -59.3 routed and extracted (flow), -10.9 after the ECO's sizing | -0.04 placed; -1.85 after the tree; -2.97 at global route; -1.45 routed | -1.6 after the tree, 3 endpoints, after 12,969 buffers; -3.6 at global route, 1 endpoint, after 16 buffers; -15.2 routed (187 endpoints), +2.0 after 393 ECO buffers | 0 | 0 after six iterations | 76,059 at 47.1% (placed) | [r14](r14_synthesis_mapping.rst) |
+| r15 | 69676a1 | sign-off from a clean checkout (`make signoff`, 12 threads; the ECO's routing left 1,570 markers) | 110,449 | -42.7 placed; -38.5 after the tree; -74.1 at global route (`cap_tready`; -29.7 in the IDFT); -23.5 routed and extracted (flow), +0.8 after the ECO (flow); -6.2 at sign-off (SS, 2 endpoints) | -0.05 placed; -0.45 after the tree; -2.09 at global route; -0.13 routed; -0.007 at sign-off | -2.8 after the tree, 20 endpoints, after 11,774 buffers; +1.6 at global route after 1,104 buffers; -12.5 routed (flow, 251 endpoints); -15.2 at sign-off (FF, 25 endpoints) after 427 ECO buffers | 0 | 0 after routing; 1,570 after the ECO's routing | 75,907 at 47.2% (placed) | [r15](r15_release.rst) |
