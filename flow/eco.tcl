@@ -5,6 +5,8 @@
 source flow/libraries.tcl
 source flow/settings/place.tcl
 source flow/settings/route.tcl
+source flow/settings/eco.tcl
+source flow/hold_endpoints.tcl
 
 read_db $build/5_2_route.odb
 set block [ord::get_db_block]
@@ -57,29 +59,8 @@ if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_passes $eco_h
   puts "eco: hold repair stopped: $message"
 }
 
-# Endpoints that hold repair leaves within the margin (RSZ-0064) get a buffer in front of their own
-# pin, one a round. In r17 the repair left u_idft.g_lane[3].u_lane.r[13]'s scan input at -13.1 ps,
-# fed straight from a flop's output with three other loads.
-set endpoint_buffers 0
-for {set round 0} {$round < $eco_endpoint_rounds} {incr round} {
-  set ends [find_timing_paths -path_delay min -group_path_count $eco_endpoint_limit -endpoint_path_count 1 \
-              -slack_max $eco_hold_margin]
-  if {[llength $ends] == 0} {
-    break
-  }
-  foreach end $ends {
-    set pin [get_property $end endpoint]
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL"} {
-      continue
-    }
-    set box [$iterm getBBox]
-    insert_buffer -buffer_cell $eco_endpoint_buffer -load_pins [list $pin] \
-      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
-      -buffer_name eco_hold_$endpoint_buffers -net_name eco_hold_net_$endpoint_buffers
-    incr endpoint_buffers
-  }
-}
+set endpoint_buffers [buffer_hold_endpoints eco_hold $eco_hold_margin $eco_endpoint_rounds \
+                        $eco_endpoint_limit $eco_endpoint_buffer]
 puts "eco: $endpoint_buffers buffers in front of endpoints that hold repair left"
 summary repaired
 

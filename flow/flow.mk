@@ -80,11 +80,11 @@ CTS_INPUTS := flow/cts.tcl flow/clone_gates.tcl flow/balance.tcl flow/scan.tcl f
   flow/settings/cts.tcl $(wildcard constraints/*.sdc) $(BUILD_DIR)/3_place.odb
 CTS_REPAIR_INPUTS := flow/cts_repair.tcl flow/libraries.tcl flow/settings/platform.tcl flow/settings/place.tcl \
   flow/settings/cts.tcl $(wildcard constraints/*.sdc) $(BUILD_DIR)/4_1_tree.odb
-GRT_INPUTS := flow/grt.tcl flow/libraries.tcl flow/settings/platform.tcl flow/settings/route.tcl \
+GRT_INPUTS := flow/grt.tcl flow/hold_endpoints.tcl flow/libraries.tcl flow/settings/platform.tcl flow/settings/route.tcl \
   $(wildcard constraints/*.sdc) $(BUILD_DIR)/4_cts.odb
 ROUTE_INPUTS := flow/route.tcl flow/settings/route.tcl $(BUILD_DIR)/5_1_grt.odb
-ECO_INPUTS := flow/eco.tcl flow/eco_route.tcl flow/libraries.tcl flow/settings/platform.tcl flow/settings/place.tcl \
-  flow/settings/route.tcl flow/extract.tcl $(wildcard constraints/*.sdc) $(BUILD_DIR)/5_2_route.odb
+ECO_INPUTS := flow/eco.tcl flow/hold_endpoints.tcl flow/eco_route.tcl flow/libraries.tcl flow/settings/platform.tcl flow/settings/place.tcl \
+  flow/settings/route.tcl flow/settings/eco.tcl flow/extract.tcl $(wildcard constraints/*.sdc) $(BUILD_DIR)/5_2_route.odb
 # SKIP_ECO=1 finishes the routed database as it stands, without the ECO stage
 SKIP_ECO ?= 0
 FINISH_SOURCE := $(if $(filter 1,$(SKIP_ECO)),5_2_route,5_3_eco)

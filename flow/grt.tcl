@@ -1,6 +1,7 @@
 source flow/libraries.tcl
 source flow/settings/place.tcl
 source flow/settings/route.tcl
+source flow/hold_endpoints.tcl
 
 read_db $build/4_cts.odb
 set block [ord::get_db_block]
@@ -22,10 +23,34 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# the tree's buffers and gates stay fixed while the repairs' cells are legalised. On r18's tree the
+# first repair, legalisation and incremental route took hold from -50.6 to -66.5 ps and made 11 tree
+# nets over 5 ps slower (one stage 56.0 to 76.5 ps) without moving a tree cell; with the cells held,
+# -47.2 ps and 5 nets
+proc legalise {} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+      }
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # repair with global-route parasitics, then route the changed nets again
 repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
 global_route -start_incremental
-detailed_placement
+legalise
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
@@ -40,10 +65,13 @@ if {$grt_hold_repair} {
     puts "grt: hold repair stopped: $message"
   }
 }
+set endpoint_buffers [buffer_hold_endpoints grt_hold $grt_hold_margin $grt_endpoint_rounds \
+                        $grt_endpoint_limit $grt_endpoint_buffer]
+puts "grt: $endpoint_buffers buffers in front of endpoints that hold repair left"
 # slew again, since timing repair works on the drivers and hold buffers drive nets of their own
 repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
 global_route -start_incremental
-detailed_placement
+legalise
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_timing.rpt
 
 estimate_parasitics -global_routing

@@ -37,6 +37,13 @@ set grt_hold_repair 1
 set grt_hold_passes 1600
 set grt_hold_buffer_percent 4
 
+# endpoints that the hold repair leaves below its margin: a buffer in front of each, for at most
+# this many rounds and endpoints a round (a test on r18's tree left u_idft.result_tag[1][4]'s scan
+# input at -28.5 ps through 490 passes)
+set grt_endpoint_rounds 3
+set grt_endpoint_limit 50
+set grt_endpoint_buffer BUFx2_ASAP7_75t_R
+
 # detailed routing stops after this many iterations if markers remain. In r11 the count fell from
 # 27,088 to 2,459, 1,255 and 27 in four iterations, and then stayed at 14 through twelve more of two
 # to three minutes each; markers left after six go to the ECO stage, whose own routing pass works
@@ -55,19 +62,3 @@ foreach vt {L R SL} {
 # scan enable stays free in repair so that shift paths get hold repair; test_mode keeps its functional
 # value, since free it sends the reset pins past their synchronizers to every register
 set repair_free_ports scan_en
-
-# ECO on the routed database (flow/eco.tcl): margins and bounds of its repair
-set eco_setup_margin 0
-set eco_hold_margin 5
-set eco_setup_iterations 100
-set eco_repair_tns_percent 10
-set eco_hold_passes 400
-# hold buffers at most a quarter of a percent of the cells by this bound; it did not hold the repair
-# to it at the 5 ps margin, which added 993 buffers on r15's database (r17)
-set eco_hold_buffer_percent 0.25
-
-# endpoints still within the hold margin after repair: a buffer in front of each, for at most this
-# many rounds and endpoints a round
-set eco_endpoint_rounds 3
-set eco_endpoint_limit 50
-set eco_endpoint_buffer BUFx2_ASAP7_75t_R
