@@ -12,13 +12,13 @@ rm -rf "$work"
 mkdir -p "$work/src"
 
 # mutant copy, renamed, beside the wrappers
-while read -r module source line old new; do
+while IFS=$'\t' read -r module source line old new; do
   python3 "$root/tests/formal/mutate.py" --module "$module" \
     "$root/$source" "$line" "$old" "$new" > "$work/src/${module}_mutant.sv"
 done < <(python3 -c 'import shlex, sys
 for text in open(sys.argv[1]):
     if text.strip() and not text.startswith("#"):
-        print(" ".join(shlex.quote(field) for field in shlex.split(text)))' "$case/mutant")
+        print("\t".join(shlex.split(text)))' "$case/mutant")
 
 cp "$root/tests/formal/environment.sv" "$case"/*.sv "$work/src/"
 sed "s|@ROOT@|$root|g; s|@SRC@|$work/src|g" "$case/proof.sby" > "$work/proof.sby"

@@ -13,16 +13,10 @@ module miter (
   input  logic [11:0] table_phase
 );
 
-  logic started;
 
-  formal_environment #(
-    .WIDTH (1 + 3 + 22 + 22 + 2 + 46 + 32 + 12)
-  ) u_environment (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .stimulus ({test_mode, el_valid, el_first, el_second, dmrs_q, dmrs_nzc, dmrs_table_mode,
-                dmrs_recip, dmrs_cs, table_phase}),
-    .started  (started)
+  formal_environment u_environment (
+    .clk   (clk),
+    .rst_n (rst_n)
   );
 
   // functional mode (Interface, Test mode)

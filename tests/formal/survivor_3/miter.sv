@@ -13,20 +13,15 @@ module miter (
   input  logic [63:0] own_word_mutant
 );
 
-  logic started;
   logic differ;
 
   // the unit's clock is gated, but the gate is open while the reset is low from its second cycle
   // (IDFT, Reset and clock gating), and a reset lasts four cycles or more (Interface, Resets)
   formal_environment #(
-    .WIDTH        (1 + 12 + 16 + 4 + 16 + 1 + 1 + 3 * 64),
     .RESET_CYCLES (2)
   ) u_environment (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .stimulus ({start, cfg_m, cfg_radix, cfg_passes, cfg_tag, issue_slot, out_ready, shared_word,
-                own_word_original, own_word_mutant}),
-    .started  (started)
+    .clk   (clk),
+    .rst_n (rst_n)
   );
 
   pair u_pair (

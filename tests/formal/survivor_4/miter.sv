@@ -20,18 +20,11 @@ module miter (
   input  logic         res_tready
 );
 
-  logic started;
   logic differ;
 
-  formal_environment #(
-    .WIDTH (1 + 1 + 32 + 12 + 1 + 16 + 1 + 16 + 16 + 4 + 9 + 9 + 9 + 1 + 1 + 128 + 1)
-  ) u_environment (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .stimulus ({test_mode, out_valid, out_data, out_index, out_last, out_tag, si_valid, si_phi,
-                si_slot, si_n_data, si_carrier_rb, si_rb_start, si_rb_num, emis_rd_ready,
-                emis_rd_data_valid, emis_rd_data, res_tready}),
-    .started  (started)
+  formal_environment u_environment (
+    .clk   (clk),
+    .rst_n (rst_n)
   );
 
   pair u_pair (

@@ -14,16 +14,10 @@ module hold (
   input  logic        out_ready
 );
 
-  logic started;
 
-  formal_environment #(
-    .WIDTH (1 + 1 + 12 + 16 + 4 + 16 + 64 + 16 + 1 + 32 + 1)
-  ) u_environment (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .stimulus ({test_mode, load_start, cfg_m, cfg_radix, cfg_passes, cfg_shift, cfg_aux, cfg_tag,
-                load_valid, load_data, out_ready}),
-    .started  (started)
+  formal_environment u_environment (
+    .clk   (clk),
+    .rst_n (rst_n)
   );
 
   // functional mode (Interface, Test mode)
@@ -50,7 +44,7 @@ module hold (
   logic [11:0] sequencer_m;
   logic [11:0] size_at_start;
 
-  always @($global_clock) begin
+  always_ff @(posedge clk) begin
     if (!sequencer_busy) begin
       size_at_start <= sequencer_m;
     end

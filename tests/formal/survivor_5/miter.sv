@@ -9,18 +9,14 @@ module miter (
   input  logic [31:0] cfg_recip
 );
 
-  logic started;
   logic busy;
   logic differ;
 
   formal_environment #(
-    .WIDTH        (1 + 12 + 16 + 4 + 16 + 32),
     .RESET_CYCLES (1)
   ) u_environment (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .stimulus ({start, cfg_m, cfg_radix, cfg_passes, cfg_shift, cfg_recip}),
-    .started  (started)
+    .clk   (clk),
+    .rst_n (rst_n)
   );
 
   pair u_pair (
@@ -32,7 +28,7 @@ module miter (
   // the size holds from the start until the transform ends, as the hold task proves inside idft
   logic [11:0] size_at_start;
 
-  always @($global_clock) begin
+  always_ff @(posedge clk) begin
     if (!busy) begin
       size_at_start <= cfg_m;
     end

@@ -14,16 +14,10 @@ module miter (
   input  logic [6:0]  emis_rd_addr
 );
 
-  logic started;
 
-  formal_environment #(
-    .WIDTH (1 + 1 + 32 + 5 + 1 + 1 + 1 + 7)
-  ) u_environment (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .stimulus ({test_mode, em_valid, em_data, em_sym_start, em_sym_end, em_slot_end, em_store,
-                em_table, emis_rd_valid, emis_rd_table, emis_rd_addr}),
-    .started  (started)
+  formal_environment u_environment (
+    .clk   (clk),
+    .rst_n (rst_n)
   );
 
   // functional mode (Interface, Test mode)
