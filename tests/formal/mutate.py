@@ -23,6 +23,9 @@ lines[args.line - 1] = target.replace(args.old, args.new)
 
 renamed = 0
 for number, text in enumerate(lines):
+    if re.match(rf"^module\s+{re.escape(args.module + args.suffix)}\b", text):
+        renamed += 1
+        continue
     match = re.match(rf"^module\s+{re.escape(args.module)}\b", text)
     if match:
         lines[number] = text.replace(args.module, args.module + args.suffix, 1)

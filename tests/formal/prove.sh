@@ -12,9 +12,13 @@ rm -rf "$work"
 mkdir -p "$work/src"
 
 # mutant copy, renamed, beside the wrappers
+# a second edit of one module works on its mutant copy
 while IFS=$'\t' read -r module source line old new; do
-  python3 "$root/tests/formal/mutate.py" --module "$module" \
-    "$root/$source" "$line" "$old" "$new" > "$work/src/${module}_mutant.sv"
+  copy=$work/src/${module}_mutant.sv
+  from=$root/$source
+  [ -f "$copy" ] && from=$copy.previous && mv "$copy" "$from"
+  python3 "$root/tests/formal/mutate.py" --module "$module" "$from" "$line" "$old" "$new" > "$copy"
+  rm -f "$copy.previous"
 done < <(python3 -c 'import shlex, sys
 for text in open(sys.argv[1]):
     if text.strip() and not text.startswith("#"):
