@@ -2,15 +2,22 @@ module formal_environment #(
   parameter int RESET_CYCLES = 4
 ) (
   input  logic clk,
-  input  logic rst_n
+  input  logic rst_n,
+  output logic checking
 );
 
   // one step a clock cycle; a reset starts the run, and a reset ends only after RESET_CYCLES cycles low
   logic       initial_step = 1'b1;
   logic [3:0] low_cycles = 4'd0;
 
+  // checks start when the first reset ends
+  logic released = 1'b0;
+
+  assign checking = released || rst_n;
+
   always_ff @(posedge clk) begin
     initial_step <= 1'b0;
+    released <= checking;
     if (!rst_n) begin
       low_cycles <= (low_cycles == 4'd15) ? low_cycles : low_cycles + 4'd1;
     end else begin
