@@ -18,3 +18,10 @@ gds: $(BUILD_DIR)/6_final.gds
 .PHONY: signoff
 signoff: views
 	scripts/signoff.sh
+
+# formal proofs of the surviving mutants, each a task of tests/formal/survivor_N
+FORMAL_SURVIVORS := survivor_5:size survivor_5:shadow survivor_4:tag survivor_1:proof survivor_7:proof survivor_7:closed
+
+.PHONY: formal-survivors
+formal-survivors:
+	for run in $(FORMAL_SURVIVORS); do tests/formal/prove.sh $${run%%:*} $${run#*:} || exit 1; done
