@@ -83,8 +83,9 @@ module address (
     end
   end
 
-  // invariants that close the induction
+  // invariants that close the induction, left out of the bounded search for a port difference
 `ifndef WRONG
+`ifndef BOUNDED
   always @* begin
     if (checking) begin
       if (loaded) begin
@@ -104,6 +105,7 @@ module address (
       end
     end
   end
+`endif
 `endif
 
 endmodule
