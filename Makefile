@@ -20,7 +20,8 @@ signoff: views
 	scripts/signoff.sh
 
 # formal proofs of the surviving mutants, each a task of tests/formal/survivor_N
-FORMAL_SURVIVORS := survivor_5:size survivor_5:shadow survivor_4:tag survivor_1:proof survivor_7:proof survivor_7:closed
+FORMAL_SURVIVORS := survivor_5:size survivor_5:shadow survivor_4:tag survivor_1:proof survivor_7:proof survivor_7:closed \
+  survivor_3:proof
 
 .PHONY: formal-survivors
 formal-survivors:
