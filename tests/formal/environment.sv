@@ -6,7 +6,7 @@ module formal_environment #(
   output logic checking
 );
 
-  // one step a clock cycle; a reset starts the run, and a reset ends only after RESET_CYCLES cycles low
+  // one step a clock cycle, a reset at the start, and no reset shorter than RESET_CYCLES cycles
   logic       initial_step = 1'b1;
   logic [3:0] low_cycles = 4'd0;
 

@@ -56,9 +56,8 @@ module address (
     end
   end
 
-  // the weight fetch and the DMRS reads of the next slot never meet, which chest asserts in its own
-  // RTL; it rests on the timing of eq and the despreader across slots and is assumed here, so this
-  // task is not a proof of the mutant
+  // chest asserts in its own RTL that a weight fetch never meets a DMRS read, which rests on the
+  // timing of eq and the despreader across slots, so a task that assumes it proves nothing
 `ifdef FETCH_APART
   always @* begin
     if (u_chest.dmrs_read) begin
@@ -67,7 +66,7 @@ module address (
   end
 `endif
 
-  // the macro takes its address only with its chip enable; the wrong variant compares it in
+  // the macro takes its address only with its chip enable, and the wrong variant compares it in
   // every cycle
   logic compared;
 

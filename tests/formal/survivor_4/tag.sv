@@ -64,7 +64,7 @@ module tag (
   logic       flush;
   logic [2:0] record_state;
 
-  // sr_tag as the mutant loads it; a point is taken only while the unit's gate is open
+  // sr_tag as the mutant loads it, at points taken, which open the unit's gate
   logic        take;
   logic [15:0] mutant_tag;
 
@@ -76,8 +76,8 @@ module tag (
     end
   end
 
-  // res_if reads sr_tag in its symbol record states alone; the wrong variant compares in every
-  // cycle once a first result has been taken
+  // res_if reads sr_tag in its symbol record states alone, and the wrong variant compares in
+  // every cycle once a first result has been taken
   logic reading;
   logic result_seen = 1'b0;
 
