@@ -157,7 +157,9 @@ dict for {name inst} $changed {
 }
 close $handle
 puts "eco: $added cells added, $resized resized, $moved moved, $rewired reconnected (pin swaps or merged nets), $swapped threshold swaps in place; [dict size $nets] nets to route again"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+# The guides may overflow: r19's repair (1,687 cells) stopped here on GRT-0116. The whole design is
+# routed again from these guides in flow/eco_route.tcl, whose detailed routing clears the overflow
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 
 # the repaired placement is routed in a session of its own (flow/eco_route.tcl)
 write_db $build/5_3_eco_placed.odb
