@@ -18,119 +18,100 @@ pass schedule), `doc/model.rst` (reference model), `doc/design_review.rst`
 
 ## State
 
-Revision A is not signed off. The last build from a clean checkout that
-reached a whole sign-off is r15 (commit 89925d8 to detailed routing, d67f049
-from the ECO stage on): SIGNOFF FAIL with 24 checks passed, and slack,
-clocks and rtl open (record `runs/r15_release.rst`, check lines
-`runs/r15_signoff.txt`).
+Revision A is not signed off. The last build from a clean checkout is r19
+(`make signoff NUM_CORES=12` in a fresh clone: commit c2929e1 to the tree's
+repair, ae7d870 for global and detailed routing, a86bd47 from the ECO
+stage on, which changed no input of the stages before it). Its sign-off
+gave SIGNOFF FAIL with 24 checks passed: setup misses by 4.5 ps on one
+input path and 14.7 ps on the output `cap_tready`, hold by 1.0 ps at FF on
+one endpoint, 12 pins exceed the slew limit, and 30 clock pins exceed the
+clock slew limit at TT. The rtl check compared every register of the final
+netlist with the RTL and failed only on its stale pending row, which is now
+removed. Routing, DRC, LVS, equivalence, crossings, IR drop, the bench on
+the netlists, coverage and mutants pass. Record `runs/r19_release.rst`,
+check lines `runs/r19_signoff.txt`; the figures below come from r19 unless
+they name another run.
 
-Since r15, at commit fe3e99c and after:
+Since r15 the clock tree stage repeats long clock nets and splits leaf nets
+by their span with the driver, the global-route stage holds the tree's
+cells through its legalisations and buffers the endpoints that hold repair
+leaves, and the ECO repairs with 10 ps margins and routes the whole design
+again in a session of its own. The global-route hold repair, which stalled
+in r16 and r18, finished in r19 (4,268 buffers), and the ECO's routing
+converged to no marker in five iterations. Since r19, the global-route
+stage locks every cell but the repairs' new and resized ones before each
+legalisation (one legalisation there had routed 39,185 nets again for 20
+moved cells); that change has not been through a whole build.
 
-- The ECO stage writes its repaired placement and routes it in a session of
-  its own, with every signal wire taken out (`flow/eco_route.tcl`). On r15's
-  routed database (run r17) that routing converged in five iterations to no
-  marker, where r15's ECO had stopped on DRT-1231 and then stalled at 1,570.
-  Sign-off of that layout gave setup -1.6 ps (4 endpoints) and hold -14.6 ps
-  at FF (16), with routing and DRC passing; the worst hold endpoint was one
-  that hold repair reported it could not mend. Such endpoints now get a
-  buffer in front of their own pin; routed the same way, that repair read
-  -3.4 ps of hold and -10.6 ps of setup on the flow's extraction, with one
-  router marker left; sign-off's slack check alone gave setup -10.6 ps (2
-  endpoints) and hold -3.3 ps at FF (9), passing hold at SS and TT.
-- Synthesis names by element only the arrays that the reader takes for
-  memories, and `seq` no longer stores the two constant low bits of the
-  slot's last index (an RTL change after the freeze, below). The rtl check
-  passes on a floorplan netlist of these commits (7 of 7 items); it has not
-  yet been run on a final netlist.
-- The tree stage splits leaf nets by the span of their driver and sinks, and
-  puts repeaters on clock nets that reach far from their driver. A release
-  start (r16) was stopped at global route, where a 144 um net of the tree
-  had put about 70 ps more into one branch of the tree at global route than
-  at placement; with the repeaters (r18, on r16's
-  placement) no clock net reaches over 100 um, but the global route's hold
-  repair still stalls on one endpoint (-45.6 ps), which is open.
-
-![Routed layout of r17 (r15's database after the reworked ECO): M2 to M7, with the M5 to M7 straps of the grid; SRAMs white](runs/r17_layout.png)
+![Routed layout of r19: M2 to M7, with the M5 to M7 straps of the grid; SRAMs white](runs/r19_layout.png)
 
 | Target (the specification's) | Required | Measured | Source |
 |---|---|---|---|
-| Full-band symbol (M = 3,240) at 4 lanes | at most 6,000 cycles | 5,767 cycles | r15 sign-off, run `test=workload,case=workload` |
+| Full-band symbol (M = 3,240) at 4 lanes | at most 6,000 cycles | 5,767 cycles | r19 sign-off, run `test=workload,case=workload` |
 | Full-band symbol within the 120 kHz symbol | at most 8,900 cycles | 5,767 cycles | same |
-| Bench runs bit-exact against the model | every run passes | 12 runs of `design.json` and 6 directed runs pass, on the RTL and (gatesim) on the synthesized and the final netlist | r15 sign-off |
+| Bench runs bit-exact against the model | every run passes | 12 runs of `design.json` and 6 directed runs pass, on the RTL and (gatesim) on the synthesized and the final netlist | r19 sign-off |
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.2% of branches by the twelve runs alone | same |
-| Mutants | 26 of 30, 14 of 20 in control | 86.7% of all caught by the twelve runs alone; eight survivors, the same as in r11 and r13, argued unobservable in `tests/tb/survivors.rst`, not proved | same |
-| Core clock at SS, placed, ideal clock | WNS no worse than -50 ps | -42.7 ps, TNS -0.05 ns (r15, 12 threads); -37.2 ps in r14 (eight threads) | `runs/r15_release.rst` |
-| Setup at SS after routing (extracted) | no negative slack | r15: -6.2 ps on 2 endpoints (an IDFT state register into an SRAM write-data pin), TNS -0.007 ns; -23.5 ps on 13 endpoints on the flow's extraction before the ECO stage. r17 (r15's database, reworked ECO): -1.6 ps on 4 endpoints, the same path worst | r15 and r17 sign-off |
-| Hold after routing (extracted) | no negative slack | r15: -15.2 ps at FF (25 endpoints), -8.9 ps at TT (5), -4.3 ps at SS (1), into scan inputs, in both modes. r17: -14.6 ps at FF (16), -8.2 ps at TT (4), -3.5 ps at SS (2), worst on the same scan input | same |
-| Clock tree | clock gates balanced with their free branches; clock-pin slew at most 60 ps at TT | port registers within 14 ps of the mean at SS, 13 at TT and 12 at FF (29 ps early at SS); clock-pin slew up to 65.4 ps at TT on 18 of 16,435 pins (miss; r13: 71.3 ps on 29) | r15 sign-off and `runs/r15_clock_TT.txt` |
-| SRAM clock lead over the mean register arrival | at least 40 ps, banks within 30 ps, every corner | SS: every SRAM 40 ps or more ahead, IDFT banks within 27.9 ps; TT: from 39.7 ps (`u_idft.u_buf0_bank5`, miss), banks within 32.4 ps (miss); FF: from 31.1 ps (the same bank, miss), banks within 36.3 ps (miss) | `runs/r15_clock_SS.txt` and the TT and FF reports |
-| Setup / hold uncertainty | 30 / 8 ps | in the SDC of both modes; sign-off's sdc check passes | r15 sign-off |
-| SLVT share | at most 32% of cells | 2.0% of 134,584 | r15, `runs/r15_layout_report.txt` |
-| Starting utilization | 46% | 46.0% at floorplan, 46.8% placed; 49.3% final | same |
-| Cells | about 50,000; at most 100,000 | 110,449 at synthesis in r15 (sign-off's size check passes); 134,584 as placed at the end of r15, 2.69 times the plan | same |
-| Scan | 16 chains within one flop, lockup latch into `clk_core` | 16 chains of 1,027 or 1,028; the shift simulation passes on the final netlist (and in CI fails with a chain broken) | r15, `scripts/scan_shift.sh` |
-| Crossings, structure, equivalence, LVS, gatesim | sign-off checks pass | pass | r15 sign-off |
-| Signals on M1 to M7, M8 and M9 for power | no overflow, no routing violation | r15: global route without overflow (M2 34%, M3 29%, M4 18%); detailed routing 28,270 markers in its first iteration and none after its seventh; the ECO stage's routing left 1,570 (miss). r17: the reworked ECO's routing of the whole design 27,659 markers in its first iteration and none after its fifth | r15, `runs/r15_congestion.png`; `runs/r17_eco_routing.rst` |
-| DRC | clean | pass on the 161 windows of 805 that the deck samples (r15 and r17); r17's layout has no router marker | r15 and r17 sign-off |
-| Static IR drop per rail | at most 3% | 1.52% on VDD, 1.61% on VSS | r15 sign-off, feed points at the plan's bumps |
-| Electrical | Liberty's limits | pass (r13: 23 pins over the slew limit) | r15 sign-off |
-| Cells added or moved per ECO | at most 400 | the timing ECO of the base revision: 428 in r15 (427 hold buffers, 1 resized), 994 in r17 at the 5 ps hold margin (993 buffers, 1 resized); the functional ECOs have not been made | `runs/r15_release.rst`, `runs/r17_eco_routing.rst` |
+| Mutants | 26 of 30, 14 of 20 in control | 86.7% of all and 75.0% of control caught by the twelve runs alone; eight survivors, the same as since r11, traced in `tests/tb/survivors.rst`: four proved unobservable, one proved within its unit, three argued and not proved | r19 sign-off; `make formal-survivors` |
+| Core clock at SS, placed, ideal clock | WNS no worse than -50 ps | r19: -64.5 ps on `cap_tready` (miss; -0.8 ps inside the core, TNS -0.07 ns); -42.7 ps in r15 at the same thread count | `runs/r19_release.rst`, `runs/r15_release.rst` |
+| Setup at SS after routing (extracted) | no negative slack | r19: -4.5 ps on 1 endpoint (`cap_tvalid` into `u_cap_if.ready`) and -14.7 ps on the output `cap_tready`; -31.8 ps on 117 endpoints on the flow's extraction before the ECO stage, -9.7 ps on 2 after it. r15: -6.2 ps on 2 | r19 and r15 sign-off |
+| Hold after routing (extracted) | no negative slack | r19: -1.0 ps at FF on 1 endpoint (`u_evm.sr_tag[7]` into `u_res_if.skid_data[101]`), both modes; TT and SS pass. r15: -15.2 ps at FF on 25 | r19 and r15 sign-off |
+| Clock tree | clock gates balanced with their free branches; clock-pin slew at most 60 ps at TT | port registers within 13.1 ps of the mean at SS, 11.5 at TT and 11.6 at FF; clock-pin slew up to 74.4 ps at TT on 30 of 16,435 pins (miss; r15: 65.4 ps on 18) | r19 sign-off and `runs/r19_clock_TT.txt` |
+| SRAM clock lead over the mean register arrival | at least 40 ps, banks within 30 ps, every corner | SS: every SRAM 51.4 ps or more ahead, IDFT banks within 39.3 ps (miss); TT: every SRAM 40.4 ps or more ahead, banks within 29.9 ps; FF: eight SRAMs under 40 ps, the least 29.4 ps (`u_idft.u_buf1_bank0`, miss), banks within 28.8 ps | `runs/r19_clock_SS.txt` and the TT and FF reports |
+| Setup / hold uncertainty | 30 / 8 ps | in the SDC of both modes; sign-off's sdc check passes | r19 sign-off |
+| SLVT share | at most 32% of cells | 2.3% of 140,193 | r19, `runs/r19_layout_report.txt` |
+| Starting utilization | 46% | 46.0% at floorplan, 46.7% placed; 49.8% final | same |
+| Cells | about 50,000; at most 100,000 | 110,839 at synthesis (sign-off's size check passes); 140,193 as placed at the end of r19, 2.80 times the plan | same |
+| Scan | 16 chains within one flop, lockup latch into `clk_core` | 16 chains of 1,027 or 1,028; the shift simulation passes on the final netlist (and in CI fails with a chain broken) | r19, `scripts/scan_shift.sh` |
+| Crossings, structure, equivalence, LVS, gatesim, rtl | sign-off checks pass | pass (rtl failed only on its stale pending row: no compared register differs) | r19 sign-off |
+| Signals on M1 to M7, M8 and M9 for power | no overflow, no routing violation | r19: global route without overflow (M2 34%, M3 29%, M4 18%); detailed routing 28,517 markers in its first iteration and none after its seventh; the ECO's routing of the whole design 28,720 in its first and none after its fifth; sign-off's routing check passes | `runs/r19_release.rst`, `runs/r19_congestion.png` |
+| DRC | clean | pass on the 161 windows of 805 that the deck samples; no router marker | r19 sign-off |
+| Static IR drop per rail | at most 3% | 1.85% on VDD, 1.70% on VSS | r19 sign-off, feed points at the plan's bumps |
+| Electrical | Liberty's limits | 12 pins over the 320 ps slew limit, up to 347.2 ps at SS (miss; r15 passed) | r19 sign-off |
+| Cells added or moved per ECO | at most 400 | the timing ECO of the base revision: 1,701 in r19 at 10 ps margins (1,687 buffers, 14 resized; 632 threshold swaps in place), 428 in r15; the functional ECOs have not been made | `runs/r19_release.rst` |
 
 ### Open
 
-- **Timing.** r15 misses setup by 6.2 ps on two endpoints (an IDFT state
-  register into an SRAM's write data) and hold by up to 15.2 ps at FF on 25
-  endpoints, all scan inputs, in both modes. r17, the reworked ECO on r15's
-  database, misses setup by 1.6 ps (4 endpoints) and hold by 14.6 ps at FF
-  (16), worst on `u_idft.g_lane[3].u_lane.r[13]`'s scan input, which hold
-  repair reported it could not mend (RSZ-0064). The ECO now puts a buffer
-  in front of each such endpoint (commit fe3e99c: +5.0 ps of hold before
-  routing on r15's database, -3.4 ps of hold and -10.6 ps of setup on the
-  flow's extraction after its routing); the routing of the whole design
-  moves the slack by about 10 ps, so both margins need more room. `cap_tready` is
-  the worst endpoint after the tree and at global route (-74.1 ps in r15,
-  -89.7 ps in r18, from the core reset synchronizer through the reset's
-  test bypass and buffer tree) and passes routed; a register at the port
-  would take it off the reset tree.
-- **Hold repair at global route.** In r16 and r18 it stalled on one scan
-  input (-69.8 and -45.6 ps), adding buffers for an hour without moving
-  the worst endpoint or, after a while, the total. In r18 that endpoint had
-  +6.1 ps on the unrepaired global route; after the slew repair, its
-  legalisation and incremental global route, one stage of the tree
-  (`clkbuf_1_1_1_clk_core` to `clock_balance_81`) took 109.1 ps instead of
-  46.6, which made the capture clock about 60 ps late. Holding the tree's
-  cells in place through that legalisation, or routing the design again
-  after the repairs, has not been tried.
-- **ECO stage.** The repair is written as `5_3_eco_placed.odb` and routed in
-  a session of its own with every signal wire taken out, as the routing
-  stage routes; on r15's database that took 85 minutes and 45.4 GB and
-  left no marker (r17). Incremental routing had stopped on DRT-1231 at the
-  same untouched scan input in r13, r15 and r17's first try, and r15's
-  whole-design pass in the repair's session had stalled at 1,570 markers.
-  The repair adds cells by the hold margin: 994 in r17 at 5 ps.
-- **Clock tree on routed parasitics.** Clock-pin slew reaches 65.4 ps at TT
-  on 18 pins (limit 60) in r15's tree (and so in r17). Those pins sit on
-  two leaf nets whose sinks lie 60 um from their driver; since commit
-  74e25ee a leaf net's span counts its driver (33 nets split in r16), and
-  since commit 4cea12d repeaters keep every clock net within about 80 um of
-  its driver (r18), neither yet routed. Registers spread over 78 ps at SS
-  in r15, the IDFT banks over 27.9 to 36.3 ps, and `u_idft.u_buf0_bank5`
-  leads by only 31.1 ps at FF.
-- **rtl check.** 65 of r15's 16,763 registers differ from the RTL: 64 in the
-  IDFT lanes through `partial_re` and `partial_im`, which the check names by
-  flat bit (`partial_im[45]`) and synthesis named by element and bit
-  (`partial_im[0][22]`), and `u_seq.p1_data_last` through the two low bits
-  of `active_last`, which synthesis held as constants. Synthesis now names
-  by element only the arrays that the reader takes for memories (commit
-  74e25ee), and `seq` no longer stores those bits (commit 0298dc5); the
-  check passes on a floorplan netlist of these commits, not yet on a final
-  one.
+- **Timing.** r19 misses setup by 4.5 ps on `cap_tvalid` into
+  `u_cap_if.ready` and by 14.7 ps on the output `cap_tready`, and hold by
+  1.0 ps at FF on one endpoint (`u_evm.sr_tag[7]` into
+  `u_res_if.skid_data[101]`), where the flow's own timing read +0.2 ps.
+  Every internal setup path passes. `cap_tready` runs from the core reset
+  synchronizer through the reset's test bypass and buffer tree to the
+  capture interface's output gate, and it is the worst endpoint from
+  placement (-64.5 ps) to the ECO; a register at the port would take it
+  off the reset tree, and an earlier try at that failed the crossings
+  check. The whole-design routing of the ECO moves near-zero paths by about
+  10 ps, so its margins are 10 ps.
+- **Electrical.** 12 pins exceed the 320 ps slew limit (347.2 ps at SS),
+  the two worst loads of one net of 34 loads in the IDFT. Slew is repaired
+  up to the global route; the ECO repairs timing only, and its routing of
+  the whole design changes every net's parasitics. A slew repair in the
+  ECO is the next step.
+- **Clock tree on routed parasitics.** Clock-pin slew reaches 74.4 ps at TT
+  on 30 pins (limit 60; r15: 65.4 ps on 18), worst on a leaf net of 12 pins
+  within 40 um of a BUFx16f driver, whose cause has not been traced. The
+  IDFT banks spread over 39.3 ps at SS (limit 30), and eight SRAMs lead
+  the mean register arrival by less than 40 ps at FF (29.4 ps at
+  `u_idft.u_buf1_bank0`).
+- **Global route.** Its hold repair finished in r19 but took most of the
+  stage's 72 minutes (4,305 endpoints under the 10 ps margin, 4,268
+  buffers). One legalisation with the whole design free had made the
+  incremental route take up 39,185 nets for 20 moved cells, 2,345 of them
+  tree nets, and in r18 one tree stage went from 46.6 to 109.1 ps that way.
+  The stage now locks every cell but the repairs' new and resized ones;
+  that change was run up to the setup repair on r19's tree (5 nets routed
+  again, setup TNS -2.8 ns on 230 endpoints against r19's -5.7 ns on 311),
+  not through a whole build.
+- **ECO stage.** It adds cells by its margins: 1,701 in r19 at 10 ps (428
+  in r15), far over the 400 that the specification allows a functional
+  ECO. Its incremental global route overflowed with them (GRT-0116) and
+  now may; its routing of the whole design takes 71 minutes and 48.7 GB.
 - **Repeatability.** Two syntheses of the same RTL and scripts name some
   nets differently (914 lines of r12's and r13's netlists), and placement
   follows: -41.4 ps in r12 and -54.0 ps in r13 at 14 threads.
-- **Size.** 110,449 cells at synthesis against the planned 50,000 (the IDFT
-  about half, `LANES` = 4, the smallest value allowed); 134,584 as placed at
-  the end of r15, over the specification's ceiling of 100,000. The plan's
+- **Size.** 110,839 cells at synthesis against the planned 50,000 (the IDFT
+  about half, `LANES` = 4, the smallest value allowed); 140,193 as placed at
+  the end of r19, over the specification's ceiling of 100,000. The plan's
   50,000 rested on estimates of 5,000 cells a lane and 12,000 for the
   channel estimate, equalizer and frequency error, which the function at
   1.0 GHz does not fit; the planned size is being corrected rather than the
@@ -153,19 +134,26 @@ The IDFT lanes' setup, which r11's report pointed at, is addressed in synthesis
 instead.
 
 - **Surviving mutants.** Eight survive the draw, the same at commits a7c0ee9,
-  407468a and 68e4811 (the sign-off runs of r11 and r13): a reset constant of `u_dmrs_gen.outstanding`, the reset of
-  `u_idft.u_unload.read_valid`, `out_last` stuck at 1 into `u_evm.sr_tag`, the
-  start condition of `u_idft.u_sequencer.usize`, `zs_start_early` into
-  `u_seq.ctx_carrier_rb`, a term of `u_emis_acc.u_store.busy`, `rst_n_q` stuck
-  at 1 in a clock gate of `chest`'s weight addresses, and `u_cfo.norm_take`'s
-  idle condition. `tests/tb/survivors.rst` traces each to the ports: none
-  changes what the ports see under the stimulus that the specification
-  allows. Monitors in a scratch copy of the RTL watched four of those
-  arguments through every bench run without a failure; an equivalence proof
-  of one (`emis_acc`) did not finish in 25 minutes, and the other three rest
-  on reading the RTL. A later SBY comparison of two copies of `evm` for
-  the `sr_tag` mutant gave no verdict in 12 to 22 minutes a try. No proof
-  has been completed, so they stay listed.
+  407468a and 68e4811 (the sign-off runs of r11 and r13): a reset constant of
+  `u_dmrs_gen.outstanding`, the reset of `u_idft.u_unload.read_valid`,
+  `out_last` stuck at 1 into `u_evm.sr_tag`, the start condition of
+  `u_idft.u_sequencer.usize`, `zs_start_early` into `u_seq.ctx_carrier_rb`, a
+  term of `u_emis_acc.u_store.busy`, `rst_n_q` stuck at 1 in a clock gate of
+  `chest`'s weight addresses, and `u_cfo.norm_take`'s idle condition.
+  `tests/tb/survivors.rst` traces each to the ports. Four are proved
+  unobservable by k-induction (SymbiYosys) on the unit that holds them, or
+  on the unit and its reader: the `outstanding`, `sr_tag`, `usize` and
+  `busy` mutants. The `read_valid` mutant is proved within the unload and a
+  model of the bank output registers. Each proof leaves a few facts about
+  the units outside it to the RTL, and `tests/tb/survivors.rst` lists them.
+  `make formal-survivors` runs the proofs (7 minutes at commit 2ebab1b,
+  every task passing; not in CI), and each has a variant that was run once
+  and seen to fail. Three stay open. The weight-address gate's proof holds
+  only while no weight fetch meets a DMRS read, which `chest` asserts and
+  which rests on slot timing across units (a bounded search in `chest`
+  alone finds the merge write at another address in 11 steps). The
+  `ctx_carrier_rb` and `norm_take` arguments rest on timing across six
+  units over several slots, which no unit wrapper holds.
 - **Fault found and fixed.** The directed run `full_carrier` (slots whose
   allocation fills a 4 RB carrier) found that a slot's first data symbol
   could be rotated by the previous slot's angle when it reached `cfo` before
@@ -204,21 +192,22 @@ platform is read from `$FLOW_HOME`.
   reset, clock report at each corner, layout report), and renews
   `runs/signoff.csv`, which the command writes and its record check reads
   (`SIGNOFF_ARGS=` compares with the committed file instead). `SKIP_ECO=1`
-  finishes the routed database without the ECO stage. At 12 threads r15
-  took about six hours: synthesis to the tree's repair 33 minutes, global
-  route 22, detailed routing 61 (48.4 GB), the ECO stage 2 h 40 min (49.0
-  GB, most of it in its two routing passes), and the sign-off 44. The ECO
-  stage now runs its repair (a few minutes) and then, in a session of its
-  own, routes the whole design again (`flow/eco_route.tcl`: 85 minutes and
-  45.4 GB in r17, beside other runs). Detailed
-  routing and the ECO's routing peak at 45 to 49 GB, all of this machine's
-  memory and some swap: run nothing else beside them.
+  finishes the routed database without the ECO stage. At 12 threads r19
+  took about five and a half hours: synthesis to the tree's repair 37
+  minutes, global route 72 (most of it hold repair), detailed routing 86
+  (48.4 GB), the ECO stage 78 (its repair 7 minutes, then the whole design
+  routed again in a session of its own, `flow/eco_route.tcl`, 48.7 GB),
+  finishing and views 7, the sign-off 41 and the project's checks 10.
+  Detailed routing and the ECO's routing peak at 45 to 49 GB, all of this
+  machine's memory and some swap: run nothing else beside them.
 - `scripts/clock_branches.tcl` prints a built tree's register arrivals by
   the chain of clock gates above them, `scripts/congestion_map.py` draws the
   routing usage from the global route's guides, and `scripts/gds_picture.py`
   draws the signal layers of a streamed layout.
 - `make check-floorplan` holds the placed design to the floorplan and scan
   targets.
+- `make formal-survivors` runs the SymbiYosys proofs of the surviving
+  mutants in `tests/formal/` (about 7 minutes, outside CI).
 - `python3 model/make_cases.py` regenerates the test cases in
   `tests/cases/` from the model.
 - The test command is `scripts/check.sh`, which CI runs through `.ci/run`:
