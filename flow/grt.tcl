@@ -23,22 +23,29 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# the tree's buffers and gates stay fixed while the repairs' cells are legalised. On r18's tree the
-# first repair, legalisation and incremental route took hold from -50.6 to -66.5 ps and made 11 tree
-# nets over 5 ps slower (one stage 56.0 to 76.5 ps) without moving a tree cell; with the cells held,
-# -47.2 ps and 5 nets
-proc legalise {} {
+# Only the repairs' new and resized cells are legalised; every other cell is locked. With the whole
+# design free, legalisation moved 20 cells and the incremental route then took up 39,185 nets, 2,345
+# of them tree nets, and r19's last route took hold from +3.7 to +0.1 ps. Locked, on r19's tree, the
+# first route took up 5 nets and the stage ended at +9.6 ps of hold and -2.86 ns of setup TNS (-5.62)
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {} base
+  return $base
+}
+proc snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [footprint [$inst getMaster]]
+  }
+  return $cells
+}
+proc legalise {before} {
   set held {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus FIRM
-        lappend held $inst
-      }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [dict get $before $name] eq [footprint [$inst getMaster]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
     }
   }
   detailed_placement
@@ -48,12 +55,14 @@ proc legalise {} {
 }
 
 # repair with global-route parasitics, then route the changed nets again
+set before [snapshot]
 repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
 global_route -start_incremental
-legalise
+legalise $before
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
+set before [snapshot]
 if {$grt_setup_iterations > 0} {
   repair_timing -setup -setup_margin $grt_setup_margin -repair_tns $grt_repair_tns_percent \
     -max_iterations $grt_setup_iterations -skip_buffer_removal -skip_buffering -skip_gate_cloning -verbose
@@ -71,7 +80,7 @@ puts "grt: $endpoint_buffers buffers in front of endpoints that hold repair left
 # slew again, since timing repair works on the drivers and hold buffers drive nets of their own
 repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
 global_route -start_incremental
-legalise
+legalise $before
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_timing.rpt
 
 estimate_parasitics -global_routing
