@@ -50,7 +50,7 @@ Hold at global route                   +1.6 ps               +0.1 ps
 Global route overflow                  0                     0
 Detailed-route markers by iteration    28,270 to 0 (7)       28,517, 2,763, 1,523,
                                                              46, 2, 2, 0
-Detailed route                         61 min, 48.4 GB      86 min, 48.4 GB
+Detailed route                         61 min, 48.4 GB       86 min, 48.4 GB
 Setup routed, extracted (flow)         -23.5 ps, 13          -31.8 ps, 117
 Hold routed, extracted (flow)          -12.5 ps, 251         -8.3 ps, 110
 ECO: cells added                       427                   1,687 (and 14 resized,
@@ -75,8 +75,8 @@ The stage's hold repair, which had stalled in r16 and r18, finished: 4,305
 endpoints under the 10 ps margin at the start (worst -17.6 ps), 4,268 hold
 buffers, and 84 more in front of endpoints that the repair left under the
 margin (the worst left at +3.7 ps, the D input of
-``u_cap_if.buffer_data[1][25]``). After the last slew repair and incremental route, hold
-read +0.1 ps and setup -90.2 ps on 315 endpoints (``cap_tready`` worst,
+``u_cap_if.buffer_data[1][25]``). After the last slew repair and
+incremental route, hold read +0.1 ps and setup -90.2 ps on 315 endpoints (``cap_tready`` worst,
 then ``cap_tvalid`` into ``u_cap_if.ready`` at -61.9 ps; inside, -37.0 ps
 in the IDFT lanes). The stage took 72 minutes, most of it in hold repair
 at about 1.5 endpoints a second.
@@ -84,22 +84,38 @@ at about 1.5 endpoints a second.
 Two diagnostic sessions on r18's tree and one on r19's looked at what the
 stage's incremental routes do to the tree:
 
-=====================================================  =============  ============
+=====================================================  =============  ==================================
 Legalisation after the first slew repair (33 buffers)  Cells moved    Nets routed again
-=====================================================  =============  ============
-Whole design free (r18's tree)                          20             39,185 (2,345 of 3,601 tree nets)
-Every cell but the new ones locked (r19's tree)         new ones only  5
-=====================================================  =============  ============
+=====================================================  =============  ==================================
+Whole design free (r18's tree)                         20             39,185 (2,345 of 3,601 tree nets)
+Every cell but the new ones locked (r19's tree)        new ones only  5
+=====================================================  =============  ==================================
 
 With the whole design free, 11 tree nets became over 5 ps slower (the net
 from ``clkbuf_1_1_1_clk_core`` to ``clock_balance_81`` 56.0 to 76.5 ps)
 although no tree cell moved, and hold went from -50.6 to -66.5 ps. With the
 tree's cells alone held (the stage as run in r19), 5 tree nets grew and
 hold read -47.2 ps. With every old cell locked, only the 5 nets of the new
-buffers were routed again and slack did not move. The stage now locks every
-cell that the repair did not add or resize before each legalisation (commit
-XXX); that has been run up to the first incremental route, not through the
-stage.
+buffers were routed again and slack did not move. The stage now locks
+every cell that the repairs did not add or resize before each legalisation
+(commit bd9f3ad), and the whole stage was run that way on r19's tree at four
+threads beside the sign-off:
+
+======================================  ==========================  ========================
+Global route stage on r19's tree        r19 (tree cells held)       every old cell locked
+======================================  ==========================  ========================
+Setup after sizing                      -90.2 ps, 311               -95.5 ps, 230
+Setup TNS after sizing                  -5.69 ns                    -2.82 ns
+Hold buffers, endpoint buffers          4,268, 84                   4,356, 72
+Hold after the last route               +0.1 ps (+3.7 before it)    +9.6 ps
+Setup at the end                        -90.2 ps, 315               -95.5 ps, 234
+Setup TNS at the end                    -5.62 ns                    -2.86 ns
+Worst inside the core                   -37.0 ps                    -28.7 ps
+Largest legalisation move               19.4 um                     19.3 um
+======================================  ==========================  ========================
+
+The worst endpoints stay the capture interface's ports. That database was
+not routed.
 
 The ECO stage
 -------------
@@ -175,5 +191,5 @@ Not checked
 -----------
 
 DRC ran on 161 of the die's 805 windows. The changed legalisation of the
-global-route stage (every old cell locked) has not yet been run through a
-whole build.
+global-route stage (every old cell locked) was run through that stage
+alone, not through routing and sign-off.

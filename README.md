@@ -38,10 +38,11 @@ cells through its legalisations and buffers the endpoints that hold repair
 leaves, and the ECO repairs with 10 ps margins and routes the whole design
 again in a session of its own. The global-route hold repair, which stalled
 in r16 and r18, finished in r19 (4,268 buffers), and the ECO's routing
-converged to no marker in five iterations. Since r19, the global-route
-stage locks every cell but the repairs' new and resized ones before each
-legalisation (one legalisation there had routed 39,185 nets again for 20
-moved cells); that change has not been through a whole build.
+converged to no marker in five iterations. Since r19 (commit bd9f3ad), the
+global-route stage locks every cell but the repairs' new and resized ones
+before each legalisation, where one legalisation had routed 39,185 nets
+again for 20 moved cells; run through that stage alone on r19's tree, it
+ended with hold at +9.6 ps and half the setup TNS, not yet routed.
 
 ![Routed layout of r19: M2 to M7, with the M5 to M7 straps of the grid; SRAMs white](runs/r19_layout.png)
 
@@ -95,13 +96,14 @@ moved cells); that change has not been through a whole build.
   `u_idft.u_buf1_bank0`).
 - **Global route.** Its hold repair finished in r19 but took most of the
   stage's 72 minutes (4,305 endpoints under the 10 ps margin, 4,268
-  buffers). One legalisation with the whole design free had made the
-  incremental route take up 39,185 nets for 20 moved cells, 2,345 of them
-  tree nets, and in r18 one tree stage went from 46.6 to 109.1 ps that way.
-  The stage now locks every cell but the repairs' new and resized ones;
-  that change was run up to the setup repair on r19's tree (5 nets routed
-  again, setup TNS -2.8 ns on 230 endpoints against r19's -5.7 ns on 311),
-  not through a whole build.
+  buffers), and the last incremental route took hold from +3.7 to +0.1 ps.
+  One legalisation with the whole design free had made the incremental
+  route take up 39,185 nets for 20 moved cells, 2,345 of them tree nets,
+  and in r18 one tree stage went from 46.6 to 109.1 ps that way. Since
+  commit bd9f3ad the stage locks every cell but the repairs' new and resized
+  ones: on r19's tree the stage then ended at hold +9.6 ps and setup TNS
+  -2.86 ns on 234 endpoints (r19: +0.1 ps, -5.62 ns on 315), a database
+  that was not routed.
 - **ECO stage.** It adds cells by its margins: 1,701 in r19 at 10 ps (428
   in r15), far over the 400 that the specification allows a functional
   ECO. Its incremental global route overflowed with them (GRT-0116) and
