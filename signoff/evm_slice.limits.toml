@@ -1,7 +1,7 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling at twice the planned 50,000 cells as placed
+# size check: the synthesized netlist may reach 1.5 times this figure
 cells = 100000
 
 [limits]
@@ -65,3 +65,8 @@ max = 8900
 figure = "symbol_cycles_at_4_lanes"
 value = "bench_symbol_cycles * bench_lanes / 4"
 max = 6000
+
+# outline at the starting utilization of 46%, fixed at RTL freeze (78,485 um2 in run r19)
+[[goal]]
+figure = "die_area_um2"
+max = 79000
