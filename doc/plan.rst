@@ -771,3 +771,35 @@ butterfly (about 6,000 cells a lane, of which the radix-3 and radix-5
 constant products and their operand selects are most) and twiddle multiply
 (about 3,300 a lane), the four multipliers of ``eq``, and the two phase
 tables in ``regs`` (768 flops).
+
+The planned size is therefore about 111,000 cells at synthesis, with
+``LANES`` at 4. Run r19 counts 110,962 cells at synthesis before flattening
+(``runs/synth_cells.txt``) and 110,839 standard cells in the flat netlist:
+
+============================================  ===========  ========  ========
+Units                                         Estimate     r04       r19
+============================================  ===========  ========  ========
+``cap_if``, ``res_if``, ``rp_if``, ``regs``,  4,000        11,451    14,065
+``seq``, synchronizers
+``dmrs_gen``, ``despread``, ``emis_acc``      7,000        16,297    16,983
+``chest``, ``cfo``, ``eq``                    12,000       20,970    20,244
+IDFT (lanes, twiddle generators, control)     32,000       53,834    54,556
+``evm``                                       2,500        4,811     5,113
+Total                                         57,500       107,364   110,962
+============================================  ===========  ========  ========
+
+The first estimate was low for three reasons. It counted the datapath of
+each unit and left out control and storage in flops, such as the two phase
+tables and the slot table in ``regs`` and the slot context in ``seq``, which
+together hold 2,757 of the 16,568 flops. At 1.0 GHz every multiply and every
+wide add is pipelined, so each product carries two or three register stages
+that the estimate did not count (the IDFT alone has 6,486 flops). The
+radix-3 and radix-5 butterflies need their constant products and operand
+selects in every lane, which is about 6,000 cells a lane against 5,000 for
+the whole lane in the estimate.
+
+Scan, the clock tree and the repairs of the flow add to this figure, so the
+placed and routed counts are larger and are reported against the
+synthesized count, not the plan. The layout report of the sign-off flow
+(``scripts/layout_report.py``) compares the synthesized count with the
+planned 111,000 cells and allows 20%.

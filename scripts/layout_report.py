@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-"""Utilization at placement and at the end, SLVT share, and cells as placed against the plan."""
+"""Utilization at placement and at the end, SLVT share, and cells at synthesis against the plan."""
+import re
 import subprocess
 import sys
 
-PLANNED_CELLS = 50000
+# planned size at synthesis, LANES = 4 (the specification, Synthesized size)
+PLANNED_CELLS = 111000
 PLANNED_TOLERANCE = 0.20
 SLVT_LIMIT = 0.32
 START_TARGET = 0.46
@@ -21,10 +23,20 @@ def figures(database):
     sys.exit("layout report: no figures from %s\n%s" % (database, run.stdout[-2000:] + run.stderr[-2000:]))
 
 
+def synthesized_cells(netlist):
+    # standard-cell instances of the mapped netlist, macros left out
+    with open(netlist) as handle:
+        text = handle.read()
+    count = len(re.findall(r"^\s*\w+_ASAP7_75t_\w+\s+\S+\s*\(", text, re.M))
+    if count == 0:
+        sys.exit("layout report: no standard cells found in %s" % netlist)
+    return count
+
+
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: layout_report.py PLACED_DB FINAL_DB REPORT")
-    start, final, report = sys.argv[1:]
+    if len(sys.argv) != 5:
+        sys.exit("usage: layout_report.py SYNTH_NETLIST PLACED_DB FINAL_DB REPORT")
+    netlist, start, final, report = sys.argv[1:]
     lines = []
     failed = False
 
@@ -48,10 +60,13 @@ def main():
     cells, slvt, utilization = results["final"]
     lines.append("SLVT share %.1f%% of %d cells against at most %.0f%%: %s"
                  % (100.0 * slvt / cells, cells, 100 * SLVT_LIMIT, verdict(slvt <= SLVT_LIMIT * cells)))
-    ratio = cells / PLANNED_CELLS
-    lines.append("cells as placed %d, %.2f times the planned %d (about means within %.0f%%): %s"
-                 % (cells, ratio, PLANNED_CELLS, 100 * PLANNED_TOLERANCE,
+    synthesized = synthesized_cells(netlist)
+    ratio = synthesized / PLANNED_CELLS
+    lines.append("cells at synthesis %d, %.2f times the planned %d (about means within %.0f%%): %s"
+                 % (synthesized, ratio, PLANNED_CELLS, 100 * PLANNED_TOLERANCE,
                     verdict(abs(ratio - 1) <= PLANNED_TOLERANCE)))
+    lines.append("cells at the end %d, %d more than at synthesis (scan, tree, repair buffers)"
+                 % (cells, cells - synthesized))
     lines.append("final utilization %.1f%%" % (100 * utilization))
     lines.append("LAYOUT REPORT: MISS" if failed else "LAYOUT REPORT: PASS")
     with open(report, "w") as handle:

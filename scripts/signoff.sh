@@ -37,7 +37,7 @@ for corner in SS TT FF; do
   step clock_$corner env CLOCK_DB="$build/6_final.odb" CLOCK_CORNER=$corner CLOCK_SPEF="$build/views/evm_slice.spef" \
     CLOCK_OUT="$own/clock_$corner.txt" openroad -exit -no_init scripts/clock_report.tcl
 done
-step layout python3 scripts/layout_report.py "$build/3_place.odb" "$build/6_final.odb" "$own/layout.txt"
+step layout python3 scripts/layout_report.py "$build/1_synth.v" "$build/3_place.odb" "$build/6_final.odb" "$own/layout.txt"
 
 echo
 [ ${#failures[@]} -gt 0 ] && echo "failed: ${failures[*]}"
