@@ -150,6 +150,14 @@ $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/finish.hash
 	$(call RUN,6_finish) openroad -exit -no_init -threads $(NUM_CORES) flow/finish.tcl \
 	  > $(LOGS)/6_finish.log 2>&1 || (tail -20 $(LOGS)/6_finish.log; exit 1)
 
+# picture of the final database, cells coloured by unit (the README's opening picture)
+$(BUILD_DIR)/reports/6_final.png: $(BUILD_DIR)/6_final.odb
+	PICTURE_STAGE=6_final openroad -exit -no_init flow/picture.tcl > $(LOGS)/6_final_picture.log 2>&1
+	$(PYTHON_EXE) flow/picture.py $(BUILD_DIR)/reports/6_final_boxes.txt $@
+
+.PHONY: final-picture
+final-picture: $(BUILD_DIR)/reports/6_final.png
+
 # the SRAMs are abstracts without layout, so their cells stay empty in the stream
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
 	cp $(KIT_LEF)/asap7_tech_1x_201209.lef $(BUILD_DIR)/klayout_tech.lef

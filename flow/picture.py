@@ -50,9 +50,9 @@ view.set_config("grid-visible", "false")
 index = view.show_layout(layout, False)
 view.active_cellview_index = index
 palette = ["#1f77b4", "#ff7f0e", "#2ca02c", "#d62728", "#9467bd", "#8c564b", "#e377c2", "#17becf",
-           "#bcbd22", "#7f7f7f", "#393b79", "#637939", "#8c6d31", "#843c39", "#7b4173", "#3182bd"]
+           "#bcbd22", "#e6ab02", "#393b79", "#637939", "#a6761d", "#843c39", "#7b4173", "#66c2a5"]
 units = sorted(kind for kind in layers if kind not in ("macro", "added"))
-colours = {"macro": "#c0c0c0", "added": "#404040"}
+colours = {"macro": "#ececec", "added": "#505050"}
 for number, unit in enumerate(units):
     colours[unit] = palette[number % len(palette)]
 for kind, layer in list(layers.items()) + [("die", outline), ("labels", labels)]:
@@ -62,7 +62,7 @@ for kind, layer in list(layers.items()) + [("die", outline), ("labels", labels)]
     properties.name = kind
     colour = int(colours.get(kind, "#000000")[1:], 16)
     properties.fill_color = colour
-    properties.frame_color = colour
+    properties.frame_color = 0x000000 if kind == "macro" else colour
     properties.dither_pattern = 0
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()

@@ -15,9 +15,10 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$master isBlock]} {
     set kind macro
-  } elseif {[string match TAPCELL* [$master getName]]} {
+  } elseif {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]
+            || [string match DECAP* [$master getName]]} {
     continue
-  } elseif {[string first . $name] > 0} {
+  } elseif {[string match u_*.* $name]} {
     set kind [lindex [split $name .] 0]
   } else {
     set kind added

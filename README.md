@@ -8,7 +8,7 @@ points, up to 3,240, four lanes), and reports EVM per symbol and per slot
 with the in-band emission of every resource block. It is hardened as one flat
 block in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with 21 SRAMs.
 
-![Placed layout, run r15: macros grey, cells coloured by unit](runs/place.png)
+![Final routed database of run r19 (`make final-picture`): cells coloured by unit, SRAMs outlined, wiring and the power grid not drawn](runs/r19_final_units.png)
 
 The specification is in `doc/`: `doc/plan.rst` (design, floorplan, clocking,
 budgets, revisions), `doc/interface.rst` (ports, registers, records, resets),
