@@ -179,3 +179,24 @@ $(VIEWS)/$(DESIGN).gds: $(BUILD_DIR)/6_final.gds
 
 .PHONY: views
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEWS)/$(DESIGN).gds
+
+# revisions after the netlist freeze, each built in its own folder from a copy of the sources of the
+# revision before with its patches in eco/ applied; revision A stays the repository's own sources
+ECO_REVISIONS := rb rc
+ECO_BEFORE_rb := .
+ECO_BEFORE_rc := build/evm_slice_rb/src
+ECO_RTL_SOURCE = $(shell git log -1 --format='commit %h' 2>/dev/null)$(shell git diff --quiet HEAD -- rtl eco 2>/dev/null \
+  || echo ', with local changes'), patched for evm_slice-$(1)
+
+.PHONY: $(foreach revision,$(ECO_REVISIONS),eco-$(revision)-src eco-$(revision)-synth)
+eco-rc-src: eco-rb-src
+
+$(ECO_REVISIONS:%=eco-%-src): eco-%-src:
+	scripts/eco_sources.sh $(ECO_BEFORE_$*) eco/$* build/evm_slice_$*/src
+
+# the copy's design.json lists its sources from the copy's root
+$(ECO_REVISIONS:%=eco-%-synth): eco-%-synth: eco-%-src
+	$(MAKE) --no-print-directory synth BUILD_DIR=build/evm_slice_$* RTL_SOURCE="$(call ECO_RTL_SOURCE,$*)" \
+	  RTL_FILES="$$(cd build/evm_slice_$*/src && $(PYTHON) -c 'import glob, json; \
+	    print(" ".join(sorted(path for pattern in json.load(open("design.json"))["files"] for path in glob.glob(pattern))))' \
+	    | sed 's|[^ ]*|build/evm_slice_$*/src/&|g')"
