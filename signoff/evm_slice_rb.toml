@@ -1,0 +1,138 @@
+# revision B: the butterfly outputs of every lane round half to even. Its sources are the copy that
+# make eco-rb-src patches (eco/rb), and its netlist that of make eco-rb-synth; the routed database and
+# GDS are those that the ECO stage writes from revision A's
+include = ["signoff/evm_slice.limits.toml", "signoff/evm_slice.bumps.toml"]
+name = "evm_slice-rb"
+design = "build/evm_slice_rb/src/signoff_design.json"
+
+[files]
+synth = "build/evm_slice_rb/1_synth.v"
+odb = "build/evm_slice_rb/6_final.odb"
+gds = "build/evm_slice_rb/6_final.gds"
+
+# the ECO is made on revision A's routed database, and its rounding change adds no flop
+[frozen]
+start = "build/evm_slice/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "macros, ports and the clock tree stay as revision A routed them; logic and placement may change, and the goal below counts the cells added or moved"
+
+# the physical ECO adds or moves at most 400 cells
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 400
+
+[[mode]]
+name = "func"
+sdc = ["constraints/evm_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/evm_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# supply bumps of the four-slice top over the slice, as the feed points of the drop analysis
+# (signoff/evm_slice.bumps.toml, generated from the power grid)
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_15"]
+reason = "lockup latch of scan chain 15, between its clk_reg flops and its clk_core flops"
+
+[[allow]]
+what = "constant_output"
+names = ["res_tdata[126]", "res_tdata[127]"]
+reason = "bits 127:126 of every result beat are zero in every record"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into 16 chains after placement"
+
+# every port is driven by a 4x buffer and loads 4 fF outside the block
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# the functional ports keep their budgets during scan shift, when they carry nothing
+[[timing.port]]
+name = "cap_*"
+modes = ["shift"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "rp_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+# scan ports take half a shift period each way from the tester
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# directed runs of the top-level bench: a slot's first beat held on a half-written set, emission
+# tables under a stalled result stream, and phase tables written while a slot reads its own copy
+[[extra_bench]]
+top = "evm_slice_tb"
+files = ["build/evm_slice_rb/src/tb/evm_slice_tb.sv"]
+plusargs = [
+  "+test=arming +case=half_set",
+  "+test=table_stall +case=emission_stall",
+  "+test=table_swap +case=hopping_short",
+  "+test=case +case=decision_edge",
+  "+test=case +case=phi_repeat",
+  "+test=case +case=full_carrier",
+]
+
+# crossings between clk_reg and clk_core, all in the register port, and the reset pins
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rp_if.req_cdc*"]
+reason = "register port request, clk_reg to clk_core, held until the acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rp_if.ack_cdc*"]
+reason = "register port acknowledge, clk_core to clk_reg, held until the request falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.irq$*"]
+reason = "interrupt level, clk_core to clk_reg"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_reg.rst_n_synced*"]
+reason = "the register port's reset, clk_reg to clk_core, so that the core side of the port waits for it"
+
+[[crossing]]
+scheme = "other"
+from = ["rp_we", "rp_addr", "rp_wdata"]
+reason = "held by the host while rp_req is high, and taken in clk_core only once the request has passed u_rp_if.u_req_sync; the host's hold is a rule of the port, checked by the bench"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.acc_rdata*"]
+reason = "held in clk_core until the acknowledge falls, and taken in clk_reg only once the acknowledge has passed u_rp_if.u_ack_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "each reset pin passes a two-flop synchronizer in its own domain"
