@@ -630,8 +630,58 @@ The layout is prepared for both from the start:
 * synthesis keeps register names, and
 * the lanes and the east region stay below 60% local density.
 
-Revision B is estimated at about 25 cells for each rounding site, I and Q of
-each lane, so 200 cells at 4 lanes and 300 at 6.
+Sources and sign-off of a revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision A's sources and scripts are never patched, so ``make`` always
+rebuilds its database. A later revision is built from a copy:
+
+=========================== ===========================================================
+Target                      Result
+=========================== ===========================================================
+``make eco-rb-src``         ``rtl/``, ``tb/``, ``tests/``, ``model/`` and ``design.json``
+                            copied to ``build/evm_slice_rb/src``, with every patch in
+                            ``eco/rb`` applied
+``make eco-rc-src``         revision B's copy copied to ``build/evm_slice_rc/src``, with
+                            every patch in ``eco/rc`` applied
+``make eco-rb-synth``       ``build/evm_slice_rb/1_synth.v``, from the flow's own
+                            synthesis script
+``make eco-rc-synth``       ``build/evm_slice_rc/1_synth.v``, likewise
+=========================== ===========================================================
+
+The patches of a revision are applied with ``patch -p1`` and no fuzz,
+``rtl.patch`` first and the others in name order. A copy is replaced only when
+its content changes. Each copy also holds ``signoff_design.json``, its own
+``design.json`` with every path counted from the repository's root, which is
+the design that the revision's sign-off configuration reads. The bench
+therefore builds from the copy's RTL and testbench. It runs from the
+repository's root, however, and the testbench opens its cases under
+``tests/cases`` there, so a case that a revision's test patch adds or
+regenerates is not read until the testbench can be pointed at the copy.
+
+Each configuration includes the specification's limits and the bump file,
+as revision A's does, and its other entries are revision A's. Its
+``[frozen]`` table starts from the routed database of the revision before
+(``build/evm_slice/6_final.odb`` for B, ``build/evm_slice_rb/6_final.odb``
+for C) and keeps the ports, the pin shapes and their order, the outline and
+the clock tree. Revision C's ten new flops are listed as exceptions to the
+clock tree, since each adds a sink to an existing leaf net. The goal
+``eco_cells``, ``cells_added + cells_moved``, is at most 400. The ECO stage
+writes each revision's ``6_final.odb`` and ``6_final.gds`` in its build
+folder, beside the synthesized netlist. Until that stage exists, a sign-off
+run of either revision can only judge the sources and the netlist.
+
+Revision B
+~~~~~~~~~~
+
+Revision B changes only ``idft_round``, so all four ``u_round`` instances
+change alike. A sum whose five fraction bits are all zero was a tie, and the
+lowest bit of its result is cleared unless the part saturates. No flop is
+added. It was estimated at about 25 cells for each rounding site, I and Q
+of each lane, so 200 cells at 4 lanes and 300 at 6.
+
+Revision C
+~~~~~~~~~~
 
 In revision C the mode bit is bit 0 of ``MODE``, read and written like
 ``MOD`` and 0 after a core reset. It is a slot register. It is copied with
@@ -643,35 +693,93 @@ in the IDFT, for up to about 11,000 cycles. The pi/2-BPSK decision is given
 in :doc:`datapath`, section EVM decisions. The records keep their format,
 and their modulation field reports ``MOD`` as written.
 
-Revision C is estimated at about 120 cells. The first estimate of 60 left out
-the two comparisons of the decision rule and the copies of the mode bit.
+The patch carries the bit through these registers:
+
+=================================== ======================================================
+Register                            Unit and neighbour
+=================================== ======================================================
+``reg_mode``                        ``regs``, written and read at ``MODE`` like ``reg_mod``
+``context_mode``                    ``seq``, slot context, beside ``context_mod``
+``ctx_mode``                        ``seq``, context output, beside ``ctx_mod``
+``cfg_tag[11]``                     ``eq``, symbol tag, beside ``cfg_tag[10:0]``
+``symbol_tag[0..1][11]``            ``idft``, symbol tags of the two buffers
+``result_tag[0..1][11]``            ``idft``, result tags of the two buffers
+``out_tag[11]``                     ``idft``, unload tag
+``s1_pi2_bpsk``                     ``evm``, first stage, beside ``s1_mod``
+=================================== ======================================================
+
+Each copy shares the enable, and so the clock gate or the ungated clock, of
+the register beside it. The IDFT's tags are 16 bits wide in every revision,
+so its RTL is unchanged. While the bit is set, the first stage of ``evm``
+takes ``MOD`` as QPSK, so that the decision and the reference power both use
+the QPSK step. ``u_decide`` forms i + q at even output indices and q - i at
+odd ones in one 17-bit adder, with i inverted and a carry in at odd indices,
+beside the level comparisons of 256QAM and ahead of the same reference
+register. The result tag's bit 11 reaches no record field, so synthesis
+removes the copy of it in ``sr_tag``.
+
+Revision C was estimated at about 120 cells. The first estimate of 60 left
+out the two comparisons of the decision rule and the copies of the mode bit.
+
+Size of the changes
+~~~~~~~~~~~~~~~~~~~
+
+Each changed module was synthesized alone, mapped as the flow maps its units
+(``MODULE=idft_round MODULE_FILES=... MODULE_OUT=... yosys -c
+scripts/module_cells.tcl``), on revision A's RTL and on the patched copies:
 
 .. list-table::
    :header-rows: 1
-   :widths: 80 20
+   :widths: 40 20 10 10 10 10
 
-   * - Revision C item
-     - Cells
-   * - Decision instance with the rule, ``MOD`` taken as QPSK in pi/2-BPSK
+   * - Item
+     - Module
+     - A
+     - Patched
+     - Added
+     - Estimate
+   * - Rounding of one lane, I and Q
+     - ``idft_round``
+     - 102
+     - 106
+     - 4
+     - 50
+   * - Decision instance with the rule
+     - ``evm_decide``
+     - 598
+     - 668
+     - 70
      - 87
    * - ``MODE`` bit 0, its write and its read-back
+     - ``regs``
+     - 7,703
+     - 7,707
+     - 4
      - 5
-   * - Mode bit in the slot context, the context output, the equalizer's
-       tag, the symbol and result tags of both IDFT buffers, the unload tag
-       and the first stage of ``evm``
+   * - Mode-bit copies
+     - ``seq``, ``eq``, ``idft``, ``evm``
+     - \-
+     - \-
+     - 9 flops
      - 9
-   * - Buffering and hold repair (estimate)
-     - 20
-   * - Total
-     - 121
 
-The decision instance's figure comes from a synthesis of that instance
-alone with the rule added, mapped as the flow maps its units, which gave 594
-cells against 507 without it. Its timing was not run. The 17-bit sum and
-difference lie beside the 16-bit level comparisons of 256QAM, ahead of the
-same reference register. Each copy of the mode bit is a single flop, because
-it shares the enable of the registers beside it and so their clock gate. The
-ECO keeps about 280 of its 400 cells for cells that placement moves.
+Revision B thus adds 2 cells at each rounding site, 16 at 4 lanes, against
+the 200 allowed. Revision C adds 70 cells in the decision instance, 4 in
+``regs`` and nine flops, besides the two gates that take ``MOD`` as QPSK
+(not measured alone), for about 85 cells against 101 before buffering and
+hold repair. The ECOs have not been placed or repaired, so neither figure
+includes buffers, and at least 300 of each ECO's 400 cells remain for the
+cells that placement moves. The timing of the decision path was not run.
+
+Larger modules do not resolve changes of this size, because the mapper
+chooses other structures across the whole module. Alone, ``evm`` went from
+5,064 to 5,086 cells, ``seq`` from 2,312 to 2,294 with two more flops, and
+``eq`` from 8,611 to 8,736 with one more flop. The whole design has 16,434
+flops in revisions A and B and 16,444 in revision C (``make eco-rb-synth``
+and ``make eco-rc-synth``), exactly the ten flops above. Its cell count
+(110,794 in B, 111,084 in C) moves as much between two syntheses of
+revision A's RTL, which gave 110,860 in r19 and 110,927 in a new run of
+``make synth``.
 
 Revision C tests
 ~~~~~~~~~~~~~~~~
