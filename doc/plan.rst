@@ -769,7 +769,13 @@ the 200 allowed. Revision C adds 70 cells in the decision instance, 4 in
 (not measured alone), for about 85 cells against 101 before buffering and
 hold repair. The ECOs have not been placed or repaired, so neither figure
 includes buffers, and at least 300 of each ECO's 400 cells remain for the
-cells that placement moves. The timing of the decision path was not run.
+cells that placement moves.
+
+Placed alone in RVT cells and repaired at 1 ns (``tests/back_end/cells.sh
+--timing evm`` on each copy), ``evm`` meets its clock in revisions A and C.
+Before repair its worst path ended at the decision's reference register in
+revision A (-180 ps) and at a stage-4 product in revision C (-232 ps). The
+decision path has not been timed in the placed block.
 
 Larger modules do not resolve changes of this size, because the mapper
 chooses other structures across the whole module. Alone, ``evm`` went from
