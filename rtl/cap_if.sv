@@ -1,6 +1,7 @@
 module cap_if (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_early_n,
 
   input  logic [127:0] cap_tdata,
   input  logic         cap_tvalid,
@@ -26,16 +27,17 @@ module cap_if (
 
   // input registers, loaded every cycle
   logic [127:0] in_data;
-  logic         in_valid;
+  logic         in_tvalid;
+  logic         in_tready;
   logic         in_last;
   logic         in_user;
+  logic         in_valid;
   logic         in_slot_beat;
   logic         in_first;
   logic         in_symbol_end;
   logic         in_slot_end;
 
   // beat accounting, one stage behind the pins
-  logic         accept;
   logic         counted;
   logic [9:0]   beat_count;
   logic [3:0]   symbol_count;
@@ -48,6 +50,7 @@ module cap_if (
   logic [3:0]   data_symbols;
   logic         slot_ends;
   logic         in_slot_next;
+  logic         in_slot_after;
 
   // skid buffer
   logic [127:0] buffer_data [2];
@@ -69,25 +72,21 @@ module cap_if (
   logic         advance;
   logic [127:0] head_data;
 
-  // no beat is taken in the first cycle of a reset, before the ready flop has cleared
-  assign cap_tready = ready & rst_n;
-  assign accept = cap_tvalid & cap_tready;
+  // every pin straight into a flop, cap_tready straight from one
+  assign cap_tready = ready;
 
   always_ff @(posedge clk) begin
     in_data <= cap_tdata;
+    in_tvalid <= cap_tvalid;
     in_last <= cap_tlast;
     in_user <= cap_tuser;
-    in_slot_beat <= in_slot | cap_tuser;
-    in_first <= !in_slot;
+    in_tready <= ready;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      in_valid <= 1'b0;
-    end else begin
-      in_valid <= accept;
-    end
-  end
+  // in_slot holds the state before the beat in the input register
+  assign in_valid = in_tvalid & in_tready;
+  assign in_slot_beat = in_slot | in_user;
+  assign in_first = !in_slot;
 
   // counters hold the position of the next slot beat to reach the input register
   assign counted = in_valid & in_slot_beat;
@@ -109,18 +108,13 @@ module cap_if (
     end
   end
 
-  // whether the beat at the pins ends the slot, from flops only; a symbol is at least three beats
-  assign ends_now = (beat_count == last_beat) & (symbol_count == last_symbol);
-  assign ends_next = (beat_count + 10'd1 == last_beat) & (symbol_count == last_symbol);
-  assign slot_ends = counted ? (!in_first & ends_next) : ends_now;
-
   always_comb begin
     in_slot_next = in_slot;
-    if (accept) begin
+    if (in_valid) begin
       if (in_slot) begin
-        in_slot_next = !slot_ends;
+        in_slot_next = !in_slot_end;
       end else begin
-        in_slot_next = cap_tuser;
+        in_slot_next = in_user;
       end
     end
   end
@@ -176,13 +170,22 @@ module cap_if (
     end
   end
 
-  // two-entry skid buffer, cap_tready from a flop
+  // whether a beat at the pins would end the slot, from flops only; a symbol is at least three beats
+  assign ends_now = (beat_count == last_beat) & (symbol_count == last_symbol);
+  assign ends_next = (beat_count + 10'd1 == last_beat) & (symbol_count == last_symbol);
+  assign slot_ends = counted ? (!in_first & ends_next) : ends_now;
+
+  // ready is decided without the pins, so a beat is assumed at every edge where cap_tready is
+  // high. A cycle with no beat offered can then cost one cycle of cap_tready.
+  assign in_slot_after = in_slot_next & !(ready & slot_ends);
+
+  // two-entry skid buffer
   assign push = in_valid & in_slot_beat;
   assign advance = (buffer_count != 2'd0) & (!sc_valid | sc_ready);
   assign pop = advance & (lane == 2'd3);
   assign buffer_count_next = buffer_count + {1'b0, push} - {1'b0, pop};
-  assign ready_next = ({1'b0, buffer_count_next} + {2'b0, accept} < 3'd2)
-                      & (in_slot_next | start_allowed) & awake;
+  assign ready_next = ({1'b0, buffer_count_next} + {2'b0, ready} < 3'd2)
+                      & (in_slot_after | start_allowed) & awake;
 
   always_ff @(posedge clk) begin
     if (push) begin
@@ -198,14 +201,22 @@ module cap_if (
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
       buffer_count <= '0;
-      ready <= 1'b0;
       awake <= 1'b0;
     end else begin
       write_pointer <= write_pointer ^ push;
       read_pointer <= read_pointer ^ pop;
       buffer_count <= buffer_count_next;
-      ready <= ready_next;
       awake <= 1'b1;
+    end
+  end
+
+  // the early reset is the core reset one cycle ahead, so the port closes an edge before the
+  // logic behind it is cleared, and opens only after awake has risen
+  always_ff @(posedge clk) begin
+    if (!rst_early_n) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= ready_next;
     end
   end
 

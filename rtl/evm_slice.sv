@@ -37,21 +37,27 @@ module evm_slice #(
 
   // resets
 
+  logic rst_core_early_n;
   logic rst_core_sync_n;
   logic rst_reg_sync_n;
 
-  reset_sync u_rst_core (
-    .clk       (clk_core),
-    .rst_n_pin (rst_core_n),
-    .test_mode (test_mode),
-    .rst_n     (rst_core_sync_n)
+  // the early copy clears only the capture port's ready flop
+  reset_sync #(
+    .PIPELINED (1'b1)
+  ) u_rst_core (
+    .clk         (clk_core),
+    .rst_n_pin   (rst_core_n),
+    .test_mode   (test_mode),
+    .rst_early_n (rst_core_early_n),
+    .rst_n       (rst_core_sync_n)
   );
 
   reset_sync u_rst_reg (
-    .clk       (clk_reg),
-    .rst_n_pin (rst_reg_n),
-    .test_mode (test_mode),
-    .rst_n     (rst_reg_sync_n)
+    .clk         (clk_reg),
+    .rst_n_pin   (rst_reg_n),
+    .test_mode   (test_mode),
+    .rst_early_n (),
+    .rst_n       (rst_reg_sync_n)
   );
 
   // register port and register file
@@ -167,6 +173,7 @@ module evm_slice #(
   cap_if u_cap_if (
     .clk              (clk_core),
     .rst_n            (rst_core_sync_n),
+    .rst_early_n      (rst_core_early_n),
     .cap_tdata        (cap_tdata),
     .cap_tvalid       (cap_tvalid),
     .cap_tlast        (cap_tlast),

@@ -1,11 +1,15 @@
-module reset_sync (
+module reset_sync #(
+  parameter bit PIPELINED = 1'b0
+) (
   input  logic clk,
   input  logic rst_n_pin,
   input  logic test_mode,
+  output logic rst_early_n,
   output logic rst_n
 );
 
   logic rst_n_synced;
+  logic rst_n_late;
 
   sync_2ff u_sync (
     .clk (clk),
@@ -13,7 +17,16 @@ module reset_sync (
     .q   (rst_n_synced)
   );
 
+  // one more flop after the synchronizer, so that rst_early_n leads rst_n by a cycle at both ends
+  if (PIPELINED) begin : g_pipeline
+    always_ff @(posedge clk)
+      rst_n_late <= rst_n_synced;
+  end else begin : g_direct
+    assign rst_n_late = rst_n_synced;
+  end
+
   // scan controls the reset directly from the pin
-  assign rst_n = test_mode ? rst_n_pin : rst_n_synced;
+  assign rst_early_n = test_mode ? rst_n_pin : rst_n_synced;
+  assign rst_n = test_mode ? rst_n_pin : rst_n_late;
 
 endmodule

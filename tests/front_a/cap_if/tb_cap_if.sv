@@ -2,6 +2,7 @@ module tb_cap_if;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
+  logic         rst_early_n = 1'b0;
   logic [127:0] cap_tdata;
   logic         cap_tvalid = 1'b0;
   logic         cap_tlast;
@@ -51,9 +52,13 @@ module tb_cap_if;
 
   always #1 clk = !clk;
 
+  // the core reset follows the early reset by one flop, as in the reset synchronizer
+  always @(posedge clk) rst_n <= rst_early_n;
+
   cap_if dut (
     .clk              (clk),
     .rst_n            (rst_n),
+    .rst_early_n      (rst_early_n),
     .cap_tdata        (cap_tdata),
     .cap_tvalid       (cap_tvalid),
     .cap_tlast        (cap_tlast),
@@ -188,7 +193,7 @@ module tb_cap_if;
     total = expected.size();
 
     repeat (5) @(negedge clk);
-    rst_n <= 1'b1;
+    rst_early_n <= 1'b1;
     foreach (beats[b]) begin
       if (beats[b].kind == 0) begin
         reg_carrier_rb <= 9'(beats[b].carrier_rb);
@@ -224,14 +229,14 @@ module tb_cap_if;
       end
       if (beats[b].reset_here != 0) begin
         // the reset drops the rest of this slot, also what is still buffered
-        rst_n <= 1'b0;
+        rst_early_n <= 1'b0;
         repeat (4) @(negedge clk);
         while (expected_slot.size() != 0 && expected_slot[0] == current_slot) begin
           void'(expected.pop_front());
           void'(expected_slot.pop_front());
           total--;
         end
-        rst_n <= 1'b1;
+        rst_early_n <= 1'b1;
       end
     end
     repeat (200) @(negedge clk);

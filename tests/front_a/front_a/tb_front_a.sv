@@ -2,6 +2,7 @@ module tb_front_a;
 
   logic              clk = 1'b0;
   logic              rst_n = 1'b0;
+  logic              rst_early_n = 1'b0;
   longint            cycle = 0;
 
   // capture stream
@@ -113,6 +114,9 @@ module tb_front_a;
 
   always #1 clk = !clk;
 
+  // the core reset follows the early reset by one flop, as in the reset synchronizer
+  always @(posedge clk) rst_n <= rst_early_n;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
   end
@@ -122,6 +126,7 @@ module tb_front_a;
   cap_if u_cap_if (
     .clk              (clk),
     .rst_n            (rst_n),
+    .rst_early_n      (rst_early_n),
     .cap_tdata        (cap_tdata),
     .cap_tvalid       (cap_tvalid),
     .cap_tlast        (cap_tlast),
@@ -631,7 +636,7 @@ module tb_front_a;
     end
 
     repeat (6) @(negedge clk);
-    rst_n <= 1'b1;
+    rst_early_n <= 1'b1;
     repeat (3) @(negedge clk);
     next_number = 0;
     foreach (slots[s]) begin
@@ -677,9 +682,9 @@ module tb_front_a;
           // a core reset in the first data symbol drops the slot and restarts the numbering
           cut_slot = s;
           @(negedge clk);
-          rst_n <= 1'b0;
+          rst_early_n <= 1'b0;
           repeat (4) @(negedge clk);
-          rst_n <= 1'b1;
+          rst_early_n <= 1'b1;
           zs_slot = s + 1;
           zs_index = 0;
           ds_slot = s + 1;

@@ -2,6 +2,7 @@ module tb_reset_x;
 
   logic              clk = 1'b0;
   logic              rst_n = 1'b0;
+  logic              rst_early_n = 1'b0;
 
   // capture stream
   logic [127:0]      cap_tdata = '0;
@@ -111,12 +112,16 @@ module tb_reset_x;
 
   always #1 clk = !clk;
 
+  // the core reset follows the early reset by one flop, as in the reset synchronizer
+  always @(posedge clk) rst_n <= rst_early_n;
+
 
   assign table_phase = 12'd0;
 
   cap_if u_cap_if (
     .clk              (clk),
     .rst_n            (rst_n),
+    .rst_early_n      (rst_early_n),
     .cap_tdata        (cap_tdata),
     .cap_tvalid       (cap_tvalid),
     .cap_tlast        (cap_tlast),
@@ -290,7 +295,7 @@ module tb_reset_x;
 
   initial begin
     repeat (6) @(negedge clk);
-    rst_n = 1'b1;
+    rst_early_n = 1'b1;
     repeat (30) begin
       @(negedge clk);
       checked++;
