@@ -74,6 +74,13 @@ start, and dropped.
   symbols has been measured, and
 * while the IDFT has no free buffer for the data symbol being loaded.
 
+Every ``cap_*`` input goes straight into a flop, so ``cap_tready`` is decided
+without the current ``cap_tvalid``. While ``cap_tready`` is high the slice
+reserves room as if a beat were taken. A cycle in which none is offered can
+therefore lower ``cap_tready`` in the next cycle, when the buffer had room for
+that beat only, or when that beat would have ended the slot and a new slot may
+not start yet.
+
 Result stream
 -------------
 
@@ -228,10 +235,16 @@ Where requests meet
 Resets
 ------
 
-Each reset pin passes through a two-flop synchronizer in its own domain, so
-it takes effect, and ends, two cycles of that domain's clock after the pin
-changes. Each reset must be held low for at least four cycles of its own
-clock, and each clock must run while its reset is asserted.
+Each reset pin passes through a two-flop synchronizer in its own domain. The
+register port reset takes effect, and ends, two ``clk_reg`` cycles after
+``rst_reg_n`` changes. The core reset passes one more flop, so it takes
+effect, and ends, three ``clk_core`` cycles after ``rst_core_n`` changes. The
+synchronizer's output leads it by one cycle and clears only the flop that
+drives ``cap_tready``. The capture port therefore closes one edge before the
+logic behind it is cleared, and ``cap_tready`` comes straight from a flop with
+no reset logic in front of the pin. Each reset must be held low for at least
+four cycles of its own clock, and each clock must run while its reset is
+asserted.
 
 A core reset returns every core unit to idle. It drops the slot in progress,
 empties both IDFT buffers, marks both emission tables as sent, clears every

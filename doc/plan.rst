@@ -69,8 +69,9 @@ Units
      - Function
      - Region
    * - ``cap_if``
-     - Input registers at the west edge, a two-entry skid buffer so that
-       ``cap_tready`` comes from a flop, and a 4:1 serializer.
+     - Input registers at the west edge that the pins drive directly, a
+       two-entry skid buffer so that ``cap_tready`` comes from a flop, and a
+       4:1 serializer.
      - West strip
    * - ``dmrs_gen``
      - Local DMRS on one comb of two (TS 38.211, 6.4.1.1), a low-PAPR sequence
@@ -181,13 +182,19 @@ handshake and sampled in ``clk_core``. ``rp_irq`` is a level from
 ``clk_core``, synchronized into ``clk_reg``.
 
 Each reset pin (``rst_core_n``, ``rst_reg_n``) passes through a two-flop
-synchronizer in its own domain, so it takes effect, and ends, two cycles after
-the pin changes. Each clock must run while its reset is asserted. The scan
-flops have no asynchronous reset, so control flops use the synchronized reset
-synchronously and datapath flops are not reset. In ``test_mode`` the
-synchronizers are bypassed. What a reset of one domain alone does to the other
-domain and to a transfer in flight is specified in :doc:`interface`, section
-Resets.
+synchronizer in its own domain. The register port reset takes effect, and
+ends, two cycles after the pin changes. The core reset passes one more flop
+and takes effect, and ends, three cycles after the pin. The synchronizer's
+output, one cycle ahead of the core reset, clears only the ready flop of
+``cap_if``, which drives ``cap_tready`` directly. The port thus closes one
+edge before any logic behind it is cleared, without a gate on the reset in
+front of the output, which would put the reset's buffer tree into the port's
+320 ps. On release the ready flop stays low until ``cap_if`` has left reset.
+Each clock must run while its reset is asserted. The scan flops have no
+asynchronous reset, so control flops use the synchronized reset synchronously
+and datapath flops are not reset. In ``test_mode`` the synchronizers are
+bypassed. What a reset of one domain alone does to the other domain and to a
+transfer in flight is specified in :doc:`interface`, section Resets.
 
 Ports and budgets
 -----------------
