@@ -9,7 +9,6 @@ module reset_sync #(
 );
 
   logic rst_n_synced;
-  logic rst_n_late;
 
   sync_2ff u_sync (
     .clk (clk),
@@ -17,16 +16,19 @@ module reset_sync #(
     .q   (rst_n_synced)
   );
 
-  // one more flop after the synchronizer, so that rst_early_n leads rst_n by a cycle at both ends
-  if (PIPELINED) begin : g_pipeline
-    always_ff @(posedge clk)
-      rst_n_late <= rst_n_synced;
-  end else begin : g_direct
-    assign rst_n_late = rst_n_synced;
-  end
-
   // scan controls the reset directly from the pin
   assign rst_early_n = test_mode ? rst_n_pin : rst_n_synced;
-  assign rst_n = test_mode ? rst_n_pin : rst_n_late;
+
+  // one more flop after the synchronizer, so that rst_early_n leads rst_n by a cycle at both ends
+  if (PIPELINED) begin : g_pipeline
+    logic rst_n_late;
+
+    always_ff @(posedge clk)
+      rst_n_late <= rst_n_synced;
+
+    assign rst_n = test_mode ? rst_n_pin : rst_n_late;
+  end else begin : g_direct
+    assign rst_n = test_mode ? rst_n_pin : rst_n_synced;
+  end
 
 endmodule
