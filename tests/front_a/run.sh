@@ -13,6 +13,7 @@ wrappers="rtl/clock_gate.sv rtl/sram_256x128.sv"
 
 declare -A sources
 sources[cap_if]="rtl/cap_if.sv"
+sources[cap_reset]="rtl/cap_if.sv"
 sources[seq]="rtl/seq.sv"
 sources[dmrs_gen]="rtl/dmrs_gen.sv $sincos"
 sources[despread]="rtl/despread.sv"
@@ -20,7 +21,12 @@ sources[emis_acc]="rtl/emis_acc.sv rtl/emis_acc_sum.sv rtl/emis_acc_store.sv"
 sources[front_a]="rtl/cap_if.sv rtl/seq.sv rtl/dmrs_gen.sv $sincos rtl/despread.sv"
 sources[front_a]="${sources[front_a]} rtl/emis_acc.sv rtl/emis_acc_sum.sv rtl/emis_acc_store.sv"
 
-units=${*:-cap_if seq dmrs_gen despread emis_acc front_a reset_x}
+# the capture benches take the core reset from its pin through the slice's reset synchronizer
+declare -A bench_sources
+bench_sources[cap_if]="rtl/reset_sync.sv rtl/sync_2ff.sv"
+bench_sources[cap_reset]="rtl/reset_sync.sv rtl/sync_2ff.sv"
+
+units=${*:-cap_if cap_reset seq dmrs_gen despread emis_acc front_a reset_x}
 passed=0
 failed=0
 
@@ -57,13 +63,14 @@ for unit in $units; do
   log=$work/run.log
   result=FAIL
   {
-    if [ "$unit" != front_a ]; then
+    if [ "$unit" != front_a ] && [ "$unit" != cap_reset ]; then
       verilator --lint-only -Wall --top-module "$unit" tests/front_a/lint.vlt ${sources[$unit]} $wrappers \
         $leaf_models
     fi &&
     python3 tests/front_a/$unit/gen.py "$work" &&
     verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTH -Wno-UNUSED --top-module tb_$unit \
-      -Mdir "$work/obj" tests/front_a/$unit/tb_$unit.sv ${sources[$unit]} $wrappers $leaf_models &&
+      -Mdir "$work/obj" tests/front_a/$unit/tb_$unit.sv ${sources[$unit]} ${bench_sources[$unit]:-} \
+      $wrappers $leaf_models &&
     timeout 120 "$work/obj/Vtb_$unit" +vectors="$work/vectors.txt"
   } > "$log" 2>&1 && grep -q "^PASS $unit" "$log" && result=PASS
   grep -E "^(PASS|FAIL|FIGURE|$unit)|vectors:" "$log" | sed "s/^/  /"
