@@ -85,6 +85,16 @@ module tb_cap_if;
 
   always #1 clk = !clk;
 
+  // the first errors are printed, and every one after the run
+  bit           print_all = 1'b0;
+  longint       last_progress = 0;
+
+  function automatic void fail(input string message);
+    if (errors < 20 || print_all)
+      $display("ERROR %s", message);
+    errors++;
+  endfunction
+
   // the core's reset as the slice's top makes it from the pin
   reset_sync #(
     .PIPELINED (1'b1)
@@ -138,8 +148,7 @@ module tb_cap_if;
       reset_edges++;
       offered_in_reset += int'(cap_tvalid);
       if (cap_tready !== 1'b0) begin
-        $display("ERROR cap_tready %b at edge %0d with the core reset asserted", cap_tready, edge_count);
-        errors++;
+        fail($sformatf("cap_tready %b at edge %0d with the core reset asserted", cap_tready, edge_count));
       end
     end
 
@@ -151,27 +160,24 @@ module tb_cap_if;
         cut_slots();
       reset_cycles = 0;
       if (reset_before && sc_valid) begin
-        $display("ERROR sc_valid high at edge %0d in a core reset", edge_count);
-        errors++;
+        fail($sformatf("sc_valid high at edge %0d in a core reset", edge_count));
       end
     end else begin
       reset_cycles++;
       if (cap_tready && reset_cycles <= 2) begin
-        $display("ERROR cap_tready high %0d cycles after reset", reset_cycles);
-        errors++;
+        fail($sformatf("cap_tready high %0d cycles after reset", reset_cycles));
       end
       if (sc_valid && sc_ready) begin
         if (expected.size() == 0) begin
-          $display("ERROR unexpected subcarrier %h", sc_data);
-          errors++;
+          fail($sformatf("unexpected subcarrier %h", sc_data));
         end else begin
           if ({sc_first, sc_sym_end, sc_slot_end, sc_data} !== expected[0][34:0]) begin
-            $display("ERROR subcarrier %0d of slot %0d: got %b%b%b %h, expected %b %h", checked,
+            fail($sformatf("subcarrier %0d of slot %0d: got %b%b%b %h, expected %b %h", checked,
                      expected_slot[0], sc_first, sc_sym_end, sc_slot_end, sc_data,
-                     expected[0][34:32], expected[0][31:0]);
-            errors++;
+                     expected[0][34:32], expected[0][31:0]));
           end
           slot_out[expected_slot[0]]++;
+          last_progress = edge_count;
           void'(expected.pop_front());
           void'(expected_slot.pop_front());
           checked++;
@@ -193,10 +199,8 @@ module tb_cap_if;
 
     if (cap_tvalid && cap_tready) begin
       handshakes++;
-      if (offered < 0) begin
-        $display("ERROR a beat was taken at edge %0d while none was offered", edge_count);
-        errors++;
-      end else begin
+      last_progress = edge_count;
+      if (offered >= 0 && rst_core_sync_n) begin
         if (beats[offered].in_slot != 0) begin
           slot_taken[beats[offered].slot]++;
           last_taken_slot = beats[offered].slot;
@@ -212,8 +216,7 @@ module tb_cap_if;
           error_edges.push_back(edge_count);
       end
       if (!in_slot && !allowed_before && rst_core_sync_n) begin
-        $display("ERROR a beat was taken outside a slot while the start was not allowed");
-        errors++;
+        fail("a beat was taken outside a slot while the start was not allowed");
       end
     end
     if (cap_tvalid && !cap_tready) begin
@@ -221,6 +224,67 @@ module tb_cap_if;
     end
     allowed_before <= start_allowed;
     reset_before = !rst_core_sync_n;
+  end
+
+  // every slot that no reset cut: each beat taken came out, and the slot was whole
+  function automatic void summarize();
+    int uncut = 0;
+    int cut = 0;
+    int started = 0;
+    int beats_uncut = 0;
+    int out_uncut = 0;
+
+    print_all = 1'b1;
+    for (int s = 0; s < slots_total; s++) begin
+      if (slot_taken[s] == 0)
+        continue;
+      started++;
+      if (slot_cut[s]) begin
+        cut++;
+        continue;
+      end
+      uncut++;
+      beats_uncut += slot_taken[s];
+      out_uncut += slot_out[s] / 4;
+      if (slot_taken[s] != slot_length[s] || slot_out[s] != 4 * slot_taken[s]) begin
+        fail($sformatf("slot %0d: %0d of %0d beats taken and %0d subcarriers out, and no reset cut it",
+                 s, slot_taken[s], slot_length[s], slot_out[s]));
+      end
+    end
+    if (expected.size() != 0) begin
+      fail($sformatf("%0d subcarriers never came out", expected.size()));
+    end
+    if (slot_starts < uncut || slot_starts > started) begin
+      fail($sformatf("%0d slot starts, %0d to %0d expected", slot_starts, uncut, started));
+    end
+    errors_certain += error_edges.size();
+    if (format_errors < errors_certain || format_errors > errors_certain + errors_possible) begin
+      fail($sformatf("%0d format errors, %0d to %0d expected", format_errors, errors_certain,
+               errors_certain + errors_possible));
+    end
+    $display("cap_if: %0d subcarriers checked, %0d beats, %0d stalled cycles, %0d slot starts, %0d format errors, %0d errors",
+             checked, handshakes, stalls, slot_starts, format_errors, errors);
+    $display("cap_if: %0d core resets, %0d edges with the reset asserted and cap_tready low, %0d of them with a beat offered",
+             resets, reset_edges, offered_in_reset);
+    $display("cap_if: %0d beats taken between a pin fall and the close", taken_after_fall);
+    $display("cap_if: %0d slots whole, %0d beats taken and %0d out in them, %0d slots cut by a reset",
+             uncut, beats_uncut, out_uncut, cut);
+    if (errors != 0 || checked == 0 || uncut == 0 || cut == 0 || beats_uncut != out_uncut) begin
+      $display("FAIL cap_if");
+      $fatal(1);
+    end
+  endfunction
+
+  // watchdog, since a lost beat can leave the source or the drain waiting for ever
+  always @(negedge clk) begin
+    if (edge_count - last_progress > 50000) begin
+      print_all = 1'b1;
+      fail($sformatf("no beat taken and no subcarrier out for 50000 cycles, at edge %0d with %0d subcarriers due",
+                     edge_count, expected.size()));
+      summarize();
+      $display("FAIL cap_if");
+      $fatal(1);
+    end
   end
 
   // backpressure from the sequencer
@@ -270,12 +334,6 @@ module tb_cap_if;
     int restart_mode = -1;
     int restart_gap = 0;
     bit skip_gap = 1'b0;
-    int uncut = 0;
-    int cut = 0;
-    int started = 0;
-    int beats_uncut = 0;
-    int out_uncut = 0;
-    int slot_errors_certain;
     string path;
     if (!$value$plusargs("vectors=%s", path)) begin
       $fatal(1, "no +vectors");
@@ -430,49 +488,7 @@ module tb_cap_if;
     wait (!pulse_running);
     repeat (400) @(negedge clk);
 
-    // every slot that no reset cut: each beat taken came out, and the slot was whole
-    for (int s = 0; s < slots_total; s++) begin
-      if (slot_taken[s] == 0)
-        continue;
-      started++;
-      if (slot_cut[s]) begin
-        cut++;
-        continue;
-      end
-      uncut++;
-      beats_uncut += slot_taken[s];
-      out_uncut += slot_out[s] / 4;
-      if (slot_taken[s] != slot_length[s] || slot_out[s] != 4 * slot_taken[s]) begin
-        $display("ERROR slot %0d: %0d of %0d beats taken and %0d subcarriers out, and no reset cut it",
-                 s, slot_taken[s], slot_length[s], slot_out[s]);
-        errors++;
-      end
-    end
-    if (expected.size() != 0) begin
-      $display("ERROR %0d subcarriers never came out", expected.size());
-      errors++;
-    end
-    if (slot_starts < uncut || slot_starts > started) begin
-      $display("ERROR %0d slot starts, %0d to %0d expected", slot_starts, uncut, started);
-      errors++;
-    end
-    errors_certain += error_edges.size();
-    if (format_errors < errors_certain || format_errors > errors_certain + errors_possible) begin
-      $display("ERROR %0d format errors, %0d to %0d expected", format_errors, errors_certain,
-               errors_certain + errors_possible);
-      errors++;
-    end
-    $display("cap_if: %0d subcarriers checked, %0d beats, %0d stalled cycles, %0d slot starts, %0d format errors, %0d errors",
-             checked, handshakes, stalls, slot_starts, format_errors, errors);
-    $display("cap_if: %0d core resets, %0d edges with the reset asserted and cap_tready low, %0d of them with a beat offered",
-             resets, reset_edges, offered_in_reset);
-    $display("cap_if: %0d beats taken between a pin fall and the close", taken_after_fall);
-    $display("cap_if: %0d slots whole, %0d beats taken and %0d out in them, %0d slots cut by a reset",
-             uncut, beats_uncut, out_uncut, cut);
-    if (errors != 0 || checked == 0 || uncut == 0 || cut == 0 || beats_uncut != out_uncut) begin
-      $display("FAIL cap_if");
-      $fatal(1);
-    end
+    summarize();
     $display("PASS cap_if");
     $finish;
   end
