@@ -83,11 +83,11 @@ module tb_cap_if;
   int           taken_after_fall = 0;
   int           offered_in_reset = 0;
 
-  always #1 clk = !clk;
-
   // the first errors are printed, and every one after the run
   bit           print_all = 1'b0;
   longint       last_progress = 0;
+
+  always #1 clk = !clk;
 
   function automatic void fail(input string message);
     if (errors < 20 || print_all)
