@@ -1211,7 +1211,8 @@ module evm_slice_tb;
   endtask
 
   // core reset alone: the pin falls at a negedge; cap_tready and res_tvalid are checked from the
-  // third clk_core edge after it falls to the fourth after it rises
+  // third clk_core edge after it falls to the fifth after it rises, since the core reset ends three
+  // edges after the pin and the capture port opens two edges later
   longint core_reset_end = 0;
 
   task automatic core_reset_pulse(input int cycles, input string where);
@@ -1231,7 +1232,7 @@ module evm_slice_tb;
     end
     rst_core_n = 1'b1;
     rise = core_cycle;
-    core_reset_end = rise + 2;
+    core_reset_end = rise + 3;
 
     // the core starts over
     res_index = 0;
@@ -1244,10 +1245,10 @@ module evm_slice_tb;
     for (int slot = 0; slot < MAX_SLOTS; slot++)
       symbol_record_count[slot] = 0;
 
-    while (core_cycle < rise + 4) begin
+    while (core_cycle < rise + 5) begin
       @(core_sample);
       if (cap_tready !== 1'b0 || res_tvalid !== 1'b0)
-        fail($sformatf("cap_tready %b res_tvalid %b within two cycles of a core reset", cap_tready, res_tvalid));
+        fail($sformatf("cap_tready %b res_tvalid %b within five cycles of a core reset", cap_tready, res_tvalid));
       @(negedge clk_core);
     end
     core_reset_window = 1'b0;
