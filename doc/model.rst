@@ -52,6 +52,18 @@ of the IDFT model. The order of the butterflies within a pass changes no
 value, so the bank schedule is left to the IDFT model. The model check shows
 that both give the same points at all 53 sizes.
 
+Revisions
+---------
+
+``SliceModel(revision)`` models revision A, B or C, and A is the default.
+Revision B rounds every IDFT output half to even (``round_shift_even``) where
+A rounds half up, and changes nothing else. Revision C adds to B the mode bit,
+bit 0 of ``MODE``, which reads 0 and ignores writes in A and B. In C it is a
+slot register, copied into the slot context with ``MOD``, and a slot whose
+copy is set decides every point with ``decide_pi2_bpsk`` at its output index.
+Its records report ``MOD`` as written. ``check_idft.py --revision B`` runs the
+IDFT model's checks with the half-to-even rounding.
+
 The model refuses a slot offered while ``ENABLE`` is 0. It arms each slot's
 set (``ARM``) just before the slot's first beat, and a slot start clears
 ``ARM`` and sets ``SET_TAKEN``. The phase tables are copied at the slot start
@@ -113,7 +125,9 @@ Test cases
 ``python3 model/make_cases.py`` writes every case from fixed seeds into
 ``tests/cases/<case>/``, and ``tests/cases/README.rst`` lists the parameters
 of each slot and the number of lines of each file. The testbench chooses a
-case with ``+case=<case>``.
+case with ``+case=<case>``, and reads the records of the revision under test.
+A case holds one record file for each revision that can run it, and a case
+that writes ``MODE`` runs only in revision C.
 
 =============== ===== =========================================================
 Case            Slots Purpose
@@ -132,6 +146,10 @@ Case            Slots Purpose
 ``emission_r4`` 4     Back-to-back slots of 106 RBs with one to three data
                       symbols, noise on every resource block
 ``short``       1     One QPSK slot of a 6-RB carrier
+``pi2_bpsk``    6     Revision C: pi/2-BPSK at M = 12, 48 and 3,240 from 5 to
+                      15 dB, two slots with ``MOD`` other than QPSK
+``mode_change`` 3     Revision C: 16QAM, pi/2-BPSK at 6 dB and QPSK, back to
+                      back at M = 1,200
 =============== ===== =========================================================
 
 Every file holds one hexadecimal value per line.
@@ -145,8 +163,10 @@ File           Line
                data in 31:0
 ``cap.hex``    130 bits: ``cap_tuser`` in 129, ``cap_tlast`` in 128,
                ``cap_tdata`` in 127:0
-``res.hex``    131 bits: ``res_tuser`` in 130:129, ``res_tlast`` in 128,
-               ``res_tdata`` in 127:0
+``res.hex``    Revision A's records, 131 bits: ``res_tuser`` in 130:129,
+               ``res_tlast`` in 128, ``res_tdata`` in 127:0
+``res_rb.hex`` Revision B's records, as ``res.hex``
+``res_rc.hex`` Revision C's records, as ``res.hex``
 ============== ===============================================================
 
 The writes of slot s are made after slot s - 1 has started, and ``ARM`` is
@@ -188,7 +208,7 @@ scale reads 10.9%, while a QPSK slot at half scale reads 50%.
 Model check
 -----------
 
-``python3 model/check_model.py`` runs in about 25 s and exits with a non-zero
+``python3 model/check_model.py`` runs in about 30 s and exits with a non-zero
 status on any failure. It checks that:
 
 * the array sine and cosine equal ``sincos`` at all 65,536 phases, and the
@@ -211,14 +231,26 @@ status on any failure. It checks that:
 * revision C's pi/2-BPSK decision gives the worked points of :doc:`datapath`
   an error power of 11,553,736 (0.689 of unit power) at an even and at an odd
   index, and on 4,096 random points picks a legal point of the index's parity,
-  the nearer of the two.
+  the nearer of the two. The floating-point receiver's two-point decision
+  gives the same point 0.69, and its QPSK decision 0.41,
+* the half-to-even rounding on arrays equals ``round_shift_even``, and the
+  model's IDFT equals the IDFT model's in both roundings,
+* ``MODE`` keeps bit 0 alone in revision C, clears at a core reset, and reads
+  0 in A and B,
+* every case's records are checked in each revision that it has, revision
+  C's equal revision B's where ``MODE`` is never written, and pi/2-BPSK slots
+  are held to a floating-point receiver that decides between the two legal
+  points. Below 20 dB, ``phi`` is held within 0.01 rad of that receiver's
+  instead of the frequency error.
 
 The options ``--inverted-beta``, ``--open-ends`` and ``--average-first``
 build the cases again in memory with the plan's inverted ``beta`` in ``GAIN``, with the end
 subcarriers interpolated from outside the allocation, and with the DMRS
 symbols averaged before ``phi`` is removed. ``--rotated-qpsk`` replaces the
 pi/2-BPSK decision by a QPSK decision turned by 90 degrees on odd indices,
-which gives the worked points 0.406. Each makes the check fail.
+which gives the worked points 0.406. ``--live-mode`` decides each slot in the
+mode bit that ``MODE`` holds when the slot ends, as a single mode flop would.
+Each makes the check fail.
 
 Not modelled
 ------------
@@ -228,8 +260,5 @@ Not modelled
 * The register port handshake, its clock crossing and read timing, the
   ``rp_irq`` level timing and the busy bits of ``STATUS``.
 * Resets in mid-slot, test mode and scan.
-* Revision B, and revision C's mode bit. The pi/2-BPSK decision
-  (``decide_pi2_bpsk``) is a function of its own that no slot of revision A
-  calls.
 * On the signal side, the inter-carrier interference of a frequency error,
   phase noise, IQ imbalance, timing error and the front end's FFT.

@@ -12,6 +12,7 @@ import idft
 LEVEL = 4096
 RMS_MARGIN = 1.5
 ROUNDING_MARGIN = 1.1
+BIAS_LIMIT = 0.1
 MIN_SAMPLES = 4096
 MAX_TRIALS = 64
 
@@ -162,8 +163,8 @@ def reference(spectrum, total_shift):
 
 def rounded_reference(layout, spectrum):
     """The same passes with exact butterflies and twiddles, and one rounding
-    per pass, half up to 16 bits: the error floor that the lane approaches.
-    Points come out in storage order."""
+    per pass to 16 bits, half up or half to even as the layout rounds: the
+    error floor that the lane approaches. Points come out in storage order."""
     data = np.array([complex(re, im) for re, im in spectrum])
     for p in range(layout.passes):
         i = layout.pass_digit(p)
@@ -177,8 +178,12 @@ def rounded_reference(layout, spectrum):
             total = sum(points[:, k, :] * np.exp(2j * np.pi * k * m / radix) for k in range(radix))
             twiddle = np.exp(2j * np.pi * (m * low * layout.upper[i] % layout.m) / layout.m)
             value = total * twiddle / 2 ** layout.pass_shift[p]
-            out[:, m, :] = (np.clip(np.floor(value.real + 0.5), -32768, 32767)
-                            + 1j * np.clip(np.floor(value.imag + 0.5), -32768, 32767))
+            if layout.half_even:
+                out[:, m, :] = (np.clip(np.round(value.real), -32768, 32767)
+                                + 1j * np.clip(np.round(value.imag), -32768, 32767))
+            else:
+                out[:, m, :] = (np.clip(np.floor(value.real + 0.5), -32768, 32767)
+                                + 1j * np.clip(np.floor(value.imag + 0.5), -32768, 32767))
         data = out.reshape(-1)
     return data
 
@@ -188,7 +193,12 @@ def main():
     parser.add_argument("--break-bank", action="store_true",
                         help="use the bank function without its digit-sum rotation")
     parser.add_argument("--sizes", type=int, nargs="*")
+    parser.add_argument("--revision", choices=("A", "B", "C"), default="A",
+                        help="B and C round half to even, and their mean error must stay within the bias limit")
+    parser.add_argument("--half-up", action="store_true", help="round half up whatever the revision")
     args = parser.parse_args()
+    half_even = args.revision != "A" and not args.half_up
+    bias_limit = None if args.revision == "A" else BIAS_LIMIT
 
     rng = np.random.default_rng(20260101)
     sizes = args.sizes or idft.sizes()
@@ -197,11 +207,12 @@ def main():
         return 1
     failures = 0
     print(f"{'M':>5} {'radices':<16} {'S':>2} {'idle':>5} {'xform4':>7} {'xform6':>7} "
-          f"{'block6':>7} {'max err':>8} {'bound':>7} {'rms err':>8} {'rms exp':>8} {'rms rnd':>8} result")
+          f"{'block6':>7} {'max err':>8} {'bound':>7} {'rms err':>8} {'rms exp':>8} {'rms rnd':>8} "
+          f"{'bias re':>7} {'bias im':>7} result")
     configurations = [(4, False), (6, False), (6, True)]
     for m in sizes:
         regs = idft.registers(m)
-        layout = idft.Layout(**regs, broken_bank=args.break_bank)
+        layout = idft.Layout(**regs, broken_bank=args.break_bank, half_even=half_even)
         faults = check_layout(layout)
         eps_tw_max, eps_tw_rms = twiddle_errors(layout)
         trials = min(MAX_TRIALS, max(1, math.ceil(MIN_SAMPLES / m)))
@@ -212,6 +223,7 @@ def main():
         expected_power = 0.0
         rounding_power = 0.0
         floor_power = 0.0
+        bias = 0j
         samples = 0
         first = None
         for trial in range(trials):
@@ -237,7 +249,9 @@ def main():
             if stats.saturated:
                 faults.append(f"{stats.saturated} saturated outputs")
             exact = reference(spectrum, regs["total_shift"])
-            errors = np.array([abs(complex(*result[s]) - exact[index[s]]) for s in range(m)])
+            differences = np.array([complex(*result[s]) - exact[index[s]] for s in range(m)])
+            errors = np.abs(differences)
+            bias += complex(np.sum(differences))
             floor = rounded_reference(layout, spectrum)
             floor_power += float(sum(abs(floor[s] - exact[index[s]]) ** 2 for s in range(m)))
             bound, rms_expected, rms_rounding = bounds(layout, stats, eps_tw_max, eps_tw_rms)
@@ -251,6 +265,9 @@ def main():
         rms_expected = math.sqrt(expected_power / samples)
         rms_rounding = math.sqrt(rounding_power / samples)
         rms_floor = math.sqrt(floor_power / samples)
+        bias /= samples
+        if bias_limit is not None and max(abs(bias.real), abs(bias.imag)) > bias_limit:
+            faults.append(f"mean error {bias.real:+.3f} {bias.imag:+.3f} LSB beyond {bias_limit}")
         if worst_ratio > 1.0:
             faults.append(f"error {max_error:.2f} above the bound")
         if rms_error > RMS_MARGIN * rms_expected:
@@ -264,7 +281,7 @@ def main():
         print(f"{m:>5} {radices:<16} {regs['total_shift']:>2} {idft.idle_cycles(layout):>5} "
               f"{cycles[(4, False)]:>7} {cycles[(6, False)]:>7} {cycles[(6, True)]:>7} "
               f"{max_error:>8.2f} {bound_shown:>7.1f} {rms_error:>8.3f} "
-              f"{rms_expected:>8.3f} {rms_floor:>8.3f} {verdict}")
+              f"{rms_expected:>8.3f} {rms_floor:>8.3f} {bias.real:>+7.3f} {bias.imag:>+7.3f} {verdict}")
         for fault in faults[:5]:
             print(f"      {fault}")
         if len(faults) > 5:
@@ -273,7 +290,8 @@ def main():
     if failures:
         print(f"FAIL: {failures} of {len(sizes)} sizes")
         return 1
-    print(f"PASS: {len(sizes)} sizes at 4 and 6 lanes")
+    rounding = "half to even" if half_even else "half up"
+    print(f"PASS: {len(sizes)} sizes at 4 and 6 lanes, revision {args.revision}, rounding {rounding}")
     return 0
 
 

@@ -11,7 +11,7 @@ import evm_slice_model as slice_model
 import idft
 import make_cases
 import stimulus
-from numerics import round_shift, saturate, sincos
+from numerics import round_shift, round_shift_even, saturate, sincos
 
 # limits, EVM in percent and phases in rad
 FLOOR_LIMIT = make_cases.EVM_FLOOR
@@ -19,6 +19,8 @@ AGREEMENT_LIMIT = 0.1
 SEQUENCE_LIMIT = 0.002
 PHI_LIMIT_CLEAN = 0.002
 PHI_LIMIT_NOISY = 0.05
+PHI_LIMIT_FLOAT = 0.01
+NOISY_SNR_DB = 20.0
 
 failures = []
 
@@ -60,6 +62,17 @@ def check_primitives():
         bad += expected != (int(wi[n]), int(wq[n]))
     expect(bad == 0, "weights differ from the scalar definition at %d of %d points" % (bad, len(hi)))
 
+    values = rng.integers(-(1 << 40), 1 << 40, 20000)
+    values[:2000] = (values[:2000] >> 5 << 5) + 16
+    values[2000:2100] = np.arange(-50, 50)
+    for shift in (1, 5, 11):
+        array = slice_model.round_shift_even_array(values, shift)
+        bad = sum(1 for v, a in zip(values, array) if round_shift_even(int(v), shift) != int(a))
+        expect(bad == 0, "half-to-even rounding on arrays differs from its definition at %d values, shift %d"
+               % (bad, shift))
+    expect([round_shift_even(v, 1) for v in (-3, -1, 1, 3, 5)] == [-2, 0, 0, 2, 2],
+           "half-to-even rounding of the ties -1.5, -0.5, 0.5, 1.5 and 2.5")
+
     fields = {"q": 17, "nzc": 1619, "table_mode": 0, "recip": round(2 ** 27 / 1619), "cs": 32768}
     psi = slice_model.dmrs_phases(fields, 1620, None)
     u = t = 0
@@ -91,21 +104,24 @@ def check_primitives():
 
 def check_transform():
     rng = np.random.default_rng(11)
-    bad = []
+    bad = {False: [], True: []}
     for size in idft.sizes():
         registers = idft.registers(size)
         spectrum = np.clip(np.rint(rng.normal(0.0, 2900.0, (size, 2))), -32768, 32767).astype(np.int64)
-        stored, index, _, _ = idft.run(idft.Layout(**registers), 4, [tuple(int(v) for v in p) for p in spectrum])
-        expected_i = np.zeros(size, dtype=np.int64)
-        expected_q = np.zeros(size, dtype=np.int64)
-        for s, n in enumerate(index):
-            expected_i[n], expected_q[n] = stored[s]
-        transform = slice_model.Transform(size, registers["IDFT_RADIX"], registers["IDFT_SHIFT"],
-                                          (registers["IDFT_AUX0"], registers["IDFT_AUX1"]))
-        out_i, out_q, _ = transform(spectrum[:, 0], spectrum[:, 1])
-        if not (np.array_equal(out_i, expected_i) and np.array_equal(out_q, expected_q)):
-            bad.append(size)
-    expect(not bad, "IDFT differs from the IDFT model at M = %s" % bad)
+        for half_even in (False, True):
+            layout = idft.Layout(**registers, half_even=half_even)
+            stored, index, _, _ = idft.run(layout, 4, [tuple(int(v) for v in p) for p in spectrum])
+            expected_i = np.zeros(size, dtype=np.int64)
+            expected_q = np.zeros(size, dtype=np.int64)
+            for s, n in enumerate(index):
+                expected_i[n], expected_q[n] = stored[s]
+            transform = slice_model.Transform(size, registers["IDFT_RADIX"], registers["IDFT_SHIFT"],
+                                              (registers["IDFT_AUX0"], registers["IDFT_AUX1"]), half_even)
+            out_i, out_q, _ = transform(spectrum[:, 0], spectrum[:, 1])
+            if not (np.array_equal(out_i, expected_i) and np.array_equal(out_q, expected_q)):
+                bad[half_even].append(size)
+    expect(not bad[False], "IDFT rounding half up differs from the IDFT model at M = %s" % bad[False])
+    expect(not bad[True], "IDFT rounding half to even differs from the IDFT model at M = %s" % bad[True])
     return len(idft.sizes())
 
 
@@ -170,6 +186,14 @@ def check_pi2_bpsk():
     print("pi/2-BPSK worked points: error power %.3f even, %.3f odd, %.3f with a QPSK decision"
           % (error[0] / unit_power, error[1] / unit_power, qpsk[0] / unit_power))
 
+    # the floating-point receiver's decision, in units of the level spacing
+    received = np.array([0.9 - 0.1j, 0.1 + 0.9j]) * math.sqrt(2)
+    for pi2_bpsk, wanted in ((True, 0.69), (False, 0.41)):
+        power = np.abs(received - float_decision(received, 0, pi2_bpsk)) ** 2 / 2
+        expect(np.all(np.abs(power - wanted) < 0.005),
+               "floating-point receiver, %s decision: error power %s, wanted %.2f"
+               % ("pi/2-BPSK" if pi2_bpsk else "QPSK", np.round(power, 3), wanted))
+
     rng = np.random.default_rng(13)
     xi = rng.integers(-32768, 32768, 4096)
     xq = rng.integers(-32768, 32768, 4096)
@@ -189,11 +213,29 @@ def check_pi2_bpsk():
            % np.sum(~nearest))
 
 
+# MODE: read-only zero before revision C, then bit 0 read and written, and cleared by a core reset
+
+def check_mode_register():
+    for revision in slice_model.REVISIONS:
+        model = slice_model.SliceModel(revision)
+        model.write(slice_model.MODE, 0xFFFFFFFF)
+        wanted = 1 if revision == "C" else 0
+        expect(model.read(slice_model.MODE) == wanted, "revision %s: MODE reads %08x after a write of all ones"
+               % (revision, model.read(slice_model.MODE)))
+        model.write(slice_model.MODE, 0xFFFFFFFE)
+        expect(model.read(slice_model.MODE) == 0, "revision %s: MODE keeps bit 0 after a write of 0"
+               % revision)
+        model.write(slice_model.MODE, 1)
+        model.reset()
+        expect(model.read(slice_model.MODE) == 0, "revision %s: MODE survives a core reset" % revision)
+
+
 # committed files
 
 def check_files(name, case):
     folder = os.path.join(make_cases.CASE_DIR, name)
-    for filename, lines in make_cases.file_lines(case).items():
+    wanted = make_cases.file_lines(case)
+    for filename, lines in wanted.items():
         path = os.path.join(folder, filename)
         if not expect(os.path.exists(path), "%s/%s is missing" % (name, filename)):
             continue
@@ -201,12 +243,21 @@ def check_files(name, case):
             stored = handle.read().split("\n")
         expect(stored[:-1] == lines and stored[-1] == "",
                "%s/%s differs from the generator's output" % (name, filename))
+    for filename in make_cases.RECORD_FILES.values():
+        if filename not in wanted:
+            expect(not os.path.exists(os.path.join(folder, filename)),
+                   "%s/%s is left from a revision that cannot run the case" % (name, filename))
+    runs = case["runs"]
+    if "B" in runs:
+        expect(runs["C"]["results"] == runs["B"]["results"],
+               "%s: revision C's records differ from revision B's with MODE never written" % name)
 
 
 # records against the parameters that made them
 
-def check_records(name, case):
-    decoded = slice_model.decode_results(case["results"])
+def check_records(name, case, revision):
+    decoded = slice_model.decode_results(case["runs"][revision]["results"])
+    name = "%s (%s)" % (name, revision)
     if not expect(len(decoded) == len(case["specs"]), "%s: %d slots decoded" % (name, len(decoded))):
         return decoded
     for index, (slot, spec, stim) in enumerate(zip(decoded, case["specs"], case["stimuli"])):
@@ -227,10 +278,11 @@ def check_records(name, case):
                and sum(s["reference"] for s in symbols) == slot["reference"],
                "%s: slot sums are not the sum of the symbol sums" % where)
 
+        # below 20 dB phi is held to the floating-point receiver's instead
         phi = 2 * math.pi * slot["phi"] / 65536
         limit = PHI_LIMIT_CLEAN if spec.snr_db is None else PHI_LIMIT_NOISY
         expected = 2 * math.pi * spec.expected_phi()
-        expect(abs(phi - expected) <= limit,
+        expect(spec.snr_db is not None and spec.snr_db < NOISY_SNR_DB or abs(phi - expected) <= limit,
                "%s: phi %.4f rad against %.4f rad" % (where, phi, expected))
 
         emission = [0] * spec.carrier_rb
@@ -265,6 +317,19 @@ def check_records(name, case):
 
 # floating-point receiver on the same capture
 
+def float_decision(points, modulation, pi2_bpsk):
+    """Ideal points in units of the level spacing, so that they are odd integers."""
+    if pi2_bpsk:
+        legal = np.where(np.arange(len(points)) % 2 == 1, -1 + 1j, 1 + 1j)
+        return np.where(np.real(points * np.conj(legal)) >= 0, legal, -legal)
+    levels = slice_model.DECISION_LEVELS[modulation]
+    ideal = []
+    for part in (points.real, points.imag):
+        level = np.minimum(np.floor(np.abs(part) / 2), levels - 1)
+        ideal.append(np.where(part < 0, -1, 1) * (2 * level + 1))
+    return ideal[0] + 1j * ideal[1]
+
+
 def float_receiver(stim):
     spec = stim.spec
     size = spec.size
@@ -284,22 +349,18 @@ def float_receiver(stim):
     above = np.where(empty + 1 < size, empty + 1, empty - 1)
     h[empty] = (h[below] + h[above]) / 2
 
-    # points in units of the constellation's level spacing, so that ideal points are odd integers
-    scale = math.sqrt(size) * spec.beta * math.sqrt(stimulus.NORMALIZATION[spec.modulation])
-    levels = slice_model.DECISION_LEVELS[spec.modulation]
+    # points in units of the constellation's level spacing
+    modulation = 0 if spec.pi2_bpsk else spec.modulation
+    scale = math.sqrt(size) * spec.beta * math.sqrt(stimulus.NORMALIZATION[modulation])
     error = reference = 0.0
     for number, position in enumerate(spec.positions):
         theta = phi * (position - spec.l1) / (spec.l2 - spec.l1)
         x = received[2 + number][first:first + size] * np.exp(-1j * theta) / h
         points = np.fft.ifft(x) * scale
-        ideal = []
-        for part in (points.real, points.imag):
-            level = np.minimum(np.floor(np.abs(part) / 2), levels - 1)
-            ideal.append(np.where(part < 0, -1, 1) * (2 * level + 1))
-        ideal = ideal[0] + 1j * ideal[1]
+        ideal = float_decision(points, modulation, bool(spec.pi2_bpsk))
         error += np.sum(np.abs(points - ideal) ** 2)
         reference += np.sum(np.abs(ideal) ** 2)
-    return 100.0 * math.sqrt(error / reference)
+    return 100.0 * math.sqrt(error / reference), phi
 
 
 def main():
@@ -312,6 +373,8 @@ def main():
                         help="average the DMRS symbols before removing the phase between them")
     parser.add_argument("--rotated-qpsk", action="store_true",
                         help="decide pi/2-BPSK points by a QPSK decision turned by 90 degrees on odd indices")
+    parser.add_argument("--live-mode", action="store_true",
+                        help="decide each slot in the mode bit that MODE holds when the slot ends, not its own")
     arguments = parser.parse_args()
 
     if arguments.inverted_beta:
@@ -337,6 +400,13 @@ def main():
             ref_q = slice_model.decide(turned_q, 0)
             return np.where(odd, -ref_q, ref_i), np.where(odd, ref_i, ref_q)
         slice_model.decide_pi2_bpsk = rotated_qpsk
+    if arguments.live_mode:
+        finish = slice_model.SliceModel._finish_slot
+
+        def finish_live(model):
+            model._slot["context"].pi2_bpsk = bool(model.registers.get(slice_model.MODE, 0) & 1)
+            finish(model)
+        slice_model.SliceModel._finish_slot = finish_live
     if arguments.average_first:
         estimate = slice_model.channel_estimate
         slice_model.channel_estimate = lambda z1, z2, phi, context: estimate(z1, z2, 0, context)
@@ -344,35 +414,43 @@ def main():
     start = time.time()
     check_primitives()
     check_pi2_bpsk()
+    check_mode_register()
     sizes = check_transform()
     print("IDFT equal to the IDFT model at all %d sizes" % sizes)
 
     cases = make_cases.case_list()
-    print("%-12s %4s %5s %-7s %10s %10s %10s %6s  %s" % (
-        "case", "slot", "M", "mod", "model (%)", "float (%)", "diff (%)", "sat", "floor"))
+    print("%-12s %4s %3s %5s %-9s %10s %10s %10s %6s  %s" % (
+        "case", "slot", "rev", "M", "mod", "model (%)", "float (%)", "diff (%)", "sat", "floor"))
     for name, specs in cases.items():
         case = make_cases.build_case(specs)
         check_files(name, case)
-        decoded = check_records(name, case)
         if name == "short":
             check_format_errors(case)
-        for index, (slot, stim, trace) in enumerate(zip(decoded, case["stimuli"], case["trace"])):
-            spec = stim.spec
-            model_evm = slice_model.evm_percent(slot["error"], slot["reference"])
-            float_evm = float_receiver(stim)
-            saturated = sum(s["idft_saturated"] + s["equalizer_saturated"] for s in trace["symbols"])
-            expect(saturated == 0, "%s slot %d: %d saturated points" % (name, index, saturated))
-            floor_text = ""
-            if name in make_cases.REVIEW_CASES:
-                floor_text = "at most %.2f" % FLOOR_LIMIT
-                expect(model_evm <= FLOOR_LIMIT, "%s slot %d: EVM %.4f%% above the floor of %.2f%%"
-                       % (name, index, model_evm, FLOOR_LIMIT))
-            expect(abs(model_evm - float_evm) <= AGREEMENT_LIMIT,
-                   "%s slot %d: model EVM %.4f%% against floating point %.4f%%"
-                   % (name, index, model_evm, float_evm))
-            print("%-12s %4d %5d %-7s %10.4f %10.4f %10.4f %6d  %s" % (
-                name, index, spec.size, slice_model.MODULATION_NAMES[spec.modulation], model_evm,
-                float_evm, model_evm - float_evm, saturated, floor_text))
+        receiver = [float_receiver(stim) for stim in case["stimuli"]]
+        for revision, run in case["runs"].items():
+            decoded = check_records(name, case, revision)
+            for index, (slot, stim, trace) in enumerate(zip(decoded, case["stimuli"], run["trace"])):
+                spec = stim.spec
+                where = "%s (%s) slot %d" % (name, revision, index)
+                model_evm = slice_model.evm_percent(slot["error"], slot["reference"])
+                float_evm, float_phi = receiver[index]
+                saturated = sum(s["idft_saturated"] + s["equalizer_saturated"] for s in trace["symbols"])
+                expect(saturated == 0, "%s: %d saturated points" % (where, saturated))
+                floor_text = ""
+                if name in make_cases.REVIEW_CASES:
+                    floor_text = "at most %.2f" % FLOOR_LIMIT
+                    expect(model_evm <= FLOOR_LIMIT, "%s: EVM %.4f%% above the floor of %.2f%%"
+                           % (where, model_evm, FLOOR_LIMIT))
+                expect(abs(model_evm - float_evm) <= AGREEMENT_LIMIT,
+                       "%s: model EVM %.4f%% against floating point %.4f%%" % (where, model_evm, float_evm))
+                if spec.snr_db is not None and spec.snr_db < NOISY_SNR_DB:
+                    phi = 2 * math.pi * slot["phi"] / 65536
+                    expect(abs(phi - float_phi) <= PHI_LIMIT_FLOAT,
+                           "%s: phi %.4f rad against %.4f rad in floating point" % (where, phi, float_phi))
+                modulation = "pi/2-BPSK" if spec.pi2_bpsk else slice_model.MODULATION_NAMES[spec.modulation]
+                print("%-12s %4d %3s %5d %-9s %10.4f %10.4f %10.4f %6d  %s" % (
+                    name, index, revision, spec.size, modulation, model_evm, float_evm,
+                    model_evm - float_evm, saturated, floor_text))
 
     print("run time %.1f s" % (time.time() - start))
     if failures:

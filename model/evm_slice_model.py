@@ -57,6 +57,19 @@ for _symbol in range(2):
         WRITE_MASK[DMRS_TABLE[_symbol] + _entry] = 0xFFF
 SLOT_REGISTERS = [address for address in WRITE_MASK if CARRIER_RB <= address <= DMRS_CS[1]]
 
+# revision B rounds the IDFT lanes half to even, and revision C adds the pi/2-BPSK mode bit to B
+REVISIONS = ("A", "B", "C")
+MODE_MASK = 0x1
+
+
+def write_mask(revision):
+    if revision not in REVISIONS:
+        raise ValueError("revision %r is not one of %s" % (revision, ", ".join(REVISIONS)))
+    mask = dict(WRITE_MASK)
+    if revision == "C":
+        mask[MODE] = MODE_MASK
+    return mask
+
 # decision steps and levels per modulation
 DECISION_STEP = (2896, 1295, 632, 314)
 DECISION_LEVELS = (1, 2, 4, 8)
@@ -114,6 +127,18 @@ def round_shift_array(value, shift):
     return (value + (np.int64(1) << (shift - 1))) >> shift
 
 
+def round_shift_even_array(value, shift):
+    """round_shift_even on arrays, for one positive shift."""
+    if shift <= 0:
+        raise ModelError("round_shift_even_array takes positive shifts only")
+    value = np.asarray(value, dtype=np.int64)
+    quotient = value >> shift
+    remainder = value - (quotient << shift)
+    half = np.int64(1) << (shift - 1)
+    up = (remainder > half) | ((remainder == half) & ((quotient & 1) == 1))
+    return quotient + up
+
+
 def saturate_array(value, bits=16):
     high = (1 << (bits - 1)) - 1
     return np.clip(value, -high - 1, high)
@@ -142,6 +167,7 @@ class SlotContext:
         self.idft_shift = registers[IDFT_SHIFT]
         self.idft_aux = (registers[IDFT_AUX0], registers[IDFT_AUX1])
         self.modulation = registers[MOD]
+        self.pi2_bpsk = bool(registers.get(MODE, 0) & MODE_MASK)
         self.dmrs = []
         for symbol in range(2):
             zc = registers[DMRS_ZC[symbol]]
@@ -264,15 +290,16 @@ class Transform:
     schedule is left out.
     """
 
-    def __init__(self, size, radix_register, shift_register, aux):
+    def __init__(self, size, radix_register, shift_register, aux, half_even=False):
         try:
             self.layout = idft.Layout(cfg_m=size, cfg_radix=radix_register & 0xFFFF,
                                       cfg_passes=(radix_register >> 16) & 0xF,
-                                      cfg_shift=shift_register, cfg_aux=aux[0])
+                                      cfg_shift=shift_register, cfg_aux=aux[0], half_even=half_even)
         except (ValueError, KeyError) as error:
             raise ModelError("IDFT registers do not fit M = %d: %s" % (size, error))
         layout = self.layout
         self.size = size
+        self.half_even = half_even
         self.passes = []
         for p in range(layout.passes):
             digit = layout.pass_digit(p)
@@ -309,8 +336,14 @@ class Transform:
                 b = scale_array(yq, shift)
                 first, second, third = [(operands[k, 0, m], operands[k, 1, m]) for k in range(3)]
                 shared = booth_sum_array(a + b, *first)
-                rounded_i = (shared + booth_sum_array(b, *third) + half) >> idft.ROUND_FRACTION
-                rounded_q = (shared + booth_sum_array(a, *second) + half) >> idft.ROUND_FRACTION
+                sum_i = shared + booth_sum_array(b, *third)
+                sum_q = shared + booth_sum_array(a, *second)
+                if self.half_even:
+                    rounded_i = round_shift_even_array(sum_i, idft.ROUND_FRACTION)
+                    rounded_q = round_shift_even_array(sum_q, idft.ROUND_FRACTION)
+                else:
+                    rounded_i = (sum_i + half) >> idft.ROUND_FRACTION
+                    rounded_q = (sum_q + half) >> idft.ROUND_FRACTION
                 out_i[:, m, :] = saturate_array(rounded_i)
                 out_q[:, m, :] = saturate_array(rounded_q)
                 saturated += int(np.sum(out_i[:, m, :] != rounded_i) + np.sum(out_q[:, m, :] != rounded_q))
@@ -363,8 +396,8 @@ def booth_sum_array(x, value, flip):
 _transforms = {}
 
 
-def idft_transform(xi, xq, context):
-    key = (context.size, context.idft_radix, context.idft_shift, context.idft_aux)
+def idft_transform(xi, xq, context, half_even=False):
+    key = (context.size, context.idft_radix, context.idft_shift, context.idft_aux, half_even)
     if key not in _transforms:
         _transforms[key] = Transform(*key)
     return _transforms[key](xi, xq)
@@ -377,7 +410,7 @@ def decide(value, modulation):
     return np.where(value < 0, -reference, reference)
 
 
-# revision C only, so no slot of revision A's chain calls it
+# revision C, for slots whose mode bit is set
 def decide_pi2_bpsk(xi, xq, index):
     step = DECISION_STEP[0]
     odd = (np.asarray(index) & 1) == 1
@@ -387,10 +420,13 @@ def decide_pi2_bpsk(xi, xq, index):
     return ref_i, ref_q
 
 
-def evm_sums(xi, xq, modulation):
-    """Error and reference sums, peak error power and its output index."""
-    ref_i = decide(xi, modulation)
-    ref_q = decide(xq, modulation)
+def evm_sums(xi, xq, modulation, pi2_bpsk=False):
+    """Error and reference sums, peak error power and its output index, the points in output index order."""
+    if pi2_bpsk:
+        ref_i, ref_q = decide_pi2_bpsk(xi, xq, np.arange(len(xi)))
+    else:
+        ref_i = decide(xi, modulation)
+        ref_q = decide(xq, modulation)
     error = (xi - ref_i) ** 2 + (xq - ref_q) ** 2
     reference = ref_i ** 2 + ref_q ** 2
     peak_index = int(np.argmax(error))
@@ -408,11 +444,14 @@ def emission_sums(symbols, carrier_rb):
 class SliceModel:
     """The slice seen at its ports: register writes and capture beats in, result beats out."""
 
-    def __init__(self):
+    def __init__(self, revision="A"):
+        self.revision = revision
+        self.write_mask = write_mask(revision)
+        self.half_even = revision != "A"
         self.reset()
 
     def reset(self):
-        self.registers = {address: 0 for address in WRITE_MASK}
+        self.registers = {address: 0 for address in self.write_mask}
         self.irq_status = 0
         self.armed = False
         self.slots_completed = 0
@@ -428,8 +467,8 @@ class SliceModel:
             self.irq_status &= ~data & 0x7
         elif address == ARM:
             self.armed = self.armed or bool(data & 1)
-        elif address in WRITE_MASK:
-            self.registers[address] = data & WRITE_MASK[address]
+        elif address in self.write_mask:
+            self.registers[address] = data & self.write_mask[address]
 
     def read(self, address):
         if address == ID:
@@ -486,7 +525,8 @@ class SliceModel:
     def _finish_slot(self):
         slot = self._slot
         self._slot = None
-        records, trace = process_slot(slot["context"], slot["tables"], slot["beats"], slot["number"])
+        records, trace = process_slot(slot["context"], slot["tables"], slot["beats"], slot["number"],
+                                      half_even=self.half_even)
         self.results.extend(records)
         self.trace.append(trace)
         self.slots_completed += 1
@@ -529,7 +569,7 @@ def unpack_beats(beats, context):
     return [(i_part[s], q_part[s]) for s in range(context.symbol_count)]
 
 
-def process_slot(context, tables, beats, number):
+def process_slot(context, tables, beats, number, half_even=False):
     symbols = unpack_beats(beats, context)
 
     # emission sums
@@ -553,8 +593,8 @@ def process_slot(context, tables, beats, number):
     for data_symbol, position in enumerate(context.positions):
         theta = common_phase(phi, position, context)
         xi, xq, equalizer_saturated = equalize(symbols[2 + data_symbol], theta, wi, wq, context)
-        out_i, out_q, saturated = idft_transform(xi, xq, context)
-        error, reference, peak, peak_index = evm_sums(out_i, out_q, context.modulation)
+        out_i, out_q, saturated = idft_transform(xi, xq, context, half_even)
+        error, reference, peak, peak_index = evm_sums(out_i, out_q, context.modulation, context.pi2_bpsk)
         slot_error += error
         slot_reference += reference
         trace["symbols"].append({"position": position, "theta": theta, "error": error,

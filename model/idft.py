@@ -9,7 +9,7 @@ Pass p works on digit P-1-p, so the last pass works on digit 0.
 import functools
 import math
 
-from numerics import saturate
+from numerics import round_shift_even, saturate
 
 MAX_POINTS = 3240
 BANKS = 8
@@ -153,7 +153,7 @@ class Layout:
     """Storage layout of one size, decoded from the configuration."""
 
     def __init__(self, cfg_m, cfg_radix, cfg_passes, cfg_shift, cfg_aux,
-                 broken_bank=False, **_):
+                 broken_bank=False, half_even=False, **_):
         self.passes = cfg_passes
         self.pass_radix = [CODE_RADIX[(cfg_radix >> (2 * p)) & 3]
                            for p in range(cfg_passes)]
@@ -165,6 +165,7 @@ class Layout:
         self.recip = cfg_aux & 0xFFFFFFFF
         self.rotate = self.passes > 1 and self.digit[1] == 4
         self.broken_bank = broken_bank
+        self.half_even = half_even
         count = self.passes
         self.weight = [1] * (count + 1)
         for j in range(count):
@@ -571,6 +572,14 @@ class Stats:
         self.power = []
 
 
+def round_output(value, half_even):
+    """The lane's rounding of a sum that already holds half an output step:
+    half up (revision A), or half to even (revisions B and C)."""
+    if half_even:
+        return round_shift_even(value - (1 << (ROUND_FRACTION - 1)), ROUND_FRACTION)
+    return value >> ROUND_FRACTION
+
+
 def lane_outputs(layout, p, radix, points, k_value, stats):
     """The lane's outputs for one butterfly, one rounding per output."""
     shift = layout.pass_shift[p]
@@ -581,7 +590,7 @@ def lane_outputs(layout, p, radix, points, k_value, stats):
         sums = twiddle_multiply(scale_output(yr, shift), scale_output(yi, shift), phase)
         out = []
         for value in sums:
-            rounded = value >> ROUND_FRACTION
+            rounded = round_output(value, layout.half_even)
             clamped = saturate(rounded, 16)
             if clamped != rounded:
                 stats.saturated += 1

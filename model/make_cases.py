@@ -13,6 +13,9 @@ SQRT2 = math.sqrt(2.0)
 REVIEW_CASES = ("cfo_r1", "gain_r2", "edges_r3")
 EVM_FLOOR = 0.1
 
+# each revision's records; res_rc.hex repeats res_rb.hex wherever MODE is never written
+RECORD_FILES = {"A": "res.hex", "B": "res_rb.hex", "C": "res_rc.hex"}
+
 
 def data_positions(l1, l2):
     return tuple(l for l in range(14) if l not in (l1, l2))
@@ -160,12 +163,50 @@ def case_list():
     repeat = dict(l1=2, l2=11, comb=1, positions=(3, 6), groups=((0, 0), (0, 0)), taps=FR1_TAPS,
                   cfo_ppm=0.05, seed=1501, **fr1)
     cases["phi_repeat"] = [SlotSpec(4, 0, 4, 1, **repeat) for _ in range(3)]
+
+    # revision C: noisy pi/2-BPSK slots at M = 12, 48 and 3,240. At M = 12 the storage order's parity
+    # differs from the output index's, and two M = 48 slots write MOD as 64QAM and 16QAM, which the
+    # mode bit overrides. The 5 dB slots have a flat channel, since the equalizer's noise gain in a
+    # fade would saturate points there
+    narrow = dict(l1=2, l2=11, cfo_ppm=0.03, pi2_bpsk=True, **fr2)
+    cases["pi2_bpsk"] = [
+        SlotSpec(32, 5, 1, 0, positions=(0, 4, 8, 13), groups=((1, 0), (1, 0)), taps=FLAT, snr_db=5.0,
+                 seed=1601, **narrow),
+        SlotSpec(32, 20, 4, 2, positions=(3, 6, 9, 12), groups=((2, 0), (2, 0)), taps=FR2_TAPS, snr_db=10.0,
+                 seed=1602, **narrow),
+        SlotSpec(275, 3, 270, 0, positions=(5, 9), groups=((6, 0), (21, 1)), beta=SQRT2, taps=FR2_TAPS,
+                 snr_db=15.0, seed=1603, **narrow),
+        SlotSpec(32, 31, 1, 0, comb=1, positions=(1, 7), groups=((3, 0), (3, 0)), taps=FR2_TAPS, snr_db=15.0,
+                 seed=1604, **narrow),
+        SlotSpec(32, 0, 4, 1, comb=1, positions=(0, 13), groups=((0, 0), (0, 0)), taps=FLAT, snr_db=5.0,
+                 seed=1605, **narrow),
+        SlotSpec(275, 0, 270, 0, positions=(4,), groups=((17, 0), (3, 1)), beta=SQRT2, taps=FLAT, snr_db=5.0,
+                 seed=1606, **narrow),
+    ]
+
+    # revision C: a 16QAM, a pi/2-BPSK and a QPSK slot back to back, so that each set is written
+    # while the slot before still has symbols in the IDFT; the last two differ in MODE alone. The
+    # pi/2-BPSK slot is at 6 dB, because its points are QPSK points and only noise across the QPSK
+    # thresholds tells the two decisions apart
+    change = dict(l1=2, l2=11, positions=(3, 7, 12), taps=FR1_TAPS, cfo_ppm=0.05, **fr1)
+    cases["mode_change"] = [
+        SlotSpec(106, 3, 100, 1, groups=((5, 0), (19, 1)), pi2_bpsk=False, snr_db=20.0, seed=1701, **change),
+        SlotSpec(106, 3, 100, 0, groups=((8, 1), (26, 0)), pi2_bpsk=True, snr_db=6.0, seed=1702, **change),
+        SlotSpec(106, 3, 100, 0, groups=((13, 0), (2, 1)), pi2_bpsk=False, snr_db=20.0, seed=1703, **change),
+    ]
     return cases
+
+
+def case_revisions(specs):
+    """Revisions whose records a case has: a case that writes MODE needs revision C."""
+    if any(spec.pi2_bpsk is not None for spec in specs):
+        return ("C",)
+    return slice_model.REVISIONS
 
 
 def register_writes(stimuli):
     """Every slot register for slot 0, then only what changes, each slot's writes tagged with its index."""
-    current = {address: 0 for address in slice_model.WRITE_MASK}
+    current = {address: 0 for address in slice_model.write_mask("C")}
     writes = []
     for index, slot in enumerate(stimuli):
         values = {address: 0 for address in slice_model.SLOT_REGISTERS} if index == 0 else {}
@@ -181,25 +222,36 @@ def register_writes(stimuli):
 
 
 def build_case(specs):
+    """The case's stimulus and each revision's records; results and trace are the first revision's."""
     stimuli = [stimulus.make_slot(spec) for spec in specs]
     writes = register_writes(stimuli)
     beats = []
     for slot in stimuli:
         beats.extend(stimulus.slot_beats(slot.symbols))
-    model = slice_model.SliceModel()
-    results = model.run(writes, beats)
-    if model.format_errors:
-        raise slice_model.ModelError("the generated capture has format errors")
-    return {"specs": specs, "stimuli": stimuli, "writes": writes, "beats": beats, "results": results,
-            "trace": model.trace}
+    runs = {}
+    for revision in case_revisions(specs):
+        model = slice_model.SliceModel(revision)
+        results = model.run(writes, beats)
+        if model.format_errors:
+            raise slice_model.ModelError("the generated capture has format errors")
+        runs[revision] = {"results": results, "trace": model.trace}
+    first = runs[min(runs)]
+    return {"specs": specs, "stimuli": stimuli, "writes": writes, "beats": beats, "runs": runs,
+            "results": first["results"], "trace": first["trace"]}
 
 
 def file_lines(case):
     regs = ["%016x" % (slot << 56 | address << 32 | data) for slot, address, data in case["writes"]]
     cap = ["%033x" % (tuser << 129 | tlast << 128 | tdata) for tuser, tlast, tdata in case["beats"]]
-    res = ["%033x" % (tuser << 129 | tlast << 128 | tdata) for tuser, tlast, tdata in case["results"]]
-    count = ["%08x" % len(regs), "%08x" % len(cap), "%08x" % len(res)]
-    return {"count.hex": count, "regs.hex": regs, "cap.hex": cap, "res.hex": res}
+    counts = {len(run["results"]) for run in case["runs"].values()}
+    if len(counts) != 1:
+        raise slice_model.ModelError("the revisions give different numbers of result beats")
+    lines = {"count.hex": ["%08x" % len(regs), "%08x" % len(cap), "%08x" % counts.pop()],
+             "regs.hex": regs, "cap.hex": cap}
+    for revision, run in case["runs"].items():
+        lines[RECORD_FILES[revision]] = ["%033x" % (tuser << 129 | tlast << 128 | tdata)
+                                         for tuser, tlast, tdata in run["results"]]
+    return lines
 
 
 def write_case(name, case, directory):
@@ -244,6 +296,12 @@ def readme(built, counts):
         "script that turns one macro of a copy of the placed design, the bad input on",
         "which the floorplan check must fail.",
         "",
+        "Each case holds the records of every revision that can run it: ``res.hex`` for",
+        "revision A, ``res_rb.hex`` for revision B and ``res_rc.hex`` for revision C. The",
+        "testbench reads the file of the revision under test. A case that writes ``MODE``",
+        "needs revision C and has only ``res_rc.hex``, and every other case has the same",
+        "records in ``res_rc.hex`` as in ``res_rb.hex``.",
+        "",
         "The columns give, per slot, the carrier and allocation in resource blocks, the",
         "IDFT size, the modulation, the DMRS positions ``L1/L2``, the data symbol count,",
         "the comb offset, the DMRS sequence (table or ZC mode, group and sequence number",
@@ -262,21 +320,31 @@ def readme(built, counts):
         for index, spec in enumerate(case["specs"]):
             cfo = "%g ppm, %g GHz, %g kHz" % (spec.cfo_ppm, spec.carrier_ghz, spec.scs_khz) if spec.cfo_ppm \
                 else "0"
+            modulation = slice_model.MODULATION_NAMES[spec.modulation]
+            if spec.pi2_bpsk:
+                modulation = "pi/2-BPSK" + ("" if spec.modulation == 0 else " (MOD %s)" % modulation)
             rows.append([index, spec.carrier_rb, spec.rb_start, spec.rb_num, spec.size,
-                         slice_model.MODULATION_NAMES[spec.modulation], "%d/%d" % (spec.l1, spec.l2),
+                         modulation, "%d/%d" % (spec.l1, spec.l2),
                          len(spec.positions), spec.comb, describe_dmrs(spec),
                          "1" if spec.beta == 1.0 else "%.4f" % spec.beta, cfo,
                          "%.3f" % (2 * math.pi * spec.expected_phi()),
                          "clean" if spec.snr_db is None else "%g" % spec.snr_db])
         out += table(header, rows) + [""]
         count = counts[name]
-        out += ["Lines: %d in regs.hex, %d in cap.hex, %d in res.hex." % (
-            count["regs.hex"], count["cap.hex"], count["res.hex"]), ""]
+        records = RECORD_FILES[min(case["runs"])]
+        out += ["Lines: %d in regs.hex, %d in cap.hex, %d in %s." % (
+            count["regs.hex"], count["cap.hex"], count[records], records), ""]
         if name in REVIEW_CASES:
             decoded = slice_model.decode_results(case["results"])
             rows = [[index, "%.4f" % slice_model.evm_percent(slot["error"], slot["reference"])]
                     for index, slot in enumerate(decoded)]
             out += ["The model's EVM of each slot, against the floor of %.1f%%:" % EVM_FLOOR, ""]
+            out += table(["Slot", "EVM (%)"], rows) + [""]
+        elif "A" not in case["runs"]:
+            decoded = slice_model.decode_results(case["runs"]["C"]["results"])
+            rows = [[index, "%.2f" % slice_model.evm_percent(slot["error"], slot["reference"])]
+                    for index, slot in enumerate(decoded)]
+            out += ["The model's EVM of each slot in revision C:", ""]
             out += table(["Slot", "EVM (%)"], rows) + [""]
     return "\n".join(out)
 

@@ -98,8 +98,13 @@ def dmrs_registers(symbol, length, group, sequence, cyclic_shift):
     return registers
 
 
-def constellation(rng, modulation, count):
-    """Random points of QPSK to 256QAM at unit average power."""
+def constellation(rng, modulation, count, pi2_bpsk=False):
+    """Random points of QPSK to 256QAM, or of pi/2-BPSK, at unit average power."""
+    if pi2_bpsk:
+        # TS 38.211, clause 5.1.1: symbol i is turned by pi/2 when i is odd
+        sign = 1 - 2 * rng.integers(0, 2, count)
+        turn = np.where(np.arange(count) % 2 == 1, 1j, 1.0)
+        return sign * (1 + 1j) * turn / math.sqrt(2)
     levels = slice_model.DECISION_LEVELS[modulation]
     level_i = 2 * rng.integers(-levels, levels, count) + 1
     level_q = 2 * rng.integers(-levels, levels, count) + 1
@@ -135,6 +140,8 @@ class SlotSpec:
     cfo_ppm: float = 0.0
     snr_db: float = None
     seed: int = 1
+    # revision C's mode bit; None leaves MODE unwritten, as the cases of revisions A and B do
+    pi2_bpsk: bool = None
 
     @property
     def size(self):
@@ -171,6 +178,8 @@ def slot_registers(spec):
         slice_model.GAIN: gain_value(size, spec.shift, spec.beta),
         slice_model.MOD: spec.modulation,
     }
+    if spec.pi2_bpsk is not None:
+        registers[slice_model.MODE] = int(spec.pi2_bpsk)
     transform = idft.registers(size, spec.shift)
     for name in ("IDFT_RADIX", "IDFT_SHIFT", "IDFT_AUX0", "IDFT_AUX1"):
         registers[getattr(slice_model, name)] = transform[name]
@@ -208,7 +217,7 @@ def make_slot(spec):
         grid[first + spec.comb:first + size:2] = spec.beta * dmrs
         transmitted.append((spec.l1 if symbol == 0 else spec.l2, grid))
     for position in spec.positions:
-        points = constellation(rng, spec.modulation, size)
+        points = constellation(rng, spec.modulation, size, bool(spec.pi2_bpsk))
         grid = np.zeros(carrier, dtype=complex)
         grid[allocation] = np.fft.fft(points) / math.sqrt(size)
         transmitted.append((position, grid))
