@@ -198,9 +198,10 @@ revision C tests of :doc:`plan`. The runs ``+test=arming +case=half_set``,
      - Specified for revision C. The decision picks between the two legal
        points by the sign of I + Q at an even output index and of Q - I at
        an odd one. The ECO estimate rises from 60 to about 120 cells.
-     - ``model/check_model.py`` on the worked points (it fails with
-       ``--rotated-qpsk``). The revision C tests of the worked points and of
-       noisy pi/2-BPSK slots.
+     - ``model/check_model.py`` on the worked points and on the noisy
+       pi/2-BPSK slots of ``pi2_bpsk`` (it fails with ``--rotated-qpsk``).
+       In revision C, ``+test=case +case=pi2_bpsk`` and the test of the
+       worked points.
    * - R15
      - A single mode flop decides every symbol in flight, while the
        modulation travels with the slot context and each IDFT buffer.
@@ -210,7 +211,11 @@ revision C tests of :doc:`plan`. The runs ``+test=arming +case=half_set``,
      - Specified for revision C. The mode bit is a slot register field at
        ``MODE`` (0x0019), copied with ``MOD`` into the slot context and into
        each IDFT buffer's tag. Its copies are in the estimate.
-     - The revision C test of a mode change between back-to-back slots.
+     - ``model/check_model.py`` on ``mode_change`` (it fails with
+       ``--live-mode``). In revision C, ``+test=back_to_back
+       +case=mode_change``, which fails unless each set is written before
+       the slot before unloads its first symbol and each slot starts before
+       the slot before unloads its last.
    * - R16
      - Group hopping at M = 48, whose 24-element sequences come from a phase
        table, with groups 3 and 17 on the two DMRS symbols. One table cannot

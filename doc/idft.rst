@@ -483,8 +483,20 @@ and checks these bounds:
   butterflies and twiddles and one rounding per pass, half up to 16 bits.
 
 With the bank function's digit-sum term removed (``--break-bank``), 27 sizes
-fail with banks used twice. The unit bench runs the RTL against the model's
-results, bit for bit, and asserts the same bank rule.
+fail with banks used twice. With ``--revision B`` the model rounds half to
+even, and the mean error of each part must also stay within 0.1 output step
+at every size. ``--revision B --half-up`` keeps revision A's rounding under
+that bound, and every size fails it. The unit bench runs the RTL against the
+model's results, bit for bit, and asserts the same bank rule.
+
+The unit bench also loads three noise-free QPSK symbols (M = 48, 1,200 and
+3,240) whose transform is their points at the unit scale, so that the EVM
+against the QPSK decision is the unit's own error. The bench sums each
+output's error from the RTL's outputs and compares the sums with the model's
+for the revision's rounding, and ``make_vectors.py`` refuses symbols whose
+half-up mean error is below 0.25 output step or whose half-to-even mean
+error is above 0.1. ``tests/idft/run.sh`` uses revision A's rounding, and
+revision B's test patch switches it.
 
 ======================================== ======================================
 Check                                    Result
@@ -493,9 +505,20 @@ Model check, 53 sizes, 4 and 6 lanes     Pass, largest error 32.3 LSB against
                                          a bound of 378 LSB and RMS error
                                          1.444 LSB at M = 3,240
 Model check with ``--break-bank``        Fail, 27 sizes
-Unit bench, 4 lanes, 21 symbols          Pass, bit-exact, 5,767 cycles per
+Model check, ``--revision B``            Pass, largest error 3.8 LSB and RMS
+                                         error 1.294 LSB at M = 3,240, mean
+                                         error -0.055 to +0.014 LSB per part
+Model check, ``--revision B --half-up``  Fail, 53 sizes, mean error +0.270 to
+                                         +0.461 LSB per part
+Unit bench, clean QPSK symbols           Revision A's RTL: EVM 0.0268%,
+                                         0.0316% and 0.0392% at M = 48, 1,200
+                                         and 3,240, mean error +0.29 to +0.46
+                                         LSB, as the half-up model gives (half
+                                         to even: 0.0106%, 0.0225%, 0.0343%,
+                                         -0.06 to +0.01 LSB)
+Unit bench, 4 lanes, 24 symbols          Pass, bit-exact, 5,767 cycles per
                                          symbol at M = 3,240 back to back
-Unit bench, 6 lanes, 21 symbols          Pass, bit-exact, 5,495 cycles
+Unit bench, 6 lanes, 24 symbols          Pass, bit-exact, 5,495 cycles
 Twiddle generator, 65,536 phases         Pass, bit-exact
 ======================================== ======================================
 

@@ -120,9 +120,10 @@ module evm_slice_tb;
     .rp_irq     (rp_irq)
   );
 
-  // run options
+  // run options; each revision has its own record file in every case it can run
   string test_name = "";
   string case_name = "";
+  string records = "res.hex";
   int seed = 1;
   real core_period = 1.0;
 
@@ -197,7 +198,7 @@ module evm_slice_tb;
   // values of the slot registers, which the bench writes ahead of the case's own
   task automatic load_case(input string name);
     string folder = {"tests/cases/", name, "/"};
-    string names [4] = '{"count.hex", "regs.hex", "cap.hex", "res.hex"};
+    string names [4] = '{"count.hex", "regs.hex", "cap.hex", records};
     int file;
     int regs_base;
     int cap_base = num_cap;
@@ -249,7 +250,7 @@ module evm_slice_tb;
     if (lines_regs > 0)
       $readmemh({folder, "regs.hex"}, regs_mem, regs_base, regs_base + lines_regs - 1);
     $readmemh({folder, "cap.hex"}, cap_mem, cap_base, cap_base + lines_cap - 1);
-    $readmemh({folder, "res.hex"}, res_mem, res_base, res_base + lines_res - 1);
+    $readmemh({folder, records}, res_mem, res_base, res_base + lines_res - 1);
     num_regs = regs_base + lines_regs;
     num_cap = cap_base + lines_cap;
     num_res = res_base + lines_res;
@@ -274,7 +275,7 @@ module evm_slice_tb;
     // record of each expected beat, with slot numbers counted on from the case before
     for (int i = res_base; i < num_res; i++) begin
       if (&res_mem[i])
-        finish_fail($sformatf("%s: res.hex line %0d is missing", name, i - res_base + 1));
+        finish_fail($sformatf("%s: %s line %0d is missing", name, records, i - res_base + 1));
       res_slot[i] = slot;
       res_beat[i] = beat;
       if (beat == 0 && res_mem[i][130:129] == 2'd0)
@@ -290,7 +291,7 @@ module evm_slice_tb;
       end
     end
     if (slot != num_slots)
-      finish_fail($sformatf("%s: res.hex holds %0d emission tables for %0d slots", name, slot - slot_base,
+      finish_fail($sformatf("%s: %s holds %0d emission tables for %0d slots", name, records, slot - slot_base,
                             num_slots - slot_base));
 
     for (int i = regs_base; i < num_regs; i++) begin
@@ -1564,6 +1565,49 @@ module evm_slice_tb;
     finish_checks(num_slots, IRQ_SLOTS_DONE);
   endtask
 
+  // software's loop without a pause: each set is written as soon as SET_TAKEN shows that the slot
+  // before has started. Every set must be complete before the slot before unloads its first symbol,
+  // and every slot must start before the slot before unloads its last, so that each symbol is
+  // decided after the next slot's set has changed the registers and, for the last, the slot context
+  task automatic test_back_to_back();
+    longint set_done [int];
+
+    res_total = num_res;
+    fork
+      for (int slot = 0; slot < num_slots; slot++) begin
+        if (slot > 0)
+          wait_set_taken(slot - 1);
+        write_slot_registers(slot);
+        set_done[slot] = core_cycle;
+        regs_done = slot;
+      end
+      drive_capture(0, 0, num_cap);
+    join
+    wait_results(res_total);
+
+    for (int slot = 1; slot < num_slots; slot++) begin
+      int previous = slot - 1;
+      int size = symbol_record_size[previous];
+      int count = symbol_record_count[previous] < 16 ? symbol_record_count[previous] : 16;
+      longint first_unload;
+      longint last_unload;
+
+      if (count == 0) begin
+        fail($sformatf("slot %0d has no symbol record", previous));
+        continue;
+      end
+      first_unload = symbol_record_cycle[previous][0] - size;
+      last_unload = symbol_record_cycle[previous][count - 1] - size;
+      $display("slot %0d: set complete %0d cycles and slot started %0d cycles before slot %0d unloaded its first and last symbols",
+               slot, first_unload - set_done[slot], last_unload - start_accepted[slot], previous);
+      if (set_done[slot] >= first_unload)
+        fail($sformatf("the set of slot %0d was complete only after slot %0d began to unload", slot, previous));
+      if (start_accepted[slot] >= last_unload)
+        fail($sformatf("slot %0d started after slot %0d began to unload its last symbol", slot, previous));
+    end
+    finish_checks(num_slots, IRQ_SLOTS_DONE);
+  endtask
+
   // watchdog
   longint run_limit = 0;
   longint quiet_limit = 60000;
@@ -1586,9 +1630,10 @@ module evm_slice_tb;
     if (!$value$plusargs("test=%s", test_name) || !$value$plusargs("case=%s", case_name))
       finish_fail("+test and +case are needed");
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("records=%s", records));
     void'($urandom(seed));
-    $display("run test=%s case=%s seed=%0d, clk_core %0.3f ns, clk_reg %0.3f ns",
-             test_name, case_name, seed, core_period, reg_period);
+    $display("run test=%s case=%s seed=%0d records=%s, clk_core %0.3f ns, clk_reg %0.3f ns",
+             test_name, case_name, seed, records, core_period, reg_period);
     load_case(case_name);
     if ($value$plusargs("then=%s", next_case))
       load_case(next_case);
@@ -1606,6 +1651,7 @@ module evm_slice_tb;
       "arming": test_arming();
       "table_stall": test_table_stall();
       "table_swap": test_table_swap();
+      "back_to_back": test_back_to_back();
       default: finish_fail({"unknown test ", test_name});
     endcase
 

@@ -5,6 +5,9 @@ module idft_tb;
   localparam int NORMAL = 0;
   localparam int FULL_RATE = 1;
   localparam int DROPPED = 2;
+  localparam int CLEAN = 3;
+  localparam int QPSK_STEP = 2896;
+  localparam int MAX_CLEAN = 8;
   localparam int MAX_SYMBOLS = 64;
   localparam int MAX_POINTS = 1 << 17;
   localparam int TIMEOUT = 400000;
@@ -71,6 +74,15 @@ module idft_tb;
   int          expect_index [MAX_POINTS];
   int          expect_last [MAX_POINTS];
 
+  // figures of the noise-free QPSK symbols: the error sum against the QPSK decision and the sum of
+  // each part's error, for the rounding under test and for the other one
+  string       clean_rounding;
+  int          clean_count;
+  int          clean_tag [MAX_CLEAN];
+  longint      clean_expected [MAX_CLEAN][3];
+  longint      clean_other [MAX_CLEAN][3];
+  longint      clean_measured [MAX_SYMBOLS][3];
+
   task automatic read_vectors();
     int file;
     int total;
@@ -112,6 +124,68 @@ module idft_tb;
     end
     $fclose(file);
     $display("%0d symbols, %0d points", symbols, total);
+
+    file = $fopen("build/idft/clean.txt", "r");
+    if (file == 0) begin
+      $display("FAIL: build/idft/clean.txt not found");
+      $fatal(1);
+    end
+    fields = $fscanf(file, "%s %d\n", clean_rounding, clean_count);
+    if (fields != 2 || clean_count < 1 || clean_count > MAX_CLEAN) begin
+      $display("FAIL: clean symbol file unreadable");
+      $fatal(1);
+    end
+    for (int k = 0; k < clean_count; k++) begin
+      fields = $fscanf(file, "%d %d %d %d %d %d %d %d\n", clean_tag[k], m, clean_expected[k][0],
+                       clean_expected[k][1], clean_expected[k][2], clean_other[k][0], clean_other[k][1],
+                       clean_other[k][2]);
+      if (fields != 8) begin
+        $display("FAIL: clean symbol file unreadable at line %0d", k + 2);
+        $fatal(1);
+      end
+    end
+    $fclose(file);
+  endtask
+
+  function automatic longint qpsk_error(input logic signed [15:0] value);
+    return longint'(value) - (value >= 0 ? QPSK_STEP : -QPSK_STEP);
+  endfunction
+
+  task automatic report_clean();
+    int found;
+    longint ref_sum;
+
+    for (int k = 0; k < symbols; k++) begin
+      if (symbol_mode[k] != CLEAN) begin
+        continue;
+      end
+      found = -1;
+      for (int c = 0; c < clean_count; c++) begin
+        if (clean_tag[c] == symbol_tag[k]) begin
+          found = c;
+        end
+      end
+      if (found < 0) begin
+        $display("FAIL: no expected figures for the clean symbol with tag %h", symbol_tag[k]);
+        errors++;
+        continue;
+      end
+      ref_sum = 2 * longint'(symbol_m[k]) * QPSK_STEP * QPSK_STEP;
+      $display("clean QPSK M %0d: EVM %.4f%%, mean error %.3f %.3f LSB; model %s %.4f%% %.3f %.3f, other rounding %.4f%% %.3f %.3f",
+               symbol_m[k], 100.0 * $sqrt(real'(clean_measured[k][0]) / real'(ref_sum)),
+               real'(clean_measured[k][1]) / symbol_m[k], real'(clean_measured[k][2]) / symbol_m[k],
+               clean_rounding, 100.0 * $sqrt(real'(clean_expected[found][0]) / real'(ref_sum)),
+               real'(clean_expected[found][1]) / symbol_m[k], real'(clean_expected[found][2]) / symbol_m[k],
+               100.0 * $sqrt(real'(clean_other[found][0]) / real'(ref_sum)),
+               real'(clean_other[found][1]) / symbol_m[k], real'(clean_other[found][2]) / symbol_m[k]);
+      for (int f = 0; f < 3; f++) begin
+        if (clean_measured[k][f] != clean_expected[found][f]) begin
+          $display("FAIL: clean QPSK M %0d: figure %0d is %0d, the model rounding %s gives %0d", symbol_m[k], f,
+                   clean_measured[k][f], clean_rounding, clean_expected[found][f]);
+          errors++;
+        end
+      end
+    end
   endtask
 
   // handshakes, sampled at the clock edge
@@ -146,8 +220,14 @@ module idft_tb;
       if (check_symbol >= symbols) begin
         $display("FAIL: output beyond the last symbol");
         errors <= errors + 1;
-      end else if (out_data !== expect_point[at] || 32'(out_index) !== 32'(expect_index[at])
-                   || 32'(out_last) !== 32'(expect_last[at]) || 32'(out_tag) !== 32'(symbol_tag[check_symbol])) begin
+      end else if (symbol_mode[check_symbol] == CLEAN) begin
+        clean_measured[check_symbol][0] <= clean_measured[check_symbol][0] + qpsk_error(out_data[15:0]) ** 2
+                                           + qpsk_error(out_data[31:16]) ** 2;
+        clean_measured[check_symbol][1] <= clean_measured[check_symbol][1] + qpsk_error(out_data[15:0]);
+        clean_measured[check_symbol][2] <= clean_measured[check_symbol][2] + qpsk_error(out_data[31:16]);
+      end
+      if (check_symbol < symbols && (out_data !== expect_point[at] || 32'(out_index) !== 32'(expect_index[at])
+                   || 32'(out_last) !== 32'(expect_last[at]) || 32'(out_tag) !== 32'(symbol_tag[check_symbol]))) begin
         if (errors < 20) begin
           $display("FAIL: M %0d point %0d: data %h index %0d last %0b tag %h, expected %h %0d %0d %h",
                    symbol_m[check_symbol], check_point, out_data, out_index, out_last, out_tag,
@@ -284,6 +364,7 @@ module idft_tb;
     if (intervals != 0) begin
       full_rate = full_rate / intervals;
     end
+    report_clean();
     $display("FIGURE idft_symbol_cycles %0d", full_rate);
     $display("FIGURE idft_lanes %0d", LANES);
     if (errors != 0 || checked_symbols == 0) begin

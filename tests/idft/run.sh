@@ -7,7 +7,7 @@ out=build/idft
 mkdir -p "$out"
 lanes=${LANES:-4}
 
-python3 tests/idft/make_vectors.py "$out/vectors.txt"
+python3 tests/idft/make_vectors.py --revision A --clean "$out/clean.txt" "$out/vectors.txt"
 python3 - <<'PY'
 import sys
 sys.path.insert(0, "model")

@@ -1,11 +1,12 @@
 #!/bin/bash
 # builds the top-level bench on the RTL with the bench's own macro and clock-gate models,
 # then runs every plusargs entry of design.json and of the directed list in signoff/evm_slice.toml,
-# or only those given as arguments; RTL_DIR points the build at another copy of the RTL, and
-# BENCH_OUT moves the build
+# or only those given as arguments; RTL_DIR points the build at another copy of the RTL,
+# BENCH_OUT moves the build, and BENCH_CONFIG names a revision's configuration for the directed list
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 rtl_dir=${RTL_DIR:-rtl}
+config=${BENCH_CONFIG:-signoff/evm_slice.toml}
 
 out=${BENCH_OUT:-build/tb/bench}
 mkdir -p "$out"
@@ -13,13 +14,13 @@ mkdir -p "$out"
 mapfile -t runs < <(python3 -c '
 import json, sys, tomllib
 entries = json.load(open("design.json"))["bench"]["plusargs"]
-for extra in tomllib.load(open("signoff/evm_slice.toml", "rb")).get("extra_bench", []):
+for extra in tomllib.load(open(sys.argv[1], "rb")).get("extra_bench", []):
     if extra["top"] != "evm_slice_tb":
         sys.exit("extra bench %s is not the top-level bench" % extra["top"])
     entries += extra["plusargs"]
-for entry in sys.argv[1:] or entries:
+for entry in sys.argv[2:] or entries:
     print(entry)
-' "$@")
+' "$config" "$@")
 [ "${#runs[@]}" -gt 0 ] || { echo "no bench runs read"; exit 1; }
 mapfile -t bench_files < <(python3 -c '
 import json
