@@ -120,7 +120,7 @@ module evm_slice_tb;
     .rp_irq     (rp_irq)
   );
 
-  // run options; each revision has its own record file in every case it can run
+  // run options, with the record file of the revision under test
   string test_name = "";
   string case_name = "";
   string records = "res.hex";
@@ -1565,10 +1565,10 @@ module evm_slice_tb;
     finish_checks(num_slots, IRQ_SLOTS_DONE);
   endtask
 
-  // software's loop without a pause: each set is written as soon as SET_TAKEN shows that the slot
-  // before has started. Every set must be complete before the slot before unloads its first symbol,
-  // and every slot must start before the slot before unloads its last, so that each symbol is
-  // decided after the next slot's set has changed the registers and, for the last, the slot context
+  // each set is written as soon as SET_TAKEN shows that the slot before has started. The run fails
+  // unless every set is complete before the slot before unloads its first symbol and every slot
+  // starts before the slot before unloads its last, because only then is each symbol decided after
+  // the next set has changed the registers, and the last also after the next slot start
   task automatic test_back_to_back();
     longint set_done [int];
 
