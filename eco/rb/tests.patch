@@ -1,0 +1,39 @@
+diff --git a/scripts/check.sh b/scripts/check.sh
+index 4706656..c9f1bba 100755
+--- a/scripts/check.sh
++++ b/scripts/check.sh
+@@ -25,7 +25,7 @@ function_group() {
+   local record=$out/function.record
+   : > "$record"
+   step "$record" signoff_lock signoff run signoff/evm_slice.toml --only lock --out build/signoff-lock
+-  step "$record" model_idft python3 model/check_idft.py
++  step "$record" model_idft python3 model/check_idft.py --revision B
+   step "$record" model_chain python3 model/check_model.py
+   step "$record" units_front_a tests/front_a/run.sh
+   step "$record" units_front_b tests/front_b/run.sh
+diff --git a/tb/evm_slice_tb.sv b/tb/evm_slice_tb.sv
+index 7921df4..d0df653 100644
+--- a/tb/evm_slice_tb.sv
++++ b/tb/evm_slice_tb.sv
+@@ -123,7 +123,7 @@ module evm_slice_tb;
+   // run options, with the record file of the revision under test
+   string test_name = "";
+   string case_name = "";
+-  string records = "res.hex";
++  string records = "res_rb.hex";
+   int seed = 1;
+   real core_period = 1.0;
+ 
+diff --git a/tests/idft/run.sh b/tests/idft/run.sh
+index 27e2117..d56360a 100755
+--- a/tests/idft/run.sh
++++ b/tests/idft/run.sh
+@@ -7,7 +7,7 @@ out=build/idft
+ mkdir -p "$out"
+ lanes=${LANES:-4}
+ 
+-python3 tests/idft/make_vectors.py --revision A --clean "$out/clean.txt" "$out/vectors.txt"
++python3 tests/idft/make_vectors.py --revision B --clean "$out/clean.txt" "$out/vectors.txt"
+ python3 - <<'PY'
+ import sys
+ sys.path.insert(0, "model")
