@@ -185,9 +185,9 @@ def case_list():
     ]
 
     # revision C: a 16QAM, a pi/2-BPSK and a QPSK slot back to back, so that each set is written
-    # while the slot before still has symbols in the IDFT; the last two differ in MODE alone. The
-    # pi/2-BPSK slot is at 6 dB, because its points are QPSK points and only noise across the QPSK
-    # thresholds tells the two decisions apart
+    # while the slot before still has symbols in the IDFT. The last two differ in MODE alone, and the
+    # pi/2-BPSK slot is at 6 dB because its points are QPSK points, which only noise across the QPSK
+    # thresholds tells apart
     change = dict(l1=2, l2=11, positions=(3, 7, 12), taps=FR1_TAPS, cfo_ppm=0.05, **fr1)
     cases["mode_change"] = [
         SlotSpec(106, 3, 100, 1, groups=((5, 0), (19, 1)), pi2_bpsk=False, snr_db=20.0, seed=1701, **change),
