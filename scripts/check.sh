@@ -26,6 +26,7 @@ function_group() {
   : > "$record"
   step "$record" signoff_lock signoff run signoff/evm_slice.toml --only lock --out build/signoff-lock
   step "$record" model_idft python3 model/check_idft.py
+  step "$record" model_idft_rb python3 model/check_idft.py --revision B
   step "$record" model_chain python3 model/check_model.py
   step "$record" units_front_a tests/front_a/run.sh
   step "$record" units_front_b tests/front_b/run.sh
@@ -81,4 +82,4 @@ done
 echo
 [ ${#failures[@]} -gt 0 ] && echo "failed: ${failures[*]}"
 echo "$passed passed, $failed failed in $((SECONDS - start)) s"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 16 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 17 ]
