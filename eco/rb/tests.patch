@@ -1,16 +1,3 @@
-diff --git a/scripts/check.sh b/scripts/check.sh
-index 4706656..c9f1bba 100755
---- a/scripts/check.sh
-+++ b/scripts/check.sh
-@@ -25,7 +25,7 @@ function_group() {
-   local record=$out/function.record
-   : > "$record"
-   step "$record" signoff_lock signoff run signoff/evm_slice.toml --only lock --out build/signoff-lock
--  step "$record" model_idft python3 model/check_idft.py
-+  step "$record" model_idft python3 model/check_idft.py --revision B
-   step "$record" model_chain python3 model/check_model.py
-   step "$record" units_front_a tests/front_a/run.sh
-   step "$record" units_front_b tests/front_b/run.sh
 diff --git a/tb/evm_slice_tb.sv b/tb/evm_slice_tb.sv
 index 7921df4..d0df653 100644
 --- a/tb/evm_slice_tb.sv

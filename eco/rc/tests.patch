@@ -1,24 +1,3 @@
-diff --git a/signoff/evm_slice.toml b/signoff/evm_slice.toml
-index 8790e74..af8d5c8 100644
---- a/signoff/evm_slice.toml
-+++ b/signoff/evm_slice.toml
-@@ -84,6 +84,16 @@ plusargs = [
-   "+test=case +case=full_carrier",
- ]
- 
-+# revision C: pi/2-BPSK slots against the two-point decision, and a 16QAM, a pi/2-BPSK and a QPSK slot
-+# back to back with each set written as soon as SET_TAKEN is read
-+[[extra_bench]]
-+top = "evm_slice_tb"
-+files = ["tb/evm_slice_tb.sv"]
-+plusargs = [
-+  "+test=case +case=pi2_bpsk",
-+  "+test=back_to_back +case=mode_change",
-+]
-+
- # crossings between clk_reg and clk_core, all in the register port, and the reset pins
- [[crossing]]
- scheme = "synchroniser"
 diff --git a/tb/evm_slice_tb.sv b/tb/evm_slice_tb.sv
 index d0df653..4a1e8d0 100644
 --- a/tb/evm_slice_tb.sv
@@ -77,3 +56,160 @@ index d0df653..4a1e8d0 100644
      fork
        reset_and_restart(40, "in the DMRS symbols", cap_mem[midpoint]);
        begin
+diff --git a/tests/back_end/gen.py b/tests/back_end/gen.py
+index d8041e2..307dc68 100755
+--- a/tests/back_end/gen.py
++++ b/tests/back_end/gen.py
+@@ -31,6 +31,7 @@ WRITE_MASK = {
+     0x0016: 0xFFFFF,
+     0x0017: 0xFFFF,
+     0x0018: 0x3,
++    MODE: 0x1,
+     0x001E: 0xFFFFFFFF,
+     0x001F: 0xFFFFFFFF,
+     0x0020: 0x87FF07FF,
+@@ -116,6 +117,7 @@ class Registers:
+             (v[0x0016] >> 16, 4),
+             (v[0x0017], 16),
+             (v[0x0018], 2),
++            (v[MODE], 1),
+             (v[0x001F] << 32 | v[0x001E], 64),
+             (v[0x0024] & 0x7FF, 11),
+             (v[0x0020] & 0x7FF, 11),
+@@ -166,7 +168,7 @@ def regs_vectors(rng):
+     # the vectors of the other benches stay as they were
+     extra = random.Random(SEED + 1)
+ 
+-    mapped = sorted(WRITE_MASK) + [0x0000, STATUS, IRQ_STATUS, MODE]
++    mapped = sorted(WRITE_MASK) + [0x0000, STATUS, IRQ_STATUS]
+ 
+     # reset state
+     for address in mapped:
+@@ -186,7 +188,7 @@ def regs_vectors(rng):
+                 table(select, index)
+ 
+     # read-only and unmapped addresses ignore writes
+-    for address in [0x0000, STATUS, MODE, 0x0006, 0x000F, 0x001A, 0x001D, 0x0023, 0x0027, 0x003F,
++    for address in [0x0000, STATUS, 0x0006, 0x000F, 0x001A, 0x001D, 0x0023, 0x0027, 0x003F,
+                     0x0080, 0x0100, 0x0410, 0x8011, 0xFFFF, 0xC040]:
+         write(address, rng.getrandbits(32))
+         read(address)
+@@ -373,7 +375,7 @@ def rp_vectors(rng):
+     """Random transfers through the register port: op addr data expected."""
+     model = Registers()
+     ops = []
+-    mapped = sorted(WRITE_MASK) + [0x0000, STATUS, IRQ_STATUS, MODE]
++    mapped = sorted(WRITE_MASK) + [0x0000, STATUS, IRQ_STATUS]
+     for _ in range(300):
+         address = rng.choice(mapped + [rng.getrandbits(16)])
+         if address == IRQ_STATUS:
+@@ -399,15 +401,25 @@ def decide(value, modulation):
+     return -reference if value < 0 else reference
+ 
+ 
+-def symbol_result(points, modulation):
++def decide_pi2_bpsk(value_i, value_q, index):
++    step = DECISION_STEP[0]
++    if index % 2:
++        return (-step, step) if value_q - value_i >= 0 else (step, -step)
++    return (step, step) if value_i + value_q >= 0 else (-step, -step)
++
++
++def symbol_result(points, modulation, pi2_bpsk=False):
+     """Error and reference sums, peak error power and its index; points are (index, i, q)."""
+     error_sum = 0
+     reference_sum = 0
+     peak = -1
+     peak_index = 0
+     for index, value_i, value_q in points:
+-        ref_i = decide(value_i, modulation)
+-        ref_q = decide(value_q, modulation)
++        if pi2_bpsk:
++            ref_i, ref_q = decide_pi2_bpsk(value_i, value_q, index)
++        else:
++            ref_i = decide(value_i, modulation)
++            ref_q = decide(value_q, modulation)
+         error = (value_i - ref_i) ** 2 + (value_q - ref_q) ** 2
+         error_sum += error
+         reference_sum += ref_i ** 2 + ref_q ** 2
+@@ -436,6 +448,9 @@ def random_point(rng, modulation, noise):
+ 
+ EVM_POINT, EVM_RESET = 0, 1
+ 
++# revision C's mode bit in the symbol tag
++MODE_TAG_BIT = 11
++
+ 
+ def flush_carries(powers):
+     """True where the sums' 16-bit parts, with carries a cycle late, carry into the top part
+@@ -553,6 +568,41 @@ def evm_vectors(rng):
+             stream.append((EVM_POINT, tag, int(count == len(points) - 1), index,
+                            (value_q & 0xFFFF) << 16 | value_i & 0xFFFF))
+         results.append(symbol_result(points, modulation) + (tag,))
++
++    # pi/2-BPSK: the worked points (3686, -410) at index 6 and (410, 3686) at index 7 among legal
++    # points give 11,553,736 each with the mode bit and 6,804,296 without it; then noisy points with
++    # MOD at 256QAM, the boundaries, and both parts on the far side of zero from their reference
++    step = DECISION_STEP[0]
++    worked = [(k, step, step) if k % 2 == 0 else (k, -step, step) for k in range(12)]
++    worked[6] = (6, 3686, -410)
++    worked[7] = (7, 410, 3686)
++    for pi2_bpsk in (True, False):
++        tag = 2 << 2 | int(pi2_bpsk) << MODE_TAG_BIT
++        result = symbol_result(worked, 0, pi2_bpsk)
++        assert result[2] == (11553736 if pi2_bpsk else 6804296) and result[3] == 6
++        for count, (index, value_i, value_q) in enumerate(worked):
++            stream.append((EVM_POINT, tag, int(count == len(worked) - 1), index,
++                           (value_q & 0xFFFF) << 16 | value_i & 0xFFFF))
++        results.append(result + (tag,))
++    noisy = random.Random(29)
++    for size, modulation in ((60, 3), (48, 0), (1200, 1)):
++        points = []
++        for index in range(size):
++            sign = noisy.choice((-1, 1))
++            ideal = (sign * step, sign * step) if index % 2 == 0 else (-sign * step, sign * step)
++            points.append([index] + [saturate(value + int(noisy.gauss(0, 2000)), 16) for value in ideal])
++        points[1][1:] = [32767, 32767]
++        points[2][1:] = [-32768, 32767]
++        points[3][1:] = [-200, -200]
++        points[4][1:] = [200, -201]
++        points[5][1:] = [-201, -200]
++        order = list(range(size))
++        noisy.shuffle(order)
++        tag = modulation | 3 << 2 | 1 << MODE_TAG_BIT
++        for count, index in enumerate(order):
++            stream.append((EVM_POINT, tag, int(count == size - 1), index,
++                           (points[index][2] & 0xFFFF) << 16 | points[index][1] & 0xFFFF))
++        results.append(symbol_result([tuple(points[index]) for index in order], modulation, True) + (tag,))
+     return stream, results
+ 
+ 
+diff --git a/tests/back_end/regs_tb.sv b/tests/back_end/regs_tb.sv
+index 33eb885..5c47b29 100644
+--- a/tests/back_end/regs_tb.sv
++++ b/tests/back_end/regs_tb.sv
+@@ -32,6 +32,7 @@ module regs_tb;
+   logic [3:0]        reg_idft_passes;
+   logic [15:0]       reg_idft_shift;
+   logic [1:0]        reg_mod;
++  logic              reg_mode;
+   logic [63:0]       reg_idft_aux;
+   logic [1:0][10:0]  reg_dmrs_q;
+   logic [1:0][10:0]  reg_dmrs_nzc;
+@@ -75,6 +76,7 @@ module regs_tb;
+     .reg_idft_passes     (reg_idft_passes),
+     .reg_idft_shift      (reg_idft_shift),
+     .reg_mod             (reg_mod),
++    .reg_mode            (reg_mode),
+     .reg_idft_aux        (reg_idft_aux),
+     .reg_dmrs_q          (reg_dmrs_q),
+     .reg_dmrs_nzc        (reg_dmrs_nzc),
+@@ -95,7 +97,7 @@ module regs_tb;
+ 
+   assign flat = 320'({reg_enable, reg_carrier_rb, reg_rb_start, reg_rb_num, reg_l1, reg_l2, reg_comb,
+                       reg_data_pos, reg_gap_recip, reg_gain, reg_idft_radix, reg_idft_passes, reg_idft_shift,
+-                      reg_mod, reg_idft_aux, reg_dmrs_q, reg_dmrs_nzc, reg_dmrs_table_mode, reg_dmrs_recip,
++                      reg_mod, reg_mode, reg_idft_aux, reg_dmrs_q, reg_dmrs_nzc, reg_dmrs_table_mode, reg_dmrs_recip,
+                       reg_dmrs_cs, irq});
+ 
+   task automatic check(input string what, input logic [319:0] got, input logic [319:0] expected);
