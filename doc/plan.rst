@@ -673,6 +673,17 @@ same reference register. Each copy of the mode bit is a single flop, because
 it shares the enable of the registers beside it and so their clock gate. The
 ECO keeps about 280 of its 400 cells for cells that placement moves.
 
+Revision B tests
+~~~~~~~~~~~~~~~~
+
+Revision B's test patch (``eco/rb/tests.patch``) switches the top-level bench
+to the records in ``res_rb.hex`` and the IDFT unit bench to the model's
+half-to-even results. The unit bench's noise-free QPSK symbols show the bias
+of half-up rounding. At M = 3,240 their EVM is 0.0392% with a mean error of
++0.35 LSB per part on revision A's RTL, and 0.0343% with -0.03 LSB on
+revision B's (``tests/idft/run.sh`` on each). ``model/check_idft.py --revision
+B`` holds the mean error at every size within 0.1 LSB.
+
 Revision C tests
 ~~~~~~~~~~~~~~~~
 
@@ -684,8 +695,7 @@ revision C's patch:
   an error power of 11,553,736, where a QPSK decision gives 6,804,296. The
   model check already holds the model's decision to these figures.
 * Noisy pi/2-BPSK slots at M = 12, 48 and 3,240, at signal-to-noise ratios
-  of 5 to 15 dB, bit-exact against the model's records once the patch
-  connects the model's slot chain to its pi/2-BPSK decision. At M = 12 the
+  of 5 to 15 dB, bit-exact against the model's records of revision C. At M = 12 the
   storage parity differs from the output parity. Each slot's EVM must lie
   within 0.1 percentage point of a floating-point receiver that decides
   between the two legal points.
@@ -697,6 +707,14 @@ revision C's patch:
   read 0, and a core reset clears it.
 * The sign-off of ``evm_slice-rc``, which counts the added and moved cells
   against 400.
+
+The first is in the ``evm`` unit bench (``tests/back_end``), the next two are
+the runs ``+test=case +case=pi2_bpsk`` and ``+test=back_to_back
++case=mode_change`` of the top-level bench, and the fourth is in its
+``+test=registers`` and ``+test=core_reset`` runs and in the ``regs`` unit
+bench. Revision C's test patch (``eco/rc/tests.patch``) switches the bench to
+the records in ``res_rc.hex``, so every case of revision B also runs with the
+mode bit clear.
 
 Estimated size
 --------------
