@@ -213,3 +213,51 @@ index 33eb885..5c47b29 100644
                        reg_dmrs_cs, irq});
  
    task automatic check(input string what, input logic [319:0] got, input logic [319:0] expected);
+diff --git a/tests/front_a/seq/tb_seq.sv b/tests/front_a/seq/tb_seq.sv
+index 64df27b..56af0f9 100644
+--- a/tests/front_a/seq/tb_seq.sv
++++ b/tests/front_a/seq/tb_seq.sv
+@@ -18,6 +18,7 @@ module tb_seq;
+   logic [3:0]        reg_idft_passes;
+   logic [15:0]       reg_idft_shift;
+   logic [1:0]        reg_mod;
++  logic              reg_mode;
+   logic [63:0]       reg_idft_aux;
+   logic [1:0][10:0]  reg_dmrs_q;
+   logic [1:0][10:0]  reg_dmrs_nzc;
+@@ -67,6 +68,7 @@ module tb_seq;
+   logic [15:0]       ctx_idft_shift;
+   logic [63:0]       ctx_idft_aux;
+   logic [1:0]        ctx_mod;
++  logic              ctx_mode;
+   logic [3:0]        ctx_n_data;
+   logic [15:0]       ctx_slot;
+   logic              ds_valid;
+@@ -129,7 +131,7 @@ module tb_seq;
+ 
+   assign ctx_now = {ctx_m, ctx_rb_start, ctx_rb_num, ctx_carrier_rb, ctx_comb, ctx_l1,
+                     ctx_gap_recip, ctx_gain, ctx_idft_radix, ctx_idft_passes, ctx_idft_shift,
+-                    ctx_idft_aux, ctx_mod, ctx_n_data, ctx_slot};
++                    ctx_idft_aux, ctx_mod, ctx_mode, ctx_n_data, ctx_slot};
+ 
+   // checks of every output stream
+   always @(posedge clk) begin
+@@ -240,6 +242,9 @@ module tb_seq;
+     reg_idft_passes <= 4'(h[9]);
+     reg_idft_shift <= 16'(h[10]);
+     reg_mod <= 2'(h[11]);
++
++    // the mode bit follows GAIN's lowest bit, so that it changes at random from slot to slot
++    reg_mode <= h[7][0];
+     reg_idft_aux <= {32'(h[12]), 32'(h[13])};
+     for (int s = 0; s < 2; s++) begin
+       reg_dmrs_q[s] <= 11'(h[14 + 5 * s]);
+@@ -352,7 +357,7 @@ module tb_seq;
+                               17'(slots[s].header[6]), 16'(slots[s].header[7]),
+                               16'(slots[s].header[8]), 4'(slots[s].header[9]),
+                               16'(slots[s].header[10]), 32'(slots[s].header[12]),
+-                              32'(slots[s].header[13]), 2'(slots[s].header[11]),
++                              32'(slots[s].header[13]), 2'(slots[s].header[11]), slots[s].header[7][0],
+                               4'($countones(slots[s].header[5])), 16'(slot_number)});
+       foreach (slots[s].elements[e]) begin
+         expected_el.push_back(slots[s].elements[e]);
