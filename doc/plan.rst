@@ -69,8 +69,9 @@ Units
      - Function
      - Region
    * - ``cap_if``
-     - Input registers at the west edge, a two-entry skid buffer so that
-       ``cap_tready`` comes from a flop, and a 4:1 serializer.
+     - Input registers at the west edge that the pins drive directly, a
+       two-entry skid buffer so that ``cap_tready`` comes from a flop, and a
+       4:1 serializer.
      - West strip
    * - ``dmrs_gen``
      - Local DMRS on one comb of two (TS 38.211, 6.4.1.1), a low-PAPR sequence
@@ -181,13 +182,19 @@ handshake and sampled in ``clk_core``. ``rp_irq`` is a level from
 ``clk_core``, synchronized into ``clk_reg``.
 
 Each reset pin (``rst_core_n``, ``rst_reg_n``) passes through a two-flop
-synchronizer in its own domain, so it takes effect, and ends, two cycles after
-the pin changes. Each clock must run while its reset is asserted. The scan
-flops have no asynchronous reset, so control flops use the synchronized reset
-synchronously and datapath flops are not reset. In ``test_mode`` the
-synchronizers are bypassed. What a reset of one domain alone does to the other
-domain and to a transfer in flight is specified in :doc:`interface`, section
-Resets.
+synchronizer in its own domain. The register port reset takes effect, and
+ends, two cycles after the pin changes. The core reset passes one more flop
+and takes effect, and ends, three cycles after the pin. The synchronizer's
+output, one cycle ahead of the core reset, clears only the ready flop of
+``cap_if``, which drives ``cap_tready`` directly. The port thus closes one
+edge before any logic behind it is cleared, without a gate on the reset in
+front of the output, which would put the reset's buffer tree into the port's
+320 ps. On release the ready flop stays low until ``cap_if`` has left reset.
+Each clock must run while its reset is asserted. The scan flops have no
+asynchronous reset, so control flops use the synchronized reset synchronously
+and datapath flops are not reset. In ``test_mode`` the synchronizers are
+bypassed. What a reset of one domain alone does to the other domain and to a
+transfer in flight is specified in :doc:`interface`, section Resets.
 
 Ports and budgets
 -----------------
@@ -630,8 +637,58 @@ The layout is prepared for both from the start:
 * synthesis keeps register names, and
 * the lanes and the east region stay below 60% local density.
 
-Revision B is estimated at about 25 cells for each rounding site, I and Q of
-each lane, so 200 cells at 4 lanes and 300 at 6.
+Sources and sign-off of a revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision A's sources and scripts are never patched, so ``make`` always
+rebuilds its database. A later revision is built from a copy:
+
+=========================== ===========================================================
+Target                      Result
+=========================== ===========================================================
+``make eco-rb-src``         ``rtl/``, ``tb/``, ``tests/``, ``model/`` and ``design.json``
+                            copied to ``build/evm_slice_rb/src``, with every patch in
+                            ``eco/rb`` applied
+``make eco-rc-src``         revision B's copy copied to ``build/evm_slice_rc/src``, with
+                            every patch in ``eco/rc`` applied
+``make eco-rb-synth``       ``build/evm_slice_rb/1_synth.v``, from the flow's own
+                            synthesis script
+``make eco-rc-synth``       ``build/evm_slice_rc/1_synth.v``, likewise
+=========================== ===========================================================
+
+The patches of a revision are applied with ``patch -p1`` and no fuzz,
+``rtl.patch`` first and the others in name order. A copy is replaced only when
+its content changes. Each copy also holds ``signoff_design.json``, its own
+``design.json`` with every path counted from the repository's root, which is
+the design that the revision's sign-off configuration reads. The bench
+therefore builds from the copy's RTL and testbench. It runs from the
+repository's root, however, and the testbench opens its cases under
+``tests/cases`` there, so a case that a revision's test patch adds or
+regenerates is not read until the testbench can be pointed at the copy.
+
+Each configuration includes the specification's limits and the bump file,
+as revision A's does, and its other entries are revision A's. Its
+``[frozen]`` table starts from the routed database of the revision before
+(``build/evm_slice/6_final.odb`` for B, ``build/evm_slice_rb/6_final.odb``
+for C) and keeps the ports, the pin shapes and their order, the outline and
+the clock tree. Revision C's ten new flops are listed as exceptions to the
+clock tree, since each adds a sink to an existing leaf net. The goal
+``eco_cells``, ``cells_added + cells_moved``, is at most 400. The ECO stage
+writes each revision's ``6_final.odb`` and ``6_final.gds`` in its build
+folder, beside the synthesized netlist. Until that stage exists, a sign-off
+run of either revision can only judge the sources and the netlist.
+
+Revision B
+~~~~~~~~~~
+
+Revision B changes only ``idft_round``, so all four ``u_round`` instances
+change alike. A sum whose five fraction bits are all zero was a tie, and the
+lowest bit of its result is cleared unless the part saturates. No flop is
+added. It was estimated at about 25 cells for each rounding site, I and Q
+of each lane, so 200 cells at 4 lanes and 300 at 6.
+
+Revision C
+~~~~~~~~~~
 
 In revision C the mode bit is bit 0 of ``MODE``, read and written like
 ``MOD`` and 0 after a core reset. It is a slot register. It is copied with
@@ -643,35 +700,99 @@ in the IDFT, for up to about 11,000 cycles. The pi/2-BPSK decision is given
 in :doc:`datapath`, section EVM decisions. The records keep their format,
 and their modulation field reports ``MOD`` as written.
 
-Revision C is estimated at about 120 cells. The first estimate of 60 left out
-the two comparisons of the decision rule and the copies of the mode bit.
+The patch carries the bit through these registers:
+
+=================================== ======================================================
+Register                            Unit and neighbour
+=================================== ======================================================
+``reg_mode``                        ``regs``, written and read at ``MODE`` like ``reg_mod``
+``context_mode``                    ``seq``, slot context, beside ``context_mod``
+``ctx_mode``                        ``seq``, context output, beside ``ctx_mod``
+``cfg_tag[11]``                     ``eq``, symbol tag, beside ``cfg_tag[10:0]``
+``symbol_tag[0..1][11]``            ``idft``, symbol tags of the two buffers
+``result_tag[0..1][11]``            ``idft``, result tags of the two buffers
+``out_tag[11]``                     ``idft``, unload tag
+``s1_pi2_bpsk``                     ``evm``, first stage, beside ``s1_mod``
+=================================== ======================================================
+
+Each copy shares the enable, and so the clock gate or the ungated clock, of
+the register beside it. The IDFT's tags are 16 bits wide in every revision,
+so its RTL is unchanged. While the bit is set, the first stage of ``evm``
+takes ``MOD`` as QPSK, so that the decision and the reference power both use
+the QPSK step. ``u_decide`` forms i + q at even output indices and q - i at
+odd ones in one 17-bit adder, with i inverted and a carry in at odd indices,
+beside the level comparisons of 256QAM and ahead of the same reference
+register. The result tag's bit 11 reaches no record field, so synthesis
+removes the copy of it in ``sr_tag``.
+
+Revision C was estimated at about 120 cells. The first estimate of 60 left
+out the two comparisons of the decision rule and the copies of the mode bit.
+
+Size of the changes
+~~~~~~~~~~~~~~~~~~~
+
+Each changed module was synthesized alone, mapped as the flow maps its units
+(``MODULE=idft_round MODULE_FILES=... MODULE_OUT=... yosys -c
+scripts/module_cells.tcl``), on revision A's RTL and on the patched copies:
 
 .. list-table::
    :header-rows: 1
-   :widths: 80 20
+   :widths: 40 20 10 10 10 10
 
-   * - Revision C item
-     - Cells
-   * - Decision instance with the rule, ``MOD`` taken as QPSK in pi/2-BPSK
+   * - Item
+     - Module
+     - A
+     - Patched
+     - Added
+     - Estimate
+   * - Rounding of one lane, I and Q
+     - ``idft_round``
+     - 102
+     - 106
+     - 4
+     - 50
+   * - Decision instance with the rule
+     - ``evm_decide``
+     - 598
+     - 668
+     - 70
      - 87
    * - ``MODE`` bit 0, its write and its read-back
+     - ``regs``
+     - 7,703
+     - 7,707
+     - 4
      - 5
-   * - Mode bit in the slot context, the context output, the equalizer's
-       tag, the symbol and result tags of both IDFT buffers, the unload tag
-       and the first stage of ``evm``
+   * - Mode-bit copies
+     - ``seq``, ``eq``, ``idft``, ``evm``
+     - \-
+     - \-
+     - 9 flops
      - 9
-   * - Buffering and hold repair (estimate)
-     - 20
-   * - Total
-     - 121
 
-The decision instance's figure comes from a synthesis of that instance
-alone with the rule added, mapped as the flow maps its units, which gave 594
-cells against 507 without it. Its timing was not run. The 17-bit sum and
-difference lie beside the 16-bit level comparisons of 256QAM, ahead of the
-same reference register. Each copy of the mode bit is a single flop, because
-it shares the enable of the registers beside it and so their clock gate. The
-ECO keeps about 280 of its 400 cells for cells that placement moves.
+Revision B thus adds 2 cells at each rounding site, 16 at 4 lanes, against
+the 200 allowed. Revision C adds 70 cells in the decision instance, 4 in
+``regs`` and nine flops, besides the two gates that take ``MOD`` as QPSK
+(not measured alone), for about 85 cells against 101 before buffering and
+hold repair. The ECOs have not been placed or repaired, so neither figure
+includes buffers, and at least 300 of each ECO's 400 cells remain for the
+cells that placement moves.
+
+Placed alone in RVT cells and repaired at 1 ns (``tests/back_end/cells.sh
+--timing evm`` on each copy), ``evm`` meets its clock in revisions A and C.
+Before repair its worst path ended at the decision's reference register in
+revision A (-180 ps) and at a stage-4 product in revision C (-232 ps). The
+decision path has not been timed in the placed block.
+
+Larger modules do not resolve changes of this size, because the mapper
+chooses other structures across the whole module. Alone, ``evm`` went from
+5,064 to 5,086 cells, ``seq`` from 2,312 to 2,294 with two more flops, and
+``eq`` from 8,611 to 8,736 with one more flop. The whole design has 16,434
+flops in revisions A and B and 16,444 in revision C (``make eco-rb-synth``
+and ``make eco-rc-synth``), exactly the ten flops above. Its cell count
+(110,794 in B, 111,084 in C) moves as much between two syntheses of
+revision A's RTL, which gave 110,860 in r19 and 110,927 in a new run of
+``make synth``.
 
 Revision B tests
 ~~~~~~~~~~~~~~~~
@@ -789,3 +910,35 @@ butterfly (about 6,000 cells a lane, of which the radix-3 and radix-5
 constant products and their operand selects are most) and twiddle multiply
 (about 3,300 a lane), the four multipliers of ``eq``, and the two phase
 tables in ``regs`` (768 flops).
+
+The planned size is therefore about 111,000 cells at synthesis, with
+``LANES`` at 4. Run r19 counts 110,962 cells at synthesis before flattening
+(``runs/synth_cells.txt``) and 110,839 standard cells in the flat netlist:
+
+============================================  ===========  ========  ========
+Units                                         Estimate     r04       r19
+============================================  ===========  ========  ========
+``cap_if``, ``res_if``, ``rp_if``, ``regs``,  4,000        11,451    14,065
+``seq``, synchronizers
+``dmrs_gen``, ``despread``, ``emis_acc``      7,000        16,297    16,983
+``chest``, ``cfo``, ``eq``                    12,000       20,970    20,244
+IDFT (lanes, twiddle generators, control)     32,000       53,834    54,556
+``evm``                                       2,500        4,811     5,113
+Total                                         57,500       107,364   110,962
+============================================  ===========  ========  ========
+
+The first estimate was low for three reasons. It counted the datapath of
+each unit and left out control and storage in flops, such as the two phase
+tables and the slot table in ``regs`` and the slot context in ``seq``, which
+together hold 2,757 of the 16,568 flops. At 1.0 GHz every multiply and every
+wide add is pipelined, so each product carries two or three register stages
+that the estimate did not count (the IDFT alone has 6,486 flops). The
+radix-3 and radix-5 butterflies need their constant products and operand
+selects in every lane, which is about 6,000 cells a lane against 5,000 for
+the whole lane in the estimate.
+
+Scan, the clock tree and the repairs of the flow add to this figure, so the
+placed and routed counts are larger and are reported against the
+synthesized count, not the plan. The layout report of the sign-off flow
+(``scripts/layout_report.py``) compares the synthesized count with the
+planned 111,000 cells and allows 20%.
