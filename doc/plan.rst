@@ -663,8 +663,9 @@ its content changes. Each copy also holds ``signoff_design.json``, its own
 the design that the revision's sign-off configuration reads. The bench
 therefore builds from the copy's RTL and testbench. It runs from the
 repository's root, however, and the testbench opens its cases under
-``tests/cases`` there, so a case that a revision's test patch adds or
-regenerates is not read until the testbench can be pointed at the copy.
+``tests/cases`` there. Every case therefore holds, in the repository, the
+records of each revision that can run it (``res.hex``, ``res_rb.hex`` and
+``res_rc.hex``), and a revision's test patch only chooses the file.
 
 Each configuration includes the specification's limits and the bump file,
 as revision A's does, and its other entries are revision A's. Its

@@ -114,6 +114,16 @@ plusargs = [
   "+test=case +case=full_carrier",
 ]
 
+# revision C's own runs: pi/2-BPSK slots against the two-point decision, and a 16QAM, a pi/2-BPSK and a
+# QPSK slot back to back with each set written as soon as SET_TAKEN is read
+[[extra_bench]]
+top = "evm_slice_tb"
+files = ["build/evm_slice_rc/src/tb/evm_slice_tb.sv"]
+plusargs = [
+  "+test=case +case=pi2_bpsk",
+  "+test=back_to_back +case=mode_change",
+]
+
 # crossings between clk_reg and clk_core, all in the register port, and the reset pins
 [[crossing]]
 scheme = "synchroniser"
