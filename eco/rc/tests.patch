@@ -261,3 +261,33 @@ index 64df27b..56af0f9 100644
                                4'($countones(slots[s].header[5])), 16'(slot_number)});
        foreach (slots[s].elements[e]) begin
          expected_el.push_back(slots[s].elements[e]);
+diff --git a/tests/front_b/eq_tb.sv b/tests/front_b/eq_tb.sv
+index f07ce96..8d0b4ad 100644
+--- a/tests/front_b/eq_tb.sv
++++ b/tests/front_b/eq_tb.sv
+@@ -19,6 +19,7 @@ module eq_tb;
+   logic [15:0] ctx_idft_shift = '0;
+   logic [63:0] ctx_idft_aux = '0;
+   logic [1:0]  ctx_mod = '0;
++  logic        ctx_mode = 1'b0;
+   logic        sym_begin;
+   logic [3:0]  sym_pos;
+   logic        theta_rot_valid = 1'b0;
+@@ -56,6 +57,7 @@ module eq_tb;
+     .ctx_idft_shift  (ctx_idft_shift),
+     .ctx_idft_aux    (ctx_idft_aux),
+     .ctx_mod         (ctx_mod),
++    .ctx_mode        (ctx_mode),
+     .sym_begin       (sym_begin),
+     .sym_pos         (sym_pos),
+     .theta_rot_valid (theta_rot_valid),
+@@ -255,7 +257,8 @@ module eq_tb;
+       total += m;
+       symbol_m = m;
+       symbol_pos = 4'(pos);
+-      expect_cfg.push_back({12'(m), radix, passes, shift, aux, tag});
++      ctx_mode = symbol % 3 == 1;
++      expect_cfg.push_back({12'(m), radix, passes, shift, aux, tag | {4'd0, ctx_mode, 11'd0}});
+       ctx_m = 12'(m);
+       ctx_idft_radix = radix;
+       ctx_idft_passes = passes;
