@@ -1,6 +1,6 @@
-# ECO on the routed database: timing repair on the routed design's extracted parasitics (written by
-# flow/extract.tcl in a session of its own). It runs before fill, so no filler has to be taken out
-# first.
+# ECO on the routed database: slew, capacitance and timing repair on the routed design's extracted
+# parasitics (written by flow/extract.tcl in a session of its own). It runs before fill, so no filler
+# has to be taken out first.
 
 source flow/libraries.tcl
 source flow/settings/place.tcl
@@ -14,6 +14,17 @@ if {![design_is_routed]} {
   error "eco: the database is not routed"
 }
 set ::clock_tree_built 1
+
+# parasitics for every corner by name: read_spef without one annotates the first corner alone, and in
+# r19 the fast corner timed hold on a model of its own (net16604 30.2 fF of wire where the SPEF has
+# 33.9 fF). They are read ahead of the constraints too, since the port budgets take the clock's mean
+# arrival as the constraints are read, and again after them, as the timer needs for the ports' loads
+proc read_parasitics {spef} {
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $spef
+  }
+}
+read_parasitics $build/5_2_route.spef
 read_sdc $place_sdc
 unset_case_analysis [get_ports $repair_free_ports]
 set_propagated_clock [all_clocks]
@@ -24,14 +35,15 @@ set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $route_cl
 proc summary {stage} {
   global reports
   set handle [open $reports/eco_summary.txt a]
-  puts $handle [format "%s setup_wns_ps %.1f setup_tns_ps %.1f setup_violations %d hold_wns_ps %.1f hold_violations %d" \
+  puts $handle [format "%s setup_wns_ps %.1f setup_tns_ps %.1f setup_violations %d hold_wns_ps %.1f hold_violations %d slew_violations %d cap_violations %d" \
     $stage [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::endpoint_violation_count max] \
-    [sta::worst_slack -min] [sta::endpoint_violation_count min]]
+    [sta::worst_slack -min] [sta::endpoint_violation_count min] [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
   close $handle
 }
 
 file delete $reports/eco_summary.txt
-read_spef $build/5_2_route.spef
+read_parasitics $build/5_2_route.spef
 summary before
 
 # each cell's master, place and pin connections before the repair, by name
@@ -50,6 +62,24 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# slew and capacitance first, with margins, since the whole-design routing that follows moves them
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_before.txt
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+set slew_added 0
+set slew_resized 0
+foreach inst [$block getInsts] {
+  if {![info exists before([$inst getName])]} {
+    incr slew_added
+  } elseif {[lindex $before([$inst getName]) 0] ne [[$inst getMaster] getName]} {
+    incr slew_resized
+  }
+}
+set handle [open $reports/eco_summary.txt a]
+puts $handle "slew repair: cells added $slew_added resized $slew_resized"
+close $handle
+summary electrical
+
 # sizing, threshold swaps and pin swaps only: on the routed parasitics, buffer removal crashed the
 # repair (signal 11 in UnbufferMove, r11) and rebuffering failed on every net it tried (RSZ-0075)
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_repair_tns_percent \
@@ -63,6 +93,7 @@ set endpoint_buffers [buffer_hold_endpoints eco_hold $eco_hold_margin $eco_endpo
                         $eco_endpoint_limit $eco_endpoint_buffer]
 puts "eco: $endpoint_buffers buffers in front of endpoints that hold repair left"
 summary repaired
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical.txt
 
 # new and resized cells are legalised; the rest stay where they are. A threshold swap keeps the
 # cell's footprint and pin shapes (the flavours of one cell share its layout: the kit's three LEFs

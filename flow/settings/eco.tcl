@@ -1,8 +1,7 @@
-# margins (ps) of the repair on the routed parasitics. The ECO's placement is routed again as a whole,
-# which moved near-zero paths by about 10 ps: at margins of 0 and 5, r17's second try read setup
-# -10.6 ps on 2 endpoints and hold -3.3 ps on 9 after that routing
-set eco_setup_margin 10
-set eco_hold_margin 10
+# margins (ps) of the repair on the routed parasitics: the worst timer offset against sign-off with the
+# parasitics read by corner plus the worst move of unchanged paths in the whole-design routing (r20)
+set eco_setup_margin 13
+set eco_hold_margin 5
 set eco_setup_iterations 100
 set eco_repair_tns_percent 10
 set eco_hold_passes 400
@@ -15,3 +14,9 @@ set eco_hold_buffer_percent 0.25
 set eco_endpoint_rounds 3
 set eco_endpoint_limit 50
 set eco_endpoint_buffer BUFx2_ASAP7_75t_R
+
+# slew and capacitance margins (percent) of the repair ahead of timing repair. The whole-design routing
+# raised the slew of r19's pins over 250 ps by 1.7% on average and by at most 9.3% (net16604, r20), so
+# the margin is twice that; capacitance was not measured and takes the same margin
+set eco_slew_margin 20
+set eco_cap_margin 20
