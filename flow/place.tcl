@@ -134,6 +134,9 @@ foreach tie [list $tie_high $tie_low] {
 # a buffer at every port
 buffer_ports -inputs -outputs
 
+# a fanout bound for the repairs inside timing-driven placement and after it
+set_max_fanout $place_max_fanout [current_design]
+
 global_placement -timing_driven -density $place_density
 
 estimate_parasitics -placement

@@ -1,6 +1,11 @@
 # local density of at most 60%, with room for the lanes and the east region to take ECO cells
 set place_density 0.60
 
+# loads a net may have after placement's repair. Its slew limit alone let one buffer drive 34 loads in
+# two groups 46 um apart (net16604 in r19), whose slew the placement estimate read as 128 ps and the
+# routed extraction as 318 ps, and 347 ps once the ECO had routed the design again
+set place_max_fanout 24
+
 # ties are spread so that each drives few loads near it
 set tie_separation 5
 
