@@ -16,7 +16,7 @@ if {![design_is_routed]} {
 set ::clock_tree_built 1
 
 # parasitics for every corner by name: read_spef without one annotates the first corner alone, and in
-# r19 the fast corner timed hold on a model of its own (net16604 30.2 fF of wire where the SPEF has
+# r19 the fast corner timed hold on other wire values (net16604 30.2 fF of wire where the SPEF has
 # 33.9 fF). They are read ahead of the constraints too, since the port budgets take the clock's mean
 # arrival as the constraints are read, and again after them, as the timer needs for the ports' loads
 proc read_parasitics {spef} {

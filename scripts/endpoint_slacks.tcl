@@ -1,4 +1,4 @@
-# Slack of every timing endpoint, as the flow's timer reads a routed database: the flow's libraries at the
+# slack of every timing endpoint, as the flow's timer reads a routed database: the flow's libraries at the
 # slow, typical and fast corners, one mode's constraints read before the parasitics, as the ECO reads them.
 # From the environment: SLACK_DB, SLACK_SPEF, SLACK_MODE (func or shift), SLACK_OUT, and optionally
 # SLACK_FREE (ports whose case analysis is lifted, as the ECO lifts scan_en), SLACK_CORNERS (a subset of
@@ -22,8 +22,8 @@ foreach corner $corners {
 }
 read_db $::env(SLACK_DB)
 
-# read_spef without a corner annotates the first corner alone; the others keep the parasitics that
-# the timer makes up from the database's wires
+# read_spef without a corner annotates the first corner alone, and the others time on other wire
+# values (net16604 in r19: 30.2 fF at FF where the SPEF has 33.9 fF)
 proc parasitics {} {
   if {[setting SLACK_SPEF_CORNERS 0]} {
     foreach corner $::corners {
