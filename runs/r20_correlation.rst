@@ -68,6 +68,9 @@ SPEF read ahead of the SDC as well          +5.50, -11.65        -0.19, -11.30
 Sign-off's setup (libraries, checks)        0.00, 0.00           0.00, 0.00
 ==========================================  ===================  ===================
 
+Derates (the SDC's 5%, and 10% on the SRAMs) and reconvergence pessimism
+removal are the same in both timers, as the last row shows.
+
 ``read_spef`` without ``-corner`` annotates the first corner alone; TT and FF
 time on other wire values (``net16604``: 30.2 fF of wire at FF where the SPEF
 has 33.9 fF). On the path that failed sign-off, ``u_evm.sr_tag[7]`` into

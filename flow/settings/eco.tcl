@@ -1,5 +1,4 @@
-# margins (ps) of the repair on the routed parasitics: the worst timer offset against sign-off with the
-# parasitics read by corner plus the worst move of unchanged paths in the whole-design routing (r20)
+# margins (ps): worst offset to sign-off (1.6) plus worst routing move of unchanged paths (11.1, 3.2), r20
 set eco_setup_margin 13
 set eco_hold_margin 5
 set eco_setup_iterations 100
