@@ -121,30 +121,32 @@ The ECO's repair times on the routed parasitics, and its placement is then
 routed again as a whole. Endpoints whose launch and capture paths hold the
 same cells and masters before and after r19's ECO show what that routing
 alone does (``5_2_route`` with its SPEF against ``6_final``, with the
-parasitics read by corner):
+parasitics read by corner, worst 500 endpoints of either side):
 
 ======  =====  =========  ======  =====  =======
 Corner  Check  Endpoints  Mean    Std    Worst
 ======  =====  =========  ======  =====  =======
-SS      setup  240        +2.04   2.89   -11.10
-SS      hold   145        -0.34   1.20   -3.18
-FF      setup  447        +1.54   3.55   -6.64
-FF      hold   12         +0.49   0.45   -0.23
+SS      setup  288        +1.50   3.29   -11.10
+SS      hold   491        -0.37   1.01   -6.60
+FF      setup  478        +1.39   3.61   -6.64
+FF      hold   429        -0.28   0.72   -5.65
 ======  =====  =========  ======  =====  =======
 
-The worst setup move is ``u_idft.g_lane[3].u_lane.eh[37]`` (36.8 to
-25.7 ps). Few hold endpoints at FF kept their paths, since the ECO's hold
-buffers sit on most of the worst ones.
+The worst moves are ``u_idft.g_lane[3].u_lane.eh[37]`` (setup 36.8 to
+25.7 ps at SS), ``u_chest.pair_word[40]`` (hold 32.2 to 25.6 ps at SS) and
+``u_regs.reg_comb``'s scan input (hold 11.4 to 5.8 ps at FF). Over the worst
+3,000 the spread stays the same (hold standard deviation 0.8 ps at SS, 0.6 ps
+at FF) and the worst setup move grows to -26.1 ps, on an SRAM input with
+106 ps left.
 
 Post-route margins
 ------------------
 
 ``flow/eco.tcl`` now reads the routed SPEF for every corner, ahead of the SDC
 and again after it. The ECO's margins are the worst timer offset with that
-setup plus the worst move of the whole-design routing: setup
-1.6 + 11.1 = 12.7, so 13 ps, and hold 1.6 + 3.2 = 4.8, so 5 ps (they were 10
-and 10). The hold figure rests on the SS sample, because FF kept only 12
-unchanged endpoints.
+setup plus the worst move of the whole-design routing among the worst 500
+endpoints: setup 1.6 + 11.1 = 12.7, so 13 ps, and hold 1.6 + 6.6 = 8.2, so
+9 ps (they were 10 and 10).
 
 Slew
 ----

@@ -1,6 +1,6 @@
-# margins (ps): worst offset to sign-off (1.6) plus worst routing move of unchanged paths (11.1, 3.2), r20
+# margins (ps): worst offset to sign-off (1.6) plus worst routing move of unchanged paths (11.1, 6.6), r20
 set eco_setup_margin 13
-set eco_hold_margin 5
+set eco_hold_margin 9
 set eco_setup_iterations 100
 set eco_repair_tns_percent 10
 set eco_hold_passes 400
