@@ -198,10 +198,11 @@ r19's figures exactly. The bound costs setup inside the core at placement,
 which the later stages' repairs have not been run to recover.
 
 The ECO's repair (``flow/eco.tcl`` on r19's ``5_2_route.odb`` and its SPEF, two
-threads, 11.2 min, 7.0 GB, up to and including its incremental global route):
+threads, 8.9 min and 7.0 GB at the margins above, up to and including its
+incremental global route):
 
 ======================================  ======================  ======================
-Figure                                  r19's ECO               r20's ECO
+Figure                                  r19's ECO (10, 10 ps)   r20's ECO (13, 9 ps)
 ======================================  ======================  ======================
 Setup before (SS)                       -31.8 ps, 117           -31.8 ps, 115
 Hold before (FF)                        -8.3 ps, 110            -11.6 ps, 78
@@ -209,22 +210,28 @@ Pins over 320 / 256 ps before (SS)      0 / 64                  0 / 64 (13 found
                                                                 the repair)
 Slew repair                             none                    11 buffers, 1 resized
 Setup after repair                      -9.9 ps, 2              -2.0 ps, 1
-Hold after repair                       +10.0 ps, 0             +5.0 ps, 0
-Cells added, resized, threshold swaps   1,687, 14, 632          278, 18, 667
-Nets to route again                     6,445                   1,360
+Hold after repair                       +10.0 ps, 0             +7.0 ps, 0
+Hold buffers, endpoint buffers          (1,687 cells in all)    374, 150
+Cells added, resized, threshold swaps   1,687, 14, 632          535, 18, 667
+Nets to route again                     6,445                   2,384
 ======================================  ======================  ======================
 
 The ECO's summary::
 
   before setup_wns_ps -31.8 setup_tns_ps -691.1 setup_violations 115 hold_wns_ps -11.6 hold_violations 78 slew_violations 0 cap_violations 0
   slew repair: cells added 11 resized 1
-  repaired setup_wns_ps -2.0 setup_tns_ps -2.0 setup_violations 1 hold_wns_ps 5.0 hold_violations 0 slew_violations 0 cap_violations 0
-  cells added 278 resized 18 moved 9 reconnected 333 threshold_swaps 667 nets_rerouted 1360
+  repaired setup_wns_ps -2.0 setup_tns_ps -2.0 setup_violations 1 hold_wns_ps 7.0 hold_violations 0 slew_violations 0 cap_violations 0
+  cells added 535 resized 18 moved 9 reconnected 581 threshold_swaps 667 nets_rerouted 2384
 
-The slew repair split ``net16604``, BUFx5 keeping the west 17 loads and a new
-BUFx6f taking the east 17, resized ``u_cfo.cell1724`` (AO21x1 to AO21x2,
-303.6 ps at its output) and put eight repeaters on long nets. The hold figures
-before repair differ because r19's FF corner timed without the SPEF.
+Hold repair found 909 endpoints under the 9 ps margin and stopped at its
+buffer bound (RSZ-0060, 374 buffers), and the three rounds of 50 endpoint
+buffers left hold at +7.0 ps, under the margin. The slew repair split
+``net16604``, its BUFx5 keeping 16 of the gates and the new BUFx6f, which
+drives the other 18 (the east group among them), resized ``u_cfo.cell1724`` (AO21x1 to AO21x2, 303.6 ps at its
+output) and put eight repeaters on long nets. The hold figures before repair
+differ because r19's FF corner timed without the SPEF. An earlier run at a
+5 ps hold margin added 278 cells (267 hold buffers) and ended at setup
+-2.0 ps and hold +5.0 ps.
 
 Not checked
 -----------
@@ -234,7 +241,11 @@ neither change has routed parasitics: the placement's split nets and the ECO's
 new nets were never extracted, and whether ``net16604``'s loads end under the
 limit after routing is open. The ECO's repair judged its new nets without wire
 (EST-0027, no estimate source in the session); on the incremental global
-route's estimate the two halves of ``net16604`` read 58 to 92 ps. The
+route's estimate the two halves of ``net16604`` read 58 to 92 ps. A variant
+that gave the session the global route's estimate as its source
+(``estimate_parasitics -global_routing``, then the SPEF again) put 23 buffers
+on the same 12 nets, but its setup repair then read -69.0 ps at
+``cap_tready``, so it was not kept. The
 placement with the fanout bound went no further than placement. The
 capacitance margin was not measured. ``flow/eco_route.tcl`` still reads its
 SPEF without a corner, so its figures after the ECO have the FF error above.
