@@ -7,8 +7,8 @@ constraints) was run on r19's final database ``6_final.odb`` and compared
 endpoint by endpoint with sign-off's slacks of r19 (``sta.tsv`` of each mode
 and corner). Each comparison takes the worst 300 endpoints of either side at
 each corner and check, so that a row covers 300 to 460 endpoints. The slacks
-come from ``scripts/endpoint_slacks.tcl`` (two threads, 6 GB at most for three
-corners) and the tables from ``scripts/slack_offsets.py``; an offset is
+come from ``scripts/endpoint_slacks.tcl`` (two threads, 7.3 GB at most for three
+corners) and the tables from ``scripts/slack_offsets.py``. An offset is
 sign-off's slack minus the flow's, so a negative offset is pessimism that the
 flow did not see.
 
@@ -71,7 +71,7 @@ Sign-off's setup (libraries, checks)        0.00, 0.00           0.00, 0.00
 Derates (the SDC's 5%, and 10% on the SRAMs) and reconvergence pessimism
 removal are the same in both timers, as the last row shows.
 
-``read_spef`` without ``-corner`` annotates the first corner alone; TT and FF
+``read_spef`` without ``-corner`` annotates the first corner alone, so TT and FF
 time on other wire values (``net16604``: 30.2 fF of wire at FF where the SPEF
 has 33.9 fF). On the path that failed sign-off, ``u_evm.sr_tag[7]`` into
 ``u_res_if.skid_data[101]``, the flow's fast corner put the launch clock at
@@ -105,8 +105,8 @@ Shift mode
 
 The flow never times shift mode after routing, since the ECO repairs on the
 functional constraints with ``scan_en`` free. With the kit's gate views and
-``test_mode`` at 1, the fall arc's condition stops the clock at every clock
-gate in the flow's timer: 4,096 of sign-off's 36,837 setup endpoints and 2,328
+``test_mode`` at 1, the fall arc's condition loses the clock behind the clock
+gates in the flow's timer: 4,096 of sign-off's 36,837 setup endpoints and 2,328
 of its 34,988 hold endpoints are timed, and 289 to 293 of sign-off's worst 300
 hold endpoints at each corner are missing from the flow. With the gate views
 as sign-off has them, one corner to a session and the SPEF read first, the
@@ -155,8 +155,8 @@ Sign-off's 12 pins over the 320 ps limit are loads of ``net16604``, a BUFx5
 that timing-driven placement's repair put in front of 34 gates of the IDFT
 (``OA21x2`` A1 inputs, one ``OAI21x1``) in two groups 46 um apart, the driver
 at the west end (47.3 by 16.2 um in all). No cell of the net moved after
-placement (the same places in ``3_place`` to ``5_3_eco``); only its parasitics
-changed:
+placement (the same places in ``3_place`` to ``5_3_eco``), and only its
+parasitics changed:
 
 ===============================  ==========  ===========
 Net16604 at SS                   Wire cap    Worst slew
@@ -168,7 +168,7 @@ After the ECO's routing          33.9 fF     347.2 ps
 
 Placement's repair had no fanout bound, and judged slew on an estimate that
 read 40% of the limit where routing gave 99%. The global route's repair (10%
-margin) found nothing on it, and no stage after routing repaired slew. On the
+margin) left it unchanged, and no stage after routing repaired slew. On the
 pins over 250 ps, the whole-design routing raised slew by 1.7% on average
 (standard deviation 3.8%) and by at most 9.3% (this net).
 
@@ -180,8 +180,9 @@ repair. Placement from r19's floorplan at four threads (10.2 min, 2.1 GB):
 ===============================  ========================  ========================
 Placement                        r19                       Fanout bound 24
 ===============================  ========================  ========================
-The 34 gates                     one BUFx5, 34 loads,      BUFx2 with 20 and a BUFx2
-                                 47.3 x 16.2 um            (16 loads, 35.0 x 11.1 um)
+The 34 gates                     one BUFx5, 34 loads,      two BUFx2 in a chain, 21
+                                 47.3 x 16.2 um            loads (24.8 x 4.9 um) and
+                                                           16 (35.0 x 11.1 um)
 Their estimated slew             128.2 ps                  125.7 and 132.5 ps
 Buffers inserted by the repairs  4,313 and 47              4,669 and 13
 Cells                            116,879                   117,849
@@ -240,7 +241,7 @@ Detailed routing and ``flow/eco_route.tcl`` were not run (about 48 GB), so
 neither change has routed parasitics: the placement's split nets and the ECO's
 new nets were never extracted, and whether ``net16604``'s loads end under the
 limit after routing is open. The ECO's repair judged its new nets without wire
-(EST-0027, no estimate source in the session); on the incremental global
+(EST-0027, no estimate source in the session). On the incremental global
 route's estimate the two halves of ``net16604`` read 58 to 92 ps. A variant
 that gave the session the global route's estimate as its source
 (``estimate_parasitics -global_routing``, then the SPEF again) put 23 buffers
