@@ -226,7 +226,8 @@ The ECO's summary::
 
 Hold repair found 909 endpoints under the 9 ps margin and stopped at its
 buffer bound (RSZ-0060, 374 buffers), and the three rounds of 50 endpoint
-buffers left hold at +7.0 ps, under the margin. The slew repair split
+buffers left hold at +7.0 ps, under the margin. Eight rounds (400 endpoint
+buffers, 785 cells in all) reached +8.4 ps, and the rounds were left at three. The slew repair split
 ``net16604``, its BUFx5 keeping 16 of the gates and the new BUFx6f, which
 drives the other 18 (the east group among them), resized ``u_cfo.cell1724`` (AO21x1 to AO21x2, 303.6 ps at its
 output) and put eight repeaters on long nets. The hold figures before repair

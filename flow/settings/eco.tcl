@@ -10,7 +10,7 @@ set eco_hold_buffer_percent 0.25
 
 # endpoints still within the hold margin after repair: a buffer in front of each, for at most this
 # many rounds and endpoints a round
-set eco_endpoint_rounds 8
+set eco_endpoint_rounds 3
 set eco_endpoint_limit 50
 set eco_endpoint_buffer BUFx2_ASAP7_75t_R
 
