@@ -1,7 +1,7 @@
 # local density of at most 60%, with room for the lanes and the east region to take ECO cells
 set place_density 0.60
 
-# loads a net may have after placement's repair. Its slew limit alone let one buffer drive 34 loads in
+# loads a net may have after placement's repair. The slew limit alone let one buffer drive 34 loads in
 # two groups 46 um apart (net16604 in r19), whose slew the placement estimate read as 128 ps and the
 # routed extraction as 318 ps, and 347 ps once the ECO had routed the design again
 set place_max_fanout 24
