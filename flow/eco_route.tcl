@@ -44,7 +44,11 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/5_3_eco.spef
-read_spef $build/5_3_eco.spef
+
+# every corner by name, since read_spef without one annotates the first corner alone
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $build/5_3_eco.spef
+}
 
 set handle [open $reports/eco_summary.txt a]
 puts $handle "routed again: $cleared nets"
