@@ -1,3 +1,7 @@
+# one thread: the pass workers split their work by the machine's core count, and the order of
+# their results reaches the netlist. Read once, so it must be set before the first pass
+set ::env(YOSYS_MAX_THREADS) 1
+
 yosys -import
 source flow/settings/platform.tcl
 source flow/settings/synth.tcl
@@ -5,6 +9,18 @@ source flow/settings/synth.tcl
 set build $::env(BUILD_DIR)
 set reports $build/reports
 file mkdir $reports
+
+# splitnets creates the new wires in the order of their addresses in memory, which differs from run
+# to run, and later passes follow that order into different names and a different mapping (r12 and
+# r13 differ so). Writing the design sorted by name and reading it back gives every run one order
+proc sort_design {name} {
+  global build
+  set file $build/$name.il
+  write_rtlil -sort $file
+  design -reset
+  read_rtlil $file
+  file delete $file
+}
 
 # delay target from the functional clock
 set handle [open $period_sdc]
@@ -32,7 +48,7 @@ foreach pattern $synth_dont_use {
 # no memory there, and the rtl check names its bits flat (partial_re[45]), which left r15's check
 # with 65 registers differing behind the IDFT lanes' partial sums
 design -push-copy
-read_slang --keep-hierarchy --top $top {*}$::env(RTL_FILES)
+read_slang -j 1 --keep-hierarchy --top $top {*}$::env(RTL_FILES)
 hierarchy -top $top
 set memory_arrays {}
 foreach module [split [string trim [tee -q -s result.string select -list-mod * A:liberty_cell %d]] "\n"] {
@@ -45,8 +61,9 @@ design -pop
 
 # arrays are read as registers, not as memories: memory mapping merged words of some arrays and
 # named the bits by the merged word (digit_value[1][0] held another word's bit), so that r11's
-# rtl check paired them with the wrong RTL bits
-read_slang --keep-hierarchy --no-implicit-memories --top $top {*}$::env(RTL_FILES)
+# rtl check paired them with the wrong RTL bits. The reader parses on one thread, since parallel
+# parsing names in a different order each run, which swaps the operands of adders
+read_slang -j 1 --keep-hierarchy --no-implicit-memories --top $top {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
 # registers of unpacked arrays are named by element and bit, as the RTL reads (x_stage[5][0]), not by
@@ -120,6 +137,7 @@ proc name_array_bits {} {
   puts "array register bits named by element: $renamed, kept as they were: $kept"
 }
 name_array_bits
+sort_design arrays
 
 # keep the units, the instances of the top, and flatten what lies below them
 set units [split [string trim [tee -q -s result.string select -list-mod $top/c:* %M A:liberty_cell %d]] "\n"]
@@ -146,6 +164,7 @@ opt_clean
 # registers take the name of the signal that they hold
 splitnets
 yosys rename -wire t:*DFF*
+sort_design registers
 set flop_lib [lsearch -inline [stdcell_libs SS] *_SEQ_[lindex $vt_tags 0]VT_*]
 dfflibmap -liberty $flop_lib {*}$dont_use_args
 opt
@@ -232,6 +251,7 @@ setattr -mod -unset keep_hierarchy
 flatten
 opt_clean -purge
 splitnets
+sort_design flat
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 opt_clean -purge
 check -assert -mapped
