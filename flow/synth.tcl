@@ -1,5 +1,5 @@
-# one thread: the pass workers split their work by the machine's core count, and the order of
-# their results reaches the netlist. Read once, so it must be set before the first pass
+# passes on one thread, since their workers split the design by the machine's core count and the
+# order of their results reaches the netlist. Yosys reads this once, before the first pass
 set ::env(YOSYS_MAX_THREADS) 1
 
 yosys -import
@@ -10,9 +10,9 @@ set build $::env(BUILD_DIR)
 set reports $build/reports
 file mkdir $reports
 
-# splitnets creates the new wires in the order of their addresses in memory, which differs from run
-# to run, and later passes follow that order into different names and a different mapping (r12 and
-# r13 differ so). Writing the design sorted by name and reading it back gives every run one order
+# splitnets creates its wires in an order that differs from run to run, and later passes follow that
+# order, so that r12 and r13 named their alias buffers differently. Writing the design sorted by name
+# and reading it back gives every run the same order
 proc sort_design {name} {
   global build
   set file $build/$name.il
@@ -46,7 +46,8 @@ foreach pattern $synth_dont_use {
 # arrays that the reader takes for memories when it may, by module. Only their registers are named
 # by element below: an array assigned whole through a concatenation (the IDFT lanes' partial_re) is
 # no memory there, and the rtl check names its bits flat (partial_re[45]), which left r15's check
-# with 65 registers differing behind the IDFT lanes' partial sums
+# with 65 registers differing behind the IDFT lanes' partial sums. The reader parses on one thread,
+# since parallel parsing numbers the names in a different order each run, which swaps adder operands
 design -push-copy
 read_slang -j 1 --keep-hierarchy --top $top {*}$::env(RTL_FILES)
 hierarchy -top $top
@@ -61,8 +62,7 @@ design -pop
 
 # arrays are read as registers, not as memories: memory mapping merged words of some arrays and
 # named the bits by the merged word (digit_value[1][0] held another word's bit), so that r11's
-# rtl check paired them with the wrong RTL bits. The reader parses on one thread, since parallel
-# parsing names in a different order each run, which swaps the operands of adders
+# rtl check paired them with the wrong RTL bits
 read_slang -j 1 --keep-hierarchy --no-implicit-memories --top $top {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
