@@ -107,16 +107,16 @@ The two netlists of the reader-on-one-thread runs, which differ only in the
 instance names of the 204 alias buffers, were placed the same way to see how
 far such a difference carries. It carries far, as from r12 to r13:
 
-=========================  ===============  ===============  ===============
-Placed, four threads       Fixed netlist    One-thread       One-thread
-                                            reader, run 1    reader, run 2
-=========================  ===============  ===============  ===============
-Cells (synthesis)          111,226          110,858          110,858
-Setup WNS (``cap_tready``) -71.4 ps         -35.8 ps         -53.4 ps
-Setup TNS                  -0.07 ns         -0.06 ns         -0.06 ns
-Worst inside the core      -0.6 ps          -16.9 ps         -1.0 ps
-Hold WNS, endpoints        -18.0 ps, 247    -17.7 ps, 294    -17.9 ps, 287
-=========================  ===============  ===============  ===============
+============================  ===============  ===============  ===============
+Placed, four threads          Fixed netlist    One-thread       One-thread
+                                               reader, run 1    reader, run 2
+============================  ===============  ===============  ===============
+Cells (synthesis)             111,226          110,858          110,858
+Setup WNS (``cap_tready``)    -71.4 ps         -35.8 ps         -53.4 ps
+Setup TNS                     -0.07 ns         -0.06 ns         -0.06 ns
+Worst inside the core         -0.6 ps          -16.9 ps         -1.0 ps
+Hold WNS, endpoints           -18.0 ps, 247    -17.7 ps, 294    -17.9 ps, 287
+============================  ===============  ===============  ===============
 
 The output ``cap_tready`` sets the worst slack in all three, and it moves by
 tens of picoseconds with the order of the netlist alone. A placed figure is
@@ -128,9 +128,8 @@ Not checked
 
 The fixed netlist has 387 cells more than r19's (111,226 against 110,839),
 and places at -71.4 ps against r19's -64.5 ps. Both are the result of one
-fixed order among many, not a choice of the best.
-Its later stages (tree, routing, ECO, sign-off) were not run, so their
-repeatability is not shown, and the sign-off's rtl check, which pairs
-registers by name, was not run on it. Synthesis was compared on this machine and this
-Yosys only, and no clock was set back or forward (the runs spanned about 40
-minutes).
+fixed order among many, not a choice of the best. Its later stages (tree,
+routing, ECO, sign-off) were not run, so their repeatability is not shown,
+and the sign-off's rtl check, which pairs registers by name, was not run on
+it. Synthesis was compared on this machine and this Yosys only, and no clock
+was set back or forward (the runs spanned about 40 minutes).
