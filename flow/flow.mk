@@ -169,24 +169,78 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
 	@! grep -q "^\[ERROR\]" $(LOGS)/6_gds.log || (grep "^\[ERROR\]" $(LOGS)/6_gds.log | head; exit 1)
 
-# hand-off views: parasitics, then timing views one corner a session, abstract, netlist and constraints
+# hand-off views of the routed database in BUILD_DIR: parasitics, then a session for each corner's
+# timing view and for each mode's constraints at each corner, with abstract and netlist at TT
 VIEWS := $(BUILD_DIR)/views
 VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
 
-$(VIEWS)/$(DESIGN).spef: $(BUILD_DIR)/6_final.odb flow/extract.tcl
+# Revision A's database comes from the stages above. With VIEW_DB_FROM_FLOW=0 the views take the
+# database in BUILD_DIR as it stands (an ECO revision's, or a copy of a run's) and are rebuilt when
+# its content changes.
+VIEW_DB_FROM_FLOW ?= $(if $(filter build/$(DESIGN),$(BUILD_DIR)),1,0)
+ifeq ($(VIEW_DB_FROM_FLOW),1)
+VIEW_DB := $(BUILD_DIR)/6_final.odb
+VIEW_GDS := $(BUILD_DIR)/6_final.gds
+else
+VIEW_DB := $(VIEWS)/database.hash
+VIEW_GDS := $(VIEWS)/database.hash
+endif
+
+$(VIEWS)/database.hash: FORCE
+	@for file in $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds; do \
+	  test -f $$file || { echo "$$file is missing"; exit 1; }; done
+	@mkdir -p $(VIEWS)
+	@sha256sum $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The kit's rules file holds one extraction corner, so every corner's file is the same extraction.
+# The plain name is the one the project's clock checks read.
+$(VIEWS)/$(DESIGN).spef: $(VIEW_DB) flow/extract.tcl
 	@mkdir -p $(VIEWS) $(LOGS)
 	openroad -exit -no_init -threads $(NUM_CORES) flow/extract.tcl > $(LOGS)/6_extract.log 2>&1 \
 	  || (tail -20 $(LOGS)/6_extract.log; exit 1)
+	for corner in $(VIEW_CORNERS); do ln -f $@ $(VIEWS)/$(DESIGN)_$$corner.spef; done
 
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef flow/views.tcl constraints/evm_slice_view.sdc
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef flow/views.tcl constraints/evm_slice_view.sdc \
+  constraints/clock_margins.sdc constraints/crossings.sdc
 	VIEW_CORNER=$* openroad -exit -no_init -threads $(NUM_CORES) flow/views.tcl > $(LOGS)/6_view_$*.log 2>&1 \
 	  || (tail -20 $(LOGS)/6_view_$*.log; exit 1)
 
-$(VIEWS)/$(DESIGN).gds: $(BUILD_DIR)/6_final.gds
-	cp $< $@
+# a mode's constraints at a corner, named MODE_CORNER
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN).spef flow/view_sdc.tcl $(wildcard constraints/*.sdc)
+	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/view_sdc.tcl > $(LOGS)/6_view_sdc_$*.log 2>&1 \
+	  || (tail -20 $(LOGS)/6_view_sdc_$*.log; exit 1)
+	@grep -h "^mean arrival" $(LOGS)/6_view_sdc_$*.log
+
+$(VIEWS)/$(DESIGN).gds: $(VIEW_GDS)
+	cp $(BUILD_DIR)/6_final.gds $@
 
 .PHONY: views
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEWS)/$(DESIGN).gds
+views: $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib) $(VIEWS)/$(DESIGN).gds \
+  $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_$(mode)_%.sdc))
+
+# reads every view back, and times four slices from the Liberty views
+.PHONY: views-check
+views-check: views
+	scripts/views_check.sh $(VIEWS)
+
+# the check must fail on copies of the views with one of them broken
+.PHONY: views-check-broken
+views-check-broken: views
+	scripts/views_check_broken.sh $(VIEWS)
+
+# every revision whose routed database exists, each as it stands
+VIEW_REVISIONS = build/$(DESIGN) $(ECO_REVISIONS:%=build/$(DESIGN)_%)
+
+.PHONY: views-all
+views-all:
+	@for build in $(VIEW_REVISIONS); do \
+	  if [ -f $$build/6_final.odb ]; then \
+	    $(MAKE) --no-print-directory views-check BUILD_DIR=$$build VIEW_DB_FROM_FLOW=0 || exit 1; \
+	  else echo "$$build: no routed database, so no views"; fi; \
+	done
 
 # revisions after the netlist freeze, each built in its own folder from a copy of the sources of the
 # revision before with its patches in eco/ applied; revision A stays the repository's own sources

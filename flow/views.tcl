@@ -16,12 +16,10 @@ read_spef $views/$top.spef
 # the view's constraints have no driving cell, which would count into every arc
 set ::clock_tree_built 1
 read_sdc constraints/evm_slice_view.sdc
-set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib
 
 if {$corner eq "TT"} {
   write_abstract_lef -bloat_occupied_layers $views/$top.lef
   write_verilog $views/$top.v
-  write_sdc -no_timestamp $views/$top.sdc
 }
