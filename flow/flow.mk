@@ -214,6 +214,9 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN).spef flow/view_sdc.tcl $(wildcard c
 	  || (tail -20 $(LOGS)/6_view_sdc_$*.log; exit 1)
 	@grep -h "^mean arrival" $(LOGS)/6_view_sdc_$*.log
 
+# shift takes its reference registers from func at the same corner
+$(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_shift_%.sdc): $(VIEWS)/$(DESIGN)_shift_%.sdc: $(VIEWS)/$(DESIGN)_func_%.sdc
+
 $(VIEWS)/$(DESIGN).gds: $(VIEW_GDS)
 	cp $(BUILD_DIR)/6_final.gds $@
 
@@ -230,6 +233,16 @@ views-check: views
 .PHONY: views-check-broken
 views-check-broken: views
 	scripts/views_check_broken.sh $(VIEWS)
+
+# flat timing of the slice from its netlist, parasitics and functional constraints
+.PHONY: views-flat
+views-flat: views
+	@mkdir -p $(VIEWS)/check
+	for corner in $(VIEW_CORNERS); do \
+	  VIEWS=$(VIEWS) VIEW_CORNER=$$corner sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/views_flat.tcl \
+	    > $(VIEWS)/check/flat_$$corner.log 2>&1 || { tail -20 $(VIEWS)/check/flat_$$corner.log; exit 1; }; \
+	  grep "^slack" $(VIEWS)/check/flat_$$corner.log; \
+	done
 
 # every revision whose routed database exists, each as it stands
 VIEW_REVISIONS = build/$(DESIGN) $(ECO_REVISIONS:%=build/$(DESIGN)_%)

@@ -38,8 +38,12 @@ files() {
 standalone() {
   local bad=0
   for file in "$views"/evm_slice_{func,shift}_{SS,TT,FF}.sdc; do
-    if grep -n "^\s*source\|reference_pin\|/opt/signoff" "$file" | head -3 | grep .; then
+    if grep -n "^\s*source\s\|/opt/signoff\|at_mean_arrival\|mean_clock_arrival" "$file" | head -3 | grep .; then
       echo "FAIL $file does not stand alone"
+      bad=1
+    fi
+    if ! head -3 "$file" | grep -q "^# mean clock arrival at the registers: clk_core [0-9.]* ps, clk_reg [0-9.]* ps"; then
+      echo "FAIL $file states no mean clock arrival"
       bad=1
     fi
   done

@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 views=$(realpath "${1:?usage: scripts/views_check_broken.sh VIEWS_DIR}")
-scratch=$views/../views_broken
+scratch=$(dirname "$views")/views_broken
 missed=0
 
 # a copy of the views in which FILE is replaced by what the command prints
