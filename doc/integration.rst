@@ -7,69 +7,155 @@ and its supply bumps alone. The top provides the two clocks, the two resets
 and the test controls, connects each slice's capture stream, result stream
 and register port, and places its supply bumps over the slices.
 
-The port budgets and the macro power are the specification's. The die size,
-the clock insertion delay, the slice's power and current, and its IR drop are
-estimates until the block is routed, because they rest on the cell estimate
-and on the clock tree and grid planned in :doc:`plan`. They are replaced by
-the routed block's own figures, and the die size is fixed at RTL freeze.
+The port budgets are the specification's. The outline, the clock insertion
+delay, the power and the IR drop below are those of run r19's routed
+database, which is revision A. They are measured again on each revision's
+own database when its views are built.
 
 Views
 -----
 
-Each revision is handed over with the views below, built by the Makefile from
-the routed database of its own configuration. Revisions A and B both ship,
-because B belongs to the next stepping. Revision C follows once its test case
-is approved.
+Each revision is handed over with the views below, built by ``make views``
+from the routed database in its build folder: ``build/evm_slice`` for
+revision A, and ``build/evm_slice_rb`` and ``build/evm_slice_rc`` for the ECO
+revisions, whose ECO stage writes ``6_final.odb`` and ``6_final.gds`` there.
+The views land in the folder's ``views/`` and are not committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 44 40
+   :widths: 18 30 52
 
    * - View
+     - Files
      - Content
-     - Note
    * - GDS
-     - The full layout, with the macros' layouts merged
-     -
+     - ``evm_slice.gds``
+     - The full layout with the standard cells' layouts merged. The SRAM
+       macros are abstracts on this kit, so their cells stay empty.
    * - LEF abstract
-     - Outline, signal pins, supply pins on M9, obstructions
-     - Signals use M1 to M7 and the supply mesh covers M8 and M9, so no top
-       wire may cross the slice.
+     - ``evm_slice.lef``
+     - Outline, signal pins, VDD and VSS on M9, and obstructions on M1 to
+       M9 over the whole block, so no top wire may cross the slice.
    * - Liberty
-     - One file for each of the SS, TT and FF corners
-     - Each is written in a session with only its own corner loaded, because
-       with several corners loaded the fast view takes the slow
-       clock-to-output and hides hold misses at the top. Each is written from
-       an SDC without ``set_driving_cell``, because a driving cell on the
-       clock port is counted into every arc (about 25 ps).
+     - ``evm_slice_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - One timing view for each corner, of functional mode
    * - Netlist
-     - Verilog of the routed block
-     - For flat timing at the top
+     - ``evm_slice.v``
+     - Verilog of the routed block, for flat timing at the top
    * - SPEF
-     - Parasitics of the routed block, one file for each corner
-     - For flat timing at the top
+     - ``evm_slice_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - Parasitics of the routed block, for flat timing at the top
    * - SDC
-     - The block's constraints for ``func`` and ``shift``
-     - States the port budgets below
+     - ``evm_slice_func_SS.sdc`` to ``evm_slice_shift_FF.sdc``
+     - The block's constraints for ``func`` and ``shift`` at each corner
 
-The Liberty view leaves out paths inside the slice, so the top is also timed
-flat with each slice's netlist and SPEF.
+Each Liberty view is written in a session with only its own corner loaded,
+because with several corners loaded the fast view takes the slow
+clock-to-output and hides hold misses at the top. It is written from
+constraints without ``set_driving_cell``, because a driving cell on the clock
+port is counted into every arc (about 25 ps). OpenSTA's model writer sets the
+port delays, loads and derates aside, so the views' arcs carry no on-chip
+variation inside the slice. The clock pins carry the shortest and longest
+insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``.
+
+The kit's extraction rules hold a single corner, with no maximum or minimum
+RC variant, so the three SPEF files are the same extraction and the corners
+differ only in their cells. Sign-off extracts with the same single set on
+this kit. Interconnect variation between corners is therefore covered by
+neither the views nor the slice's own sign-off.
+
+The constraint views read no other file. They are the mode's SDC as sign-off
+reads it, with every figure that sign-off's procedures compute written out.
+Each port budget counts from the clock pin of the register nearest the mean
+clock arrival at that corner, named by ``-reference_pin``, so flat timing
+with the netlist, the SPEF and these constraints gives sign-off's port slack.
+Each file also states the mean arrival itself in its second line. The
+constraints carry the slice's assumptions at its ports: a
+``BUFx4_ASAP7_75t_R`` driving every input and 4 fF on every output.
+
+OpenSTA passes no rising edge through a clock gate whose test enable is held
+at 1, so in ``shift`` it leaves the gated registers untimed, and it would
+leave them out when choosing the reference register (a mean of 183.6 ps
+against 212.6 ps for ``clk_reg`` at SS). The ``shift`` constraints therefore
+take the reference registers and the mean of the ``func`` constraints at the
+same corner, which come from the same tree. For r19 these are the registers
+that sign-off chose in both modes at every corner. A flat ``shift`` analysis
+in OpenSTA still leaves the gated registers untimed, where sign-off times
+them.
+
+Building and checking the views
+-------------------------------
+
+================================================= ===============================================================
+Command                                           Result
+================================================= ===============================================================
+``make views``                                    Revision A's views, running the flow first where its inputs
+                                                  have changed
+``make views BUILD_DIR=build/evm_slice_rb``       Revision B's views from the database as it stands, likewise
+                                                  ``_rc``. ``VIEW_DB_FROM_FLOW=0`` does the same for a copy of
+                                                  any run's database.
+``make views-check``                              The views, then ``scripts/views_check.sh`` on them
+``make views-all``                                Views and check of every revision whose ``6_final.odb``
+                                                  exists, each database as it stands
+``make views-check-broken``                       The check on copies of the views with one view broken, each
+                                                  of which must fail
+``make views-flat``                               Flat timing of one slice from its netlist, SPEF and ``func``
+                                                  constraint views at each corner
+================================================= ===============================================================
+
+The views are rebuilt when the database or the scripts that write them
+change. For r19 they took 11 minutes at two threads, the check 6 seconds
+and flat timing at the three corners 2 minutes.
+
+The check reads every view back and fails on any step that does not run:
+
+* Every file is present and not empty, no constraint view sources a file or
+  lacks its arrival line, and each SPEF names ``evm_slice``.
+* OpenROAD reads the abstract after the kit's technology LEF. The macro must
+  be a ``BLOCK``, every port of the netlist view must have a pin with shapes
+  and the same direction, no other signal pin may exist, and VDD and VSS must
+  be supply pins on M9.
+* OpenSTA reads each Liberty view into a four-slice top
+  (``tests/cases/four_slice``), whose ports carry the budgets below with the
+  top's registers placed at the slice's mean arrival. The top must link,
+  every port of the netlist view must be a pin of the view in the same
+  direction, and every stream and register port must lie on a timed path,
+  except the result record's top two bits, which are always zero and tied.
+  The worst slack of each interface is reported at each corner. A miss is
+  reported, not failed, because the views describe the block as it is.
+* KLayout reads the GDS. Its only top cell must be ``evm_slice`` with the
+  abstract's outline, the device layers and every metal and via from M1 to
+  M9 must hold shapes, and every pin of the abstract must have a label.
+
+On broken copies of r19's views the check printed the following, and failed
+each time (``make views-check-broken``):
+
+===================================== ===========================================================================
+Broken view                           Check's output
+===================================== ===========================================================================
+TT Liberty cut at 150,000 bytes       ``evm_slice_TT.lib does not read: ... line 4913, unterminated string
+                                      constant``, ``FAIL timing_TT``
+LEF without the pin ``rp_irq``        ``FAIL port rp_irq has no pin in the abstract``, ``FAIL lef``
+GDS cut at 50 MB                      ``evm_slice.gds does not read: Unexpected end-of-file``, ``FAIL gds``
+``func`` SDC sourcing sign-off's file ``FAIL evm_slice_func_TT.sdc does not stand alone``, ``FAIL standalone``
+===================================== ===========================================================================
 
 Outline and pins
 ----------------
 
-The die is 303.75 x 202.5 um (1.5:1, long axis east-west). It is derived from
-the cell estimate, so it is an estimate until it is fixed at RTL freeze.
+The die of r19 is 341.982 x 229.5 um, long axis east-west. The plan's first
+estimate of 303.75 x 202.5 um was replaced when the outline was derived from
+the synthesized area.
 
-===== ================================================================ ========
-Edge  Pins                                                             Layer
-===== ================================================================ ========
-West  ``cap_*``, along the whole edge                                  M4
-East  ``res_*``, on the north half                                     M4
-North ``rp_*``, above the lanes region                                 M5
-South ``clk_core``, ``clk_reg``, resets, ``scan_en``, ``test_mode``,   M5
-      ``scan_in``, ``scan_out``, near the centre
-===== ================================================================ ========
+===== ================================================================ ===== ===========================
+Edge  Pins                                                             Layer Span along the edge (um)
+===== ================================================================ ===== ===========================
+West  ``cap_*``                                                        M4    3.0 to 226.5
+East  ``res_*``                                                        M4    115.2 to 226.9
+North ``rp_*``                                                         M5    150.5 to 249.1
+South ``clk_core``, ``clk_reg``, resets, ``scan_en``, ``test_mode``,   M5    151.2 to 248.4
+      ``scan_in``, ``scan_out``
+===== ================================================================ ===== ===========================
 
 Port budgets
 ------------
@@ -77,7 +163,10 @@ Port budgets
 These are the specification's budgets in ``func``. The outside share is the
 time that the top may take between the clock edge and the slice's pin. Both
 shares count from the mean clock arrival at the slice's registers, and the
-slice's share includes the 30 ps setup uncertainty.
+slice's share includes the 30 ps setup uncertainty. The slice assumes a
+``BUFx4_ASAP7_75t_R`` driving each input and 4 fF on each output, and
+guarantees its share at every corner with 5% on-chip variation on cells and
+wires.
 
 .. list-table::
    :header-rows: 1
@@ -122,16 +211,70 @@ slice's share includes the 30 ps setup uncertainty.
      - ``rst_core_n``, ``rst_reg_n``
      - none
      - Asynchronous
-     - Maximum delay to the synchronizer
+     - One ``clk_core`` period to the synchronizer
    * - South
      - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``, ``test_mode``
      - both
-     - Timed in ``shift`` at 10 ns
+     - Timed in ``shift`` at 10 ns, half a period each way
      - Constant in ``func``
 
 The west bus is driven by the capture-memory controller from across the die,
 straight from its ECC correction, and its 650 ps must include the top's whole
-route to the slice's west edge.
+route to the slice's west edge. ``rp_req`` reaches only a synchronizer, and
+``rp_we``, ``rp_addr`` and ``rp_wdata`` are sampled in ``clk_core`` only after
+the request has passed it, so the top may treat them as the slice does: one
+``clk_core`` period for the request and one ``clk_reg`` period for the held
+inputs, without a hold requirement into ``clk_core``.
+
+Run r19 does not meet the slice's share everywhere. Sign-off's flat timing
+misses setup at SS by 14.7 ps on ``cap_tready`` (from the core reset
+synchronizer through the reset's test bypass) and by 4.5 ps on ``cap_tvalid``
+into the capture port's ready flop. Both ports pass at TT (+48.2 and +77.0 ps)
+and FF.
+
+Slack at the ports
+~~~~~~~~~~~~~~~~~~
+
+The figures below are the worst slack of each interface on r19's views in
+ps, setup and then hold. The four-slice column times the Liberty views inside
+the four-slice top (``make views-check``), and the flat column times the
+netlist, SPEF and constraint views of one slice (``make views-flat``, which
+runs ``scripts/views_flat.tcl`` in OpenSTA).
+
+=================== ====== ==================== ===================
+Interface           Corner Four slices, Liberty Flat, one slice
+=================== ====== ==================== ===================
+Capture inputs      SS     +40.8 / +136.0       -4.5 / +35.3
+Capture inputs      TT     +116.2 / +89.6       +77.0 / +22.9
+Capture inputs      FF     +153.0 / +59.3       +119.0 / +8.3
+``cap_tready``      SS     -17.1 / +223.8       -14.7 / +151.9
+``cap_tready``      TT     +40.5 / +185.8       +48.2 / +112.5
+``cap_tready``      FF     +74.8 / +164.1       +84.0 / +90.1
+Result outputs      SS     +377.4 / +46.2       +376.0 / +92.9
+Result outputs      TT     +423.6 / +34.4       +426.8 / +63.3
+Result outputs      FF     +453.4 / +23.8       +457.3 / +45.1
+``res_tready``      SS     +202.5 / +151.4      +159.8 / +51.2
+``res_tready``      TT     +320.1 / +90.7       +283.9 / +22.9
+``res_tready``      FF     +382.1 / +58.2       +351.1 / +6.4
+Register inputs     SS     +5288.2 / +87.6      +5189.2 / +61.5
+Register inputs     TT     +5342.1 / +60.9      +5266.2 / +41.8
+Register inputs     FF     +5370.7 / +42.4      +5306.6 / +26.9
+Register outputs    SS     +5321.1 / +59.6      +5336.3 / +64.7
+Register outputs    TT     +5365.3 / +39.8      +5378.6 / +43.3
+Register outputs    FF     +5390.6 / +27.1      +5402.5 / +30.0
+=================== ====== ==================== ===================
+
+The flat figures equal sign-off's r19 reports on the port paths that they
+list (``cap_tready`` and ``cap_tvalid`` at every corner), and the flat
+block's worst hold (+12.1, +12.3 and -1.0 ps at SS, TT and FF) equals
+sign-off's. The Liberty views read the inputs' setup up to 45 ps better and
+their hold up to 100 ps better than flat timing (capture inputs at SS),
+because the views' checks carry no on-chip variation inside the slice and
+count from the mean arrival rather than from a register's derated clock path.
+They read some outputs worse (result outputs' hold at SS, +46.2 against
++92.9 ps). The top can be planned with the Liberty views, but it must be
+timed flat with each slice's netlist, SPEF and constraint views before
+sign-off.
 
 Clocks
 ------
@@ -143,64 +286,114 @@ Clocks
    * - Clock
      - ``func``
      - ``shift``
-     - Insertion delay to the registers
+     - Source
    * - ``clk_core``
      - 1.000 ns
      - 10 ns
-     - About 300 ps at SS (estimate). SS, TT and FF figures from the routed
-       block.
+     - The top's core clock tree
    * - ``clk_reg``
      - 10 ns
      - 10 ns
-     - From the routed block
+     - The host's register clock, asynchronous to ``clk_core`` in ``func``
 
-``clk_reg`` is asynchronous to ``clk_core`` in ``func``. In ``shift`` both
-clocks come from the tester at 100 MHz and are timed together. The slice's
-SRAM clock pins arrive at least 40 ps before its mean register arrival at
-every corner, and the registers on port paths lie within 30 ps of that mean.
-The top balances its own registers that talk to a slice against the latency
-in the slice's Liberty view of the routed block. A view taken before routing
-is not used for this, because its latency differs from the routed block's.
+In ``shift`` both clocks come from the tester at 100 MHz and are timed
+together. The top balances its own registers that talk to a slice against
+the slice's mean clock arrival at its registers, from the clock pin, at each
+corner:
+
+======== ====== ================= ============== =============
+Clock    Corner Mean arrival (ps) Shortest (ps)  Longest (ps)
+======== ====== ================= ============== =============
+clk_core SS     537.5             413.6          549.7
+clk_core TT     402.3             314.4          418.0
+clk_core FF     326.2             256.9          348.3
+clk_reg  SS     212.6             161.4          219.4
+clk_reg  TT     165.6             128.8          172.7
+clk_reg  FF     139.8             110.7          146.8
+======== ====== ================= ============== =============
+
+The mean is stated in each constraint view and equals sign-off's figure for
+r19. The shortest and longest are the rising edge's clock tree paths of the
+Liberty views, which include the SRAMs' clock pins. Their midpoint is not the
+mean (366 against 402 ps at TT), so the top must balance to the mean. A view
+taken before routing is not used, because its latency differs from the
+routed block's. The slice's SRAM clock pins arrive at least 40 ps before its
+mean register arrival at SS and TT, but only 29.4 ps before it at FF in r19,
+and the registers on port paths lie within 13.1 ps of the mean.
 
 Resets and test mode
 --------------------
 
-``rst_core_n`` and ``rst_reg_n`` are active low and asynchronous, and each is
-synchronized inside the slice by two flops of its own clock. The top must keep
-each clock running while its reset is asserted, and hold each reset for at
-least four cycles of its own clock, so that the synchronizer, the clock gates
-and the synchronous reset of the control flops all take it. What a reset of
-one domain alone does is specified in :doc:`interface`, section Resets.
+``rst_core_n`` and ``rst_reg_n`` are active low and asynchronous. Each passes
+a synchronizer of its own clock inside the slice. The register port reset
+takes effect, and ends, two ``clk_reg`` cycles after ``rst_reg_n`` changes.
+The core reset passes one more flop, so it takes effect, and ends, three
+``clk_core`` cycles after ``rst_core_n`` changes, and the capture port closes
+one edge before the logic behind it. The top must keep each clock running
+while its reset is asserted and hold each reset low for at least four cycles
+of its own clock. What a reset of one domain
+alone does is specified in :doc:`interface`, section Resets.
 
-``scan_en`` and ``test_mode`` must be 0 in functional operation. In ``shift``
-both are 1, the reset synchronizers are bypassed so the reset pins act
-directly, and every clock gate is open. Each slice has 16 scan chains. Chain
-15 begins with the ``clk_reg`` flops, followed by a lockup latch. The scan
-flops have only an inverting output, so every chain inverts at each stage,
-and the patterns must account for it.
+``scan_en`` and ``test_mode`` must be 0 in functional operation. In ``shift`` both are 1, the reset synchronizers are
+bypassed so the reset pins act directly, and every clock gate is open. Each
+slice has 16 scan chains of 1,027 or 1,028 flops (r19). Chain 15 begins with
+the ``clk_reg`` flops, followed by a lockup latch, so ``scan_in[15]`` is
+timed from ``clk_reg`` and the other inputs from ``clk_core``. The scan flops
+have only an inverting output, so every chain inverts at each stage, and the
+patterns must account for it. The top connects each slice's ``scan_in`` and
+``scan_out`` to its test controller, with half a 10 ns period on each side of
+the pins.
 
 Power
 -----
 
 The supply pins are VDD and VSS on M9. The slice is fed only at its bump
-sites, 24 for each rail on a 50 um lattice under 16 um pads, with VDD at
-(14.375 + 50i, 13.75 + 50j) and VSS at (39.375 + 50i, 38.75 + 50j) um from the
-die's origin, for i = 0 to 5 and j = 0 to 3. The top must place each slice so
-that these sites fall on its bump lattice.
+sites, on a 50 um lattice under 16 um pads, the two rails offset by 25 um in
+both directions. VDD has 35 sites at (25 + 50i, 25 + 50j) um from the die's
+origin, for i = 0 to 6 and j = 0 to 4, and VSS 24 sites at
+(50 + 50i, 50 + 50j) um, for i = 0 to 5 and j = 0 to 3. The top must place each
+slice so that these sites fall on its bump lattice, and sign-off feeds the
+slice at points on the M9 straps under each pad.
 
 ================================================ ================================
 Item                                             Value
 ================================================ ================================
-Macro power, 16 x 3 mW + 5 x 5 mW                 73 mW
-Slice power at TT (estimate)                     113 mW
-Current per rail at 0.70 V (estimate)            161 mA
+Slice power at TT, workload (r19)                171.3 mW, of which macros 126.9 mW
+Current per rail at 0.70 V                       245 mA, 7.0 mA per VDD bump, 10.2 per VSS
 Static drop limit per rail                       3% of 0.70 V, 21 mV
 Slice's share                                    2.0%, 14 mV
+Slice's drop (r19)                               1.85% on VDD (13.0 mV), 1.70% on VSS (11.9 mV)
 Top's share                                      1.0%, 7 mV
 ================================================ ================================
 
 The drop in the top's grid between a bump and the slice's M9 adds to the
 slice's own drop at every cell, so the specification's 3% is shared between
 the two levels. The top's check must add the slice's reported drop to its
-own. The slice's power and drop are estimates until sign-off measures them on
-the routed block with the workload.
+own. The plan's estimate of 113 mW held the macros at 73 mW, and sign-off's
+power from the workload is 171.3 mW, so the current per rail is half as much
+again as planned (245 against 161 mA).
+
+Revisions
+---------
+
+Revision B belongs to the next stepping, so revisions A and B both ship.
+Revision C follows once its test case is approved. B and C are ECOs on the
+routed database of the revision before, with the ports, the pin shapes and
+their order, the outline and the clock tree kept, so the abstract and the
+bump sites are the same in every revision. The timing views, the parasitics
+and the clock figures are each revision's own.
+
+======== ================================ ============================================ ========================
+Revision Ports                            Registers                                    Views (r19 onward)
+======== ================================ ============================================ ========================
+A        As above                         As in :doc:`interface`                       Built from r19
+B        No change                        No change. Butterfly outputs round half to   Not yet built: no routed
+                                          even inside the IDFT.                        database
+C        No change                        ``MODE`` (0x0019) bit 0 is the pi/2-BPSK     Not yet built: no routed
+                                          mode bit, read and written like ``MOD`` and  database
+                                          0 after a core reset, where A and B read 0.
+                                          Bits 31:1 read 0.
+======== ================================ ============================================ ========================
+
+On revisions A and B ``MODE`` is read-only and a write to it is ignored.
+Revision C contains B's rounding.
