@@ -201,6 +201,25 @@ platform is read from `$FLOW_HOME`.
   finishing and views 7, the sign-off 41 and the project's checks 10.
   Detailed routing and the ECO's routing peak at 45 to 49 GB, all of this
   machine's memory and some swap: run nothing else beside them.
+- `make views` builds the hand-off views of the routed database in
+  `BUILD_DIR` into `BUILD_DIR/views/`: the GDS, the netlist, the LEF
+  abstract, a Liberty timing view at SS, TT and FF (`evm_slice_SS.lib` and
+  so on, each written in a session with its corner alone), SPEF for each
+  corner (one extraction, since the kit's rules hold one corner), and the
+  constraints of each mode at each corner (`evm_slice_func_TT.sdc` and so
+  on), which read no other file. Revision A's views come from
+  `build/evm_slice/`, after the flow where its inputs have changed.
+  `make views BUILD_DIR=build/evm_slice_rb` (or `_rc`) builds an ECO
+  revision's views from the `6_final.odb` and `6_final.gds` that its ECO
+  stage writes there, and `VIEW_DB_FROM_FLOW=0` does the same for a copy of
+  any run's database. `make views-check` reads the views back
+  (`scripts/views_check.sh`: the abstract in OpenROAD, the three Liberty
+  views in a four-slice top in OpenSTA with the port budgets, and the GDS
+  in KLayout), `make views-all` builds and checks the views of every
+  revision whose database exists, `make views-check-broken` shows the check
+  failing on broken copies, and `make views-flat` times one slice flat from
+  its views. The views of run r19 took 11 minutes at two threads. They are
+  built, not committed, and `doc/integration.rst` describes them.
 - `scripts/clock_branches.tcl` prints a built tree's register arrivals by
   the chain of clock gates above them, `scripts/congestion_map.py` draws the
   routing usage from the global route's guides, and `scripts/gds_picture.py`
