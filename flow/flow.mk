@@ -25,12 +25,15 @@ export BUILD_DIR NUM_CORES RTL_FILES RTL_SOURCE RUN_NAME
 LOGS := $(BUILD_DIR)/logs
 RUN = /usr/bin/time -v -o $(LOGS)/$(1).time
 
+# constraints that the flow's stages read; the hand-off view's own file is read by the views alone
+FLOW_SDC := $(filter-out constraints/evm_slice_view.sdc,$(wildcard constraints/*.sdc))
+
 SYNTH_INPUTS := flow/synth.tcl flow/settings/platform.tcl flow/settings/synth.tcl \
   constraints/evm_slice_func.sdc $(RTL_FILES) $(DESIGN_JSON)
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/pdn.tcl flow/libraries.tcl flow/settings/platform.tcl \
   flow/settings/floorplan.tcl flow/settings/pdn.tcl $(BUILD_DIR)/1_synth.v
 PLACE_INPUTS := flow/place.tcl flow/libraries.tcl flow/settings/platform.tcl flow/settings/place.tcl \
-  $(wildcard constraints/*.sdc) $(BUILD_DIR)/2_floorplan.odb
+  $(FLOW_SDC) $(BUILD_DIR)/2_floorplan.odb
 
 # A stage runs again only when the content of its inputs changes. Checkouts are laid anew,
 # so file dates say nothing: each stage keeps a hash of its inputs and of its file list,
@@ -77,14 +80,14 @@ check-floorplan: $(BUILD_DIR)/3_place.odb
 
 # clock tree, routing and finishing
 CTS_INPUTS := flow/cts.tcl flow/clone_gates.tcl flow/balance.tcl flow/scan.tcl flow/libraries.tcl flow/settings/platform.tcl flow/settings/place.tcl \
-  flow/settings/cts.tcl $(wildcard constraints/*.sdc) $(BUILD_DIR)/3_place.odb
+  flow/settings/cts.tcl $(FLOW_SDC) $(BUILD_DIR)/3_place.odb
 CTS_REPAIR_INPUTS := flow/cts_repair.tcl flow/libraries.tcl flow/settings/platform.tcl flow/settings/place.tcl \
-  flow/settings/cts.tcl $(wildcard constraints/*.sdc) $(BUILD_DIR)/4_1_tree.odb
+  flow/settings/cts.tcl $(FLOW_SDC) $(BUILD_DIR)/4_1_tree.odb
 GRT_INPUTS := flow/grt.tcl flow/hold_endpoints.tcl flow/libraries.tcl flow/settings/platform.tcl flow/settings/route.tcl \
-  $(wildcard constraints/*.sdc) $(BUILD_DIR)/4_cts.odb
+  $(FLOW_SDC) $(BUILD_DIR)/4_cts.odb
 ROUTE_INPUTS := flow/route.tcl flow/settings/route.tcl $(BUILD_DIR)/5_1_grt.odb
 ECO_INPUTS := flow/eco.tcl flow/hold_endpoints.tcl flow/eco_route.tcl flow/libraries.tcl flow/settings/platform.tcl flow/settings/place.tcl \
-  flow/settings/route.tcl flow/settings/eco.tcl flow/extract.tcl $(wildcard constraints/*.sdc) $(BUILD_DIR)/5_2_route.odb
+  flow/settings/route.tcl flow/settings/eco.tcl flow/extract.tcl $(FLOW_SDC) $(BUILD_DIR)/5_2_route.odb
 # SKIP_ECO=1 finishes the routed database as it stands, without the ECO stage
 SKIP_ECO ?= 0
 FINISH_SOURCE := $(if $(filter 1,$(SKIP_ECO)),5_2_route,5_3_eco)
@@ -208,7 +211,7 @@ $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef flow/views.tcl constraints/evm
 	  || (tail -20 $(LOGS)/6_view_$*.log; exit 1)
 
 # a mode's constraints at a corner, named MODE_CORNER
-$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN).spef flow/view_sdc.tcl $(wildcard constraints/*.sdc)
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN).spef flow/view_sdc.tcl $(FLOW_SDC)
 	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/view_sdc.tcl > $(LOGS)/6_view_sdc_$*.log 2>&1 \
 	  || (tail -20 $(LOGS)/6_view_sdc_$*.log; exit 1)
