@@ -1,16 +1,20 @@
-# scan chains stitched by location: 16 chains, balanced to one flop, each running north from its
-# scan_in pin in the west half of its stripe and back south in the east half; the clk_reg flops lead
-# chain 15 and hand over to clk_core through a lockup latch
+# Scan chains stitched by clock gate, then by location: 16 chains, balanced to one flop. The clk_core
+# flops of one gate are kept together and ordered nearest-first, so that a shift hop stays on one
+# leaf of the tree wherever it can; the groups follow west to east and the chains cut that sequence.
+# In r19 the chains ran through stripes by location alone, and half the shift hops crossed from one
+# gate's branch to another's, where the derated, unshared tree paths left them short of hold.
+# The clk_reg flops lead chain 15 and hand over to clk_core through a lockup latch.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-proc clock_root {net} {
-  # the port that clocks a net, through clock gates and buffers
+proc clock_source {net} {
+  # the port that clocks a net, and the clock gates on the way to it, nearest first
+  set gates {}
   for {set depth 0} {$depth < 20} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
+        return [list [$bterm getName] $gates]
       }
     }
     set next ""
@@ -21,17 +25,18 @@ proc clock_root {net} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[string match ICG* $master]} {
+        lappend gates [$inst getName]
         set next [[$inst findITerm CLK] getNet]
       } else {
         set next [[$inst findITerm A] getNet]
       }
     }
     if {$next eq "" || $next eq "NULL"} {
-      return ""
+      return [list "" $gates]
     }
     set net $next
   }
-  return ""
+  return [list "" $gates]
 }
 
 proc centre {inst} {
@@ -39,16 +44,42 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# flops by clock
+proc nearest_first {items x y} {
+  # items {x y inst}: a path from (x, y) that goes each time to the nearest item left
+  set order {}
+  while {[llength $items] > 0} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach item $items {
+      set distance [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $items $best] x y inst
+    lappend order $inst
+    set items [lreplace $items $best $best]
+  }
+  return $order
+}
+
+# flops by clock, and the clk_core flops by the gates above them
 set core_flops {}
 set reg_flops {}
+set gate_groups [dict create]
 foreach inst [$block getInsts] {
   if {![string match $scan_flop_base* [[$inst getMaster] getName]]} {
     continue
   }
-  set root [clock_root [[$inst findITerm CLK] getNet]]
+  lassign [clock_source [[$inst findITerm CLK] getNet]] root gates
   switch -- $root {
-    clk_core {lappend core_flops $inst}
+    clk_core {
+      lappend core_flops $inst
+      dict lappend gate_groups [join $gates ,] [concat [centre $inst] [list $inst]]
+    }
     clk_reg {lappend reg_flops $inst}
     default {error "scan: [$inst getName] is clocked from '$root', neither clk_core nor clk_reg"}
   }
@@ -68,50 +99,38 @@ if {[llength $reg_flops] >= $length($reg_chain)} {
   error "scan: [llength $reg_flops] clk_reg flops do not fit one chain of $length($reg_chain)"
 }
 
-# stripes west to east by flop count
+# gate groups west to east by their centre, each nearest-first from where the last one ended,
+# then cut into the chains in turn
 set keyed {}
-foreach inst $core_flops {
-  lassign [centre $inst] x y
-  lappend keyed [list $x $y $inst]
+dict for {key items} $gate_groups {
+  set sum 0
+  foreach item $items {
+    incr sum [lindex $item 0]
+  }
+  lappend keyed [list [expr {$sum / [llength $items]}] $key]
 }
-set keyed [lsort -integer -index 0 $keyed]
+set sequence {}
+set here {0 0}
+foreach entry [lsort -integer -index 0 $keyed] {
+  set group [nearest_first [dict get $gate_groups [lindex $entry 1]] {*}$here]
+  set here [centre [lindex $group end]]
+  lappend sequence {*}$group
+}
 set start 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set quota [expr {$length($chain) - ($chain == $reg_chain ? [llength $reg_flops] : 0)}]
-  set stripe [lrange $keyed $start [expr {$start + $quota - 1}]]
+  set order($chain) [lrange $sequence $start [expr {$start + $quota - 1}]]
   incr start $quota
-  set half [expr {[llength $stripe] / 2}]
-  set up [lsort -integer -index 1 [lrange $stripe 0 [expr {$half - 1}]]]
-  set down [lsort -integer -decreasing -index 1 [lrange $stripe $half end]]
-  set order($chain) {}
-  foreach item [concat $up $down] {
-    lappend order($chain) [lindex $item 2]
-  }
 }
+puts "scan: [dict size $gate_groups] clock gate groups"
 
 # clk_reg flops nearest-first from the chain's scan_in pin
 set pin_box [[$block findBTerm "scan_in\[$reg_chain\]"] getBBox]
-set here [list [$pin_box xMin] [$pin_box yMin]]
-set left $reg_flops
-set reg_order {}
-while {[llength $left] > 0} {
-  set best -1
-  set best_distance 0
-  set index 0
-  foreach inst $left {
-    lassign [centre $inst] x y
-    set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
-    if {$best < 0 || $distance < $best_distance} {
-      set best $index
-      set best_distance $distance
-    }
-    incr index
-  }
-  set inst [lindex $left $best]
-  lappend reg_order $inst
-  set here [centre $inst]
-  set left [lreplace $left $best $best]
+set items {}
+foreach inst $reg_flops {
+  lappend items [concat [centre $inst] [list $inst]]
 }
+set reg_order [nearest_first $items [$pin_box xMin] [$pin_box yMin]]
 
 # no chain ends on a synchronizer's first stage, which would leave its input free in shift
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -130,6 +149,14 @@ proc place_near {inst x y} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
+
+# A hop longer than this gets a buffer beside the flop that launches it, so that the long wire
+# loads the buffer and not the flop's output, which also drives logic. In a trial without them,
+# hops of up to 237 um between gate groups loaded IDFT flops on setup paths, and setup TNS after
+# the tree's repair fell from -1.35 to -2.73 ns.
+set hop_buffer_length 20
+set hop_buffer_cell BUFx4_ASAP7_75t_L
+set hop_buffers 0
 
 # stitch
 set lockup ""
@@ -151,8 +178,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set members [concat $reg_order [list LOCKUP] $members]
   }
   set position 0
+  set previous ""
   foreach inst $members {
     if {$inst eq "LOCKUP"} {
+      set previous ""
       set last_reg [lindex $reg_order end]
       set lockup [odb::dbInst_create $block [$db findMaster $scan_lockup_cell] scan_lockup_$chain]
       lassign [centre $last_reg] x y
@@ -163,11 +192,25 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       [$lockup findITerm Q] connect $net
       continue
     }
+    if {$previous ne ""} {
+      lassign [centre $previous] x0 y0
+      lassign [centre $inst] x1 y1
+      if {abs($x1 - $x0) + abs($y1 - $y0) > $hop_buffer_length * [$block getDbUnitsPerMicron]} {
+        set buffer [odb::dbInst_create $block [$db findMaster $hop_buffer_cell] scan_hop_buffer_$hop_buffers]
+        place_near $buffer $x0 $y0
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block scan_hop_net_$hop_buffers]
+        [$buffer findITerm Y] connect $net
+        incr hop_buffers
+      }
+    }
     [$inst findITerm SI] connect $net
     set out [[$inst findITerm QN] getNet]
+    set previous $inst
     if {$out eq "NULL"} {
       set out [odb::dbNet_create $block scan_chain_${chain}_$position]
       [$inst findITerm QN] connect $out
+      set previous ""
     }
     set net $out
     incr position
@@ -225,4 +268,4 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 puts $handle "lockup [$lockup getName] after [[lindex $reg_order end] getName]"
 close $handle
-puts "scan: stitched $total flops, chains of $base to [expr {$base + ($extra > 0)}]"
+puts "scan: stitched $total flops, chains of $base to [expr {$base + ($extra > 0)}], $hop_buffers hops over $hop_buffer_length um buffered"
