@@ -543,9 +543,9 @@ Scan
 Full scan uses 16 chains of ``SDFHx1`` flops. The cell's only output is QN, so
 each chain inverts at every stage, and the pattern generator must count the
 inversions. Flops are swapped to scan flops after synthesis, and the chains
-are stitched by location after global placement and balanced to within one
-flop. The ``clk_reg`` flops lead chain 15 and are followed by a lockup latch
-(``DLLx1``) before its ``clk_core`` flops. No chain ends on the first stage of
+are stitched after global placement, by clock gate and then by location, and
+balanced to within one flop. The ``clk_reg`` flops lead chain 15 and are
+followed by a lockup latch (``DLLx1``) before its ``clk_core`` flops. No chain ends on the first stage of
 a synchronizer. The chain length follows from the flop count of the first
 synthesis.
 
