@@ -1,5 +1,5 @@
 Run r20: where the hold buffers came from, and scan chains stitched by clock gate
-===============================================================================
+=================================================================================
 
 r19 met hold only after 18,420 hold buffers: 12,381 in the tree's repair,
 4,352 at global route and 1,687 in the ECO. This run breaks down the hold
@@ -49,28 +49,30 @@ at a buffer level, 836 at a clock gate and 1,582 at the root, and 8,291 went
 from one clock gate's branch to another's. No endpoint whose launch and
 capture share a leaf net came within 10 ps of a miss, at either corner.
 
-The first suspect is confirmed. Scan inputs were 68% of the violating
+The scan order is the first cause. Scan inputs were 68% of the violating
 endpoints at FF, and every one of them parted above the leaf: chains running
 through stripes by location alone crossed gate groups and tree branches at
 every other hop.
 
-The second is confirmed as the cause of the functional misses, which the
-scan order cannot reach. A register sits 16.7 cells below the port on
-average (at most 19): 6.5 buffers of the tree builder, 7.9 balancing
-buffers, 1.6 clock gates and other buffers, and 0.7 repeaters. 9,961 clk_core
-registers are under one clock gate and 4,895 under two (none under three).
-The mean late arrival at the clk_core registers was 629.6 ps at SS in the
-tree stage's log. The port net itself forks into the free registers' tree
-(``clock_balance_897``) and the gated trees (``clock_balance_943``), so a
-pair that parts there shares no clock path at all. With the 5% derate on
+The depth of the tree, with the derate on its unshared part, is the second
+cause, and the one behind the functional misses, which the scan order cannot
+reach. A register sits 16.7 cells below the port on average (at most 19):
+6.5 buffers of the tree builder, 7.9 balancing buffers, 1.6 clock gates and
+other buffers, and 0.7 repeaters. Of the clk_core registers, 1,533 are
+ungated, 9,961 sit under one clock gate and 4,895 under two (none under
+three). The mean late arrival at the clk_core registers was 629.6 ps at SS
+in the tree stage's log. The port net itself forks into the free registers'
+tree (``clock_balance_897``) and the gated trees (``clock_balance_943``), so
+a pair that parts there shares no clock path at all. With the 5% derate on
 each side, about 761 ps unshared at FF is some 38 ps of pessimism before any
 real skew, and 1,180 of the 1,724 violating data pins at FF parted at the
 root.
 
-The third is ruled out. OpenSTA removes clock reconvergence pessimism when
-``sta_crpr_enabled`` is set and the analysis is on-chip variation. The flow's
-sessions print ``sta_crpr_enabled 1``, ``sta_crpr_mode same_pin`` and
-``on_chip_variation``, and no flow script changes either. One endpoint at FF
+Missing pessimism removal is not a cause. OpenSTA removes clock
+reconvergence pessimism when ``sta_crpr_enabled`` is set and the analysis is
+on-chip variation. A session set up as the flow's printed
+``sta_crpr_enabled 1``, ``sta_crpr_mode same_pin`` and ``on_chip_variation``,
+and no flow script changes either. One endpoint at FF
 (``u_chest.divide_m[1][8]``'s scan input, launch and capture parting at
 ``wire17676``):
 
@@ -87,7 +89,7 @@ In the shift constraints the timer stops every clock at its clock gate:
 with ``test_mode`` at 1, ``report_disabled_edges`` lists each gate's
 CLK-to-GCLK arc as disabled by the constant on SE, and the gated
 registers have no clock arrival. The shift-mode lists therefore hold only
-the 1,533 ungated registers and the ports (FF: 185 violating, 100 within;
+the ungated registers and the ports (FF: 185 violating, 100 within;
 SS: 153 and 20). The flow's repair times the shift paths in its functional
 view with ``scan_en`` free, where the gates pass the clock.
 
@@ -133,16 +135,33 @@ Cells after repair                         134,143              126,919
 Repair time (four threads)                 30 min               15 min
 =========================================  ===================  ===================
 
+From the logs of the two repairs and of the new tree stage:
+
+::
+
+   r19 order      [INFO RSZ-0046] Found 7938 endpoints with hold violations.
+                  [INFO RSZ-0032] Inserted 12381 hold buffers.
+   by clock gate  scan: 205 clock gate groups
+                  scan: stitched 16434 flops, chains of 1027 to 1028, 266 hops over 20 um buffered
+                  [INFO RSZ-0046] Found 2942 endpoints with hold violations.
+                  [INFO RSZ-0032] Inserted 4857 hold buffers.
+
 Setup TNS is 0.16 ns worse. The worst endpoints are the same as in r19
 (``cap_tready``, then ``u_cap_if.ready`` and ``u_cap_if.in_slot`` from the
 port ``cap_tvalid``, then the IDFT lanes). ``u_cap_if.ready`` lost 21 ps
 (-45.5 to -66.3 ps) on a port path with no scan hop on it. There r19's
 setup repair took out placement's buffer after ``cap_tvalid``'s input
 buffer and sized that up, and this run's repair, which works on 30% of the
-failing endpoints, left both as placed. The IDFT
-lanes went from 148 endpoints and -1.17 ns to 135 and -1.30 ns. The one
-remaining hold miss is the hop from the lockup latch into chain 15's first
-clk_core flop, timed across clk_reg and clk_core in the functional view.
+failing endpoints, left both as placed. The IDFT lanes went from 148
+endpoints and -1.17 ns to 135 and -1.30 ns. The one hold miss left after
+the repair is a functional path at FF (``u_despread.zs_data[12]`` into
+``u_chest.pair_word[12]``'s D pin, -0.85 ps).
+
+The worst hold path before repair at SS is now the hop from chain 15's
+lockup latch (clk_reg) into its first clk_core flop, -128.2 ps in the
+functional view, where the two clocks have different periods and the
+latch's half cycle does not count. The repair mended it. In shift mode the
+two clocks are in phase and the latch gives half a period.
 
 Global route
 ------------
@@ -162,11 +181,17 @@ Hold buffers, endpoint buffers             4,356, 72            1,530, 13
 Hold at the end                            +9.6 ps              +10.0 ps
 Setup at the end                           -95.5 ps, 234        -91.2 ps, 219
 Setup TNS at the end                       -2.86 ns             -2.74 ns
-Overflow                                   0                    0
+Overflow                                   0 (r19's own stage)  0
 Stage time                                 not recorded (r19's  27 min, 5.2 GB
                                            own: 72 min, 12      (four threads)
                                            threads)
 =========================================  ===================  ===================
+
+::
+
+   [INFO RSZ-0046] Found 1672 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1530 hold buffers.
+   grt: 13 buffers in front of endpoints that hold repair left
 
 Over both stages the new order needed 6,400 hold buffers where r19's tree
 had needed 16,733 (12,381 and 4,352). The worst setup endpoints at global
@@ -178,7 +203,7 @@ What would change in the tree
 -----------------------------
 
 The functional misses (1,773 data pins and 133 SRAM pins at FF) need the
-tree, which this task does not change. A shared trunk from the port down to
+tree, which this run leaves as it was. A shared trunk from the port down to
 where the free and gated trees split would let CRPR credit the common part
 of every pair that now parts at the port. The balancing buffers (7.9 per
 register) sit below the split points, so they add to the unshared path
