@@ -25,24 +25,24 @@ The functional constraints time the scan inputs as well: with ``scan_en``
 held at 0 the timer keeps the scan flop's SI checks, so the functional mode
 and the repair's view (``scan_en`` free) give the same lists.
 
-====================================  =================  =================
-r19's tree, functional mode           FF                 SS
-====================================  =================  =================
-All endpoints                         6,269 / 3,727      3,795 / 1,299
-Scan inputs (SI)                      4,282 / 2,775      2,656 / 973
-Functional data pins (D)              1,724 / 929        1,000 / 323
-SRAM pins                             120 / 22           0 / 0
-Paths from input ports                143 / 1            139 / 3
-Output ports                          0 / 0              0 / 0
-Parting at the root (port)            2,868 / 242        2,426 / 251
-Parting at a clock gate               221 / 466          26 / 121
-Parting at a buffer level             3,037 / 3,018      1,204 / 924
-On the same leaf net                  0 / 0              0 / 0
-Unshared clock path at the root       761 ps             1,261 ps
-Unshared clock path at a buffer       340 ps             709 ps
-Launch and capture under different    6,012 / 3,337      3,617 / 1,259
-clock gates
-====================================  =================  =================
+====================================  ===============  ===============  ===============
+r19's tree, functional mode           FF               TT               SS
+====================================  ===============  ===============  ===============
+All endpoints                         6,269 / 3,727    4,762 / 2,313    3,795 / 1,299
+Scan inputs (SI)                      4,282 / 2,775    3,430 / 1,754    2,656 / 973
+Functional data pins (D)              1,724 / 929      1,193 / 532      1,000 / 323
+SRAM pins                             120 / 22         0 / 22           0 / 0
+Paths from input ports                143 / 1          139 / 5          139 / 3
+Output ports                          0 / 0            0 / 0            0 / 0
+Parting at the root (port)            2,868 / 242      2,538 / 289      2,426 / 251
+Parting at a clock gate               221 / 466        112 / 257        26 / 121
+Parting at a buffer level             3,037 / 3,018    1,973 / 1,762    1,204 / 924
+On the same leaf net                  0 / 0            0 / 0            0 / 0
+Mean unshared path, root parting      761 ps           942 ps           1,261 ps
+Mean unshared path, buffer parting    340 ps           478 ps           709 ps
+Under different clock gates           6,012 / 3,337    4,562 / 2,189    3,617 / 1,259
+Violating without CRPR                22,397           20,290           18,973
+====================================  ===============  ===============  ===============
 
 Of the 16,418 shift hops in r19, 5,124 stayed on one leaf net, 8,875 parted
 at a buffer level, 836 at a clock gate and 1,582 at the root, and 8,291 went
@@ -83,14 +83,14 @@ and no flow script changes either. One endpoint at FF
    without CRPR           -32.08   slack (VIOLATED)
 
 Over the whole design at FF, 22,397 endpoints would miss without it,
-against 6,269 with it.
+against 6,269 with it (table above for TT and SS).
 
 In the shift constraints the timer stops every clock at its clock gate:
 with ``test_mode`` at 1, ``report_disabled_edges`` lists each gate's
 CLK-to-GCLK arc as disabled by the constant on SE, and the gated
 registers have no clock arrival. The shift-mode lists therefore hold only
 the ungated registers and the ports (FF: 185 violating, 100 within;
-SS: 153 and 20). The flow's repair times the shift paths in its functional
+TT: 164 and 38; SS: 153 and 20). The flow's repair times the shift paths in its functional
 view with ``scan_en`` free, where the gates pass the clock.
 
 Scan chains by clock gate
@@ -125,6 +125,7 @@ Longest shift hop                          55.0 um              236.7 um (buffer
 Hold, FF, before repair (viol. / 10 ps)    6,269 / 3,727        2,248 / 1,600
 Scan inputs among them                     4,282 / 2,775        209 / 658
 Data pins among them                       1,724 / 929          1,773 / 931
+Hold, TT, before repair (viol. / 10 ps)    4,762 / 2,313        1,481 / 824
 Hold, SS, before repair (viol. / 10 ps)    3,795 / 1,299        1,233 / 407
 Endpoints found by hold repair             7,938                2,942
 Hold buffers                               12,381               4,857
@@ -215,7 +216,7 @@ Not checked
 -----------
 
 - The breakdown and the repair use the flow's placement estimate, not
-  routed parasitics. TT was not broken down.
+  routed parasitics. The flow's repair sees SS and FF only.
 - Detailed routing, the ECO and sign-off were not run on the new order.
 - The shift-mode clock stop at the clock gates was not followed further;
   whether sign-off's shift-mode hold covers the gated registers was not
