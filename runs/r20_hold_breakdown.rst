@@ -87,11 +87,11 @@ against 6,269 with it (table above for TT and SS).
 
 In the shift constraints the timer stops every clock at its clock gate:
 with ``test_mode`` at 1, ``report_disabled_edges`` lists each gate's
-CLK-to-GCLK arc as disabled by the constant on SE, and the gated
-registers have no clock arrival. The shift-mode lists therefore hold only
-the ungated registers and the ports (FF: 185 violating, 100 within;
-TT: 164 and 38; SS: 153 and 20). The flow's repair times the shift paths in its functional
-view with ``scan_en`` free, where the gates pass the clock.
+CLK-to-GCLK arc as disabled by the constant on SE, and the gated registers
+have no clock arrival. The shift-mode lists therefore hold only the ungated
+registers and the ports (FF: 185 violating, 100 within; TT: 164 and 38; SS:
+153 and 20). The flow's repair times the shift paths in its functional view
+with ``scan_en`` free, where the gates pass the clock.
 
 Scan chains by clock gate
 -------------------------
