@@ -122,6 +122,7 @@ Tree stage and its repair                  r19 order            by clock gate
 Shift hops on one leaf net                 5,124 of 16,418      12,081 of 16,418
 Shift hops between different gates         8,291                206
 Longest shift hop                          55.0 um              236.7 um (buffered)
+Shift hops, total length between flops     51,368 um            46,444 um
 Hold, FF, before repair (viol. / 10 ps)    6,269 / 3,727        2,248 / 1,600
 Scan inputs among them                     4,282 / 2,775        209 / 658
 Data pins among them                       1,724 / 929          1,773 / 931
