@@ -27,3 +27,4 @@ come with routing. Area is the core area, with the utilization of cells and macr
 | r19 | 0298dc5 | sign-off from a clean checkout (`make signoff`, 12 threads; commits c2929e1 to the tree's repair, ae7d870 to detailed routing, a86bd47 from the ECO stage after it stopped on GRT-0116) | 110,839 | -64.5 placed (`cap_tready`; -0.8 inside); -81.6 after the tree; -90.2 at global route (-37.0 inside); -31.8 routed and extracted (flow), -9.7 after the ECO (flow); -4.5 at sign-off (SS, 1 endpoint) and -14.7 on the output `cap_tready` | -0.07 placed; -1.35 after the tree; -5.62 at global route; -0.70 routed; -0.02 after the ECO | -17.6 after the tree, 227 endpoints, after 12,381 buffers; +0.1 at global route after 4,352 buffers; -8.3 routed (flow, 110 endpoints); +0.2 after 1,687 ECO buffers (flow); -1.0 at sign-off (FF, 1 endpoint) | 0 | 0 after routing (seven iterations); 0 after the ECO's routing (five) | 76,035 at 46.7% (placed), 49.8% final | [r19](r19_release.rst) |
 | r20 correlation | 0298dc5 (r19) | study on r19's databases: the flow's timer against sign-off on the final database; placement from r19's floorplan with a fanout bound (four threads); the ECO's repair with slew repair on r19's routed database, up to its routing (two threads) | 110,839 (r19) | -45.9 placed (`cap_tready`; -7.2 inside); -31.8 routed (flow, parasitics by corner); -2.0 after the ECO's repair | -0.13 placed; -0.69 routed; -0.002 after the ECO's repair | -17.9 placed; -11.6 routed (FF, 78 endpoints, parasitics by corner); +7.0 after 374 ECO hold buffers and 150 at endpoints, at a 9 ps margin (r19's flow: +13.7 on the endpoint that failed sign-off by 1.0) | not run | not run | 76,035 at 47.2% (placed) | [r20](r20_correlation.rst) |
 | r20 repeatability | 0298dc5 | detailed placement (synthesis five times in clean folders from two checkouts; floorplan and placement twice at four threads and once at two; every netlist and database byte-identical) | 111,226 | -71.4 placed (`cap_tready`; -0.6 inside) | -0.07 placed | -18.0 placed, 247 endpoints | not run | not run | 76,071 at 47.2% (placed) | [r20](r20_repeatability.rst) |
+| r20 hold | 0298dc5 | global route (r19's floorplan and netlist, four threads: placement, the tree stage with scan chains stitched by clock gate, its repair and the global-route stage); hold endpoints of r19's tree broken down | 110,839 (r19) | -64.5 placed (as r19); -80.4 after the tree (`cap_tready`); -91.2 at global route (-27.4 inside) | -0.07 placed; -1.52 after the tree; -2.74 at global route | -0.9 after the tree, 1 endpoint, after 4,857 buffers (r19: 12,381); +10.0 at global route after 1,543 buffers (r19: 4,352) | 0 | not run | 76,035 at 47.1% (placed, the same placement as r19) | [r20](r20_hold_breakdown.rst) |
