@@ -11,11 +11,21 @@
 # each later round is timed again, counts a buffer as the chains already in measure it, and adds
 # where a branch is still more than half a step short.
 #
-# SRAM clock pins count as sinks whose arrival is taken $sram_clock_lead ps later than it is, so
-# that they come that far ahead of the registers.
+# SRAM clock pins count as sinks whose arrival is taken a lead later than it is, so that they come
+# that far ahead of the registers. The lead is counted at the slow corner, and must hold at the
+# fast corner too, where a chain buffer's delay shrinks to about $balance_ratio of its slow value
+# and a wire's does not. Each round therefore takes, for every SRAM pin i with slow and fast leads
+# L_slow and L_fast over the register mean,
+#     $sram_clock_lead_fast / ratio + L_slow - L_fast / ratio
+# which is the slow lead that leaves $sram_clock_lead_fast ps at the fast corner once the pin and
+# the registers are padded, and counts the largest of these and $sram_clock_lead for every SRAM
+# pin, so that the banks stay together. A branch that clocks SRAMs alone gets a chain of balance
+# buffers and up to two trim buffers ($balance_trim_buffer, about two thirds of a step), so that
+# its length is set to about a third of a step.
 #
-# Needs: $block, $db, $balance_buffer, $balance_step, $balance_rounds,
-# $sram_clock_lead. Optional: $balance_sram_lead (the lead counted for SRAM pins, $sram_clock_lead
+# Needs: $block, $db, $balance_buffer, $balance_step, $balance_rounds, $balance_ratio,
+# $balance_trim_buffer, $balance_trim_step, $sram_clock_lead and $sram_clock_lead_fast.
+# Optional: $balance_sram_lead (the slow lead counted for SRAM pins at least, $sram_clock_lead
 # unless set), $balance_parasitics (the estimate_parasitics option, -placement
 # unless set), $balance_prefix (the new buffers' names, clock_balance unless set) and a procedure
 # balance_after_round, called after each round that added buffers (the global-route stage
@@ -63,8 +73,9 @@ proc balance_clock_input {inst} {
 
 # latest register arrival under each net, by net id, and each register pin's arrival
 proc balance_measure {net} {
-  global balance_latest balance_arrival
+  global balance_latest balance_arrival balance_sram_only
   set latest -1e9
+  set sram_only 1
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
@@ -73,22 +84,51 @@ proc balance_measure {net} {
     if {[balance_is_register $inst]} {
       if {[info exists balance_arrival([$iterm getId])]} {
         set latest [expr {max($latest, $balance_arrival([$iterm getId]))}]
+        if {![$inst isBlock]} {
+          set sram_only 0
+        }
       }
     } elseif {[balance_is_tree_cell $inst] && [$iterm getId] == [[balance_clock_input $inst] getId]} {
       set out [balance_output_net $inst]
       if {$out ne "NULL"} {
         set latest [expr {max($latest, [balance_measure $out])}]
+        set sram_only [expr {$sram_only && $balance_sram_only([$out getId])}]
       }
     }
   }
   set balance_latest([$net getId]) $latest
+  set balance_sram_only([$net getId]) $sram_only
   return $latest
 }
 
+# chain buffers and trim buffers for an SRAM branch's need: the first round stays at or under
+# the need, the later ones come nearest to it
+proc balance_pick {need} {
+  global balance_step balance_trim_step balance_round_up
+  set best {0 0}
+  set best_error [expr {abs($need)}]
+  for {set trims 0} {$trims <= 2} {incr trims} {
+    set rest [expr {$need - $trims * $balance_trim_step}]
+    foreach count [list [expr {int(floor($rest / $balance_step))}] [expr {int(ceil($rest / $balance_step))}]] {
+      if {$count < 0} {
+        continue
+      }
+      set total [expr {$count * $balance_step + $trims * $balance_trim_step}]
+      if {$balance_round_up == 0.0 && $total > $need} {
+        continue
+      }
+      if {abs($need - $total) < $best_error} {
+        set best [list $count $trims]
+        set best_error [expr {abs($need - $total)}]
+      }
+    }
+  }
+  return $best
+}
+
 # a chain of count buffers between source and the given input pins, placed at the pins' centre
-proc balance_chain {source iterms count} {
-  global block db balance_buffer balance_index balance_added balance_prefix
-  set master [$db findMaster $balance_buffer]
+proc balance_chain {source iterms count {trims 0}} {
+  global block db balance_buffer balance_trim_buffer balance_index balance_added balance_prefix
   set x 0
   set y 0
   foreach iterm $iterms {
@@ -99,7 +139,8 @@ proc balance_chain {source iterms count} {
   set x [expr {$x / [llength $iterms]}]
   set y [expr {$y / [llength $iterms]}]
   set net $source
-  for {set i 0} {$i < $count} {incr i} {
+  for {set i 0} {$i < $count + $trims} {incr i} {
+    set master [$db findMaster [expr {$i < $count ? $balance_buffer : $balance_trim_buffer}]]
     set buffer [odb::dbInst_create $block $master ${balance_prefix}_$balance_index]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
@@ -117,7 +158,8 @@ proc balance_chain {source iterms count} {
 }
 
 proc balance_visit {net added} {
-  global balance_latest balance_arrival balance_target balance_step balance_round_up
+  global balance_latest balance_arrival balance_target balance_step balance_trim_step balance_round_up
+  global balance_sram_only
   set registers {}
   set latest_register -1e9
   set branches {}
@@ -148,11 +190,17 @@ proc balance_visit {net added} {
   }
   foreach branch $branches {
     lassign $branch iterm out
-    set count [expr {int(floor(($balance_target - $balance_latest([$out getId]) - $added) / $balance_step + $balance_round_up))}]
+    set need [expr {$balance_target - $balance_latest([$out getId]) - $added}]
+    if {$balance_sram_only([$out getId])} {
+      lassign [balance_pick $need] count trims
+    } else {
+      set count [expr {int(floor($need / $balance_step + $balance_round_up))}]
+      set trims 0
+    }
     set below $added
-    if {$count >= 1} {
-      balance_chain $net [list $iterm] $count
-      set below [expr {$added + $count * $balance_step}]
+    if {$count + $trims >= 1} {
+      balance_chain $net [list $iterm] $count $trims
+      set below [expr {$added + $count * $balance_step + $trims * $balance_trim_step}]
     }
     balance_visit $out $below
   }
@@ -165,45 +213,90 @@ if {$clock_net eq "NULL"} {
 }
 for {set round 0} {$round < $balance_rounds} {incr round} {
   estimate_parasitics $balance_parasitics
+
+  # the step, the trim step and the fast corner's ratio as the chains of the rounds before measure them
+  if {$round > 0} {
+    set balance_slow(chain) 0.0
+    set balance_fast(chain) 0.0
+    set balance_count(chain) 0
+    set balance_slow(trim) 0.0
+    set balance_count(trim) 0
+    foreach inst [$block getInsts] {
+      if {![string match ${balance_prefix}_* [$inst getName]]} {
+        continue
+      }
+      set kind [expr {[[$inst getMaster] getName] eq $balance_trim_buffer ? "trim" : "chain"}]
+      set in [get_pins [$inst getName]/A]
+      set out [get_pins [$inst getName]/Y]
+      set slow [expr {[get_property $out arrival_max_rise] - [get_property $in arrival_max_rise]}]
+      set fast [expr {[get_property $out arrival_min_rise] - [get_property $in arrival_min_rise]}]
+      if {abs($slow) < 1e6 && abs($fast) < 1e6} {
+        set balance_slow($kind) [expr {$balance_slow($kind) + $slow}]
+        if {$kind eq "chain"} {
+          set balance_fast(chain) [expr {$balance_fast(chain) + $fast}]
+        }
+        incr balance_count($kind)
+      }
+    }
+    if {$balance_count(chain) > 0} {
+      set balance_step [expr {$balance_slow(chain) / $balance_count(chain)}]
+      set balance_ratio [expr {$balance_fast(chain) / $balance_slow(chain)}]
+    }
+    if {$balance_count(trim) > 0} {
+      set balance_trim_step [expr {$balance_slow(trim) / $balance_count(trim)}]
+    }
+    puts [format "balance: a chain buffer measures %.1f ps over %d buffers (%.2f of it at the fast corner), a trim buffer %.1f ps over %d" \
+      $balance_step $balance_count(chain) $balance_ratio $balance_trim_step $balance_count(trim)]
+  }
+
+  # slow arrivals are the late ones of the slow corner, fast arrivals the early ones of the fast corner
   array unset balance_latest
   array unset balance_arrival
   array unset balance_pin
+  array unset sram_slow
+  array unset sram_fast
+  set balance_slow(registers) 0.0
+  set balance_fast(registers) 0.0
+  set balance_count(registers) 0
   foreach pin [all_registers -clock clk_core -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+    set fast [get_property $pin arrival_min_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6 && abs($fast) < 1e6} {
       set iterm [sta::sta_to_db_pin $pin]
       if {[[$iterm getInst] isBlock]} {
-        set arrival [expr {$arrival + $balance_sram_lead}]
+        set sram_slow([$iterm getId]) $arrival
+        set sram_fast([$iterm getId]) $fast
+      } else {
+        set balance_slow(registers) [expr {$balance_slow(registers) + $arrival}]
+        set balance_fast(registers) [expr {$balance_fast(registers) + $fast}]
+        incr balance_count(registers)
       }
       set balance_arrival([$iterm getId]) $arrival
       set balance_pin([$iterm getId]) [get_full_name $pin]
     }
   }
+  set slow_mean [expr {$balance_slow(registers) / $balance_count(registers)}]
+  set fast_mean [expr {$balance_fast(registers) / $balance_count(registers)}]
+  set sram_lead $balance_sram_lead
+  set worst_fast_lead 1e9
+  foreach id [array names sram_slow] {
+    set lead [expr {$sram_clock_lead_fast / $balance_ratio + ($slow_mean - $sram_slow($id))
+                    - ($fast_mean - $sram_fast($id)) / $balance_ratio}]
+    set sram_lead [expr {max($sram_lead, $lead)}]
+    set worst_fast_lead [expr {min($worst_fast_lead, $fast_mean - $sram_fast($id))}]
+  }
+  foreach id [array names sram_slow] {
+    set balance_arrival($id) [expr {$sram_slow($id) + $sram_lead}]
+  }
+  puts [format "balance: round %d, SRAM pins counted %.1f ps late (least fast lead now %.1f ps over a register mean of %.1f ps)" \
+    $round $sram_lead $worst_fast_lead $fast_mean]
+
   set latest [balance_measure $clock_net]
   # the first round rounds a chain's length down, the later ones, with the step measured, to the nearest
   set balance_round_up [expr {$round == 0 ? 0.0 : 0.5}]
   if {$round == 0} {
     # the target stays that of the unpadded tree; later rounds only add where a branch is still short
     set balance_target $latest
-  } else {
-    # the step as the chains of the rounds before measure it
-    set delay_sum 0.0
-    set delay_count 0
-    foreach inst [$block getInsts] {
-      if {![string match clock_balance_* [$inst getName]]} {
-        continue
-      }
-      set in [get_property [get_pins [$inst getName]/A] arrival_max_rise]
-      set out [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
-      if {[string is double -strict $in] && [string is double -strict $out] && abs($in) < 1e6 && abs($out) < 1e6} {
-        set delay_sum [expr {$delay_sum + $out - $in}]
-        incr delay_count
-      }
-    }
-    if {$delay_count > 0} {
-      set balance_step [expr {$delay_sum / $delay_count}]
-    }
-    puts [format "balance: a chain buffer measures %.1f ps over %d buffers" $balance_step $delay_count]
   }
   set sum 0.0
   set earliest 1e9

@@ -161,6 +161,116 @@ foreach net [$block getNets] {
   incr leaf_split_nets
 }
 puts "clock: $leaf_split_nets leaf nets over $leaf_span_limit um split by $leaf_buffers buffers"
+
+# SRAM walls: macros in one column or row whose gaps are too narrow to route through
+set walls {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend walls [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set wall_gap [expr {round($wall_gap_limit * $dbu)}]
+set merged 1
+while {$merged} {
+  set merged 0
+  for {set i 0} {$i < [llength $walls] && !$merged} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < [llength $walls] && !$merged} {incr j} {
+      lassign [lindex $walls $i] ax0 ay0 ax1 ay1
+      lassign [lindex $walls $j] bx0 by0 bx1 by1
+      set column [expr {$ax0 == $bx0 && $ax1 == $bx1 && max($ay0, $by0) - min($ay1, $by1) <= $wall_gap}]
+      set row [expr {$ay0 == $by0 && $ay1 == $by1 && max($ax0, $bx0) - min($ax1, $bx1) <= $wall_gap}]
+      if {$column || $row} {
+        set walls [lreplace $walls $j $j]
+        lset walls $i [list [expr {min($ax0, $bx0)}] [expr {min($ay0, $by0)}] [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}]]
+        set merged 1
+      }
+    }
+  }
+}
+
+# a wall lies across the box between two points when it spans the box one way and lies inside it
+# the other way, so that every monotone route between them passes over it
+proc wall_between {walls x0 y0 x1 y1} {
+  set left [expr {min($x0, $x1)}]
+  set right [expr {max($x0, $x1)}]
+  set bottom [expr {min($y0, $y1)}]
+  set top [expr {max($y0, $y1)}]
+  foreach wall $walls {
+    lassign $wall wx0 wy0 wx1 wy1
+    if {($wy0 <= $bottom && $wy1 >= $top && $wx0 >= $left && $wx1 <= $right)
+        || ($wx0 <= $left && $wx1 >= $right && $wy0 >= $bottom && $wy1 <= $top)} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Registers that an SRAM wall separates from their leaf buffer get a buffer of their own on their
+# side. In r19 the tree builder left three leaf buffers on the west side of an IDFT bank column with
+# ten registers each on the east side; the leaf net then crossed the column on M5 and M6 with a
+# detour of twice the direct length, and gave the 30 clock pins over 60 ps at TT (74.4 ps worst)
+set wall_nets 0
+set wall_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set far {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {![[$iterm getInst] isBlock] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$driver eq "" || $registers == 0} {
+    continue
+  }
+  set box [[$driver getInst] getBBox]
+  set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getInst] isBlock]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[wall_between $walls $x0 $y0 $x $y]} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  foreach group [leaf_groups $far [expr {round($leaf_group_span * $dbu)}]] {
+    set x 0
+    set y 0
+    foreach item $group {
+      incr x [lindex $item 1]
+      incr y [lindex $item 2]
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster $leaf_buffer] clock_leaf_$leaf_buffers]
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set leaf [odb::dbNet_create $block clock_leaf_net_$leaf_buffers]
+    $leaf setSigType CLOCK
+    [$buffer findITerm Y] connect $leaf
+    foreach item $group {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    incr leaf_buffers
+    incr wall_buffers
+  }
+  incr wall_nets
+}
+puts "clock: $wall_nets leaf nets crossing an SRAM wall given $wall_buffers buffers on the far side"
 global_connect
 detailed_placement
 
@@ -209,6 +319,11 @@ foreach inst $srams {
   lappend group_members($key) $inst
 }
 
+# The tap is taken from the earliest net of the free tree within reach rather than the nearest,
+# which in r19 lay under a leaf buffer and its split buffer; the SRAM pins then arrived late enough
+# that their lead set the whole tree's target (630 ps at SS, against 618 ps for the latest register)
+set tap_reach [expr {round($sram_tap_reach * $dbu)}]
+estimate_parasitics -placement
 set index 0
 foreach key $groups {
   set source $group_net($key)
@@ -227,8 +342,9 @@ foreach key $groups {
   if {$source_driver ne ""} {
     set gate [$source_driver getInst]
   }
-  # the free tree's net whose driver lies nearest
+  # the free tree's net with the earliest driver within the tap reach, or else the nearest
   set best ""
+  set nearest ""
   foreach net $free_nets {
     set driver [tree_driver $net]
     if {$driver eq ""} {
@@ -236,10 +352,21 @@ foreach key $groups {
     }
     set box [[$driver getInst] getBBox]
     set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $net
+      set nearest_distance $distance
     }
+    if {$distance > $tap_reach} {
+      continue
+    }
+    set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+    if {$best eq "" || $arrival < $best_arrival} {
+      set best $net
+      set best_arrival $arrival
+    }
+  }
+  if {$best eq ""} {
+    set best $nearest
   }
   # a buffer beside that net's driver takes the long wire to the SRAM's gate, which would otherwise
   # load the net and slow its registers (by up to 140 ps on a trunk net in a trial)

@@ -22,9 +22,18 @@ set leaf_span_limit 50
 set leaf_group_span 40
 set leaf_buffer BUFx8_ASAP7_75t_L
 
-# SRAM clock pins join their tree this far ahead of the mean register arrival, against the plan's 40 ps
+# SRAM clock pins join their tree at least this far ahead of the mean register arrival at the slow
+# corner, and this far at the fast corner on early arrivals (the plan's 40 ps on late arrivals, with
+# 10 ps for the estimate). r19 aimed at 75 ps at SS alone and led by 29.4 ps at FF, since the SRAM
+# branches carry about 20 ps more wire than the registers' and wire delay does not shrink there
 set sram_clock_lead 75
-set sram_clock_lead_min 40
+set sram_clock_lead_fast 50
+
+# the SRAM tap is taken from the free tree's earliest net whose driver lies within this reach (um)
+set sram_tap_reach 60
+
+# macros whose gaps are at most this wide (um) count as one wall for leaf nets
+set wall_gap_limit 2
 
 set sram_root_buffer BUFx12_ASAP7_75t_L
 
@@ -59,5 +68,13 @@ set balance_strip_pattern delaybuf_*
 # parasitics), and the rounds, each timed again
 set balance_buffer BUFx4_ASAP7_75t_L
 set balance_step 31
-set balance_rounds 3
+set balance_rounds 4
+
+# trim buffers of SRAM branches, their delay counted in the first round, and a chain buffer's early
+# delay at the fast corner against its late delay at the slow one, also for the first round (0.51
+# measured on the chains of a trial; with 0.6, the first round padded the SRAM pins for a lead 18 ps
+# short of the one that the later rounds counted, and the banks spread over 19.6 ps)
+set balance_trim_buffer BUFx6f_ASAP7_75t_L
+set balance_trim_step 19
+set balance_ratio 0.51
 set sram_tap_buffer BUFx16f_ASAP7_75t_L
