@@ -19,12 +19,15 @@
 #     $sram_clock_lead_fast / ratio + L_slow - L_fast / ratio
 # which is the slow lead that leaves $sram_clock_lead_fast ps at the fast corner once the pin and
 # the registers are padded, and counts the largest of these and $sram_clock_lead for every SRAM
-# pin, so that the banks stay together. A branch that clocks SRAMs alone gets a chain of balance
+# pin, so that the banks stay together. Where that lead would make an SRAM pin the latest sink of
+# the unpadded tree, the first round lowers the fast lead towards $sram_clock_lead_fast_min. A branch that clocks SRAMs alone gets a chain of balance
 # buffers and up to two trim buffers ($balance_trim_buffer, about two thirds of a step), so that
-# its length is set to about a third of a step.
+# its length is set to about a third of a step, and a branch with SRAMs and registers under it is
+# padded by whole steps rounded down, which leaves the rest to the branches below.
 #
 # Needs: $block, $db, $balance_buffer, $balance_step, $balance_rounds, $balance_ratio,
-# $balance_trim_buffer, $balance_trim_step, $sram_clock_lead and $sram_clock_lead_fast.
+# $balance_trim_buffer, $balance_trim_step, $sram_clock_lead, $sram_clock_lead_fast and
+# $sram_clock_lead_fast_min.
 # Optional: $balance_sram_lead (the slow lead counted for SRAM pins at least, $sram_clock_lead
 # unless set), $balance_parasitics (the estimate_parasitics option, -placement
 # unless set), $balance_prefix (the new buffers' names, clock_balance unless set) and a procedure
@@ -73,9 +76,10 @@ proc balance_clock_input {inst} {
 
 # latest register arrival under each net, by net id, and each register pin's arrival
 proc balance_measure {net} {
-  global balance_latest balance_arrival balance_sram_only
+  global balance_latest balance_arrival balance_sram_only balance_has_sram
   set latest -1e9
   set sram_only 1
+  set has_sram 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
@@ -84,7 +88,9 @@ proc balance_measure {net} {
     if {[balance_is_register $inst]} {
       if {[info exists balance_arrival([$iterm getId])]} {
         set latest [expr {max($latest, $balance_arrival([$iterm getId]))}]
-        if {![$inst isBlock]} {
+        if {[$inst isBlock]} {
+          set has_sram 1
+        } else {
           set sram_only 0
         }
       }
@@ -93,11 +99,13 @@ proc balance_measure {net} {
       if {$out ne "NULL"} {
         set latest [expr {max($latest, [balance_measure $out])}]
         set sram_only [expr {$sram_only && $balance_sram_only([$out getId])}]
+        set has_sram [expr {$has_sram || $balance_has_sram([$out getId])}]
       }
     }
   }
   set balance_latest([$net getId]) $latest
   set balance_sram_only([$net getId]) $sram_only
+  set balance_has_sram([$net getId]) $has_sram
   return $latest
 }
 
@@ -159,7 +167,7 @@ proc balance_chain {source iterms count {trims 0}} {
 
 proc balance_visit {net added} {
   global balance_latest balance_arrival balance_target balance_step balance_trim_step balance_round_up
-  global balance_sram_only
+  global balance_sram_only balance_has_sram
   set registers {}
   set latest_register -1e9
   set branches {}
@@ -193,6 +201,10 @@ proc balance_visit {net added} {
     set need [expr {$balance_target - $balance_latest([$out getId]) - $added}]
     if {$balance_sram_only([$out getId])} {
       lassign [balance_pick $need] count trims
+    } elseif {$balance_has_sram([$out getId])} {
+      # rounded down, so that an SRAM pin is not pushed past its lead from above
+      set count [expr {int(floor($need / $balance_step))}]
+      set trims 0
     } else {
       set count [expr {int(floor($need / $balance_step + $balance_round_up))}]
       set trims 0
@@ -277,19 +289,33 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   }
   set slow_mean [expr {$balance_slow(registers) / $balance_count(registers)}]
   set fast_mean [expr {$balance_fast(registers) / $balance_count(registers)}]
-  set sram_lead $balance_sram_lead
+  set sram_lead -1e9
+  set sram_latest -1e9
   set worst_fast_lead 1e9
   foreach id [array names sram_slow] {
-    set lead [expr {$sram_clock_lead_fast / $balance_ratio + ($slow_mean - $sram_slow($id))
-                    - ($fast_mean - $sram_fast($id)) / $balance_ratio}]
+    set lead [expr {($slow_mean - $sram_slow($id)) - ($fast_mean - $sram_fast($id)) / $balance_ratio}]
     set sram_lead [expr {max($sram_lead, $lead)}]
+    set sram_latest [expr {max($sram_latest, $sram_slow($id))}]
     set worst_fast_lead [expr {min($worst_fast_lead, $fast_mean - $sram_fast($id))}]
   }
+  # the fast lead aimed at stays that of the first round, lowered towards its floor there as far
+  # as the SRAM pins would otherwise come after the latest register
+  if {$round == 0} {
+    set register_latest -1e9
+    foreach id [array names balance_arrival] {
+      if {![info exists sram_slow($id)]} {
+        set register_latest [expr {max($register_latest, $balance_arrival($id))}]
+      }
+    }
+    set excess [expr {$sram_latest + $sram_clock_lead_fast / $balance_ratio + $sram_lead - $register_latest}]
+    set balance_fast_lead [expr {max($sram_clock_lead_fast_min, $sram_clock_lead_fast - max(0.0, $excess) * $balance_ratio)}]
+  }
+  set sram_lead [expr {max($balance_sram_lead, $balance_fast_lead / $balance_ratio + $sram_lead)}]
   foreach id [array names sram_slow] {
     set balance_arrival($id) [expr {$sram_slow($id) + $sram_lead}]
   }
-  puts [format "balance: round %d, SRAM pins counted %.1f ps late (least fast lead now %.1f ps over a register mean of %.1f ps)" \
-    $round $sram_lead $worst_fast_lead $fast_mean]
+  puts [format "balance: round %d, SRAM pins counted %.1f ps late for a fast lead of %.1f ps (least now %.1f ps over a register mean of %.1f ps)" \
+    $round $sram_lead $balance_fast_lead $worst_fast_lead $fast_mean]
 
   set latest [balance_measure $clock_net]
   # the first round rounds a chain's length down, the later ones, with the step measured, to the nearest

@@ -29,7 +29,14 @@ set leaf_buffer BUFx8_ASAP7_75t_L
 set sram_clock_lead 75
 set sram_clock_lead_fast 50
 
-# the SRAM tap is taken from the free tree's earliest net whose driver lies within this reach (um)
+# the fast corner's lead may come down to this where the full one would make an SRAM pin the
+# latest sink of the unpadded tree, and so deepen the whole tree (13 ps at SS in a trial)
+set sram_clock_lead_fast_min 42
+
+# the SRAM tap is taken from the free tree's earliest net whose driver lies within this reach (um).
+# A trial that reached 150 um, with the tap wire counted at 0.45 ps/um, took taps from higher nets
+# over longer wires: 23 more repeaters, and the banks spread over 30.6 ps at SS on global-route
+# parasitics against 14.3 ps
 set sram_tap_reach 60
 
 # macros whose gaps are at most this wide (um) count as one wall for leaf nets
