@@ -162,6 +162,10 @@ foreach net [$block getNets] {
 }
 puts "clock: $leaf_split_nets leaf nets over $leaf_span_limit um split by $leaf_buffers buffers"
 
+# the tree builder's buffers can sit on a macro until they are legalised
+global_connect
+detailed_placement
+
 # SRAM walls: macros in one column or row whose gaps are too narrow to route through
 set walls {}
 foreach inst [$block getInsts] {
