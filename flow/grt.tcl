@@ -19,7 +19,9 @@ foreach {layer adjustment} $route_adjustments {
 pin_access
 global_route -congestion_report_file $reports/grt_congestion.rpt -congestion_iterations 100 -verbose
 
-estimate_parasitics -global_routing
+# the tree's parasitics as first routed, one file a corner, for the clock report; the repairs
+# below lock every old cell and route only the nets that they change
+estimate_parasitics -global_routing -spef_file $build/5_1_grt_tree.spef
 report_worst_slack -max
 report_worst_slack -min
 
