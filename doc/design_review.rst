@@ -120,8 +120,8 @@ results against the reference model.
        delays are about half, so direct register-to-SRAM inputs still need
        about 15 ps of hold padding there.
      - Minor
-     - The SRAM clock pins are at least 40 ps early at every corner (about
-       75 ps at SS).
+     - The SRAM clock pins are at least 40 ps early at every corner (91 to
+       115 ps at SS in r20, so that FF keeps at least 40 ps).
      - The project's clock report, the SRAM pins' arrival against the mean
        register arrival at each corner.
    * - R10

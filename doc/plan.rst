@@ -439,9 +439,10 @@ point comes from one of 16 half-words, a select of three AND-OR levels at
 about 50 ps each at SS, and the farthest bank pin is about 130 um of buffered
 wire from the lane register, about 170 ps. The path therefore needs about
 320 ps and has about 370 ps of slack at SS (estimate). At SS the SRAM clock is
-in fact about 75 ps early, which adds another 35 ps. The same early clock
-costs the write path from the lane's write register to the macro, which still
-has about 740 ps for its wire after the macro's 50 ps setup with its derate.
+in fact 91 to 115 ps early (r20, global-route parasitics), which adds another
+50 to 75 ps. The same early clock costs the write path from the lane's write
+register to the macro, which still has about 700 ps for its wire after the
+macro's 50 ps setup with its derate.
 
 Lane pipeline
 -------------
@@ -474,16 +475,29 @@ Clock tree
 drives a trunk north along the centre of the lanes region, and branches from
 the trunk run east and west to each channel: the west strip, the front-end
 channel, both buffer channels, the lanes, and the east region. The tree
-builder clusters the registers below the branch taps. The trunk and branches
-are routed on M5 to M7 with double width and spacing.
+builder clusters the registers below the branch taps. The global router keeps
+the nets between tree buffers on M4 to M7, and leaf nets are routed with the
+signals. No wider rule is applied, because the kit's width tables allow no
+double width on M4 to M7 (the next legal width is five times the minimum).
+
+A leaf net cannot pass through an SRAM column below M5. Registers that a column
+separates from their leaf buffer therefore get a buffer of their own on their
+side, placed at their centre. In r19 three leaf buffers sat west of the
+``u_idft`` buffer 1 column with ten registers each to the east, and one of
+their nets took 105 um of wire, mostly on M5 and M6, for a span of 48 um. This
+gave the 30 clock pins over 60 ps at TT.
 
 The 21 macro clock pins are kept off the tree builder's macro tree. Each SRAM
 gets a copy of its clock gate (the same clock, enable and test enable) beside
-it, clocked through a tap buffer from the nearest net of the free tree. Every
-SRAM clock pin must arrive at least 40 ps before the mean register arrival at
-every corner (aimed at 75 ps at SS, because buffer delays at FF are about half
-those at SS), with at most 30 ps between any two banks. The macros' 50 ps input
-hold then needs little padding, and the bank read path gains the same time.
+it, clocked through a tap buffer from the earliest net of the free tree within
+60 um. Every SRAM clock pin must arrive at least 40 ps before the mean register
+arrival at every corner, with at most 30 ps between any two banks. The lead is
+made of buffer delay, which at FF is about half of its SS value, while the
+SRAM branches carry about 20 ps more wire delay than the registers' at every
+corner. The balancing therefore aims at 50 ps at FF on early arrivals (42 ps
+where more would deepen the tree), which takes 90 to 115 ps at SS (r20). The macros'
+50 ps input hold then needs little padding, and the bank read path gains the
+same time.
 Registers on port paths must lie within 30 ps of the mean register arrival at
 every corner.
 
@@ -494,8 +508,10 @@ arrival was 645 ps, two thirds of it delay buffers. The tree stage takes them
 out and balances the built tree by its timed arrivals instead: each branch (a
 gate's or a buffer's input, or the registers on one net) gets a chain of
 buffers in front of it for its need, counted from the latest register
-arrival of the unpadded tree, highest in the tree first; an SRAM pin counts
-as if it arrived 75 ps later than it does. Three rounds, each timed again,
+arrival of the unpadded tree, highest in the tree first. Every SRAM pin
+counts as if it arrived one common lead later than it does, the lead that meets
+both corners, and a branch that clocks SRAMs alone is set to within about a
+third of a step with smaller trim buffers. Four rounds, each timed again,
 take up what the first round's estimate of a chain buffer left. The unpadded
 tree's latest arrival is set by registers behind two gates (a unit's gate and
 a gate that synthesis added for an enable), so the insertion delay is that of
