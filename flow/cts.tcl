@@ -279,11 +279,11 @@ global_connect
 detailed_placement
 
 # each SRAM gets a copy of its clock gate of its own (same clock, enable and test enable), placed
-# beside it and clocked through a tap buffer from the nearest net of the free tree; the balancing
-# then puts a chain in front of the tap that brings the pin $sram_clock_lead ps ahead of the
-# registers. Earlier trials tapped the finished tree under the unit's gate, and missed the lead by
-# up to 60 ps once the tree was balanced; hung from the top of the gated net, or with one gate copy
-# for a column of four SRAMs (82 ps of wire after the gate), they set the whole tree's target.
+# beside it and clocked through a tap buffer from a net of the free tree nearby; the balancing
+# then puts a chain in front of the tap that brings the pin its lead ahead of the registers.
+# Earlier trials tapped the finished tree under the unit's gate, and missed the lead by up to
+# 60 ps once the tree was balanced; hung from the top of the gated net, or with one gate copy for
+# a column of four SRAMs (82 ps of wire after the gate), they set the whole tree's target.
 proc tree_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
