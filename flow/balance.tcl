@@ -20,10 +20,11 @@
 # which is the slow lead that leaves $sram_clock_lead_fast ps at the fast corner once the pin and
 # the registers are padded, and counts the largest of these and $sram_clock_lead for every SRAM
 # pin, so that the banks stay together. Where that lead would make an SRAM pin the latest sink of
-# the unpadded tree, the first round lowers the fast lead towards $sram_clock_lead_fast_min. A branch that clocks SRAMs alone gets a chain of balance
-# buffers and up to two trim buffers ($balance_trim_buffer, about two thirds of a step), so that
-# its length is set to about a third of a step, and a branch with SRAMs and registers under it is
-# padded by whole steps rounded down, which leaves the rest to the branches below.
+# the unpadded tree, the first round lowers the fast lead towards $sram_clock_lead_fast_min.
+# A branch that clocks SRAMs alone gets a chain of balance buffers and up to two trim buffers
+# ($balance_trim_buffer, about two thirds of a step), so that its length is set to about a third
+# of a step, and a branch with SRAMs and registers under it is padded by whole steps rounded down,
+# which leaves the rest to the branches below.
 #
 # Needs: $block, $db, $balance_buffer, $balance_step, $balance_rounds, $balance_ratio,
 # $balance_trim_buffer, $balance_trim_step, $sram_clock_lead, $sram_clock_lead_fast and
