@@ -495,11 +495,10 @@ arrival at every corner, with at most 30 ps between any two banks. The lead is
 made of buffer delay, which at FF is about half of its SS value, while the
 SRAM branches carry about 20 ps more wire delay than the registers' at every
 corner. The balancing therefore aims at 50 ps at FF on early arrivals (42 ps
-where more would deepen the tree), which takes 90 to 115 ps at SS (r20). The macros'
-50 ps input hold then needs little padding, and the bank read path gains the
-same time.
-Registers on port paths must lie within 30 ps of the mean register arrival at
-every corner.
+where more would deepen the tree), which takes 90 to 115 ps at SS (r20). The
+macros' 50 ps input hold then needs little padding, and the bank read path
+gains the same time. Registers on port paths must lie within 30 ps of the
+mean register arrival at every corner.
 
 The tree builder's own latency balancing is not used. Its delay buffers
 balanced whole gated sub-trees by an estimate made before legalisation, and in
