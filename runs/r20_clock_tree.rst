@@ -80,18 +80,20 @@ Bank spread
 -----------
 
 The chain buffer measures about 30 ps at SS, and a chain rounded to the
-nearest step leaves each bank within half a step. In r19 the first round also
-counted a fast ratio of 0.6, so it padded the SRAM branches for a lead 18 ps
-short of the one the later rounds counted, and a branch with SRAMs and
-registers under it could be padded past the SRAM's need from above. A branch
-that clocks SRAMs alone now also gets up to two BUFx6f trim buffers (about
-19 ps), a mixed branch is padded by whole steps rounded down, the first round
-counts the measured ratio, and a fourth round trims. At the tree stage the
-banks spread over 15.2 ps, and the global route moved single banks by 3 to
-17 ps against the placement estimate. A trim of the banks on the global
-route's parasitics was tried and dropped, because the incremental route moved
-the banks by several ps again (SS spread from 23.3 to 25.9 ps, FF from 26.2 to
-20.2 ps).
+nearest step leaves each bank anywhere within half a step of its aim, so the
+banks can spread over a whole step. r19's tree stage left them 26.8 ps apart
+on its estimate, and the routed design read 39.3 ps at SS. A branch with SRAMs
+and registers under it could also be padded past the SRAM's need from above.
+A branch that clocks SRAMs alone now gets up to two BUFx6f trim buffers (about
+19 ps) besides its chain, a mixed branch is padded by whole steps rounded
+down, and a fourth round trims. The first trial counted a fast ratio of 0.6 in
+its first round and padded the SRAM branches for a lead 18 ps short of the one
+that the later rounds counted, so the first round now counts the measured
+0.51. At the tree stage the banks spread over 15.2 ps, and the global route
+moved single banks by 3 to 17 ps against the placement estimate. A trim of the
+banks on the global route's parasitics was tried and dropped, because the
+incremental route moved the banks by several ps again (SS spread from 23.3 to
+25.9 ps, FF from 26.2 to 20.2 ps).
 
 Results
 -------
