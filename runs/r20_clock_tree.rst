@@ -98,8 +98,12 @@ incremental route moved the banks by several ps again (SS spread from 23.3 to
 Results
 -------
 
+The clock figures are on the first global route's parasitics, and setup and
+hold after the tree's repair on the placement estimate, as the flow reports
+them.
+
 =========================================  =====================  =====================
-Figure (global route, first route)         r19 tree               r20 tree
+Figure                                     r19 tree               r20 tree
 =========================================  =====================  =====================
 Clock-pin slew at SS / TT / FF, worst      55.3 / 52.2 / 51.2 ps  49.6 / 47.1 / 47.2 ps
 Clock pins over 60 ps at TT                0 (30 routed, 74.4 ps) 0 (routed: not run)
@@ -119,11 +123,29 @@ Hold buffers of the tree's repair          12,381                 12,445
 Global route before repair: setup, hold    -95.5, -18.0 ps        -90.8, -13.1 ps
 =========================================  =====================  =====================
 
-The tree's repair left the setup total worse. Its worst endpoints are the
-capture interface's ports as in r19, then paths inside IDFT lane 1 from
-``cu_pick_im[2]`` (-36.7 ps against r19's worst inside of -24.9 ps), and 11
-SRAM data inputs (-14.4 ps at worst), which lose the extra lead. The cause of
-the lane paths was not traced.
+The global-route stage ran to its end on r20's tree in 46 minutes. r19's tree
+went through the same stage (every old cell locked) in the r19 record:
+
+======================================  ======================  ======================
+Global-route stage                      r19 tree                r20 tree
+======================================  ======================  ======================
+Hold buffers, endpoint buffers          4,356, 72               4,569, 63
+Hold at the end                         +9.6 ps                 +8.0 ps
+Setup at the end                        -95.5 ps, 234           -90.8 ps, 423
+Setup TNS at the end                    -2.86 ns                -6.31 ns
+Worst inside the core                   -28.7 ps                -45.4 ps
+Overflow                                0                       0
+======================================  ======================  ======================
+
+Setup is worse on r20's tree. After the tree's repair the worst endpoints
+are the capture interface's ports as in r19, then paths inside IDFT lane 1
+from ``cu_pick_im[2]`` (-36.7 ps against r19's worst inside of -24.9 ps), and
+11 SRAM data inputs (-14.4 ps at worst), which lose the extra lead. At the end
+of the global-route stage the worst inside the core runs from the core reset
+synchronizer (``u_rst_core.rst_n_synced``) to ``u_regs.phase_table``
+(-45.4 ps), then the IDFT sequencer (-38.2 ps) and lane 1's twiddle
+(-33.9 ps). These are skew between launch and capture branches that the new
+buffers and chains moved; their cause was not traced.
 
 Depth
 -----
@@ -168,8 +190,8 @@ Not checked
 
 Detailed routing, extraction and sign-off of this tree were not run, so the
 routed clock-pin slew that r19 missed is not measured, nor whether the
-leaf-net change removes it. The global-route stage's repairs ran on r20's
-tree; their figures are in ``runs.md`` where the stage finished. The FF bank
+leaf-net change removes it. The setup loss at the tree's repair and at
+global route is open. The FF bank
 spread (27.0 ps against 30 ps) has the least margin of the clock figures, and
 the SRAM lead of 91 to 115 ps at SS costs the write paths into the banks up
 to 40 ps more than the 75 ps the plan had counted.
