@@ -144,8 +144,11 @@ from ``cu_pick_im[2]`` (-36.7 ps against r19's worst inside of -24.9 ps), and
 of the global-route stage the worst inside the core runs from the core reset
 synchronizer (``u_rst_core.rst_n_synced``) to ``u_regs.phase_table``
 (-45.4 ps), then the IDFT sequencer (-38.2 ps) and lane 1's twiddle
-(-33.9 ps). These are skew between launch and capture branches that the new
-buffers and chains moved; their cause was not traced.
+(-33.9 ps). On the first route's parasitics at SS, the lane 1 path from
+``cu_pick_im[2]`` to ``q[43]`` has 22.7 ps less clock skew margin than on r19's
+tree (its capture pin arrives 24.9 ps earlier), and the sequencer path 4.0 ps
+less. The reset paths have 16.5 ps more, so their miss lies in the data path
+after repair. Neither cause was traced further.
 
 Depth
 -----
