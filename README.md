@@ -130,7 +130,22 @@ that calls for it. Two have been made: commit 69676a1 loads `chest`'s
 high-piece sign as one register, for the rtl check of r11 and r13, and
 commit 0298dc5 stores only the upper ten bits of `seq`'s `active_last`,
 whose low two bits synthesis held as constants, for the rtl check of r15
-(above). The bench passes on the new RTL (16 of 16).
+(above). The bench passes on the new RTL (16 of 16). A third, commit
+4351fce, makes the capture port a register slice for r19's timing report:
+`cap_tready` had run from the core reset synchronizer through the reset's
+test bypass and buffer tree (-14.7 ps at sign-off, -64.5 ps placed), and
+`cap_tvalid` through the handshake logic into the ready flop (-4.5 ps).
+Every `cap_*` pin now drives a flop and `cap_tready` is a flop's output.
+So that no beat is taken while the logic behind the port is in reset, the
+synchronizer's output clears only the port's ready flop, and a pipeline
+flop after it resets the rest of the core a cycle later. The core reset
+therefore takes effect and ends three cycles after its pin instead of two
+(`doc/interface.rst`, Resets). An earlier try had loaded the ready flop
+from the synchronizer's first stage, which sign-off's crossings check
+rejects, since a first stage may feed only the second. The bench passes
+(16 of 16, workload 5,767 cycles as before), and the capture interface's
+unit benches check at every edge that `cap_tready` is low while the core
+reset is asserted, with directed resets at each phase of a slot.
 The IDFT lanes' setup, which r11's report pointed at, is addressed in synthesis
 instead.
 
