@@ -1,0 +1,12 @@
+# revision C on revision B's routed database
+foreach {name value} {
+  ECO_BASE_DB build/evm_slice_rb/6_final.odb
+  ECO_SYNTH build/evm_slice_rc/1_synth.v
+  BUILD_DIR build/evm_slice_rc
+} {
+  if {![info exists ::env($name)]} {
+    set ::env($name) $value
+  }
+}
+set ::env(ECO_PREFIX) eco_rc
+source flow/eco_functional.tcl

@@ -1,0 +1,47 @@
+# One routing group of a functional ECO (see flow/eco_functional.tcl): its nets are routed in a window
+# around them, and the nets of the groups still to come wait as special nets, which the router leaves
+# alone.
+
+source flow/settings/platform.tcl
+source flow/settings/route.tcl
+source flow/settings/eco_functional.tcl
+
+set build $::env(BUILD_DIR)
+set reports $build/reports
+set_thread_count $::env(NUM_CORES)
+source $build/eco_state.tcl
+set group $::env(ECO_GROUP)
+set route_tag _$group
+
+read_db [expr {$group == 0 ? "$build/eco_placed.odb" : "$build/eco_routed.odb"}]
+set block [ord::get_db_block]
+set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $route_clock_bottom_layer-$route_top_layer
+
+set touched [dict create]
+foreach name [lindex $groups $group] {
+  set net [$block findNet $name]
+  dict set touched [$net getId] $net
+}
+set waiting {}
+foreach later [lrange $groups [expr {$group + 1}] end] {
+  foreach name $later {
+    set net [$block findNet $name]
+    if {![$net isSpecial]} {
+      $net setSpecial
+      lappend waiting $net
+    }
+  }
+}
+
+source flow/eco_route_window.tcl
+foreach net $waiting {
+  $net clearSpecial
+}
+
+set handle [open $build/eco_group_$group.txt w]
+puts $handle "routing_group $group nets [dict size $touched] window_um $window_um attempts $route_attempts"
+foreach entry $reopened {
+  puts $handle "access_retry [join $entry { }]"
+}
+close $handle
+write_db $build/eco_routed.odb
