@@ -365,9 +365,8 @@ dict for {id net} $touched {
 }
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-# The router holds the routing of a quarter of its window in memory at once (run r20: 22 GB for a
-# window of 14,000 um2 over the IDFT lanes), so the changed nets are split into groups whose windows
-# stay under eco_window_max_um2, and each group is routed in a session of its own
+# The router's memory grows with its window (run r20), so the changed nets are split into groups
+# whose windows stay under eco_window_max_um2, and each group is routed in a session of its own
 # (flow/eco_route_group.tcl), since the router reads the gcell grid once a session.
 proc net_box {net} {
   set box [guides_box [list $net]]

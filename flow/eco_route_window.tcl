@@ -1,9 +1,10 @@
 # The router opens every tile of the gcell grid in its first iteration, each with the routing already
-# in it, and a batch of tiles holds all of it: on r19's database that took 17.9 GB at four threads
-# for a tenth of the die (run r20). The gcell grid is therefore cut down to the changed nets' guides
-# and a margin while the router runs, and the other nets' guides are set aside so that none lies
-# outside the grid; both are put back afterwards. A net that the router must open again (DRT-1231)
-# gets its guides back and widens the window on the next attempt.
+# in it, and holds a quarter of the tiles at once: on r19's database that passed 21 GB at four threads
+# (run r20). The gcell grid is therefore cut down to the changed nets' guides and a margin while the
+# router runs, and the other nets' guides are set aside so that none lies outside the grid. Both are
+# put back afterwards. A net that the router must open again (DRT-1231) gets its guides back and
+# widens the window on the next attempt. Over the IDFT lanes even small windows passed 20 GB within
+# seconds of the first iteration in run r20, for a cause not found.
 
 proc grid_pattern {grid axis} {
   if {$axis eq "x"} {

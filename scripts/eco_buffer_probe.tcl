@@ -131,6 +131,7 @@ global_route -end_incremental
 stamp "placed, global route"
 
 if {$::env(ECO_PROBE_WINDOW)} {
+  set route_tag ""
   source flow/eco_route_window.tcl
   puts "probe: window $window_um um, attempts $route_attempts, reopened [llength $reopened]"
 } else {

@@ -1,4 +1,5 @@
-# revision C on revision B's routed database
+# revision C on revision B's routed database: patch and placement (flow/eco_functional.sh rc runs the
+# routing and finishing sessions after it)
 foreach {name value} {
   ECO_BASE_DB build/evm_slice_rb/6_final.odb
   ECO_SYNTH build/evm_slice_rc/1_synth.v

@@ -5,7 +5,7 @@ set eco_droute_iterations 10
 set eco_access_retries 3
 
 # the router works in windows of whole gcells around the changed nets' guides, this much wider, and
-# each window at most this large: about 16 GB over the IDFT lanes at four threads (run r20)
+# each window at most this large (run r20 has the memory that windows took)
 set eco_window_margin_um 5
 set eco_window_max_um2 9000
 
