@@ -1,10 +1,11 @@
 # The router opens every tile of the gcell grid in its first iteration, each with the routing already
 # in it, and holds a quarter of the tiles at once: on r19's database that passed 21 GB at four threads
 # (run r20). The gcell grid is therefore cut down to the changed nets' guides and a margin while the
-# router runs, and the other nets' guides are set aside so that none lies outside the grid. Both are
-# put back afterwards. A net that the router must open again (DRT-1231) gets its guides back and
-# widens the window on the next attempt. Over the IDFT lanes even small windows passed 20 GB within
-# seconds of the first iteration in run r20, for a cause not found.
+# router runs, and the other nets' guides are set aside so that none lies outside the grid. The die
+# area is cut down with it, because the router stretches the first and last gcell of each axis to the
+# die's edges, which made the window's edge tiles cover most of the die (25 GB within seconds in r20).
+# All three are put back afterwards. A net that the router must open again (DRT-1231) gets its guides
+# back and widens the window on the next attempt.
 
 proc grid_pattern {grid axis} {
   if {$axis eq "x"} {
@@ -45,7 +46,15 @@ proc window_pattern {pattern low high margin} {
   return [list [expr {$origin + $first * $step}] [expr {$last - $first + 1}] $step]
 }
 
+proc set_die {block box} {
+  set rect [odb::Rect]
+  $rect init {*}$box
+  $block setDieArea $rect
+}
+
 set grid [$block getGCellGrid]
+set die [$block getDieArea]
+set full_die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 set full_x [grid_pattern $grid x]
 set full_y [grid_pattern $grid y]
 set dbu [$block getDbUnitsPerMicron]
@@ -96,11 +105,15 @@ for {set route_attempts 1} {1} {incr route_attempts} {
                    [expr {([lindex $window_y 0] + [lindex $window_y 1] * [lindex $window_y 2]) / double($dbu)}]]
   puts "eco route: attempt $route_attempts, [llength $routed_nets] nets in the window $window_um um"
   set_grid $grid $window_x $window_y
+  set_die $block [list [lindex $window_x 0] [lindex $window_y 0] \
+                    [expr {[lindex $window_x 0] + [lindex $window_x 1] * [lindex $window_x 2]}] \
+                    [expr {[lindex $window_y 0] + [lindex $window_y 1] * [lindex $window_y 2]}]]
 
   set command [list detailed_route -output_drc $reports/eco_drc$route_tag.rpt -droute_end_iter $eco_droute_iterations \
                  -drc_report_iter_step 1 -verbose 1]
   set failed [catch {tee -file $build/eco_route$route_tag.$route_attempts.log $command} message]
   set_grid $grid $full_x $full_y
+  set_die $block $full_die
   if {!$failed} {
     break
   }

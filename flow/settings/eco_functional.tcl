@@ -1,5 +1,8 @@
-# detailed routing of a functional ECO stops after this many iterations if markers remain
-set eco_droute_iterations 10
+# detailed routing of a functional ECO stops after this many iterations if markers remain. The
+# router's own check finds markers between clock nets, under their double-spacing rule, and the
+# supply rails in untouched routing (17 in a 23 by 26 um window of r20's probe, none on its nets), and
+# later iterations would open those clock nets
+set eco_droute_iterations 4
 
 # routing attempts after a stop on a pin without access point, each with that pin's net taken out
 set eco_access_retries 3
