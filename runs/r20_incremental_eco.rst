@@ -118,28 +118,69 @@ Patched netlist against the revision   no differing endpoint (other
                                        patterns)
 =====================================  ==============================
 
-The 240 nets are the 105 new ones, the 135 reused nets that gained a load,
-and none left by a removed cell. They lie over the four lanes, 84 by 122 um.
+The 240 nets are the 105 new ones and the 135 reused nets that gained a
+load. No cell became dead. They lie over the four lanes, 84 by 122 um, and
+were split into two routing groups of 120 nets, each routed in a session of
+its own (``flow/eco_route_group.tcl``) with the nets of the later group held
+as special nets:
+
+==================================  ====================  ====================
+Routing of the revision B ECO       group 0               group 1
+==================================  ====================  ====================
+Window                              76 by 104 um (10%     GROUP1_WINDOW
+                                    of the die)
+Pin access                          10.5 min              GROUP1_PA
+Routing, five iterations            23.5 min              GROUP1_DR
+Session, peak memory                34.5 min, 12.5 GB     GROUP1_SESSION
+Markers after iterations 0 to 4     404, 215, 207, 206,   GROUP1_MARKERS
+                                    206
+Markers on the ECO's nets           8 shorts on M2        GROUP1_OURS
+Other markers                       181 between clock     GROUP1_OTHER
+                                    nets and the supply
+                                    rails, 17 between
+                                    other nets and the
+                                    rails
+DRT-1231                            none                  GROUP1_1231
+==================================  ====================  ====================
+
+The 198 other markers involve no net of the ECO. They are of the kind that
+the probe found in untouched routing, where the router's check applies the
+clock nets' double spacing against the rails. The 8 shorts are real. Each
+joins a new or reused net to a neighbour on M2, and the router's five
+iterations did not remove them: the first three only route nets without
+wires, and the last two left the count at 206. The nets beside them had
+their guides set aside for the window, which may keep the router from
+moving them; keeping the guides of nets that lie wholly inside the window is
+the next thing to try.
+
+FINISH_RESULTS
 
 What the timing ECO should change
 ---------------------------------
 
 ``flow/eco.tcl`` and ``flow/eco_route.tcl`` were left as they are. For an
-incremental route they would need to keep every cell that was there through
-routing (no buffer removal, and removed cells taken out only after it), to
-keep the first cell of each master and orientation, in database order, out
-of sizing and threshold swaps, to add cells with every other cell locked and
-without padding that moves a neighbour, to route on a database without fill,
-and to route through ``flow/eco_route_window.tcl`` in windows of at most the
-size that ``eco_window_max_um2`` gives, not the whole design.
+incremental route they need to keep every cell that was there through
+routing (no buffer removal, and cells taken out only after routing), to keep
+the first cell of each master and orientation, in database order, out of
+sizing and threshold swaps, to add cells with every other cell locked and
+without padding that moves a neighbour, and to route a database without fill.
+The routing itself would go through ``flow/eco_route_window.tcl`` in groups
+as ``flow/eco_route_group.tcl`` does, not over the whole design. r19's 1,687
+buffers spread over the die would need many windows, each with a pin access
+pass of about ten minutes at four threads.
 
 Not checked
 -----------
 
-No timing was run on the ECO's result, so the ECO repairs no timing, and no
-sign-off check ran on its layout. The join of new flops to a clock leaf and a
-scan chain (``flow/eco_flops.tcl``) was not run, since the revision B change
-adds no register, and ``scripts/scan_shift.sh`` was not run. The comparison
-of functions rests on random patterns: an endpoint whose function differs
-only on rare inputs is missed, and the check of the patched netlist with
-other patterns is the only guard.
+The 8 shorts on the ECO's nets in group 0 are not repaired, so the ECO's
+layout is not clean. No timing was run on it, so the ECO repairs no timing,
+and no sign-off check ran on its layout. The join of new flops to a clock
+leaf and a scan chain (``flow/eco_flops.tcl``) was not run, since the
+revision B change adds no register, and ``scripts/scan_shift.sh`` was not
+run. No run reproduced a DRT-1231 stop, so the cause above rests on the
+router's code and the earlier records. The comparison of functions rests on
+random patterns: an endpoint whose function differs only on rare inputs is
+missed, and the check of the patched netlist with other patterns is the only
+guard. The markers between clock nets and rails were not checked against the
+routing stage's own final check, and the count of nets that the router
+opened beyond the ECO's own comes from the finishing session only.
