@@ -111,7 +111,7 @@ Figure                                 Hand-edited revision B
 Registers whose input changed          8 (``u_idft.lane_out`` bits 0 and
                                        16 of each lane)
 Database nets reused                   135
-Cells added, removed, resized, moved   105, 0, 0, 0
+Cells added, removed, resized, moved   105, 16, 0, 0
 Largest legalisation move              0.9 um
 Nets to route                          240
 Patched netlist against the revision   no differing endpoint (other
@@ -119,7 +119,8 @@ Patched netlist against the revision   no differing endpoint (other
 =====================================  ==============================
 
 The 240 nets are the 105 new ones and the 135 reused nets that gained a
-load. No cell became dead. They lie over the four lanes, 84 by 122 um, and
+load (16 old OR gates of the rounding became dead and were removed after
+routing). They lie over the four lanes, 84 by 122 um, and
 were split into two routing groups of 120 nets, each routed in a session of
 its own (``flow/eco_route_group.tcl``) with the nets of the later group held
 as special nets:
@@ -127,33 +128,54 @@ as special nets:
 ==================================  ====================  ====================
 Routing of the revision B ECO       group 0               group 1
 ==================================  ====================  ====================
-Window                              76 by 104 um (10%     GROUP1_WINDOW
+Window                              76 by 104 um (10%     64 by 71 um (6%)
                                     of the die)
-Pin access                          10.5 min              GROUP1_PA
-Routing, five iterations            23.5 min              GROUP1_DR
-Session, peak memory                34.5 min, 12.5 GB     GROUP1_SESSION
-Markers after iterations 0 to 4     404, 215, 207, 206,   GROUP1_MARKERS
-                                    206
-Markers on the ECO's nets           8 shorts on M2        GROUP1_OURS
-Other markers                       181 between clock     GROUP1_OTHER
-                                    nets and the supply
-                                    rails, 17 between
-                                    other nets and the
-                                    rails
-DRT-1231                            none                  GROUP1_1231
+Pin access                          10.5 min              7.8 min
+Routing, five iterations            23.5 min              13.9 min
+Session, peak memory                34.5 min, 12.5 GB     22.1 min, 10.2 GB
+Markers after iterations 0 to 4     404, 215, 207, 206,   243, 147, 138, 137,
+                                    206                   137
+Markers on the ECO's nets           8 shorts on M2        7 shorts on M2
+Other markers                       181 between clock     125 between clock
+                                    nets and the supply   nets and the supply
+                                    rails, 17 between     rails, 5 between
+                                    other nets and the    other nets and the
+                                    rails                 rails
+DRT-1231                            none                  none
 ==================================  ====================  ====================
 
-The 198 other markers involve no net of the ECO. They are of the kind that
+The 328 other markers involve no net of the ECO. They are of the kind that
 the probe found in untouched routing, where the router's check applies the
-clock nets' double spacing against the rails. The 8 shorts are real. Each
-joins a new or reused net to a neighbour on M2, and the router's five
-iterations did not remove them: the first three only route nets without
-wires, and the last two left the count at 206. The nets beside them had
+clock nets' double spacing against the rails. The 15 shorts are real. Each
+joins a new or reused net to a neighbour, and the router's five iterations
+did not remove them: the first three only route nets without wires, and the
+last two left the counts at 206 and 137. The nets beside them had
 their guides set aside for the window, which may keep the router from
 moving them; keeping the guides of nets that lie wholly inside the window is
 the next thing to try.
 
-FINISH_RESULTS
+The finishing session (24 s) took the 16 dead cells out, filled again
+(275,911 fill cells against 275,955), and wrote the database, DEF, netlist
+and GDS (the stream log has no error). The whole ECO took 58 minutes at four
+threads with a peak of 12.5 GB, against r19's 71 minutes and 48.7 GB at 12
+threads for its whole-design routing.
+
+=====================================  ==============================
+Count (``reports/eco_summary.txt``)    Revision B, hand edit
+=====================================  ==============================
+cells_added                            105
+cells_removed                          16
+cells_resized                          0
+cells_moved                            0
+nets_rerouted                          712 (240 patched)
+=====================================  ==============================
+
+``nets_rerouted`` counts the nets whose wire changed its length or count of
+entries. 472 of them are not the ECO's, and 332 of those are clock nets,
+some of them wholly outside both windows (``_001081_``, the gated clock of
+``u_cap_if.cell761`` at x = 58 um), where the router had no tile. The router
+rewrites such wires without moving them, so the count overstates the nets
+rerouted. A comparison of the shapes themselves was not made.
 
 What the timing ECO should change
 ---------------------------------
@@ -172,8 +194,8 @@ pass of about ten minutes at four threads.
 Not checked
 -----------
 
-The 8 shorts on the ECO's nets in group 0 are not repaired, so the ECO's
-layout is not clean. No timing was run on it, so the ECO repairs no timing,
+The 15 shorts on the ECO's nets are not repaired, so the ECO's layout is
+not clean. No timing was run on it, so the ECO repairs no timing,
 and no sign-off check ran on its layout. The join of new flops to a clock
 leaf and a scan chain (``flow/eco_flops.tcl``) was not run, since the
 revision B change adds no register, and ``scripts/scan_shift.sh`` was not
