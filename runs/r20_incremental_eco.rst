@@ -42,7 +42,11 @@ therefore takes fill out first and fills again at the end, keeps every cell
 that was there, in place, through routing (dead cells are cut loose before
 routing and removed after it), and adds cells only in free sites with every
 other cell locked, so that the first cell of every class is the same cell,
-with the same neighbours, as when the wires were made.
+with the same neighbours, as when the wires were made. A new cell placed
+beside such a first cell would still move its class's access points, and
+the ECO does not yet keep new cells away from them. The router's settings
+(``flow/settings/route.tcl``: signals on M2 to M7, clocks from M4) are the
+same in every session and play no part.
 
 Memory and time of the router
 -----------------------------
@@ -94,10 +98,13 @@ The functional ECO
 ``flow/eco_cones.py`` compares the revision's synthesized netlist with the
 database's own netlist by function: 2,048 random patterns on every leaf
 (register outputs, ports, macro outputs, constants), alike in both, name each
-net by its value. r19's synthesized netlist against r19's final database
-finds no register or macro input that differs, through scan flops, hold
-buffers, sizing and the clock tree. 129 endpoints have functions that are
-near-constant under the patterns and are compared by value alone. A first,
+net by its value. r19's synthesized netlist against r19's final netlist
+(``6_final.v``) finds no register or macro input that differs, through scan
+flops, hold buffers, sizing and the clock tree. The one difference, the
+output ``res_tdata[126]``, comes from an assign statement of that netlist
+which the reader does not take (the ECO reads the database itself). 129
+endpoints have functions that are near-constant under the patterns and are
+compared by value alone. A first,
 structural comparison flagged 10,645 endpoints, because synthesis of a
 changed RTL restructures logic far from the change.
 
@@ -118,12 +125,12 @@ Patched netlist against the revision   no differing endpoint (other
                                        patterns)
 =====================================  ==============================
 
-The 240 nets are the 105 new ones and the 135 reused nets that gained a
-load (16 old OR gates of the rounding became dead and were removed after
-routing). They lie over the four lanes, 84 by 122 um, and
-were split into two routing groups of 120 nets, each routed in a session of
-its own (``flow/eco_route_group.tcl``) with the nets of the later group held
-as special nets:
+The 240 nets are the 105 new ones and the 135 reused nets that gained a load
+(16 old gates of the rounding, 8 OR2 and 8 AND3, became dead and were
+removed after routing). They lie over the four lanes, 84 by 122 um, and were
+split into two routing groups of 120 nets, each routed in a session of its
+own (``flow/eco_route_group.tcl``) with the nets of the later group held as
+special nets:
 
 ==================================  ====================  ====================
 Routing of the revision B ECO       group 0               group 1
@@ -154,7 +161,9 @@ their guides set aside for the window, which may keep the router from
 moving them; keeping the guides of nets that lie wholly inside the window is
 the next thing to try.
 
-The finishing session (24 s) took the 16 dead cells out, filled again
+``scripts/scan_shift.sh`` passes on the ECO's netlist with r19's chain
+report (16 chains of 1,027 and 1,028 flops, 2,184 shift cycles), since the
+change adds no flop. The finishing session (24 s) took the 16 dead cells out, filled again
 (275,911 fill cells against 275,955), and wrote the database, DEF, netlist
 and GDS (the stream log has no error). The whole ECO took 58 minutes at four
 threads with a peak of 12.5 GB, against r19's 71 minutes and 48.7 GB at 12
@@ -198,8 +207,7 @@ The 15 shorts on the ECO's nets are not repaired, so the ECO's layout is
 not clean. No timing was run on it, so the ECO repairs no timing,
 and no sign-off check ran on its layout. The join of new flops to a clock
 leaf and a scan chain (``flow/eco_flops.tcl``) was not run, since the
-revision B change adds no register, and ``scripts/scan_shift.sh`` was not
-run. No run reproduced a DRT-1231 stop, so the cause above rests on the
+revision B change adds no register. No run reproduced a DRT-1231 stop, so the cause above rests on the
 router's code and the earlier records. The comparison of functions rests on
 random patterns: an endpoint whose function differs only on rare inputs is
 missed, and the check of the patched netlist with other patterns is the only
