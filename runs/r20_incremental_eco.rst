@@ -176,15 +176,17 @@ cells_added                            105
 cells_removed                          16
 cells_resized                          0
 cells_moved                            0
-nets_rerouted                          712 (240 patched)
+nets_rerouted                          712 as counted, 240 by shape
 =====================================  ==============================
 
 ``nets_rerouted`` counts the nets whose wire changed its length or count of
-entries. 472 of them are not the ECO's, and 332 of those are clock nets,
-some of them wholly outside both windows (``_001081_``, the gated clock of
-``u_cap_if.cell761`` at x = 58 um), where the router had no tile. The router
-rewrites such wires without moving them, so the count overstates the nets
-rerouted. A comparison of the shapes themselves was not made.
+entries. The routing of the other 472 in r19's DEF and the ECO's DEF has the
+same segments and vias, and differs only in the ``TAPER`` flag, which the
+rewrite dropped from segments of nets with a non-default rule (332 of them
+carry clock names, some lie wholly outside both windows, as ``_001081_``, the gated
+clock of ``u_cap_if.cell761`` at x = 58 um). The ECO therefore rerouted the
+240 nets that it patched and no other. The flag carries no width on this
+kit: the clock rules (``CTS_NDR_*``) keep the default widths and double the spacing.
 
 What the timing ECO should change
 ---------------------------------

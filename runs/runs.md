@@ -25,4 +25,4 @@ come with routing. Area is the core area, with the utilization of cells and macr
 | r17 | 69676a1 | sign-off of r15's routed database with the ECO of commit 3522edf (repair, then the whole design routed again in a session of its own), finished by hand | 110,449 (r15) | -1.6 after the ECO (flow); -1.6 at sign-off (SS, 4 endpoints) | -0.005 at sign-off | -13.1 after the ECO (flow, 13 endpoints); -14.6 at sign-off (FF, 16 endpoints), -8.2 at TT, -3.5 at SS, after 993 ECO buffers | 0 | 0 after the ECO's routing (five iterations) | 75,907 at 47.2% (placed) | [r17](r17_eco_routing.rst) |
 | r18 | 69676a1 | global route, stopped in its hold repair (tree stage of commit 4cea12d on r16's placement, three threads) | 110,837 (r16) | -89.7 after the tree (`cap_tready`); -143.8 at global route before repair | -3.29 after the tree | -16.9 after the tree, 5 endpoints; -45.6 at global route, stalled | 0 | not run | 76,023 at 47.1% (placed) | [r18](r18_clock_repeaters.rst) |
 | r19 | 0298dc5 | sign-off from a clean checkout (`make signoff`, 12 threads; commits c2929e1 to the tree's repair, ae7d870 to detailed routing, a86bd47 from the ECO stage after it stopped on GRT-0116) | 110,839 | -64.5 placed (`cap_tready`; -0.8 inside); -81.6 after the tree; -90.2 at global route (-37.0 inside); -31.8 routed and extracted (flow), -9.7 after the ECO (flow); -4.5 at sign-off (SS, 1 endpoint) and -14.7 on the output `cap_tready` | -0.07 placed; -1.35 after the tree; -5.62 at global route; -0.70 routed; -0.02 after the ECO | -17.6 after the tree, 227 endpoints, after 12,381 buffers; +0.1 at global route after 4,352 buffers; -8.3 routed (flow, 110 endpoints); +0.2 after 1,687 ECO buffers (flow); -1.0 at sign-off (FF, 1 endpoint) | 0 | 0 after routing (seven iterations); 0 after the ECO's routing (five) | 76,035 at 46.7% (placed), 49.8% final | [r19](r19_release.rst) |
-| r20 | 0298dc5 (r19's database) | incremental routing probes and the functional ECO of a hand-edited revision B (rounding half to even) on r19's routed database, four threads under a 20 GB cap; the ECO ran through to GDS in 58 min at 12.5 GB peak (105 cells added, 16 removed, none moved; routing in two windows of 10% and 6% of the die) | 110,839 (r19); 111,103 for the revision B copy | not run | not run | not run | not run (incremental global route) | 343 router markers in the two windows: 15 shorts on the ECO's nets, 328 between clock nets (double spacing) or other nets and the supply rails in untouched routing | 76,035 at 46.7% (r19, placed) | [r20](r20_incremental_eco.rst) |
+| r20 | 0298dc5 (r19's database) | incremental routing probes and the functional ECO of a hand-edited revision B (rounding half to even) on r19's routed database, four threads under a 20 GB cap; the ECO ran through to GDS in 58 min at 12.5 GB peak (105 cells added, 16 removed, none moved, 240 nets rerouted; routing in two windows of 10% and 6% of the die) | 110,839 (r19); 111,103 for the revision B copy | not run | not run | not run | not run (incremental global route) | 343 router markers in the two windows: 15 shorts on the ECO's nets, 328 between clock nets (double spacing) or other nets and the supply rails in untouched routing | 76,035 at 46.7% (r19, placed) | [r20](r20_incremental_eco.rst) |
