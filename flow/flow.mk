@@ -272,6 +272,11 @@ eco-rc-src: eco-rb-src
 $(ECO_REVISIONS:%=eco-%-src): eco-%-src:
 	scripts/eco_sources.sh $(ECO_BEFORE_$*) eco/$* build/evm_slice_$*/src
 
+# unit benches of a revision, each run inside its copy
+.PHONY: $(ECO_REVISIONS:%=eco-%-units)
+$(ECO_REVISIONS:%=eco-%-units): eco-%-units: eco-%-src
+	scripts/eco_units.sh build/evm_slice_$*/src
+
 # the copy's design.json lists its sources from the copy's root
 $(ECO_REVISIONS:%=eco-%-synth): eco-%-synth: eco-%-src
 	$(MAKE) --no-print-directory synth BUILD_DIR=build/evm_slice_$* RTL_SOURCE="$(call ECO_RTL_SOURCE,$*)" \

@@ -33,6 +33,8 @@ function_group() {
   step "$record" units_back_end tests/back_end/run.sh
   step "$record" units_idft tests/idft/run.sh
   step "$record" reset_4state tb/reset_4state/run.sh
+  step "$record" units_rb make --no-print-directory eco-rb-units
+  step "$record" units_rc make --no-print-directory eco-rc-units
   step "$record" signoff_function signoff run signoff/evm_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff-function -j 8
 }
 
@@ -82,4 +84,4 @@ done
 echo
 [ ${#failures[@]} -gt 0 ] && echo "failed: ${failures[*]}"
 echo "$passed passed, $failed failed in $((SECONDS - start)) s"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 17 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 19 ]
