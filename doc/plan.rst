@@ -669,6 +669,9 @@ Target                      Result
 ``make eco-rb-synth``       ``build/evm_slice_rb/1_synth.v``, from the flow's own
                             synthesis script
 ``make eco-rc-synth``       ``build/evm_slice_rc/1_synth.v``, likewise
+``make eco-rb-units``       the copy of revision B, then every unit testbench inside it
+                            (``scripts/eco_units.sh``), failing if any fails
+``make eco-rc-units``       likewise for revision C
 =========================== ===========================================================
 
 The patches of a revision are applied with ``patch -p1`` and no fuzz,

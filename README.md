@@ -233,13 +233,15 @@ platform is read from `$FLOW_HOME`.
 - The test command is `scripts/check.sh`, which CI runs through `.ci/run`:
   the lock, the model checks (the IDFT model's also with revision B's
   rounding), every unit testbench, the four-state reset
-  simulation (`tb/reset_4state/run.sh`, Icarus), `signoff run --only
+  simulation (`tb/reset_4state/run.sh`, Icarus), the unit testbenches of
+  revisions B and C inside their source copies (`make eco-rb-units` and
+  `make eco-rc-units`), `signoff run --only
   lock,design,bench,coverage,mutants`, the flow through placement, the
   floorplan check and its failure on a mis-oriented macro, the clock tree
   stage, the scan shift simulation of its netlist and its failure on a broken
   chain, and `signoff run --early` on the placed database. It ends in a line
   `N passed, N failed` with the run's time. The function checks and the
-  flow run side by side, eight threads each, and the run fails unless all 17
+  flow run side by side, eight threads each, and the run fails unless all 19
   steps report. A local run of the CI script on commit 4cea12d passed in
   24.5 minutes beside a detailed routing run, and one on commit 36a968f in
   20.4 minutes beside another (the sequential script took 33
