@@ -11,8 +11,6 @@ out=$copy/build/units
 mkdir -p "$out"
 failed=()
 
-# the benches take their output folders, RTL and lane count from these, so the caller's values must
-# not point them back at the repository's own sources
 for bench in $benches; do
   name=$(basename "$(dirname "$bench")")
   log=$out/$name.log
@@ -22,6 +20,9 @@ for bench in $benches; do
     continue
   fi
   start=$SECONDS
+
+  # some benches take their output folder, RTL or lane count from the environment, and a caller's
+  # values would point them back at the repository's own sources
   if (cd "$copy" && env -u BENCH_OUT -u RTL_DIR -u OUT_DIR -u LANES "$bench") > "$log" 2>&1; then
     echo "pass $name $((SECONDS - start)) s"
   else
