@@ -31,5 +31,5 @@ come with routing. Area is the core area, with the utilization of cells and macr
 | r20 clock tree | 0298dc5 | global route (the tree stage of this revision, its repair and the global-route stage on r19's placement, four threads) | 110,839 (r19) | -77.3 after the tree (`cap_tvalid` into `u_cap_if.ready`; -36.7 inside); -90.8 at global route (`cap_tready`; -45.4 inside, from the core reset synchronizer) | -4.10 after the tree; -6.31 at global route | -19.1 after the tree, 345 endpoints, after 12,445 buffers; +8.0 at global route after 4,569 buffers and 63 at endpoints | 0 | not run | 76,035 at 46.7% (placed, r19) | [r20](r20_clock_tree.rst) |
 | r20 incremental ECO | 0298dc5 (r19's database) | incremental routing probes and the functional ECO of a hand-edited revision B (rounding half to even) on r19's routed database, four threads under a 20 GB cap; the ECO ran through to GDS in 58 min at 12.5 GB peak (105 cells added, 16 removed, none moved, 240 nets rerouted; routing in two windows of 10% and 6% of the die) | 110,839 (r19); 111,103 for the revision B copy | not run | not run | not run | not run (incremental global route) | 343 router markers in the two windows: 15 shorts on the ECO's nets, 328 between clock nets (double spacing) or other nets and the supply rails in untouched routing | 76,035 at 46.7% (r19, placed) | [r20](r20_incremental_eco.rst) |
 | r21 revisions | 283242b, patched for revisions B and C | synthesis of each revision; sign-off checks lock, design, bench, coverage, mutants and size pass in both (four threads); equiv, structure and crossings wait for the routed database; the unit benches of both copies pass (89 and 90 s) | 111,739 (B), 111,246 (C) | not run | not run | not run | not run | not run | not run | [r21](r21_revisions_function.rst) |
-| r21a | 4351fce | global route (`make grt NUM_CORES=12` in a clean clone at commit 6b81af7: register slice at the capture port, repeatable synthesis, placement's fanout bound) | 110,986 | -2.3 placed; -18.5 after the tree; -74.1 at global route | -0.01 placed; -0.55 after the tree; -4.36 at global route | -17.9 placed; +0.6 at global route (10,001 and 5,116 hold buffers) | 0 | not run | 76,047 at 47.2% placed | [r21](r21_integration.rst) |
-| r21b | 4351fce | global route (commit 283242b from r21a's placement: scan stitched by clock gate, the tree's SRAM and balance changes) | 110,986 | -19.4 after the tree; -27.2 at global route | -0.99 after the tree; -1.63 at global route | +9.6 at global route (3,627 and 2,020 hold buffers) | 0 | not run | 76,047 at 47.2% placed | [r21](r21_integration.rst) |
+| r21a | 4351fce | global route (`make grt NUM_CORES=12` in a clean clone at commit 6b81af7: register slice at the capture port, repeatable synthesis, placement's fanout bound) | 111,031 | -2.3 placed; -18.5 after the tree; -74.1 at global route | -0.01 placed; -0.55 after the tree; -4.36 at global route | -17.9 placed; +0.6 at global route (10,001 and 5,116 hold buffers) | 0 | not run | 76,047 at 47.2% placed | [r21](r21_integration.rst) |
+| r21b | 4351fce | global route (commit 283242b from r21a's placement: scan stitched by clock gate, the tree's SRAM and balance changes) | 111,031 | -19.4 after the tree; -27.2 at global route | -0.99 after the tree; -1.63 at global route | +9.6 at global route (3,627 and 2,020 hold buffers) | 0 | not run | 76,047 at 47.2% placed | [r21](r21_integration.rst) |
