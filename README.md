@@ -32,17 +32,25 @@ the netlists, coverage and mutants pass. Record `runs/r19_release.rst`,
 check lines `runs/r19_signoff.txt`; the figures below come from r19 unless
 they name another run.
 
-Since r15 the clock tree stage repeats long clock nets and splits leaf nets
-by their span with the driver, the global-route stage holds the tree's
-cells through its legalisations and buffers the endpoints that hold repair
-leaves, and the ECO repairs with 10 ps margins and routes the whole design
-again in a session of its own. The global-route hold repair, which stalled
-in r16 and r18, finished in r19 (4,268 buffers), and the ECO's routing
-converged to no marker in five iterations. Since r19 (commit bd9f3ad), the
-global-route stage locks every cell but the repairs' new and resized ones
-before each legalisation, where one legalisation had routed 39,185 nets
-again for 20 moved cells; run through that stage alone on r19's tree, it
-ended with hold at +9.6 ps and half the setup TNS, not yet routed.
+Since r19 the causes of its misses have been worked on, and the fixes were
+run together through global route in r21 (`runs/r21_integration.rst`), but
+not yet routed or signed off. The capture port is a register slice, so
+`cap_tready` and `cap_tvalid` no longer meet the reset tree or the handshake
+logic (placed WNS -2.3 ps against r19's -64.5 ps). Scan chains are stitched
+by clock gate, and the tree stage buffers registers that an SRAM column cuts
+off from their leaf driver and balances the SRAM taps for SS and FF
+together. Up to global route the flow then needs 5,692 hold buffers where
+r19 needed 16,733, global route takes 23.5 minutes instead of 72 and ends at
+setup -27.2 ps with hold +9.6 ps and no overflow, and the clock report
+passes at SS and FF on the first route's parasitics. The flow's post-route
+timing read TT and FF on other wire values than sign-off, since `read_spef`
+without a corner annotates the first corner alone; with every corner read
+by name it matches sign-off within 1.6 ps on r19's database
+(`runs/r20_correlation.rst`), and the ECO's margins come from that. The ECO
+repairs slew as well as timing. Synthesis and placement now rebuild byte for
+byte (`runs/r20_repeatability.rst`). Revisions B and C exist as patches in
+`eco/` with their tests, and pass sign-off's function checks; their
+physical ECO is not finished (below).
 
 ![Routed layout of r19: M2 to M7, with the M5 to M7 straps of the grid; SRAMs white](runs/r19_layout.png)
 
@@ -53,11 +61,11 @@ ended with hold at +9.6 ps and half the setup TNS, not yet routed.
 | Bench runs bit-exact against the model | every run passes | 12 runs of `design.json` and 6 directed runs pass, on the RTL and (gatesim) on the synthesized and the final netlist | r19 sign-off |
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.2% of branches by the twelve runs alone | same |
 | Mutants | 26 of 30, 14 of 20 in control | 86.7% of all and 75.0% of control caught by the twelve runs alone; eight survivors, the same as since r11, traced in `tests/tb/survivors.rst`: four proved unobservable, one proved within its unit, three argued and not proved | r19 sign-off; `make formal-survivors` |
-| Core clock at SS, placed, ideal clock | WNS no worse than -50 ps | r19: -64.5 ps on `cap_tready` (miss; -0.8 ps inside the core, TNS -0.07 ns); -42.7 ps in r15 at the same thread count | `runs/r19_release.rst`, `runs/r15_release.rst` |
+| Core clock at SS, placed, ideal clock | WNS no worse than -50 ps | r21: -2.3 ps, TNS -0.01 ns (met; r19: -64.5 ps on `cap_tready`, before the capture port's register slice) | `runs/r21_integration.rst` |
 | Setup at SS after routing (extracted) | no negative slack | r19: -4.5 ps on 1 endpoint (`cap_tvalid` into `u_cap_if.ready`) and -14.7 ps on the output `cap_tready`; -31.8 ps on 117 endpoints on the flow's extraction before the ECO stage, -9.7 ps on 2 after it. r15: -6.2 ps on 2 | r19 and r15 sign-off |
 | Hold after routing (extracted) | no negative slack | r19: -1.0 ps at FF on 1 endpoint (`u_evm.sr_tag[7]` into `u_res_if.skid_data[101]`), both modes; TT and SS pass. r15: -15.2 ps at FF on 25 | r19 and r15 sign-off |
-| Clock tree | clock gates balanced with their free branches; clock-pin slew at most 60 ps at TT | port registers within 13.1 ps of the mean at SS, 11.5 at TT and 11.6 at FF; clock-pin slew up to 74.4 ps at TT on 30 of 16,435 pins (miss; r15: 65.4 ps on 18) | r19 sign-off and `runs/r19_clock_TT.txt` |
-| SRAM clock lead over the mean register arrival | at least 40 ps, banks within 30 ps, every corner | SS: every SRAM 51.4 ps or more ahead, IDFT banks within 39.3 ps (miss); TT: every SRAM 40.4 ps or more ahead, banks within 29.9 ps; FF: eight SRAMs under 40 ps, the least 29.4 ps (`u_idft.u_buf1_bank0`, miss), banks within 28.8 ps | `runs/r19_clock_SS.txt` and the TT and FF reports |
+| Clock tree | clock gates balanced with their free branches; clock-pin slew at most 60 ps at TT | port registers within 13.1 ps of the mean at SS, 11.5 at TT and 11.6 at FF; clock-pin slew up to 74.4 ps at TT on 30 of 16,435 pins (miss; r15: 65.4 ps on 18); since r19 the tree stage keeps leaf nets from crossing SRAM columns, 47.1 ps at TT on the first global route's parasitics, not yet routed | r19 sign-off and `runs/r19_clock_TT.txt`; `runs/r20_clock_tree.rst` |
+| SRAM clock lead over the mean register arrival | at least 40 ps, banks within 30 ps, every corner | SS: every SRAM 51.4 ps or more ahead, IDFT banks within 39.3 ps (miss); TT: every SRAM 40.4 ps or more ahead, banks within 29.9 ps; FF: eight SRAMs under 40 ps, the least 29.4 ps (`u_idft.u_buf1_bank0`, miss), banks within 28.8 ps. r21 on the first global route's parasitics: least lead 95.3 ps at SS and 51.9 ps at FF, banks within 10.4 and 26.7 ps (TT not reported); not yet routed | `runs/r19_clock_SS.txt` and the TT and FF reports; `runs/r21_integration.rst` |
 | Setup / hold uncertainty | 30 / 8 ps | in the SDC of both modes; sign-off's sdc check passes | r19 sign-off |
 | SLVT share | at most 32% of cells | 2.3% of 140,193 | r19, `runs/r19_layout_report.txt` |
 | Starting utilization | 46% | 46.0% at floorplan, 46.7% placed; 49.8% final | same |
@@ -67,60 +75,64 @@ ended with hold at +9.6 ps and half the setup TNS, not yet routed.
 | Signals on M1 to M7, M8 and M9 for power | no overflow, no routing violation | r19: global route without overflow (M2 34%, M3 29%, M4 18%); detailed routing 28,517 markers in its first iteration and none after its seventh; the ECO's routing of the whole design 28,720 in its first and none after its fifth; sign-off's routing check passes | `runs/r19_release.rst`, `runs/r19_congestion.png` |
 | DRC | clean | pass on the 161 windows of 805 that the deck samples; no router marker | r19 sign-off |
 | Static IR drop per rail | at most 3% | 1.85% on VDD, 1.70% on VSS | r19 sign-off, feed points at the plan's bumps |
-| Electrical | Liberty's limits | 12 pins over the 320 ps slew limit, up to 347.2 ps at SS (miss; r15 passed) | r19 sign-off |
-| Cells added or moved per ECO | at most 400 | the timing ECO of the base revision: 1,701 in r19 at 10 ps margins (1,687 buffers, 14 resized; 632 threshold swaps in place), 428 in r15; the functional ECOs have not been made | `runs/r19_release.rst` |
+| Electrical | Liberty's limits | 12 pins over the 320 ps slew limit, up to 347.2 ps at SS (miss; r15 passed); since r19 placement bounds fanout at 24 and the ECO repairs slew, with no pin over 320 ps before its routing on r19's database | r19 sign-off; `runs/r20_correlation.rst` |
+| Cells added or moved per ECO | at most 400 | the timing ECO of the base revision: 1,701 in r19 at 10 ps margins (1,687 buffers, 14 resized), 535 with the slew repair and the correlated margins on r19's database (not routed). Revision B's physical ECO from a hand-made netlist: 105 added, 16 removed, none moved, 240 nets routed in windows, 15 shorts left. Revision C: 629 cells by the engine's first count (miss) | `runs/r19_release.rst`, `runs/r20_correlation.rst`, `runs/r20_incremental_eco.rst` |
 
 ### Open
 
-- **Timing.** r19 misses setup by 4.5 ps on `cap_tvalid` into
-  `u_cap_if.ready` and by 14.7 ps on the output `cap_tready`, and hold by
-  1.0 ps at FF on one endpoint (`u_evm.sr_tag[7]` into
-  `u_res_if.skid_data[101]`), where the flow's own timing read +0.2 ps.
-  Every internal setup path passes. `cap_tready` runs from the core reset
-  synchronizer through the reset's test bypass and buffer tree to the
-  capture interface's output gate, and it is the worst endpoint from
-  placement (-64.5 ps) to the ECO; a register at the port would take it
-  off the reset tree, and an earlier try at that failed the crossings
-  check. The whole-design routing of the ECO moves near-zero paths by about
-  10 ps, so its margins are 10 ps.
-- **Electrical.** 12 pins exceed the 320 ps slew limit (347.2 ps at SS),
-  the two worst loads of one net of 34 loads in the IDFT. Slew is repaired
-  up to the global route; the ECO repairs timing only, and its routing of
-  the whole design changes every net's parasitics. A slew repair in the
-  ECO is the next step.
-- **Clock tree on routed parasitics.** Clock-pin slew reaches 74.4 ps at TT
-  on 30 pins (limit 60; r15: 65.4 ps on 18), worst on a leaf net of 12 pins
-  within 40 um of a BUFx16f driver, whose cause has not been traced. The
-  IDFT banks spread over 39.3 ps at SS (limit 30), and eight SRAMs lead
-  the mean register arrival by less than 40 ps at FF (29.4 ps at
-  `u_idft.u_buf1_bank0`).
-- **Global route.** Its hold repair finished in r19 but took most of the
-  stage's 72 minutes (4,305 endpoints under the 10 ps margin, 4,268
-  buffers), and the last incremental route took hold from +3.7 to +0.1 ps.
-  One legalisation with the whole design free had made the incremental
-  route take up 39,185 nets for 20 moved cells, 2,345 of them tree nets,
-  and in r18 one tree stage went from 46.6 to 109.1 ps that way. Since
-  commit bd9f3ad the stage locks every cell but the repairs' new and resized
-  ones: on r19's tree the stage then ended at hold +9.6 ps and setup TNS
-  -2.86 ns on 234 endpoints (r19: +0.1 ps, -5.62 ns on 315), a database
-  that was not routed.
-- **ECO stage.** It adds cells by its margins: 1,701 in r19 at 10 ps (428
-  in r15), far over the 400 that the specification allows a functional
-  ECO. Its incremental global route overflowed with them (GRT-0116) and
-  now may; its routing of the whole design takes 71 minutes and 48.7 GB.
-- **Repeatability.** Two syntheses of the same RTL and scripts name some
-  nets differently (914 lines of r12's and r13's netlists), and placement
-  follows: -41.4 ps in r12 and -54.0 ps in r13 at 14 threads.
+- **Not signed off since r19.** Every fix below is run through global
+  route at most (r21). Detailed routing, the ECO, extraction and sign-off
+  of the fixed flow are the next run.
+- **Timing.** r19 misses setup by 4.5 ps on `cap_tvalid` and 14.7 ps on
+  `cap_tready`, both now registered at the pins, and hold by 1.0 ps at FF
+  on `u_evm.sr_tag[7]` into `u_res_if.skid_data[101]`, which the flow's
+  fast corner had read on the wrong parasitics (+13.7 ps; -0.98 ps with
+  every corner read, as sign-off). At r21's global route the worst setup
+  endpoints are lane 3's `operand_im` register in the IDFT (-27.2 ps) and
+  the capture port's new data registers (-20.2 ps), not yet traced. The
+  tree's changes cost setup after its repair (TNS -0.99 ns against
+  -0.55 ns without them).
+- **Electrical and clock slew on routed parasitics.** The causes of r19's
+  two misses are traced and fixed (placement's repair drove 34 loads 46 um
+  apart from one buffer with no fanout bound; a leaf net crossed an SRAM
+  column with 105 um of wire for a 48 um span), and judged on estimated and
+  global-route parasitics only.
+- **Tree depth.** Mean late arrival is 638.2 ps at SS on r21's first
+  route. Two-gate branches, `u_eq`'s deepest branch and two late bank taps
+  set the target (`runs/r20_clock_tree.rst`).
+- **ECO stage of the base revision.** It still routes the whole design
+  again (71 minutes, 48.7 GB in r19). Its repair adds 535 cells on r19's
+  database, over the 400 that the specification allows a functional ECO,
+  and hold repair stops at its buffer bound 2 ps short of its margin.
+- **Functional ECOs.** Revisions B and C pass lock, design, size, bench,
+  coverage and mutants at function level (`runs/r21_revisions_function.rst`),
+  and their unit benches run in CI. The ECO engine
+  (`flow/eco_functional.sh`) routes only the changed nets, in windows;
+  revision B's hand-made change left 15 shorts on its own nets, and
+  revision C measures 629 cells, over 400. Pin access for an incremental
+  route is derived once per cell group from its first member, which is the
+  likely cause of the DRT-1231 stops, read from the router's source and not
+  reproduced (`runs/r20_incremental_eco.rst`). No revision has a routed
+  database, views or sign-off.
+- **Hand-off views.** Built and read back for revision A from r19's
+  database (`make views-check`), not for B and C. The Liberty views are
+  optimistic on inputs against flat timing, so the top must be timed flat
+  (`doc/integration.rst`).
+- **Shift mode in the flow's timer.** With `test_mode` held at 1 the kit's
+  clock-gate views stop the clock, so the flow times only the ungated
+  registers in shift mode; sign-off times all of them.
 - **Size.** The requirements ask for about 50,000 cells. The block has
-  110,839 at synthesis (r19), about half of them in the IDFT, with `LANES`
+  111,031 at synthesis (r21), about half of them in the IDFT, with `LANES`
   at 4, the smallest value that the bank mapping allows. The first estimate
   left out control and storage flops and the pipeline stages that 1.0 GHz
   needs, so the plan's size was corrected to about 111,000 cells at
   synthesis rather than cutting the function (`doc/plan.rst`, Synthesized
-  size). The 29,354 cells added between synthesis and the end of r19 are
-  mostly hold buffers, which are open under timing.
-- **Not run:** the two functional ECOs of the requirements and their
-  sign-off.
+  size).
+
+Closed since r19: the placed target (-2.3 ps in r21), the repeatability of
+synthesis and placement (two syntheses byte-identical across checkouts,
+folders, environments and thread counts; placements identical at two and
+four threads), and the planned size.
 
 ### RTL freeze
 
