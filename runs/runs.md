@@ -29,3 +29,4 @@ come with routing. Area is the core area, with the utilization of cells and macr
 | r20 repeatability | 0298dc5 | detailed placement (synthesis five times in clean folders from two checkouts; floorplan and placement twice at four threads and once at two; every netlist and database byte-identical) | 111,226 | -71.4 placed (`cap_tready`; -0.6 inside) | -0.07 placed | -18.0 placed, 247 endpoints | not run | not run | 76,071 at 47.2% (placed) | [r20](r20_repeatability.rst) |
 | r20 hold | 0298dc5 | global route (r19's floorplan and netlist, four threads: placement, the tree stage with scan chains stitched by clock gate, its repair and the global-route stage); hold endpoints of r19's tree broken down | 110,839 (r19) | -64.5 placed (as r19); -80.4 after the tree (`cap_tready`); -91.2 at global route (-27.4 inside) | -0.07 placed; -1.52 after the tree; -2.74 at global route | -0.9 after the tree, 1 endpoint, after 4,857 buffers (r19: 12,381); +10.0 at global route after 1,543 buffers (r19: 4,352) | 0 | not run | 76,035 at 47.1% (placed, the same placement as r19) | [r20](r20_hold_breakdown.rst) |
 | r20 clock tree | 0298dc5 | global route (the tree stage of this revision, its repair and the global-route stage on r19's placement, four threads) | 110,839 (r19) | -77.3 after the tree (`cap_tvalid` into `u_cap_if.ready`; -36.7 inside); -90.8 at global route (`cap_tready`; -45.4 inside, from the core reset synchronizer) | -4.10 after the tree; -6.31 at global route | -19.1 after the tree, 345 endpoints, after 12,445 buffers; +8.0 at global route after 4,569 buffers and 63 at endpoints | 0 | not run | 76,035 at 46.7% (placed, r19) | [r20](r20_clock_tree.rst) |
+| r21 tree depth | 78a4d28 | global route (trial of the tree stage on the integration build's placement: second gates fed beside their unit gate, wide gates of over 200 sinks split, late SRAM taps from a wider reach; its repair and the global-route stage, four threads); not adopted | 111,052 | -21.5 after the tree (IDFT lane 0; integration build -19.4); -32.9 at global route (IDFT lane 3; -27.2) | -1.34 after the tree (-0.99); -1.52 at global route (-1.63) | +2.4 after the tree after 3,278 buffers (integration build 3,627); +9.4 at global route after 1,697 buffers and 11 at endpoints (2,020 and 45); mean clk_core arrival 557.1 ps at SS on the first route (638.2) | 0 | not run | 76,047 at 47.2% (placed) | [r21](r21_tree_depth.rst) |
