@@ -33,3 +33,4 @@ come with routing. Area is the core area, with the utilization of cells and macr
 | r21 revisions | 283242b, patched for revisions B and C | synthesis of each revision; sign-off checks lock, design, bench, coverage, mutants and size pass in both (four threads); equiv, structure and crossings wait for the routed database; the unit benches of both copies pass (89 and 90 s) | 111,739 (B), 111,246 (C) | not run | not run | not run | not run | not run | not run | [r21](r21_revisions_function.rst) |
 | r21a | 4351fce | global route (`make grt NUM_CORES=12` in a clean clone at commit 6b81af7: register slice at the capture port, repeatable synthesis, placement's fanout bound) | 111,031 | -2.3 placed; -18.5 after the tree; -74.1 at global route | -0.01 placed; -0.55 after the tree; -4.36 at global route | -17.9 placed; +0.6 at global route (10,001 and 5,116 hold buffers) | 0 | not run | 76,047 at 47.2% placed | [r21](r21_integration.rst) |
 | r21b | 4351fce | global route (commit 283242b from r21a's placement: scan stitched by clock gate, the tree's SRAM and balance changes) | 111,031 | -19.4 after the tree; -27.2 at global route | -0.99 after the tree; -1.63 at global route | +9.6 at global route (3,627 and 2,020 hold buffers) | 0 | not run | 76,047 at 47.2% placed | [r21](r21_integration.rst) |
+| r21 tree depth | 78a4d28 | global route (trial of the tree stage on the integration build's placement: second gates fed beside their unit gate, wide gates of over 200 sinks split, late SRAM taps from a wider reach; its repair and the global-route stage, four threads); not adopted | 111,052 | -21.5 after the tree (IDFT lane 0; integration build -19.4); -32.9 at global route (IDFT lane 3; -27.2) | -1.34 after the tree (-0.99); -1.52 at global route (-1.63) | +2.4 after the tree after 3,278 buffers (integration build 3,627); +9.4 at global route after 1,697 buffers and 11 at endpoints (2,020 and 45); mean clk_core arrival 557.1 ps at SS on the first route (638.2) | 0 | not run | 76,047 at 47.2% (placed) | [r21](r21_tree_depth.rst) |
