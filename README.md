@@ -88,10 +88,14 @@ physical ECO is not finished (below).
   on `u_evm.sr_tag[7]` into `u_res_if.skid_data[101]`, which the flow's
   fast corner had read on the wrong parasitics (+13.7 ps; -0.98 ps with
   every corner read, as sign-off). At r21's global route the worst setup
-  endpoints are lane 3's `operand_im` register in the IDFT (-27.2 ps) and
-  the capture port's new data registers (-20.2 ps), not yet traced. The
-  tree's changes cost setup after its repair (TNS -0.99 ns against
-  -0.55 ns without them).
+  endpoints are lane 3's `operand_im` register in the IDFT (-27.2 ps),
+  whose launch register is clocked 107 ps later than its capture register
+  on a twenty-gate path, and the capture port's new data registers
+  (-20.2 ps), where six hold buffers meet the ports' minimum input delay of
+  0 against the derated clock and take the setup margin. The tree's
+  changes cost setup after its repair (TNS -0.99 ns against -0.55 ns
+  without them), and a trial of a shallower tree lost more
+  (`runs/r21_tree_depth.rst`).
 - **Electrical and clock slew on routed parasitics.** The causes of r19's
   two misses are traced and fixed (placement's repair drove 34 loads 46 um
   apart from one buffer with no fanout bound; a leaf net crossed an SRAM
