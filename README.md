@@ -231,7 +231,9 @@ platform is read from `$FLOW_HOME`.
   routed again in a session of its own, `flow/eco_route.tcl`, 48.7 GB),
   finishing and views 7, the sign-off 41 and the project's checks 10.
   Detailed routing and the ECO's routing peak at 45 to 49 GB, all of this
-  machine's memory and some swap: run nothing else beside them.
+  machine's memory and some swap: run nothing else beside them. In r21,
+  with scan stitched by clock gate, the tree's repair took 6.7 minutes and
+  global route 23.5 (5.4 GB).
 - `make views` builds the hand-off views of the routed database in
   `BUILD_DIR` into `BUILD_DIR/views/`: the GDS, the netlist, the LEF
   abstract, a Liberty timing view at SS, TT and FF (`evm_slice_SS.lib` and
@@ -273,8 +275,7 @@ platform is read from `$FLOW_HOME`.
   chain, and `signoff run --early` on the placed database. It ends in a line
   `N passed, N failed` with the run's time. The function checks and the
   flow run side by side, eight threads each, and the run fails unless all 19
-  steps report. A local run of the CI script on commit 4cea12d passed in
-  24.5 minutes beside a detailed routing run, and one on commit 36a968f in
-  20.4 minutes beside another (the sequential script took 33
-  minutes on commit 89925d8 beside the same runs; the CI run of the last
-  landing, commit 5573368, took 29 minutes).
+  steps report. A local run of the CI script on commit bfb82d5 passed its
+  19 steps in 17 minutes beside other flow runs (the function group's two
+  revision steps take about 3 minutes); the CI run of the last landing,
+  commit cf97c5c, took 24 minutes.
