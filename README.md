@@ -89,8 +89,11 @@ physical ECO is not finished (below).
   fast corner had read on the wrong parasitics (+13.7 ps; -0.98 ps with
   every corner read, as sign-off). At r21's global route the worst setup
   endpoints are lane 3's `operand_im` register in the IDFT (-27.2 ps),
-  whose launch register is clocked 107 ps later than its capture register
-  on a twenty-gate path, and the capture port's new data registers
+  whose launch register hangs under a clone of the IDFT clock gate on a
+  later branch than its capture register (107 ps later on wire estimates
+  from placement; the registers' late arrivals spread over 51.9 ps on the
+  first route's parasitics), on a twenty-gate path, and the capture port's
+  new data registers
   (-20.2 ps), where six hold buffers meet the ports' minimum input delay of
   0 against the derated clock and take the setup margin. The tree's
   changes cost setup after its repair (TNS -0.99 ns against -0.55 ns
