@@ -22,6 +22,7 @@ OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "rd_out", "L", "H", "CON", "SN"}
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
 CLOCK_GATE = re.compile(r"^ICG")
 TIE = {"TIEHIx1": 1, "TIELOx1": 0}
+FLAVOUR = "_ASAP7_75t_L"
 
 
 def canon(name):
@@ -29,8 +30,9 @@ def canon(name):
 
 
 def register_key(name):
-    # synthesis names a register after its signal and its flop type, and the type may change
-    return re.sub(r"\$_[A-Za-z0-9]+_(_\d+)?$", "", canon(name))
+    # synthesis names a register after its signal and its flop type ($_DFF_P_, $_SDFFE_PN0P_), and the
+    # type changes when a revision gives the register a reset or an enable
+    return re.sub(r"\$_[A-Z]+_(?:[A-Z0-9]+_)*(?:_\d+)?$", "", canon(name))
 
 
 def db_name(name):
@@ -272,7 +274,8 @@ class Simulation:
             return ("unknown", canon(cell), pin)
         return None
 
-    def run(self, netlist):
+    def run(self, netlist, forced=None):
+        forced = forced or {}
         values = {}
         for net in list(netlist.drivers) + list(netlist.loads):
             if net in values:
@@ -285,7 +288,7 @@ class Simulation:
                     continue
                 leaf = self.leaf(netlist, current)
                 if leaf is not None:
-                    values[current] = self.leaf_value(leaf)
+                    values[current] = forced[leaf] if leaf in forced else self.leaf_value(leaf)
                     stack.pop()
                     continue
                 cell, out_pin = netlist.drivers[current]
@@ -496,17 +499,113 @@ def main():
         built[net] = name
         return name
 
+    def new_leaves(net):
+        """Outputs of new registers in the cone of a net of the new netlist."""
+        found = set()
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            leaf = simulation.leaf(new, current)
+            if leaf is not None:
+                if leaf[0] == "register" and layout.cell(leaf[1]) is None:
+                    found.add((leaf, current))
+                continue
+            _, pins = new.cells[new.drivers[current][0]]
+            stack.extend(bit for pin, bit in pins.items() if pin.split("[")[0] not in OUTPUT_PINS)
+        return found
+
+    cofactors = {}
+
+    def cofactor(leaf):
+        # the new netlist with one new register output held low and high, and its nets that do not
+        # depend on it, by value
+        if leaf not in cofactors:
+            low = simulation.run(new, {leaf: 0})
+            high = simulation.run(new, {leaf: simulation.mask})
+            free = {}
+            for bit, value in low.items():
+                if high.get(bit) == value and not bit.startswith("1'b") and not simulation.degenerate(value):
+                    free.setdefault(value, bit)
+            cofactors[leaf] = (low, high, free)
+        return cofactors[leaf]
+
+    inverted = {}
+
+    def add_cell(master, inputs):
+        name = fresh("cell")
+        plan.append(("cell", name, master))
+        for pin, source in inputs:
+            plan.append(("connect", name, pin, source))
+        output = fresh("net")
+        plan.append(("net", output))
+        plan.append(("connect", name, "Y", output))
+        return output
+
+    def select(net, old_net):
+        """A changed endpoint whose new function is its old one while a new register output is low:
+        the old net and the other cofactor go through one gate, so that the old cone stays as it is."""
+        old_value = layout_values[old_net]
+        for leaf, leaf_net in sorted(new_leaves(net)):
+            low, high, free = cofactor(leaf)
+            if low[net] == old_value:
+                value = high[net]
+                active = 1
+            elif high[net] == old_value:
+                value = low[net]
+                active = 0
+            else:
+                continue
+            if value == 0 or value == simulation.mask:
+                other = "const%d" % (value != 0)
+            elif value in index and not simulation.degenerate(value):
+                other = index[value]
+            elif value in free:
+                other = build(free[value])
+            elif value ^ simulation.mask in index:
+                other = add_cell("INVx1" + FLAVOUR, [("A", index[value ^ simulation.mask])])
+            elif value ^ simulation.mask in free:
+                source = build(free[value ^ simulation.mask])
+                other = None if source is None else add_cell("INVx1" + FLAVOUR, [("A", source)])
+            else:
+                continue
+            output = build(leaf_net)
+            if output is None or other is None:
+                continue
+            if output not in inverted:
+                inverted[output] = add_cell("INVx1" + FLAVOUR, [("A", output)])
+            on, off = (output, inverted[output]) if active else (inverted[output], output)
+            if other == "const1":
+                return add_cell("OR2x2" + FLAVOUR, [("A", old_net), ("B", on)])
+            if other == "const0":
+                return add_cell("AND2x2" + FLAVOUR, [("A", old_net), ("B", off)])
+            return add_cell("AO22x1" + FLAVOUR, [("A1", on), ("A2", other), ("B1", off), ("B2", old_net)])
+        return None
+
+    # endpoints are keyed by register names without the flop type, new cells keep the whole name
+    new_names = {register_key(name): name for name, (master, _) in new.cells.items() if SEQUENTIAL.match(master)}
+    layout_data, _ = endpoints(layout, arguments.skip_ports)
+    muxed = 0
     for (kind, name, pin), net, how in changed:
         if kind == "port":
             unsupported.append("output port %s changed" % name)
             continue
+        cell = new_names.get(name, name)
         if how == "added" and layout.cell(name) is None:
-            make_flop(name)
-        source = build(net)
+            make_flop(cell)
+        source = None
+        if how == "changed" and (kind, name, pin) in layout_data:
+            source = select(net, layout_data[(kind, name, pin)])
+            muxed += source is not None
+        if source is None:
+            source = build(net)
         if source is None:
             continue
         target = layout.cell(name)
-        plan.append(("endpoint" if target else "connect", target or db_name(name), pin, source))
+        plan.append(("endpoint" if target else "connect", target or db_name(cell), pin, source))
     for name in clock_changes:
         unsupported.append("register %s is on another clock or enable" % name)
 
@@ -517,6 +616,7 @@ def main():
                                                    len(created_flops)))
     reused = [net for net, value in built.items() if value and not value.startswith(arguments.prefix)]
     report.write("nets reused %d\n" % len(reused))
+    report.write("endpoints kept on their old cone behind one gate %d\n" % muxed)
     for line in unsupported:
         report.write("unsupported: " + line + "\n")
     report.close()
