@@ -278,3 +278,10 @@ $(ECO_REVISIONS:%=eco-%-synth): eco-%-synth: eco-%-src
 	  RTL_FILES="$$(cd build/evm_slice_$*/src && $(PYTHON) -c 'import glob, json; \
 	    print(" ".join(sorted(path for pattern in json.load(open("design.json"))["files"] for path in glob.glob(pattern))))' \
 	    | sed 's|[^ ]*|build/evm_slice_$*/src/&|g')"
+
+# functional ECO of a revision on the routed database of the revision before, at four threads, which
+# kept each routing window under 13 GB in run r20
+ECO_CORES ?= 4
+.PHONY: $(ECO_REVISIONS:%=eco-%)
+$(ECO_REVISIONS:%=eco-%): eco-%: eco-%-synth
+	BUILD_DIR=build/evm_slice_$* NUM_CORES=$(ECO_CORES) flow/eco_functional.sh $*
