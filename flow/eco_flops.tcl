@@ -88,6 +88,14 @@ proc trace_chains {} {
   }
 }
 
+# chains as the database has them, one for each scan input
+set scan_chains 0
+foreach bterm [$block getBTerms] {
+  if {[string match scan_in* [$bterm getName]]} {
+    incr scan_chains
+  }
+}
+
 if {[llength $flops] > 0} {
   trace_chains
   set chain_report_before {}
@@ -123,28 +131,47 @@ foreach inst $flops {
   touch $leaf
   puts "eco_functional: [$inst getName] on the clock leaf [$leaf getName] of [$best getName]"
 
-  # scan: after the nearest flop of the shortest chain
-  set shortest ""
+  # scan: after the nearest flop of any shortest chain
+  set shortest_length ""
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    if {$shortest eq "" || [llength $chain_members($chain)] < [llength $chain_members($shortest)]} {
-      set shortest $chain
+    set length [llength $chain_members($chain)]
+    if {$shortest_length eq "" || $length < $shortest_length} {
+      set shortest_length $length
     }
+  }
+  set candidates {}
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    if {[llength $chain_members($chain)] == $shortest_length} {
+      lappend candidates {*}$chain_members($chain)
+    }
+  }
+
+  # only a link straight from one flop to the next: a buffer or lockup latch on the way may also
+  # drive functional loads, and the lockup latch must stay at its place in the chain. A synchronizer
+  # stage keeps its successor, so that no crossing gains a scan path into another register
+  set ranked {}
+  foreach member $candidates {
+    lassign [centre $member] mx my
+    lappend ranked [list [expr {abs($mx - $x) + abs($my - $y)}] $member]
   }
   set after ""
-  set after_distance 0
-  foreach member $chain_members($shortest) {
-    lassign [centre $member] mx my
-    set distance [expr {abs($mx - $x) + abs($my - $y)}]
-    if {$after eq "" || $distance < $after_distance} {
+  foreach entry [lsort -integer -index 0 $ranked] {
+    set member [lindex $entry 1]
+    if {[string match *sync* [$member getName]]} {
+      continue
+    }
+    set successors [scan_next [[$member findITerm QN] getNet]]
+    if {[llength $successors] == 1 && [lindex $successors 0 1] ne ""
+        && [[lindex $successors 0 0] getInst] eq [lindex $successors 0 1]} {
       set after $member
-      set after_distance $distance
+      break
     }
   }
-  set scan_net [[$after findITerm QN] getNet]
-  set successors [scan_next $scan_net]
-  if {[llength $successors] != 1} {
-    error "eco_functional: [$after getName] has [llength $successors] scan successors"
+  if {$after eq ""} {
+    error "eco_functional: no shortest scan chain has a direct link for [$inst getName]"
   }
+  set shortest $chain_of([$after getName])
+  set scan_net [[$after findITerm QN] getNet]
   set out [[$inst findITerm QN] getNet]
   if {$out eq "NULL"} {
     set out [odb::dbNet_create $block "[$inst getName]_scan"]
@@ -160,6 +187,7 @@ foreach inst $flops {
   touch [[$after findITerm SE] getNet]
   set position [lsearch -exact $chain_members($shortest) $after]
   set chain_members($shortest) [linsert $chain_members($shortest) [expr {$position + 1}] $inst]
+  set chain_of([$inst getName]) $shortest
   puts "eco_functional: [$inst getName] in scan chain $shortest after [$after getName]"
 }
 
