@@ -545,6 +545,11 @@ def main():
         plan.append(("connect", name, "Y", output))
         return output
 
+    def invert(source):
+        if source not in inverted:
+            inverted[source] = add_cell("INVx1" + FLAVOUR, [("A", source)])
+        return inverted[source]
+
     def select(net, old_net):
         """A changed endpoint whose new function is its old one while a new register output is low:
         the old net and the other cofactor go through one gate, so that the old cone stays as it is."""
@@ -566,23 +571,26 @@ def main():
             elif value in free:
                 other = build(free[value])
             elif value ^ simulation.mask in index:
-                other = add_cell("INVx1" + FLAVOUR, [("A", index[value ^ simulation.mask])])
+                other = invert(index[value ^ simulation.mask])
             elif value ^ simulation.mask in free:
                 source = build(free[value ^ simulation.mask])
-                other = None if source is None else add_cell("INVx1" + FLAVOUR, [("A", source)])
+                other = None if source is None else invert(source)
             else:
                 continue
             output = build(leaf_net)
             if output is None or other is None:
                 continue
-            if output not in inverted:
-                inverted[output] = add_cell("INVx1" + FLAVOUR, [("A", output)])
-            on, off = (output, inverted[output]) if active else (inverted[output], output)
+            def on():
+                return output if active else invert(output)
+
+            def off():
+                return invert(output) if active else output
+
             if other == "const1":
-                return add_cell("OR2x2" + FLAVOUR, [("A", old_net), ("B", on)])
+                return add_cell("OR2x2" + FLAVOUR, [("A", old_net), ("B", on())])
             if other == "const0":
-                return add_cell("AND2x2" + FLAVOUR, [("A", old_net), ("B", off)])
-            return add_cell("AO22x1" + FLAVOUR, [("A1", on), ("A2", other), ("B1", off), ("B2", old_net)])
+                return add_cell("AND2x2" + FLAVOUR, [("A", old_net), ("B", off())])
+            return add_cell("AO22x1" + FLAVOUR, [("A1", on()), ("A2", other), ("B1", off()), ("B2", old_net)])
         return None
 
     # endpoints are keyed by register names without the flop type, new cells keep the whole name
