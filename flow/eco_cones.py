@@ -5,7 +5,9 @@ Registers keep their names across syntheses, gates and nets don't. Each net is t
 function: random patterns drive every leaf (register outputs, ports, macro outputs, constants) alike
 in both netlists, and a net's value over the patterns names it. A register or macro input whose value
 differs from the database's has changed, and its new cone is copied in, reusing every database net of
-the same value. Near-constant values are never reused, since few patterns tell them apart.
+the same value. Near-constant values are never reused, since few patterns tell them apart. A changed
+input that keeps its old function while a new register output is held low or high keeps its old cone,
+and one gate selects the other cofactor.
 """
 
 import argparse
