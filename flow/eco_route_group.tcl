@@ -41,7 +41,7 @@ foreach net $waiting {
 set handle [open $build/eco_group_$group.txt w]
 puts $handle "routing_group $group nets [dict size $touched] window_um $window_um attempts $route_attempts"
 foreach entry $reopened {
-  puts $handle "reopened [join $entry { }]"
+  puts $handle "access_retry [join $entry { }]"
 }
 close $handle
 write_db $build/eco_routed.odb

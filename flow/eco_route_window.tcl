@@ -6,10 +6,6 @@
 # die's edges, which made the window's edge tiles cover most of the die (25 GB within seconds in r20).
 # All three are put back afterwards. A net that the router must open again (DRT-1231) gets its guides
 # back and widens the window on the next attempt.
-#
-# A net without guides keeps its wires as they are, so a new pin that lands under one of its wires
-# leaves a short that no iteration removes (15 on M2 in run r20). Both nets of such a short are
-# therefore routed again in a further attempt, with every other wire held, the changed nets' too.
 
 proc grid_pattern {grid axis} {
   if {$axis eq "x"} {
@@ -64,8 +60,13 @@ set full_y [grid_pattern $grid y]
 set dbu [$block getDbUnitsPerMicron]
 set margin [expr {int($eco_window_margin_um * $dbu)}]
 
-proc set_aside {net} {
-  global kept_guides
+# guides of the nets that stay as they are, set aside
+set routed_nets [dict values $touched]
+set kept_guides [dict create]
+foreach net [$block getNets] {
+  if {[dict exists $touched [$net getId]]} {
+    continue
+  }
   set saved {}
   foreach guide [$net getGuides] {
     set rect [$guide getBox]
@@ -78,56 +79,6 @@ proc set_aside {net} {
       odb::dbGuide_destroy $guide
     }
   }
-}
-
-# guides of the nets that stay as they are, set aside
-set routed_nets [dict values $touched]
-set kept_guides [dict create]
-foreach net [$block getNets] {
-  if {![dict exists $touched [$net getId]]} {
-    set_aside $net
-  }
-}
-
-# nets of the shorts in a report that touch a changed net, clock and supply nets left out
-proc short_nets {report} {
-  global block touched
-  set handle [open $report]
-  set text [read $handle]
-  close $handle
-  set nets [dict create]
-  foreach entry [lrange [split [string map [list "violation type: " \x01] $text] \x01] 1 end] {
-    if {![string match "*Short*" [lindex [split $entry \n] 0]]} {
-      continue
-    }
-    if {![regexp {srcs: ([^\n]*)} $entry -> sources]} {
-      continue
-    }
-    set pair {}
-    set changed 0
-    foreach source [split [string trim $sources] " "] {
-      if {![string match net:* $source]} {
-        continue
-      }
-      set net [$block findNet [string range $source 4 end]]
-      if {$net eq "NULL" || [$net isSpecial]} {
-        continue
-      }
-      if {[dict exists $touched [$net getId]]} {
-        set changed 1
-      }
-      lappend pair $net
-    }
-    if {!$changed} {
-      continue
-    }
-    foreach net $pair {
-      if {[$net getSigType] ni {CLOCK POWER GROUND}} {
-        dict set nets [$net getId] $net
-      }
-    }
-  }
-  return [dict values $nets]
 }
 
 proc restore_guides {net} {
@@ -145,7 +96,6 @@ proc restore_guides {net} {
 }
 
 set reopened {}
-set short_attempts 0
 for {set route_attempts 1} {1} {incr route_attempts} {
   lassign [guides_box $routed_nets] x0 y0 x1 y1
   set window_x [window_pattern $full_x $x0 $x1 $margin]
@@ -159,35 +109,13 @@ for {set route_attempts 1} {1} {incr route_attempts} {
                     [expr {[lindex $window_x 0] + [lindex $window_x 1] * [lindex $window_x 2]}] \
                     [expr {[lindex $window_y 0] + [lindex $window_y 1] * [lindex $window_y 2]}]]
 
-  set drc_report $reports/eco_drc$route_tag.$route_attempts.rpt
-  set command [list detailed_route -output_drc $drc_report -droute_end_iter $eco_droute_iterations \
+  set command [list detailed_route -output_drc $reports/eco_drc$route_tag.rpt -droute_end_iter $eco_droute_iterations \
                  -drc_report_iter_step 1 -verbose 1]
   set failed [catch {tee -file $build/eco_route$route_tag.$route_attempts.log $command} message]
   set_grid $grid $full_x $full_y
   set_die $block $full_die
-
-  # shorts on changed nets: both nets again, on their own guides, with every other wire held
   if {!$failed} {
-    set repair [short_nets $drc_report]
-    if {[llength $repair] == 0 || $short_attempts >= $eco_short_retries} {
-      break
-    }
-    incr short_attempts
-    foreach net $routed_nets {
-      set_aside $net
-    }
-    set routed_nets {}
-    foreach net $repair {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      restore_guides $net
-      dict set touched [$net getId] $net
-      lappend routed_nets $net
-      lappend reopened [list short $route_attempts [$net getName]]
-    }
-    puts "eco route: attempt $route_attempts left shorts on changed nets, so [llength $repair] nets are routed again"
-    continue
+    break
   }
 
   # a pin without access point: its net is routed again, on its own guides
@@ -213,7 +141,7 @@ for {set route_attempts 1} {1} {incr route_attempts} {
     restore_guides $net
     dict set touched [$net getId] $net
     lappend routed_nets $net
-    lappend reopened [list access $route_attempts $pin [$net getName]]
+    lappend reopened [list $route_attempts $pin [$net getName]]
     puts "eco route: attempt $route_attempts stopped at $pin, so its net [$net getName] is routed again"
   }
 }

@@ -8,9 +8,6 @@ set eco_droute_iterations 3
 # routing attempts after a stop on a pin without access point, each with that pin's net taken out
 set eco_access_retries 3
 
-# routing attempts after shorts on changed nets, each with both nets of every such short taken out
-set eco_short_retries 2
-
 # the router works in windows of whole gcells around the changed nets' guides, this much wider, and
 # each window at most this large (run r20 has the memory that windows took)
 set eco_window_margin_um 5
