@@ -30,3 +30,4 @@ come with routing. Area is the core area, with the utilization of cells and macr
 | r20 hold | 0298dc5 | global route (r19's floorplan and netlist, four threads: placement, the tree stage with scan chains stitched by clock gate, its repair and the global-route stage); hold endpoints of r19's tree broken down | 110,839 (r19) | -64.5 placed (as r19); -80.4 after the tree (`cap_tready`); -91.2 at global route (-27.4 inside) | -0.07 placed; -1.52 after the tree; -2.74 at global route | -0.9 after the tree, 1 endpoint, after 4,857 buffers (r19: 12,381); +10.0 at global route after 1,543 buffers (r19: 4,352) | 0 | not run | 76,035 at 47.1% (placed, the same placement as r19) | [r20](r20_hold_breakdown.rst) |
 | r20 clock tree | 0298dc5 | global route (the tree stage of this revision, its repair and the global-route stage on r19's placement, four threads) | 110,839 (r19) | -77.3 after the tree (`cap_tvalid` into `u_cap_if.ready`; -36.7 inside); -90.8 at global route (`cap_tready`; -45.4 inside, from the core reset synchronizer) | -4.10 after the tree; -6.31 at global route | -19.1 after the tree, 345 endpoints, after 12,445 buffers; +8.0 at global route after 4,569 buffers and 63 at endpoints | 0 | not run | 76,035 at 46.7% (placed, r19) | [r20](r20_clock_tree.rst) |
 | r20 incremental ECO | 0298dc5 (r19's database) | incremental routing probes and the functional ECO of a hand-edited revision B (rounding half to even) on r19's routed database, four threads under a 20 GB cap; the ECO ran through to GDS in 58 min at 12.5 GB peak (105 cells added, 16 removed, none moved, 240 nets rerouted; routing in two windows of 10% and 6% of the die) | 110,839 (r19); 111,103 for the revision B copy | not run | not run | not run | not run (incremental global route) | 343 router markers in the two windows: 15 shorts on the ECO's nets, 328 between clock nets (double spacing) or other nets and the supply rails in untouched routing | 76,035 at 46.7% (r19, placed) | [r20](r20_incremental_eco.rst) |
+| r21 functional ECO | 0298dc5 (r19's database) | functional ECO of revision B's synthesized netlist (r19's sources with its RTL patch) on r19's routed database, four threads under a 16 GB watch: patch 163 cells added, 23 removed, none moved or resized, 341 nets in three windows; stopped after two windows (13.0 min at 8.6 GB, 37 min at 12.8 GB with a repair attempt); revision C patched and placed on revision B's placed database with 106 cells, 10 of them flops, against 526 before the engine's fixes | 111,103 (revision B copy, r20) | not run | not run | not run | not run (incremental global route) | 0 shorts on the ECO's nets in the first window, 4 on M2 in the second (pin access); 34 and 150 markers in untouched wiring; third window not routed | 76,035 at 46.7% (r19, placed) | [r21](r21_functional_eco.rst) |
