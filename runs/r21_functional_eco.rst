@@ -40,8 +40,11 @@ iterations all four stood at the same boxes to the nanometre, for example
 (184.027, 50.526) to (184.064, 50.544) um. Wiring made from scratch would not
 land there again, so the shorts come from the pins' access (the access points
 and their vias, which the router takes from each class's first cell), most
-likely between the access of a new cell and that of the cell beside it. The
-repair was taken out again. Keeping new cells a site away from their
+likely between the access of a new cell and that of the cell beside it. In
+r20's final DEF, five of its shorts that were looked up each lie over a new
+cell, 0.2 to 0.5 um from its left edge (``eco_rb_net74``'s at x = 175.24 um
+over ``eco_rb_73``, a NAND2x1 placed at 175.01 um). The repair was taken out
+again. Keeping new cells a site away from their
 neighbours, or off a class's access pattern, is the next thing to try.
 
 The markers between clock nets and the supply rails are not r19's: the final
