@@ -76,7 +76,7 @@ physical ECO is not finished (below).
 | DRC | clean | pass on the 161 windows of 805 that the deck samples; no router marker | r19 sign-off |
 | Static IR drop per rail | at most 3% | 1.85% on VDD, 1.70% on VSS | r19 sign-off, feed points at the plan's bumps |
 | Electrical | Liberty's limits | 12 pins over the 320 ps slew limit, up to 347.2 ps at SS (miss; r15 passed); since r19 placement bounds fanout at 24 and the ECO repairs slew, with no pin over 320 ps before its routing on r19's database | r19 sign-off; `runs/r20_correlation.rst` |
-| Cells added or moved per ECO | at most 400 | the timing ECO of the base revision: 1,701 in r19 at 10 ps margins (1,687 buffers, 14 resized), 535 with the slew repair and the correlated margins on r19's database (not routed). Revision B's physical ECO from a hand-made netlist: 105 added, 16 removed, none moved, 240 nets routed in windows, 15 shorts left. Revision C: 629 cells by the engine's first count (miss) | `runs/r19_release.rst`, `runs/r20_correlation.rst`, `runs/r20_incremental_eco.rst` |
+| Cells added or moved per ECO | at most 400 | the timing ECO of the base revision: 1,701 in r19 at 10 ps margins (1,687 buffers, 14 resized), 535 with the slew repair and the correlated margins on r19's database (not routed). Revision B's physical ECO on r19's database: 163 added, 23 removed, none moved, two of three routing windows done, 4 shorts left. Revision C: 106 added (10 flops), none moved, placed, not routed | `runs/r19_release.rst`, `runs/r20_correlation.rst`, `runs/r21_functional_eco.rst` |
 
 ### Open
 
@@ -113,14 +113,20 @@ physical ECO is not finished (below).
   and hold repair stops at its buffer bound 2 ps short of its margin.
 - **Functional ECOs.** Revisions B and C pass lock, design, size, bench,
   coverage and mutants at function level (`runs/r21_revisions_function.rst`),
-  and their unit benches run in CI. The ECO engine
-  (`flow/eco_functional.sh`) routes only the changed nets, in windows;
-  revision B's hand-made change left 15 shorts on its own nets, and
-  revision C measures 629 cells, over 400. Pin access for an incremental
-  route is derived once per cell group from its first member, which is the
-  likely cause of the DRT-1231 stops, read from the router's source and not
-  reproduced (`runs/r20_incremental_eco.rst`). No revision has a routed
-  database, views or sign-off.
+  and their unit benches run in CI. The ECO engine (`make eco-rb`,
+  `make eco-rc`, `flow/eco_functional.sh`) finds the changed registers by
+  function, copies in only what differs with every old cell locked, and
+  routes only the changed nets, in windows. On r19's database (with r19's
+  RTL and B's patch, since the RTL has changed since r19) revision B adds
+  163 cells and removes 23; two of its three windows routed, the second
+  leaving 4 shorts at pin access over new cells. Revision C adds 106 cells
+  with its 10 flops joined to existing clock leaves and chains (chains
+  still within one flop), placed and not routed
+  (`runs/r21_functional_eco.rst`). The likely cause of the DRT-1231 stops,
+  access points derived once per cell group from its first member, is read
+  from the router's source and not reproduced
+  (`runs/r20_incremental_eco.rst`). No revision has a routed database,
+  views or sign-off.
 - **Hand-off views.** Built and read back for revision A from r19's
   database (`make views-check`), not for B and C. The Liberty views are
   optimistic on inputs against flat timing, so the top must be timed flat
