@@ -268,6 +268,13 @@ platform is read from `$FLOW_HOME`.
   draws the signal layers of a streamed layout.
 - `make check-floorplan` holds the placed design to the floorplan and scan
   targets.
+- Revisions B and C: `make eco-rb-src` (and `eco-rc-src`, built on B)
+  copies the sources with the patches of `eco/rb` (`eco/rc`) applied into
+  `build/evm_slice_rb/src`, `make eco-rb-synth` synthesizes the copy with
+  the frozen synthesis script, `make eco-rb-units` runs the unit benches in
+  it, and `make eco-rb` runs the physical ECO on the routed database of the
+  revision before (`ECO_BASE_DB`), writing `build/evm_slice_rb/6_final.odb`
+  for `signoff/evm_slice_rb.toml`.
 - `make formal-survivors` runs the SymbiYosys proofs of the surviving
   mutants in `tests/formal/` (about 7 minutes, outside CI).
 - `python3 model/make_cases.py` regenerates the test cases in
