@@ -273,7 +273,7 @@ platform is read from `$FLOW_HOME`.
   `build/evm_slice_rb/src`, `make eco-rb-synth` synthesizes the copy with
   the frozen synthesis script, `make eco-rb-units` runs the unit benches in
   it, and `make eco-rb` runs the physical ECO on the routed database of the
-  revision before (`ECO_BASE_DB`), writing `build/evm_slice_rb/6_final.odb`
+  revision before (or `ECO_BASE_DB`), writing `build/evm_slice_rb/6_final.odb`
   for `signoff/evm_slice_rb.toml`.
 - `make formal-survivors` runs the SymbiYosys proofs of the surviving
   mutants in `tests/formal/` (about 7 minutes, outside CI).
