@@ -291,7 +291,7 @@ platform is read from `$FLOW_HOME`.
   chain, and `signoff run --early` on the placed database. It ends in a line
   `N passed, N failed` with the run's time. The function checks and the
   flow run side by side, eight threads each, and the run fails unless all 19
-  steps report. A local run of the CI script on commit bfb82d5 passed its
-  19 steps in 17 minutes beside other flow runs (the function group's two
+  steps report. A local run of the CI script on commit 536010f passed its
+  19 steps in 16 minutes (the function group's two
   revision steps take about 3 minutes); the CI run of the last landing,
   commit cf97c5c, took 24 minutes.
