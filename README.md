@@ -18,6 +18,15 @@ pass schedule), `doc/model.rst` (reference model), `doc/design_review.rst`
 
 ## State
 
+Run r22 (`runs/r22_release.rst`, `make signoff NUM_CORES=12` in a clean
+clone of commit 3f20f86) routed revision A with every fix above: sign-off
+setup +3.5 ps and hold +7.2 ps, 25 checks passed, and slack, clocks and
+electrical fail only because their pending rows (r19's) have nothing left
+under them. The rows are still in `signoff/pending`, and sign-off has not
+run again without them, so revision A is not signed off yet. The project's
+clock report misses the IDFT bank spread at SS (37.9 ps against 30 ps);
+the other own checks pass.
+
 Revision A is not signed off. The last build from a clean checkout is r19
 (`make signoff NUM_CORES=12` in a fresh clone: commit c2929e1 to the tree's
 repair, ae7d870 for global and detailed routing, a86bd47 from the ECO
