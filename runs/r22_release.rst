@@ -32,8 +32,8 @@ Final cells, utilization               49.8%                 129,462, 48.7%
 
 Sign-off gave SIGNOFF FAIL with 25 checks passed. The three checks that
 failed, slack, clocks and electrical, failed only on their pending rows,
-which sign-off reports as having nothing left under them, so the rows are
-when sign-off is run again without them. Timing, hold, slew, capacitance and the clock
+which sign-off reports as having nothing left under them, so the rows can go
+once sign-off is run again without them. Timing, hold, slew, capacitance and the clock
 checks pass at every corner, as do routing, DRC, LVS, equivalence, IR drop,
 the bench on the netlists, coverage and mutants. Sign-off has not been run
 again without the rows, so revision A is not yet signed off.
