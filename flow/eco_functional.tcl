@@ -317,7 +317,18 @@ for {set pass 0} {$pass < 20 && [llength $unplaced] > 0} {incr pass} {
 if {[llength $unplaced] > 0} {
   error "eco_functional: [llength $unplaced] new cells have no placed neighbour"
 }
+
+# room for pin access around new cells
+source flow/eco_spacing.tcl
+foreach inst $added {
+  dpl::set_padding_inst $inst $eco_new_cell_gap_sites $eco_new_cell_gap_sites
+}
+set keepouts [class_keepouts]
 detailed_placement
+foreach blockage $keepouts {
+  odb::dbBlockage_destroy $blockage
+}
+check_spacing $added
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED

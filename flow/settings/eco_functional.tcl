@@ -15,3 +15,12 @@ set eco_window_max_um2 9000
 
 # cells that a functional ECO may add or move, as the specification allows
 set eco_cell_limit 400
+
+# New cells keep this many free sites from any old cell in their row, and stay this far from the first
+# cell of every class of cells. The router takes the access points of a class's pins from its first
+# cell and checks their vias only against what lies around that cell, so a new cell placed against an
+# old one gets vias that can short the neighbour's own access (4 shorts on M2 in run r21), and a new
+# cell beside a class's first cell would move the access points of every cell of that class.
+set eco_new_cell_gap_sites 1
+set eco_class_keepout_um 0.5
+set eco_class_layers {M1 M2}
