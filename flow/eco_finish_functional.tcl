@@ -14,6 +14,8 @@ source $build/eco_state.tcl
 
 read_db $build/eco_routed.odb
 set block [ord::get_db_block]
+source flow/eco_access.tcl
+clear_access_points $block
 if {![design_is_routed]} {
   error "eco_finish: nets are left unrouted"
 }
@@ -66,7 +68,11 @@ foreach net [$block getNets] {
   set name [$net getName]
   if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne [fingerprint $net]} {
     incr rerouted
-    puts $handle "[expr {[dict exists $patched $name] ? {patched} : {reopened}}] $name"
+    if {$name in $cleared} {
+      puts $handle "cleared $name"
+    } else {
+      puts $handle "[expr {[dict exists $patched $name] ? {patched} : {reopened}}] $name"
+    }
   }
 }
 close $handle
@@ -77,7 +83,8 @@ puts $handle "cells_removed [llength $removed]"
 puts $handle "cells_resized $resized"
 puts $handle "cells_moved $moved"
 puts $handle "nets_rerouted $rerouted"
-puts $handle "nets_patched [dict size $patched]"
+puts $handle "nets_patched [expr {[dict size $patched] - [llength $cleared]}]"
+puts $handle "nets_cleared [llength $cleared]"
 puts $handle "flops_added [llength $flop_names]"
 puts $handle "routing_groups [llength $groups]"
 foreach log [lsort [glob -nocomplain $build/eco_group_*.txt]] {

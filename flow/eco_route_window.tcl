@@ -52,6 +52,9 @@ proc set_die {block box} {
   $block setDieArea $rect
 }
 
+source flow/eco_access.tcl
+clear_access_points $block
+
 set grid [$block getGCellGrid]
 set die [$block getDieArea]
 set full_die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
@@ -95,6 +98,41 @@ proc restore_guides {net} {
   dict unset kept_guides [$net getId]
 }
 
+# The router reads every path of a net with a non-default rule under that rule, including the pin
+# stubs that the routing stage made at the default rule (TAPER in the DEF), so its check would find
+# the clock nets' stubs too close to the rails under double spacing. Nets that stay as they are keep
+# their rule in the database but lose it for this session.
+set held_rules [dict create]
+foreach net [$block getNets] {
+  if {[dict exists $touched [$net getId]]} {
+    continue
+  }
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    dict set held_rules [$net getId] $rule
+    $net setNonDefaultRule NULL
+  }
+}
+puts "eco route: [dict size $held_rules] untouched nets routed under a non-default rule, read at the default rule"
+
+proc restore_rule {net} {
+  global held_rules
+  if {[dict exists $held_rules [$net getId]]} {
+    $net setNonDefaultRule [dict get $held_rules [$net getId]]
+    dict unset held_rules [$net getId]
+  }
+}
+
+proc restore_all {} {
+  global kept_guides held_rules block
+  dict for {id guides} $kept_guides {
+    restore_guides [odb::dbNet_getNet $block $id]
+  }
+  dict for {id rule} $held_rules {
+    restore_rule [odb::dbNet_getNet $block $id]
+  }
+}
+
 set reopened {}
 for {set route_attempts 1} {1} {incr route_attempts} {
   lassign [guides_box $routed_nets] x0 y0 x1 y1
@@ -123,9 +161,7 @@ for {set route_attempts 1} {1} {incr route_attempts} {
   set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
   close $handle
   if {[llength $pins] == 0 || $route_attempts > $eco_access_retries} {
-    dict for {id guides} $kept_guides {
-      restore_guides [odb::dbNet_getNet $block $id]
-    }
+    restore_all
     error "eco route: detailed routing stopped in attempt $route_attempts: $message"
   }
   foreach {line pin} $pins {
@@ -139,6 +175,7 @@ for {set route_attempts 1} {1} {incr route_attempts} {
       odb::dbWire_destroy [$net getWire]
     }
     restore_guides $net
+    restore_rule $net
     dict set touched [$net getId] $net
     lappend routed_nets $net
     lappend reopened [list $route_attempts $pin [$net getName]]
@@ -146,6 +183,4 @@ for {set route_attempts 1} {1} {incr route_attempts} {
   }
 }
 
-dict for {id guides} $kept_guides {
-  restore_guides [odb::dbNet_getNet $block $id]
-}
+restore_all
