@@ -38,8 +38,35 @@ foreach net $waiting {
   $net clearSpecial
 }
 
+# markers left in the window, and those on the group's own nets
+set routed_names [dict create]
+dict for {id net} $touched {
+  dict set routed_names [$net getName] 1
+}
+set markers 0
+set own_markers 0
+set report ""
+if {[file exists $reports/eco_drc$route_tag.rpt]} {
+  set handle [open $reports/eco_drc$route_tag.rpt]
+  set report [read $handle]
+  close $handle
+}
+foreach line [split $report \n] {
+  if {[string match "violation type:*" $line]} {
+    incr markers
+  } elseif {[regexp {^\s*srcs:(.*)} $line -> sources]} {
+    foreach {all name} [regexp -all -inline {net:(\S+)} $sources] {
+      if {[dict exists $routed_names $name]} {
+        incr own_markers
+        break
+      }
+    }
+  }
+}
+
 set handle [open $build/eco_group_$group.txt w]
-puts $handle "routing_group $group nets [dict size $touched] window_um $window_um attempts $route_attempts"
+puts $handle "routing_group $group nets [dict size $touched] window_um $window_um attempts $route_attempts\
+  markers $markers on_its_nets $own_markers"
 foreach entry $reopened {
   puts $handle "access_retry [join $entry { }]"
 }

@@ -1,9 +1,9 @@
 # detailed routing of a functional ECO stops after this many iterations if markers remain. The
-# router's own check finds markers between clock nets, under their double-spacing rule, and the
-# supply rails in untouched routing (17 in a 23 by 26 um window of r20's probe, none on its nets), and
-# later iterations would open those clock nets. The stubborn-tiles iteration (the fifth) passed 16 GB
-# at four threads on revision B's first window, so routing ends after the fourth
-set eco_droute_iterations 3
+# stubborn-tiles iteration passed 16 GB at four threads on revision B's first window in run r21, when
+# it opened the clock nets that the router found too close to the rails. Windows now read those nets
+# at the default rule (flow/eco_route_window.tcl), so the later iterations see only the change's own
+# markers
+set eco_droute_iterations 5
 
 # routing attempts after a stop on a pin without access point, each with that pin's net taken out
 set eco_access_retries 3
