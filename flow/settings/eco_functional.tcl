@@ -1,9 +1,9 @@
 # detailed routing of a functional ECO stops after this many iterations if markers remain. The
-# router's own check finds markers between clock nets, under their double-spacing rule, and the
-# supply rails in untouched routing (17 in a 23 by 26 um window of r20's probe, none on its nets), and
-# later iterations would open those clock nets. The stubborn-tiles iteration (the fifth) passed 16 GB
-# at four threads on revision B's first window, so routing ends after the fourth
-set eco_droute_iterations 3
+# stubborn-tiles iteration passed 16 GB at four threads on revision B's first window in run r21, when
+# it opened the clock nets that the router found too close to the rails. Windows now read those nets
+# at the default rule (flow/eco_route_window.tcl), so the later iterations see only the change's own
+# markers
+set eco_droute_iterations 5
 
 # routing attempts after a stop on a pin without access point, each with that pin's net taken out
 set eco_access_retries 3
@@ -15,3 +15,12 @@ set eco_window_max_um2 9000
 
 # cells that a functional ECO may add or move, as the specification allows
 set eco_cell_limit 400
+
+# New cells keep this many free sites from any old cell in their row, and stay this far from the first
+# cell of every class of cells. The router takes the access points of a class's pins from its first
+# cell and checks their vias only against what lies around that cell, so a new cell placed against an
+# old one gets vias that can short the neighbour's own access (4 shorts on M2 in run r21), and a new
+# cell beside a class's first cell would move the access points of every cell of that class.
+set eco_new_cell_gap_sites 1
+set eco_class_keepout_um 0.5
+set eco_class_layers {M1 M2}
