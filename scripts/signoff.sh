@@ -1,6 +1,7 @@
 #!/bin/bash
-# whole sign-off of the built block: the sign-off command in every mode and corner, then the
-# project's own checks that it does not make; every step runs, and the summary counts them
+# whole sign-off of the built block and of its ECO revisions: the sign-off command in every mode and
+# corner, then the project's own checks that it does not make; every step runs, and the summary
+# counts them
 set -u
 cd "$(dirname "$0")/.."
 
@@ -8,15 +9,14 @@ build=${BUILD_DIR:-build/evm_slice}
 out=${SIGNOFF_OUT:-build/signoff}
 own=$out-own
 mkdir -p "$own"
+rm -f "$own"/*.rc
 passed=0
 failed=0
 failures=()
 
-step() {
-  local name=$1
-  shift
-  echo "=== $name"
-  if "$@" > "$own/$name.log" 2>&1; then
+verdict() {
+  local name=$1 status=$2
+  if [ "$status" = 0 ]; then
     passed=$((passed + 1))
     tail -n 4 "$own/$name.log"
     echo "--- $name: pass"
@@ -28,9 +28,47 @@ step() {
   fi
 }
 
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  "$@" > "$own/$name.log" 2>&1
+  verdict $name $?
+}
+
+# a step of the background chain: its status goes to a file, and the chain stops at a failure
+chained() {
+  local name=$1
+  shift
+  "$@" > "$own/$name.log" 2>&1
+  local status=$?
+  echo $status > "$own/$name.rc"
+  return $status
+}
+
+joined() {
+  local name=$1
+  echo "=== $name"
+  [ -f "$own/$name.log" ] || echo "not run: a step before it in the chain failed" > "$own/$name.log"
+  verdict $name "$(cat "$own/$name.rc" 2>/dev/null || echo 1)"
+}
+
 # the whole run records its figures in runs/signoff.csv, which is committed with the run's record;
 # SIGNOFF_ARGS replaces the option (set it empty to compare with the committed figures instead)
 record=${SIGNOFF_ARGS---record}
+
+# revisions B and C (SIGNOFF_REVISIONS narrows the list; empty for revision A alone): each functional
+# ECO runs on the routed database of the revision before, and its views are built and read back.
+# The chain runs beside revision A's sign-off.
+revisions=${SIGNOFF_REVISIONS-rb rc}
+(
+  for revision in $revisions; do
+    chained eco_$revision make --no-print-directory eco-$revision || exit 1
+    chained views_$revision make --no-print-directory views-check BUILD_DIR=build/evm_slice_$revision \
+      VIEW_DB_FROM_FLOW=0 || exit 1
+  done
+) &
+chain=$!
 
 # the project's own checks of one revision's routed database: scan shift through every chain, and the
 # clock report at each corner on the parasitics of its views
@@ -43,21 +81,21 @@ own_checks() {
   done
 }
 
-# revision A: the flow's database (make views has built it)
+# revision A: the flow's database, whose views make has built
 step signoff signoff run signoff/evm_slice.toml --out "$out" -j 8 $record
 own_checks "" "$build" "$build/reports/scan_chains.txt"
 step reset_4state tb/reset_4state/run.sh
 step layout python3 scripts/layout_report.py "$build/1_synth.v" "$build/3_place.odb" "$build/6_final.odb" "$own/layout.txt"
 step views_check make --no-print-directory views-check BUILD_DIR="$build"
 
-# revisions B and C: each functional ECO on the routed database of the revision before, its views and
-# its sign-off. Revision B adds no flop, so its chains are revision A's; C reports its own.
-# SIGNOFF_REVISIONS narrows the list (empty: revision A alone).
+# revisions B and C once their chain has ended. B adds no flop, so its chains are revision A's; C
+# reports its own.
+wait $chain
 chains=$build/reports/scan_chains.txt
-for revision in ${SIGNOFF_REVISIONS-rb rc}; do
+for revision in $revisions; do
   rbuild=build/evm_slice_$revision
-  step eco_$revision make --no-print-directory eco-$revision
-  step views_$revision make --no-print-directory views-check BUILD_DIR=$rbuild VIEW_DB_FROM_FLOW=0
+  joined eco_$revision
+  joined views_$revision
   step signoff_$revision signoff run signoff/evm_slice_$revision.toml --out "${out}_$revision" -j 8 $record
   [ -f $rbuild/reports/scan_chains.txt ] && chains=$rbuild/reports/scan_chains.txt
   own_checks ${revision}_ $rbuild "$chains"
