@@ -35,4 +35,5 @@ come with routing. Area is the core area, with the utilization of cells and macr
 | r21b | 4351fce | global route (commit 283242b from r21a's placement: scan stitched by clock gate, the tree's SRAM and balance changes) | 111,031 | -19.4 after the tree; -27.2 at global route | -0.99 after the tree; -1.63 at global route | +9.6 at global route (3,627 and 2,020 hold buffers) | 0 | not run | 76,047 at 47.2% placed | [r21](r21_integration.rst) |
 | r21 tree depth | 78a4d28 | global route (trial of the tree stage on the integration build's placement: second gates fed beside their unit gate, wide gates of over 200 sinks split, late SRAM taps from a wider reach; its repair and the global-route stage, four threads); not adopted | 111,052 | -21.5 after the tree (IDFT lane 0; integration build -19.4); -32.9 at global route (IDFT lane 3; -27.2) | -1.34 after the tree (-0.99); -1.52 at global route (-1.63) | +2.4 after the tree after 3,278 buffers (integration build 3,627); +9.4 at global route after 1,697 buffers and 11 at endpoints (2,020 and 45); mean clk_core arrival 557.1 ps at SS on the first route (638.2) | 0 | not run | 76,047 at 47.2% (placed) | [r21](r21_tree_depth.rst) |
 | r21 functional ECO | 0298dc5 (r19's database) | functional ECO of revision B's synthesized netlist (r19's sources with its RTL patch) on r19's routed database, four threads under a 16 GB watch: patch 163 cells added, 23 removed, none moved or resized, 341 nets in three windows; stopped after two windows (13.0 min at 8.6 GB, 37 min at 12.8 GB with a repair attempt); revision C patched and placed on revision B's placed database with 106 cells, 10 of them flops, against 526 before the engine's fixes | 111,103 (revision B copy, r20) | not run | not run | not run | not run (incremental global route) | 0 shorts on the ECO's nets in the first window, 4 on M2 in the second (pin access); 34 and 150 markers in untouched wiring; third window not routed | 76,035 at 46.7% (r19, placed) | [r21](r21_functional_eco.rst) |
+| r22 | 4351fce | sign-off (`make signoff NUM_CORES=12` in a clean clone of commit 3f20f86): every stage to GDS, the ECO stage routing the whole design again (52 min, 47.1 GB) | 111,031 | -19.4 after the tree; -25.3 at global route; -3.8 routed (flow); -1.4 after the ECO (flow); +3.5 at sign-off | -0.99 after the tree; -1.20 at global route | +7.2 at sign-off (5,810 hold buffers up to global route, r19: 16,733) | 0 | 26,566 router markers in the first iteration, none after the seventh; sign-off's DRC passes | 76,047 at 48.7% final (129,462 cells) | [r22](r22_release.rst) |
 | r22 functional ECO | 3f20f86 (r22's database) | functional ECO of revision B (`make eco-rb-synth`) on r22's routed database at eight threads: 125 cells added, 13 removed, none moved or resized, no spacing fault after placement, 469 nets (284 patched, 185 old nets over new cells) in one window, 9.0 min at 14.4 GB, finished with fill and GDS; trials of the fixes on r19's database; revision C not run, sign-off not run | not counted | not run | not run | not run | not run (incremental global route) | 0 markers after the fourth iteration | not measured | [r22](r22_functional_eco.rst) |
