@@ -14,9 +14,10 @@ eco: $(BUILD_DIR)/5_3_eco.odb
 finish: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
-# the whole sign-off of the built block, with the project's own checks
+# the whole sign-off of the routed block and its ECO revisions, with the project's own checks; the
+# views are built beside the sign-off
 .PHONY: signoff
-signoff: views
+signoff: gds
 	scripts/signoff.sh
 
 # formal proofs of the surviving mutants, each a task of tests/formal/survivor_N

@@ -284,9 +284,31 @@ $(ECO_REVISIONS:%=eco-%-synth): eco-%-synth: eco-%-src
 	    print(" ".join(sorted(path for pattern in json.load(open("design.json"))["files"] for path in glob.glob(pattern))))' \
 	    | sed 's|[^ ]*|build/evm_slice_$*/src/&|g')"
 
-# functional ECO of a revision on the routed database of the revision before, at four threads, which
-# kept each routing window under 13 GB in run r20
+# functional ECO of a revision on the routed database of the revision before (or ECO_BASE_DB), at four
+# threads, which kept each routing window under 13 GB in run r20. It runs again only when the content
+# of its scripts, the revision's netlist or the database before changes.
 ECO_CORES ?= 4
+ECO_FUNCTIONAL_INPUTS := flow/eco_functional.sh flow/eco_functional.tcl flow/eco_cones.py flow/eco_flops.tcl \
+  flow/eco_spacing.tcl flow/eco_access.tcl flow/eco_route_group.tcl flow/eco_route_window.tcl \
+  flow/eco_finish_functional.tcl flow/settings/eco_functional.tcl flow/settings/place.tcl \
+  flow/settings/platform.tcl flow/settings/route.tcl
+ECO_BASE_rb := build/$(DESIGN)/6_final.odb
+ECO_BASE_rc := build/$(DESIGN)_rb/6_final.odb
+
+# The database before counts in the hash but is no prerequisite, so an ECO never starts the flow or
+# the ECO before it; it must exist.
+define eco_revision
+build/$(DESIGN)_$(1)/eco.hash: $(ECO_FUNCTIONAL_INPUTS) eco/$(1)/eco.tcl build/$(DESIGN)_$(1)/1_synth.v FORCE
+	@test -f $(or $(ECO_BASE_DB),$(ECO_BASE_$(1))) || { echo "$(or $(ECO_BASE_DB),$(ECO_BASE_$(1))) is missing"; exit 1; }
+	@{ sha256sum $$(filter-out FORCE,$$^) $(or $(ECO_BASE_DB),$(ECO_BASE_$(1))); echo '$$(filter-out FORCE,$$^)'; } \
+	  | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+build/$(DESIGN)_$(1)/6_final.odb: build/$(DESIGN)_$(1)/eco.hash
+	BUILD_DIR=build/$(DESIGN)_$(1) NUM_CORES=$(ECO_CORES) flow/eco_functional.sh $(1)
+endef
+$(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
+
 .PHONY: $(ECO_REVISIONS:%=eco-%)
 $(ECO_REVISIONS:%=eco-%): eco-%: eco-%-synth
-	BUILD_DIR=build/evm_slice_$* NUM_CORES=$(ECO_CORES) flow/eco_functional.sh $*
+	$(MAKE) --no-print-directory build/$(DESIGN)_$*/6_final.odb

@@ -57,14 +57,16 @@ joined() {
 # SIGNOFF_ARGS replaces the option (set it empty to compare with the committed figures instead)
 record=${SIGNOFF_ARGS---record}
 
-# revisions B and C (SIGNOFF_REVISIONS narrows the list; empty for revision A alone): each functional
-# ECO runs on the routed database of the revision before, and its views are built and read back.
-# The chain runs beside revision A's sign-off.
+# revision A's views, and the chain of revisions B and C (SIGNOFF_REVISIONS narrows the list; empty
+# for revision A alone): each functional ECO runs on the routed database of the revision before, and
+# its views are built and read back. Both run beside revision A's sign-off.
+chained views make --no-print-directory views NUM_CORES=4 &
+views=$!
 revisions=${SIGNOFF_REVISIONS-rb rc}
 (
   for revision in $revisions; do
     chained eco_$revision make --no-print-directory eco-$revision || exit 1
-    chained views_$revision make --no-print-directory views-check BUILD_DIR=build/evm_slice_$revision \
+    chained views_$revision make --no-print-directory views-check NUM_CORES=4 BUILD_DIR=build/evm_slice_$revision \
       VIEW_DB_FROM_FLOW=0 || exit 1
   done
 ) &
@@ -81,8 +83,10 @@ own_checks() {
   done
 }
 
-# revision A: the flow's database, whose views make has built
+# revision A: the flow's database
 step signoff signoff run signoff/evm_slice.toml --out "$out" -j 8 $record
+wait $views
+joined views
 own_checks "" "$build" "$build/reports/scan_chains.txt"
 step reset_4state tb/reset_4state/run.sh
 step layout python3 scripts/layout_report.py "$build/1_synth.v" "$build/3_place.odb" "$build/6_final.odb" "$own/layout.txt"
