@@ -1,13 +1,15 @@
 # Detailed routing of the ECO's placement, in a session of its own and along the guides of the ECO's
-# global route. Every signal wire is taken out first and the whole design is routed as in the routing
-# stage. r13's and r15's incremental routing, and the test on r15's database with this stage's
-# repair, stopped on DRT-1231 at a scan input whose cell, net and neighbours the ECO had not touched
-# (u_regs.slot_table[451], in its third iteration each time); r15's whole-design pass in the same
-# session as the repair stalled at 1,570 markers.
+# global route. Only the nets that the repair changed are routed, with every other wire kept, in one
+# window over the changed nets (flow/eco_route_window.tcl, as the functional ECOs route). Where that
+# stops or leaves markers, the session ends without a database, and a second session
+# (ECO_ROUTE_WHOLE=1) takes every signal wire out and routes the whole design as the routing stage
+# does, as the runs up to r22 did.
 
 source flow/libraries.tcl
 source flow/settings/place.tcl
 source flow/settings/route.tcl
+source flow/settings/eco.tcl
+source flow/settings/eco_functional.tcl
 
 read_db $build/5_3_eco_placed.odb
 set block [ord::get_db_block]
@@ -16,18 +18,71 @@ if {![grt::have_routes]} {
   error "eco_route: the database holds no global route"
 }
 
-set cleared 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+set whole [expr {[info exists ::env(ECO_ROUTE_WHOLE)] && $::env(ECO_ROUTE_WHOLE)}]
+if {!$whole} {
+  file delete $build/5_3_eco_incremental.txt
+
+  # nets that the repair changed: every signal net that lost its wires in it
+  set touched [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      dict set touched [$net getId] $net
+    }
+  }
+  set changed_nets [dict size $touched]
+
+  # new, resized and moved cells, and old M1 and M2 wiring over them
+  set cells {}
+  set handle [open $reports/eco_changes.txt]
+  foreach line [split [string trimright [read $handle] \n] \n] {
+    if {[lindex $line 0] in {added resized moved}} {
+      lappend cells [$block findInst [lindex $line end]]
+    }
+  }
+  close $handle
+  source flow/eco_clear.tcl
+  set cleared 0
+  foreach net [wires_over_cells $block $cells $eco_new_cell_gap_sites $touched] {
     odb::dbWire_destroy [$net getWire]
+    dict set touched [$net getId] $net
     incr cleared
   }
-}
-puts "eco_route: wires of $cleared nets taken out"
+  puts "eco_route: $changed_nets changed nets, $cleared old nets over [llength $cells] changed cells"
 
-detailed_route -output_drc $reports/eco_drc.rpt \
-  -droute_end_iter $droute_iterations \
-  -drc_report_iter_step 1 -verbose 1
+  set route_tag ""
+  set failed [catch {source flow/eco_route_window.tcl} message]
+  set markers 0
+  if {!$failed && [file exists $reports/eco_drc.rpt]} {
+    set handle [open $reports/eco_drc.rpt]
+    set markers [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+  }
+  set verdict [expr {$failed ? "stopped: $message" : "markers $markers"}]
+  set handle [open $build/5_3_eco_incremental.txt w]
+  puts $handle "incremental nets [dict size $touched] changed $changed_nets cleared $cleared $verdict"
+  close $handle
+  if {$failed || $markers > 0 || ![design_is_routed]} {
+    puts "eco_route: incremental routing $verdict; the whole design is routed next"
+    exit 0
+  }
+  set summary "routing incremental nets_rerouted [dict size $touched] changed $changed_nets cleared $cleared"
+} else {
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "eco_route: wires of $rerouted nets taken out"
+  detailed_route -output_drc $reports/eco_drc.rpt \
+    -droute_end_iter $droute_iterations \
+    -drc_report_iter_step 1 -verbose 1
+  set summary "routing whole_design nets_rerouted $rerouted"
+}
 if {![design_is_routed]} {
   error "eco_route: nets are left unrouted"
 }
@@ -51,7 +106,7 @@ foreach corner [sta::scenes] {
 }
 
 set handle [open $reports/eco_summary.txt a]
-puts $handle "routed again: $cleared nets"
+puts $handle $summary
 puts $handle [format "after setup_wns_ps %.1f setup_tns_ps %.1f setup_violations %d hold_wns_ps %.1f hold_violations %d" \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::endpoint_violation_count max] \
   [sta::worst_slack -min] [sta::endpoint_violation_count min]]

@@ -86,8 +86,11 @@ CTS_REPAIR_INPUTS := flow/cts_repair.tcl flow/libraries.tcl flow/settings/platfo
 GRT_INPUTS := flow/grt.tcl flow/hold_endpoints.tcl flow/libraries.tcl flow/settings/platform.tcl flow/settings/route.tcl \
   $(FLOW_SDC) $(BUILD_DIR)/4_cts.odb
 ROUTE_INPUTS := flow/route.tcl flow/settings/route.tcl $(BUILD_DIR)/5_1_grt.odb
-ECO_INPUTS := flow/eco.tcl flow/hold_endpoints.tcl flow/eco_route.tcl flow/libraries.tcl flow/settings/platform.tcl flow/settings/place.tcl \
+ECO_INPUTS := flow/eco.tcl flow/hold_endpoints.tcl flow/libraries.tcl flow/settings/platform.tcl flow/settings/place.tcl \
   flow/settings/route.tcl flow/settings/eco.tcl flow/extract.tcl $(FLOW_SDC) $(BUILD_DIR)/5_2_route.odb
+ECO_ROUTE_INPUTS := flow/eco_route.tcl flow/eco_route_window.tcl flow/eco_access.tcl flow/eco_clear.tcl \
+  flow/libraries.tcl flow/settings/platform.tcl flow/settings/place.tcl flow/settings/route.tcl flow/settings/eco.tcl \
+  flow/settings/eco_functional.tcl $(FLOW_SDC) $(BUILD_DIR)/5_3_eco_placed.odb
 # SKIP_ECO=1 finishes the routed database as it stands, without the ECO stage
 SKIP_ECO ?= 0
 FINISH_SOURCE := $(if $(filter 1,$(SKIP_ECO)),5_2_route,5_3_eco)
@@ -103,6 +106,8 @@ $(BUILD_DIR)/grt.hash: $(GRT_INPUTS) FORCE
 $(BUILD_DIR)/route.hash: $(ROUTE_INPUTS) FORCE
 	$(input_hash)
 $(BUILD_DIR)/eco.hash: $(ECO_INPUTS) FORCE
+	$(input_hash)
+$(BUILD_DIR)/eco_route.hash: $(ECO_ROUTE_INPUTS) FORCE
 	$(input_hash)
 $(BUILD_DIR)/finish.hash: $(FINISH_INPUTS) FORCE
 	$(input_hash)
@@ -130,15 +135,22 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/route.hash
 	$(call RUN,5_2_route) openroad -exit -no_init -threads $(NUM_CORES) flow/route.tcl \
 	  > $(LOGS)/5_2_route.log 2>&1 || (tail -20 $(LOGS)/5_2_route.log; exit 1)
 
-$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/eco.hash
+$(BUILD_DIR)/5_3_eco_placed.odb: $(BUILD_DIR)/eco.hash
 	@mkdir -p $(LOGS)
 	EXTRACT_DB=$(BUILD_DIR)/5_2_route.odb EXTRACT_SPEF=$(BUILD_DIR)/5_2_route.spef \
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/extract.tcl > $(LOGS)/5_3_extract.log 2>&1 \
 	  || (tail -20 $(LOGS)/5_3_extract.log; exit 1)
 	$(call RUN,5_3_eco) openroad -exit -no_init -threads $(NUM_CORES) flow/eco.tcl \
 	  > $(LOGS)/5_3_eco.log 2>&1 || (tail -20 $(LOGS)/5_3_eco.log; exit 1)
+
+# the changed nets alone first; the whole design only where that leaves markers or stops
+$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/eco_route.hash
+	@rm -f $@
 	$(call RUN,5_3_eco_route) openroad -exit -no_init -threads $(NUM_CORES) flow/eco_route.tcl \
 	  > $(LOGS)/5_3_eco_route.log 2>&1 || (tail -20 $(LOGS)/5_3_eco_route.log; exit 1)
+	@cat $(BUILD_DIR)/5_3_eco_incremental.txt
+	test -f $@ || ECO_ROUTE_WHOLE=1 $(call RUN,5_3_eco_route_whole) openroad -exit -no_init -threads $(NUM_CORES) \
+	  flow/eco_route.tcl > $(LOGS)/5_3_eco_route_whole.log 2>&1 || (tail -20 $(LOGS)/5_3_eco_route_whole.log; exit 1)
 	@cat $(BUILD_DIR)/reports/eco_summary.txt
 
 # the stream needs a technology file whose LEF paths count from the DEF's folder
@@ -289,7 +301,7 @@ $(ECO_REVISIONS:%=eco-%-synth): eco-%-synth: eco-%-src
 # of its scripts, the revision's netlist or the database before changes.
 ECO_CORES ?= 4
 ECO_FUNCTIONAL_INPUTS := flow/eco_functional.sh flow/eco_functional.tcl flow/eco_cones.py flow/eco_flops.tcl \
-  flow/eco_spacing.tcl flow/eco_access.tcl flow/eco_route_group.tcl flow/eco_route_window.tcl \
+  flow/eco_spacing.tcl flow/eco_access.tcl flow/eco_clear.tcl flow/eco_route_group.tcl flow/eco_route_window.tcl \
   flow/eco_finish_functional.tcl flow/settings/eco_functional.tcl flow/settings/place.tcl \
   flow/settings/platform.tcl flow/settings/route.tcl
 ECO_BASE_rb := build/$(DESIGN)/6_final.odb
