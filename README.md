@@ -55,12 +55,14 @@ another run.
 ## State
 
 Revision A is not signed off. r22's sign-off gave SIGNOFF FAIL only because
-three pending rows of r19 had nothing left under them. Those rows are
-removed, and run r23 (`make signoff NUM_CORES=12` in a clean clone of
-commit 1404517, the same flow as r22) gives the next verdict; it has no
-result in this commit.
-The project's clock report misses the IDFT bank spread at SS
-(`signoff/pending`).
+three pending rows of r19 had nothing left under them, and those rows are
+removed. Run r23 (`runs/r23_release.rst`, a clean clone of commit 1404517
+with the ECO stage from commit 1b30c9a) repeated r22 to global route
+figure for figure and routed clean, and its ECO stage now routes only the
+1,708 nets that the repair changed (none left with a marker, setup +7.0 ps
+and hold +7.2 ps on the flow's extraction). Its sign-off was started and
+stopped unfinished, so it has no verdict. The project's clock report
+misses the IDFT bank spread at SS in r22 (`signoff/pending`).
 
 Open:
 
@@ -68,10 +70,12 @@ Open:
   balance chain of 1 to 16 buffers, balanced at SS on placement estimates.
   Chains that differ this much cannot stay balanced across corners and
   routing.
-- **ECO stage of revision A.** It still routes the whole design again
-  (52 minutes and 47.1 GB in r22), because incremental routing stopped on
-  pins without access (`runs/r20_incremental_eco.rst`). The functional ECO
-  engine now routes in windows without that fault.
+- **ECO stage of revision A.** Its routing works incrementally (r23), but
+  the changed nets span the die, so its one window is the whole die and
+  takes as much memory as a full route (46.0 GB, 55.6 minutes).
+- **Repeatability of detailed routing.** At 12 threads the router's first
+  iteration found 26,923 markers in r23 against 26,566 in r22 on the same
+  global route, so the routed database differs between runs.
 - **Revisions B and C.** No sign-off of either, and no timing repair in the
   functional ECO. Views exist only for revision A.
 - **Repeatability at 12 threads.** Detailed placement in the tree's repair
@@ -102,16 +106,20 @@ platform is read from `$FLOW_HOME`.
   flow stage by stage into `build/evm_slice/` (`NUM_CORES`, default 8). A
   stage runs again only when the content of its inputs changes, and
   `SKIP_ECO=1` finishes without the ECO stage.
-- `make signoff` builds revision A and its views, then runs `signoff run`
-  on A with the project's own checks (scan shift, four-state reset, clock
-  report at each corner, layout report, views read back). Beside that
-  sign-off it runs the functional ECOs of revisions B and C (each on the
-  routed database of the revision before) and builds and reads back their
-  views, and then signs each off with its scan shift and clock report. It
-  renews `runs/signoff.csv` (`SIGNOFF_ARGS=` compares with the committed
+- `make signoff` builds revision A to its GDS and runs `signoff run` on it,
+  while A's views and the functional ECOs of revisions B and C (each on the
+  routed database of the revision before, with its views read back) are
+  built beside it. Then come A's own checks (scan shift, four-state reset,
+  clock report at each corner, layout report, views read back), and the
+  sign-off, scan shift and clock report of B and C. It renews
+  `runs/signoff.csv` (`SIGNOFF_ARGS=` compares with the committed
   file instead, and `SIGNOFF_REVISIONS=` leaves B and C out). In r22, at 12
-  threads, revision A took about four hours. Detailed routing and the ECO
+  threads, revision A took about four hours to sign-off; in r23, on a
+  slower machine, five and a half to the GDS. Detailed routing and the ECO
   stage's routing peak at 46 to 47 GB, so nothing else may run beside them.
+  The ECO stage is two stages (`5_3_eco_placed.odb`, then `5_3_eco.odb`),
+  and its routing falls back to the whole design only where routing the
+  changed nets leaves a marker.
 - `make views` builds the hand-off views of the routed database in
   `BUILD_DIR` into `BUILD_DIR/views/`: GDS, netlist, LEF abstract, a Liberty
   view at SS, TT and FF (each written in a session with its corner alone),
