@@ -312,41 +312,13 @@ while {[llength $queue] > 0} {
   }
 }
 
-set groups {}
-foreach inst $srams {
-  set source $sram_net([$inst getName])
-  set key [$inst getName]
-  if {![info exists group_members($key)]} {
-    lappend groups $key
-    set group_net($key) $source
-  }
-  lappend group_members($key) $inst
-}
-
 # The tap is taken from the earliest net of the free tree within reach rather than the nearest,
 # which in r19 lay under a leaf buffer and its split buffer; the SRAM pins then arrived late enough
-# that their lead set the whole tree's target (630 ps at SS, against 618 ps for the latest register)
-set tap_reach [expr {round($sram_tap_reach * $dbu)}]
-estimate_parasitics -placement
-set index 0
-foreach key $groups {
-  set source $group_net($key)
-  set members $group_members($key)
-  set x 0
-  set y 0
-  foreach inst $members {
-    set box [[$inst findITerm clk] getBBox]
-    incr x [$box xMin]
-    incr y [$box yMin]
-  }
-  set x [expr {$x / [llength $members]}]
-  set y [expr {$y / [llength $members]}]
-  set source_driver [tree_driver $source]
-  set gate ""
-  if {$source_driver ne ""} {
-    set gate [$source_driver getInst]
-  }
-  # the free tree's net with the earliest driver within the tap reach, or else the nearest
+# that their lead set the whole tree's target (630 ps at SS, against 618 ps for the latest register).
+# A buffer beside that net's driver takes the long wire onwards, which would otherwise load the
+# net and slow its registers (by up to 140 ps on a trunk net in a trial).
+proc sram_tap {x y index} {
+  global block db free_nets tap_reach sram_tap_buffer
   set best ""
   set nearest ""
   foreach net $free_nets {
@@ -372,8 +344,6 @@ foreach key $groups {
   if {$best eq ""} {
     set best $nearest
   }
-  # a buffer beside that net's driver takes the long wire to the SRAM's gate, which would otherwise
-  # load the net and slow its registers (by up to 140 ps on a trunk net in a trial)
   set tap [odb::dbInst_create $block [$db findMaster $sram_tap_buffer] sram_clock_tap_$index]
   set tap_box [[[tree_driver $best] getInst] getBBox]
   $tap setLocation [$tap_box xMin] [$tap_box yMin]
@@ -382,16 +352,26 @@ foreach key $groups {
   set tap_net [odb::dbNet_create $block sram_clock_tap_net_$index]
   $tap_net setSigType CLOCK
   [$tap findITerm Y] connect $tap_net
-  set best $tap_net
+  return $tap_net
+}
+
+# the SRAM's own copy of the gate that clocked it, or a buffer where the free tree did
+proc sram_root {source clock index x y} {
+  global block db free_nets sram_root_buffer
+  set driver [tree_driver $source]
+  set gate ""
+  if {$driver ne ""} {
+    set gate [$driver getInst]
+  }
   if {$gate ne "" && [string match ICG* [[$gate getMaster] getName]]} {
     set root [odb::dbInst_create $block [$gate getMaster] sram_clock_gate_$index]
-    [$root findITerm CLK] connect $best
+    [$root findITerm CLK] connect $clock
     [$root findITerm ENA] connect [[$gate findITerm ENA] getNet]
     [$root findITerm SE] connect [[$gate findITerm SE] getNet]
     set output [$root findITerm GCLK]
   } elseif {[$source getName] eq "clk_core" || [lsearch -exact $free_nets $source] >= 0} {
     set root [odb::dbInst_create $block [$db findMaster $sram_root_buffer] sram_clock_root_$index]
-    [$root findITerm A] connect $best
+    [$root findITerm A] connect $clock
     set output [$root findITerm Y]
   } else {
     error "cts: the SRAMs' clock net [$source getName] is driven neither by a gate nor by the free tree"
@@ -401,18 +381,79 @@ foreach key $groups {
   set net [odb::dbNet_create $block sram_clock_$index]
   $net setSigType CLOCK
   $output connect $net
-  foreach inst $members {
-    [$inst findITerm clk] connect $net
-  }
-  puts [format "clock: SRAM group %d (%d macros) clocked by %s through %s" $index [llength $members] \
-    [$root getName] [$tap getName]]
-  incr index
+  return $net
 }
+
+proc clock_pin_point {inst} {
+  set box [[$inst findITerm clk] getBBox]
+  return [list $inst [$box xMin] [$box yMin]]
+}
+
+# IDFT banks share one tap, and so one balance chain, and reach their own gate copies through a
+# tree of buffers that halves the banks along the longer side at each level. In r22 every bank had
+# its own tap, at tree depths from 68 to 428 ps, and a chain of 0 to 16 buffers that balanced it at
+# SS alone; buffer delay shrinks at FF and wire delay does not, so the banks spread over 23.9 ps at
+# FF and 37.9 ps at SS once routed.
+proc bank_tree {clock items} {
+  global block db sram_net sram_bank_group sram_bank_buffer bank_buffers sram_index
+  set xs [lsort -integer [lmap item $items {lindex $item 1}]]
+  set ys [lsort -integer [lmap item $items {lindex $item 2}]]
+  set buffer [odb::dbInst_create $block [$db findMaster $sram_bank_buffer] sram_bank_buffer_$bank_buffers]
+  $buffer setLocation [expr {([lindex $xs 0] + [lindex $xs end]) / 2}] [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $clock
+  set net [odb::dbNet_create $block sram_bank_buffer_net_$bank_buffers]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  incr bank_buffers
+
+  if {[llength $items] <= $sram_bank_group} {
+    foreach item $items {
+      lassign $item inst x y
+      [$inst findITerm clk] connect [sram_root $sram_net([$inst getName]) $net $sram_index $x $y]
+      incr sram_index
+    }
+    return
+  }
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set items [lsort -integer -index $axis $items]
+  set half [expr {[llength $items] / 2}]
+  bank_tree $net [lrange $items 0 [expr {$half - 1}]]
+  bank_tree $net [lrange $items $half end]
+}
+
+set tap_reach [expr {round($sram_tap_reach * $dbu)}]
+estimate_parasitics -placement
+set sram_index 0
+set banks {}
+foreach inst $srams {
+  if {[string match $sram_bank_pattern [$inst getName]]} {
+    lappend banks [clock_pin_point $inst]
+    continue
+  }
+  lassign [clock_pin_point $inst] - x y
+  set tap_net [sram_tap $x $y $sram_index]
+  [$inst findITerm clk] connect [sram_root $sram_net([$inst getName]) $tap_net $sram_index $x $y]
+  puts "clock: [$inst getName] clocked through sram_clock_tap_$sram_index"
+  incr sram_index
+}
+
+# the banks' tap is taken within reach of the centre of their clock pins
+set bank_buffers 0
+if {[llength $banks] > 0} {
+  set xs [lsort -integer [lmap item $banks {lindex $item 1}]]
+  set ys [lsort -integer [lmap item $banks {lindex $item 2}]]
+  set tap_net [sram_tap [expr {([lindex $xs 0] + [lindex $xs end]) / 2}] [expr {([lindex $ys 0] + [lindex $ys end]) / 2}] \
+    bank]
+  bank_tree $tap_net $banks
+  puts "clock: [llength $banks] banks clocked through one tap and $bank_buffers buffers, each by its own gate copy"
+}
+
 # a gate whose net clocked only SRAMs now drives nothing, and goes
 set sources {}
-foreach key $groups {
-  if {[lsearch -exact $sources $group_net($key)] < 0} {
-    lappend sources $group_net($key)
+foreach inst $srams {
+  if {[lsearch -exact $sources $sram_net([$inst getName])] < 0} {
+    lappend sources $sram_net([$inst getName])
   }
 }
 foreach source $sources {

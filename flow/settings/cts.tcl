@@ -44,6 +44,12 @@ set wall_gap_limit 2
 
 set sram_root_buffer BUFx12_ASAP7_75t_L
 
+# IDFT banks share one tap and reach their gate copies through a tree of buffers, down to groups
+# of at most this many banks
+set sram_bank_pattern u_idft.u_buf*_bank*
+set sram_bank_group 4
+set sram_bank_buffer BUFx16f_ASAP7_75t_L
+
 # repair after the tree
 set setup_margin 0
 set hold_margin 5
