@@ -496,9 +496,18 @@ gave the 30 clock pins over 60 ps at TT.
 
 The 21 macro clock pins are kept off the tree builder's macro tree. Each SRAM
 gets a copy of its clock gate (the same clock, enable and test enable) beside
-it, clocked through a tap buffer from the earliest net of the free tree within
-60 um. Every SRAM clock pin must arrive at least 40 ps before the mean register
-arrival at every corner, with at most 30 ps between any two banks. The lead is
+it. The ``chest`` and emission SRAMs each have a tap buffer on the earliest net
+of the free tree within 60 um. The 16 IDFT banks share one tap, on the earliest
+net within 60 um of the centre of their clock pins, and a tree of buffers that
+halves them along the longer side, first by buffer and then by the north and
+south halves of each stack pair, down to groups of four gate copies. Every bank
+pin is then reached through the same tap, the same balance chain and the same
+number of buffers, and the banks differ only in the wires of the last two
+levels. Before run r23 each bank had a tap of its own, at tree depths from 68
+to 428 ps with chains of 0 to 16 buffers, which were balanced at SS and spread
+apart at FF, where buffer delay shrinks and wire delay does not. Every SRAM
+clock pin must arrive at least 40 ps before the mean register arrival at every
+corner, with at most 30 ps between any two banks. The lead is
 made of buffer delay, which at FF is about half of its SS value, while the
 SRAM branches carry about 20 ps more wire delay than the registers' at every
 corner. The balancing therefore aims at 50 ps at FF on early arrivals (42 ps
@@ -517,7 +526,8 @@ buffers in front of it for its need, counted from the latest register
 arrival of the unpadded tree, highest in the tree first. Every SRAM pin
 counts as if it arrived one common lead later than it does, the lead that meets
 both corners, and a branch that clocks SRAMs alone is set to within about a
-third of a step with smaller trim buffers. Four rounds, each timed again,
+third of a step with smaller trim buffers and gets nothing below its top, so
+that SRAMs behind one tap keep one chain. Four rounds, each timed again,
 take up what the first round's estimate of a chain buffer left. The unpadded
 tree's latest arrival is set by registers behind two gates (a unit's gate and
 a gate that synthesis added for an enable), so the insertion delay is that of

@@ -23,8 +23,8 @@
 # the unpadded tree, the first round lowers the fast lead towards $sram_clock_lead_fast_min.
 # A branch that clocks SRAMs alone gets a chain of balance buffers and up to two trim buffers
 # ($balance_trim_buffer, about two thirds of a step), so that its length is set to about a third
-# of a step, and a branch with SRAMs and registers under it is padded by whole steps rounded down,
-# which leaves the rest to the branches below.
+# of a step, and nothing below it, and a branch with SRAMs and registers under it is padded by whole
+# steps rounded down, which leaves the rest to the branches below.
 #
 # Needs: $block, $db, $balance_buffer, $balance_step, $balance_rounds, $balance_ratio,
 # $balance_trim_buffer, $balance_trim_step, $sram_clock_lead, $sram_clock_lead_fast and
@@ -215,7 +215,12 @@ proc balance_visit {net added} {
       balance_chain $net [list $iterm] $count $trims
       set below [expr {$added + $count * $balance_step + $trims * $balance_trim_step}]
     }
-    balance_visit $out $below
+    # Nothing is added below a branch of SRAMs alone, so that SRAMs behind one tap keep one chain.
+    # A first run of the shared IDFT bank tap put trim buffers in front of four of the 16 gate
+    # copies for a rest of under half a step, and those banks came 14 ps after the others.
+    if {!$balance_sram_only([$out getId])} {
+      balance_visit $out $below
+    }
   }
 }
 

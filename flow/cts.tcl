@@ -390,10 +390,10 @@ proc clock_pin_point {inst} {
 }
 
 # IDFT banks share one tap, and so one balance chain, and reach their own gate copies through a
-# tree of buffers that halves the banks along the longer side at each level. In r22 every bank had
-# its own tap, at tree depths from 68 to 428 ps, and a chain of 0 to 16 buffers that balanced it at
-# SS alone; buffer delay shrinks at FF and wire delay does not, so the banks spread over 23.9 ps at
-# FF and 37.9 ps at SS once routed.
+# tree of buffers that halves the banks along the longer side at each level. With a tap for each
+# bank, the taps sat at tree depths from 68 to 428 ps behind chains of 0 to 16 buffers balanced at
+# SS. Buffer delay shrinks at FF and wire delay does not, so the banks spread over 23.3 ps at FF on
+# the estimate (r23) and over 37.9 ps at SS once routed (r22).
 proc bank_tree {clock items} {
   global block db sram_net sram_bank_group sram_bank_buffer bank_buffers sram_index
   set xs [lsort -integer [lmap item $items {lindex $item 1}]]
