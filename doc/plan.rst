@@ -522,8 +522,10 @@ r08 left the means of the gated branches 180 ps apart on a tree whose mean
 arrival was 645 ps, two thirds of it delay buffers. The tree stage takes them
 out and balances the built tree by its timed arrivals instead: each branch (a
 gate's or a buffer's input, or the registers on one net) gets a chain of
-buffers in front of it for its need, counted from the latest register
-arrival of the unpadded tree, highest in the tree first. Every SRAM pin
+buffers in front of it for its need, counted from a target 21 ps after the
+latest register arrival of the unpadded tree, highest in the tree first. The
+21 ps keep the target where a late bank tap set it before the banks shared a
+tap (run r23). Every SRAM pin
 counts as if it arrived one common lead later than it does, the lead that meets
 both corners, and a branch that clocks SRAMs alone is set to within about a
 third of a step with smaller trim buffers and gets nothing below its top, so

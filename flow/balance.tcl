@@ -6,10 +6,11 @@
 #     target - (latest arrival under it) - (delay already added above it)
 # of extra delay; a chain of buffers of about $balance_step ps each is put in front of the branch
 # for the whole steps of that need, highest in the tree first, so that a branch padded as a whole
-# is not padded again below. The target is the latest register arrival of the unpadded tree. The
-# first round counts a buffer at the set step, which is on the long side so as not to overshoot;
-# each later round is timed again, counts a buffer as the chains already in measure it, and adds
-# where a branch is still more than half a step short.
+# is not padded again below. The target is the latest sink arrival of the unpadded tree, and at
+# least $balance_target_margin after its latest register. The first round counts a buffer at the
+# set step, which is on the long side so as not to overshoot; each later round is timed again,
+# counts a buffer as the chains already in measure it, and adds where a branch is still more than
+# half a step short.
 #
 # SRAM clock pins count as sinks whose arrival is taken a lead later than it is, so that they come
 # that far ahead of the registers. The lead is counted at the slow corner, and must hold at the
@@ -31,7 +32,8 @@
 # $sram_clock_lead_fast_min.
 # Optional: $balance_sram_lead (the slow lead counted for SRAM pins at least, $sram_clock_lead
 # unless set), $balance_parasitics (the estimate_parasitics option, -placement
-# unless set), $balance_prefix (the new buffers' names, clock_balance unless set) and a procedure
+# unless set), $balance_prefix (the new buffers' names, clock_balance unless set),
+# $balance_target_margin (0 unless set) and a procedure
 # balance_after_round, called after each round that added buffers (the global-route stage
 # legalises and routes them there before the next round is timed).
 
@@ -43,6 +45,9 @@ if {![info exists balance_prefix]} {
 }
 if {![info exists balance_sram_lead]} {
   set balance_sram_lead $sram_clock_lead
+}
+if {![info exists balance_target_margin]} {
+  set balance_target_margin 0
 }
 
 proc balance_is_register {inst} {
@@ -328,7 +333,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   set balance_round_up [expr {$round == 0 ? 0.0 : 0.5}]
   if {$round == 0} {
     # the target stays that of the unpadded tree; later rounds only add where a branch is still short
-    set balance_target $latest
+    set balance_target [expr {max($latest, $register_latest + $balance_target_margin)}]
   }
   set sum 0.0
   set earliest 1e9

@@ -83,6 +83,12 @@ set balance_buffer BUFx4_ASAP7_75t_L
 set balance_step 31
 set balance_rounds 4
 
+# The target lies at least this far after the latest register of the unpadded tree. Until r23 a
+# late IDFT bank tap set the target about this far above the registers; with the banks on one tap
+# the target fell to the latest register, and setup after the tree's repair lost 20 ps in the IDFT
+# lanes, where a capture branch lost a chain buffer that its launch branch kept
+set balance_target_margin 21
+
 # trim buffers of SRAM branches, their delay counted in the first round, and a chain buffer's early
 # delay at the fast corner against its late delay at the slow one, also for the first round (0.51
 # measured on the chains of a trial; with 0.6, the first round padded the SRAM pins for a lead 18 ps
