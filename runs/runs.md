@@ -36,4 +36,4 @@ come with routing. Area is the core area, with the utilization of cells and macr
 | r21 tree depth | 78a4d28 | global route (trial of the tree stage on the integration build's placement: second gates fed beside their unit gate, wide gates of over 200 sinks split, late SRAM taps from a wider reach; its repair and the global-route stage, four threads); not adopted | 111,052 | -21.5 after the tree (IDFT lane 0; integration build -19.4); -32.9 at global route (IDFT lane 3; -27.2) | -1.34 after the tree (-0.99); -1.52 at global route (-1.63) | +2.4 after the tree after 3,278 buffers (integration build 3,627); +9.4 at global route after 1,697 buffers and 11 at endpoints (2,020 and 45); mean clk_core arrival 557.1 ps at SS on the first route (638.2) | 0 | not run | 76,047 at 47.2% (placed) | [r21](r21_tree_depth.rst) |
 | r21 functional ECO | 0298dc5 (r19's database) | functional ECO of revision B's synthesized netlist (r19's sources with its RTL patch) on r19's routed database, four threads under a 16 GB watch: patch 163 cells added, 23 removed, none moved or resized, 341 nets in three windows; stopped after two windows (13.0 min at 8.6 GB, 37 min at 12.8 GB with a repair attempt); revision C patched and placed on revision B's placed database with 106 cells, 10 of them flops, against 526 before the engine's fixes | 111,103 (revision B copy, r20) | not run | not run | not run | not run (incremental global route) | 0 shorts on the ECO's nets in the first window, 4 on M2 in the second (pin access); 34 and 150 markers in untouched wiring; third window not routed | 76,035 at 46.7% (r19, placed) | [r21](r21_functional_eco.rst) |
 | r22 functional ECO | 3f20f86 (r22's database) | functional ECO of revision B (`make eco-rb-synth`) on r22's routed database at eight threads: 125 cells added, 13 removed, none moved or resized, no spacing fault after placement, 469 nets (284 patched, 185 old nets over new cells) in one window, 9.0 min at 14.4 GB, finished with fill and GDS; trials of the fixes on r19's database; revision C not run, sign-off not run | not counted | not run | not run | not run | not run (incremental global route) | 0 markers after the fourth iteration | not measured | [r22](r22_functional_eco.rst) |
-| r23 bank taps | 38d8bc4 (release build's placement) | tree stage (IDFT banks on one tap, four threads; its repair stopped for memory); the same change without the target margin through the tree's repair as a trial | 111,052 | trial: -39.7 after the tree's repair (baseline -19.4); committed tree not repaired | trial: -2.66 (baseline -0.99) | trial: +1.0 (baseline -0.1); bank spread on the estimate 6.9 / 6.9 / 6.8 ps at SS / TT / FF (baseline 20.5 / 13.2 / 23.3) | not run | not run | 76,047 at 47.2% (placed) | [r23](r23_bank_taps.rst) |
+| r23 bank taps | 38d8bc4 (release build's placement) | tree stage at four threads: IDFT banks on one tap, bank spread on the estimate 6.9 / 6.9 / 6.8 ps at SS / TT / FF (baseline 20.5 / 13.2 / 23.3); its repair stopped for memory. Trial of the change without the target margin through the tree's repair | 111,052 | trial: -39.7 after the tree's repair (baseline -19.4); committed tree not repaired | trial: -2.66 (baseline -0.99) | trial: +1.0 (baseline -0.1) | not run | not run | 76,047 at 47.2% (placed) | [r23](r23_bank_taps.rst) |
