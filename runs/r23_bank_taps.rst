@@ -55,8 +55,8 @@ The target fell to the latest register (602.3 ps), and the tree's repair
 ended at -39.7 ps of setup against -19.4 ps. The worst endpoints are in the
 IDFT lanes. On the worst path (``sum_select[20]`` to ``operand_im[11]`` in
 lane 3) the launch clock came 1.2 ps earlier and the capture clock 24.2 ps
-earlier, since the branch of the capture register under
-``clkbuf_1_1_0_clk_core`` lost one of its two chain buffers. The target is
+earlier, since the chain in front of ``clkbuf_1_1_0_clk_core``, on the
+capture register's branch, held one buffer instead of two. The target is
 therefore held at least 21 ps after the latest register, which puts it back
 at 623.3 ps and the mean register arrival at 623.7 ps.
 
@@ -115,8 +115,10 @@ Not run or not checked
 
 - The tree's repair (``make cts``) of the committed change was started and
   stopped after 3 minutes, when available memory fell to 3 GB during the
-  release build's detailed routing. Its setup and hold are not known, so the
-  margin's effect on setup is inferred from the one path above and not shown.
+  release build's detailed routing. It was not started again, since available
+  memory stayed under 5 GB from then on (2.4 GB at 18:37 UTC). Its setup and
+  hold are not known, so the margin's effect on setup is inferred from the
+  one path above and not shown.
 - The worst clock-pin slew at TT was not read on the committed tree.
 - Global route, detailed routing, extraction and sign-off were not run, so
   the bank spread on routed parasitics is not known. The growth of r22's
