@@ -499,16 +499,16 @@ gets a copy of its clock gate (the same clock, enable and test enable) beside
 it. The ``chest`` and emission SRAMs each have a tap buffer on the earliest net
 of the free tree within 60 um. The 16 IDFT banks share one tap, on the earliest
 net within 60 um of the centre of their clock pins, and a tree of buffers that
-halves them along the longer side, first by buffer and then by the north and
-south halves of each stack pair, down to groups of four gate copies. Every bank
+halves them along the longer side, first by IDFT buffer and then by the north
+and south halves of each buffer, down to groups of four gate copies. Every bank
 pin is then reached through the same tap, the same balance chain and the same
 number of buffers, and the banks differ only in the wires of the last two
 levels. Before run r23 each bank had a tap of its own, at tree depths from 68
 to 428 ps with chains of 0 to 16 buffers, which were balanced at SS and spread
 apart at FF, where buffer delay shrinks and wire delay does not. Every SRAM
 clock pin must arrive at least 40 ps before the mean register arrival at every
-corner, with at most 30 ps between any two banks. The lead is
-made of buffer delay, which at FF is about half of its SS value, while the
+corner, with at most 30 ps between any two banks. The lead is made of buffer
+delay, which at FF is about half of its SS value, while the
 SRAM branches carry about 20 ps more wire delay than the registers' at every
 corner. The balancing therefore aims at 50 ps at FF on early arrivals (42 ps
 where more would deepen the tree), which takes 90 to 115 ps at SS (r20). The
@@ -522,10 +522,10 @@ r08 left the means of the gated branches 180 ps apart on a tree whose mean
 arrival was 645 ps, two thirds of it delay buffers. The tree stage takes them
 out and balances the built tree by its timed arrivals instead: each branch (a
 gate's or a buffer's input, or the registers on one net) gets a chain of
-buffers in front of it for its need, counted from a target 21 ps after the
-latest register arrival of the unpadded tree, highest in the tree first. The
-21 ps keep the target where a late bank tap set it before the banks shared a
-tap (run r23). Every SRAM pin
+buffers in front of it for its need, counted from a target at least 21 ps
+after the latest register arrival of the unpadded tree, highest in the tree
+first. The 21 ps keep the target where a late bank tap set it before the banks
+shared a tap (run r23). Every SRAM pin
 counts as if it arrived one common lead later than it does, the lead that meets
 both corners, and a branch that clocks SRAMs alone is set to within about a
 third of a step with smaller trim buffers and gets nothing below its top, so
