@@ -6,10 +6,11 @@
 #     target - (latest arrival under it) - (delay already added above it)
 # of extra delay; a chain of buffers of about $balance_step ps each is put in front of the branch
 # for the whole steps of that need, highest in the tree first, so that a branch padded as a whole
-# is not padded again below. The target is the latest register arrival of the unpadded tree. The
-# first round counts a buffer at the set step, which is on the long side so as not to overshoot;
-# each later round is timed again, counts a buffer as the chains already in measure it, and adds
-# where a branch is still more than half a step short.
+# is not padded again below. The target is the latest sink arrival of the unpadded tree, and at
+# least $balance_target_margin after its latest register. The first round counts a buffer at the
+# set step, which is on the long side so as not to overshoot; each later round is timed again,
+# counts a buffer as the chains already in measure it, and adds where a branch is still more than
+# half a step short.
 #
 # SRAM clock pins count as sinks whose arrival is taken a lead later than it is, so that they come
 # that far ahead of the registers. The lead is counted at the slow corner, and must hold at the
@@ -23,15 +24,16 @@
 # the unpadded tree, the first round lowers the fast lead towards $sram_clock_lead_fast_min.
 # A branch that clocks SRAMs alone gets a chain of balance buffers and up to two trim buffers
 # ($balance_trim_buffer, about two thirds of a step), so that its length is set to about a third
-# of a step, and a branch with SRAMs and registers under it is padded by whole steps rounded down,
-# which leaves the rest to the branches below.
+# of a step, and nothing below it, and a branch with SRAMs and registers under it is padded by whole
+# steps rounded down, which leaves the rest to the branches below.
 #
 # Needs: $block, $db, $balance_buffer, $balance_step, $balance_rounds, $balance_ratio,
 # $balance_trim_buffer, $balance_trim_step, $sram_clock_lead, $sram_clock_lead_fast and
 # $sram_clock_lead_fast_min.
 # Optional: $balance_sram_lead (the slow lead counted for SRAM pins at least, $sram_clock_lead
 # unless set), $balance_parasitics (the estimate_parasitics option, -placement
-# unless set), $balance_prefix (the new buffers' names, clock_balance unless set) and a procedure
+# unless set), $balance_prefix (the new buffers' names, clock_balance unless set),
+# $balance_target_margin (0 unless set) and a procedure
 # balance_after_round, called after each round that added buffers (the global-route stage
 # legalises and routes them there before the next round is timed).
 
@@ -43,6 +45,9 @@ if {![info exists balance_prefix]} {
 }
 if {![info exists balance_sram_lead]} {
   set balance_sram_lead $sram_clock_lead
+}
+if {![info exists balance_target_margin]} {
+  set balance_target_margin 0
 }
 
 proc balance_is_register {inst} {
@@ -215,7 +220,12 @@ proc balance_visit {net added} {
       balance_chain $net [list $iterm] $count $trims
       set below [expr {$added + $count * $balance_step + $trims * $balance_trim_step}]
     }
-    balance_visit $out $below
+    # Nothing is added below a branch of SRAMs alone, so that SRAMs behind one tap keep one chain.
+    # A first run of the shared IDFT bank tap put trim buffers in front of four of the 16 gate
+    # copies for a rest of under half a step, and those banks came 14 ps after the others.
+    if {!$balance_sram_only([$out getId])} {
+      balance_visit $out $below
+    }
   }
 }
 
@@ -323,7 +333,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   set balance_round_up [expr {$round == 0 ? 0.0 : 0.5}]
   if {$round == 0} {
     # the target stays that of the unpadded tree; later rounds only add where a branch is still short
-    set balance_target $latest
+    set balance_target [expr {max($latest, $register_latest + $balance_target_margin)}]
   }
   set sum 0.0
   set earliest 1e9

@@ -44,6 +44,12 @@ set wall_gap_limit 2
 
 set sram_root_buffer BUFx12_ASAP7_75t_L
 
+# IDFT banks share one tap and reach their gate copies through a tree of buffers, down to groups
+# of at most this many banks
+set sram_bank_pattern u_idft.u_buf*_bank*
+set sram_bank_group 4
+set sram_bank_buffer BUFx16f_ASAP7_75t_L
+
 # repair after the tree
 set setup_margin 0
 set hold_margin 5
@@ -76,6 +82,12 @@ set balance_strip_pattern delaybuf_*
 set balance_buffer BUFx4_ASAP7_75t_L
 set balance_step 31
 set balance_rounds 4
+
+# The target lies at least this far after the latest register of the unpadded tree. Until r23 a
+# late IDFT bank tap set the target about this far above the registers; with the banks on one tap
+# the target fell to the latest register, and setup after the tree's repair lost 20 ps in the IDFT
+# lanes, where a capture branch lost a chain buffer that its launch branch kept
+set balance_target_margin 21
 
 # trim buffers of SRAM branches, their delay counted in the first round, and a chain buffer's early
 # delay at the fast corner against its late delay at the slow one, also for the first round (0.51
