@@ -66,10 +66,14 @@ misses the IDFT bank spread at SS in r22 (`signoff/pending`).
 
 Open:
 
-- **IDFT bank spread.** Each bank's clock runs through its own tap and a
-  balance chain of 1 to 16 buffers, balanced at SS on placement estimates.
-  Chains that differ this much cannot stay balanced across corners and
-  routing.
+- **IDFT bank spread.** In r22 and r23 each bank's clock runs through its
+  own tap and a balance chain of 1 to 16 buffers, balanced at SS on
+  placement estimates, which cannot stay balanced across corners and
+  routing (r23's global route: 16.8 ps at SS, 26.7 ps at FF). The tree
+  stage now gives the 16 banks one tap and one chain, then a buffer tree to
+  their gate copies: 6.9, 6.9 and 6.8 ps at SS, TT and FF on the tree's
+  estimate, and setup after the tree's repair within 0.7 ps of before
+  (`runs/r23_bank_taps.rst`). It is not yet routed, and r23 predates it.
 - **ECO stage of revision A.** Its routing works incrementally (r23), but
   the changed nets span the die, so its one window is the whole die and
   takes as much memory as a full route (46.0 GB, 55.6 minutes).
