@@ -8,7 +8,7 @@ and the test controls, connects each slice's capture stream, result stream
 and register port, and places its supply bumps over the slices.
 
 The port budgets are the specification's. The outline, the clock insertion
-delay, the power and the IR drop below are those of run r19's routed
+delay, the power and the IR drop below are those of run r23's routed
 database, which is revision A. They are measured again on each revision's
 own database when its views are built.
 
@@ -75,13 +75,13 @@ constraints carry the slice's assumptions at its ports: a
 
 OpenSTA passes no rising edge through a clock gate whose test enable is held
 at 1, so in ``shift`` it leaves the gated registers untimed, and it would
-leave them out when choosing the reference register (a mean of 183.6 ps
-against 212.6 ps for ``clk_reg`` at SS). The ``shift`` constraints therefore
-take the reference registers and the mean of the ``func`` constraints at the
-same corner, which come from the same tree. For r19 these are the registers
-that sign-off chose in both modes at every corner. A flat ``shift`` analysis
-in OpenSTA still leaves the gated registers untimed, where sign-off times
-them.
+leave them out when choosing the reference register (in r23 a mean of
+179.9 ps against 211.7 ps for ``clk_reg`` at SS). The ``shift`` constraints
+therefore take the reference registers and the mean of the ``func``
+constraints at the same corner, which come from the same tree. For r23 these
+are the registers that sign-off chose in both modes at every corner. A flat
+``shift`` analysis in OpenSTA still leaves the gated registers untimed, where
+sign-off times them.
 
 Building and checking the views
 -------------------------------
@@ -104,8 +104,9 @@ Command                                           Result
 ================================================= ===============================================================
 
 The views are rebuilt when the database or the scripts that write them
-change. For r19 they took 11 minutes at two threads, the check 6 seconds
-and flat timing at the three corners 2 minutes.
+change. For r23 they took about 20 minutes at four threads while sign-off
+ran beside them. On a copy of them the check took 19 seconds, and flat
+timing at the three corners 6 minutes at two threads.
 
 The check reads every view back and fails on any step that does not run:
 
@@ -127,13 +128,13 @@ The check reads every view back and fails on any step that does not run:
   abstract's outline, the device layers and every metal and via from M1 to
   M9 must hold shapes, and every pin of the abstract must have a label.
 
-On broken copies of r19's views the check printed the following, and failed
+On broken copies of r23's views the check printed the following, and failed
 each time (``make views-check-broken``):
 
 ===================================== ===========================================================================
 Broken view                           Check's output
 ===================================== ===========================================================================
-TT Liberty cut at 150,000 bytes       ``evm_slice_TT.lib does not read: ... line 4913, unterminated string
+TT Liberty cut at 150,000 bytes       ``evm_slice_TT.lib does not read: ... line 4912, unterminated string
                                       constant``, ``FAIL timing_TT``
 LEF without the pin ``rp_irq``        ``FAIL port rp_irq has no pin in the abstract``, ``FAIL lef``
 GDS cut at 50 MB                      ``evm_slice.gds does not read: Unexpected end-of-file``, ``FAIL gds``
@@ -143,7 +144,7 @@ GDS cut at 50 MB                      ``evm_slice.gds does not read: Unexpected 
 Outline and pins
 ----------------
 
-The die of r19 is 341.982 x 229.5 um, long axis east-west. The plan's first
+The die of r23 is 342.036 x 229.5 um, long axis east-west. The plan's first
 estimate of 303.75 x 202.5 um was replaced when the outline was derived from
 the synthesized area.
 
@@ -226,16 +227,16 @@ the request has passed it, so the top may treat them as the slice does: one
 ``clk_core`` period for the request and one ``clk_reg`` period for the held
 inputs, without a hold requirement into ``clk_core``.
 
-Run r19 does not meet the slice's share everywhere. Sign-off's flat timing
-misses setup at SS by 14.7 ps on ``cap_tready`` (from the core reset
-synchronizer through the reset's test bypass) and by 4.5 ps on ``cap_tvalid``
-into the capture port's ready flop. Both ports pass at TT (+48.2 and +77.0 ps)
-and FF.
+Run r23 meets the slice's share at every port and corner. The two ports that
+r19 missed at SS now pass there. ``cap_tready`` has 89.3 ps of setup slack,
+launched from the capture port's own flop, and ``cap_tvalid`` 54.8 ps into
+``u_cap_if.in_tvalid``. The least port margin is on the capture data at SS
+(13.8 ps on ``cap_tdata[127]``).
 
 Slack at the ports
 ~~~~~~~~~~~~~~~~~~
 
-The figures below are the worst slack of each interface on r19's views in
+The figures below are the worst slack of each interface on r23's views in
 ps, setup and then hold. The four-slice column times the Liberty views inside
 the four-slice top (``make views-check``), and the flat column times the
 netlist, SPEF and constraint views of one slice (``make views-flat``, which
@@ -244,37 +245,40 @@ runs ``scripts/views_flat.tcl`` in OpenSTA).
 =================== ====== ==================== ===================
 Interface           Corner Four slices, Liberty Flat, one slice
 =================== ====== ==================== ===================
-Capture inputs      SS     +40.8 / +136.0       -4.5 / +35.3
-Capture inputs      TT     +116.2 / +89.6       +77.0 / +22.9
-Capture inputs      FF     +153.0 / +59.3       +119.0 / +8.3
-``cap_tready``      SS     -17.1 / +223.8       -14.7 / +151.9
-``cap_tready``      TT     +40.5 / +185.8       +48.2 / +112.5
-``cap_tready``      FF     +74.8 / +164.1       +84.0 / +90.1
-Result outputs      SS     +377.4 / +46.2       +376.0 / +92.9
-Result outputs      TT     +423.6 / +34.4       +426.8 / +63.3
-Result outputs      FF     +453.4 / +23.8       +457.3 / +45.1
-``res_tready``      SS     +202.5 / +151.4      +159.8 / +51.2
-``res_tready``      TT     +320.1 / +90.7       +283.9 / +22.9
-``res_tready``      FF     +382.1 / +58.2       +351.1 / +6.4
-Register inputs     SS     +5288.2 / +87.6      +5189.2 / +61.5
-Register inputs     TT     +5342.1 / +60.9      +5266.2 / +41.8
-Register inputs     FF     +5370.7 / +42.4      +5306.6 / +26.9
-Register outputs    SS     +5321.1 / +59.6      +5336.3 / +64.7
-Register outputs    TT     +5365.3 / +39.8      +5378.6 / +43.3
-Register outputs    FF     +5390.6 / +27.1      +5402.5 / +30.0
+Capture inputs      SS     +71.9 / +131.1       +13.8 / +44.0
+Capture inputs      TT     +157.6 / +84.4       +111.3 / +22.0
+Capture inputs      FF     +201.9 / +58.3       +163.0 / +8.6
+``cap_tready``      SS     +77.5 / +158.0       +89.3 / +190.1
+``cap_tready``      TT     +134.5 / +118.5      +146.5 / +141.3
+``cap_tready``      FF     +169.5 / +93.1       +181.1 / +112.9
+Result outputs      SS     +351.6 / +47.6       +360.7 / +80.8
+Result outputs      TT     +406.3 / +32.8       +416.0 / +55.6
+Result outputs      FF     +439.4 / +21.6       +448.3 / +40.3
+``res_tready``      SS     +149.8 / +185.9      +94.0 / +95.6
+``res_tready``      TT     +282.4 / +114.6      +237.6 / +49.5
+``res_tready``      FF     +354.4 / +73.5       +316.5 / +21.6
+Register inputs     SS     +5291.7 / +87.0      +5183.6 / +63.4
+Register inputs     TT     +5345.1 / +60.5      +5262.6 / +43.3
+Register inputs     FF     +5374.5 / +42.4      +5304.9 / +28.2
+Register outputs    SS     +5314.3 / +58.1      +5330.8 / +63.5
+Register outputs    TT     +5360.0 / +37.1      +5374.1 / +40.1
+Register outputs    FF     +5386.9 / +24.0      +5399.1 / +26.6
 =================== ====== ==================== ===================
 
-The flat figures equal sign-off's r19 reports on the port paths that they
-list (``cap_tready`` and ``cap_tvalid`` at every corner), and the flat
-block's worst hold (+12.1, +12.3 and -1.0 ps at SS, TT and FF) equals
-sign-off's. The Liberty views read the inputs' setup up to 45 ps better and
-their hold up to 100 ps better than flat timing (capture inputs at SS),
+The flat figures equal sign-off's r23 reports in 35 of the 36 entries. The
+exception is the hold of ``res_tready`` at TT (+49.5 ps flat, +50.5 ps in
+sign-off), because the flat path's endpoint ``u_res_if.emis_table_sent`` has
+a worse hold path from inside the slice, and sign-off lists each endpoint's
+worst path only. The flat block's worst setup (+12.4, +111.3 and +163.0 ps at
+SS, TT and FF) and worst hold (+15.7, +11.1 and +8.3 ps) equal sign-off's.
+The Liberty views read every input better than flat timing, by up to 108 ps
+in setup (register inputs at SS) and 90 ps in hold (``res_tready`` at SS),
 because the views' checks carry no on-chip variation inside the slice and
 count from the mean arrival rather than from a register's derated clock path.
-They read some outputs worse (result outputs' hold at SS, +46.2 against
-+92.9 ps). The top can be planned with the Liberty views, but it must be
-timed flat with each slice's netlist, SPEF and constraint views before
-sign-off.
+They read every output worse, by up to 33 ps (result outputs' hold at SS,
++47.6 against +80.8 ps). The top can be planned with the Liberty views, but
+it must be timed flat with each slice's netlist, SPEF and constraint views
+before sign-off.
 
 Clocks
 ------
@@ -304,22 +308,29 @@ corner:
 ======== ====== ================= ============== =============
 Clock    Corner Mean arrival (ps) Shortest (ps)  Longest (ps)
 ======== ====== ================= ============== =============
-clk_core SS     537.5             413.6          549.7
-clk_core TT     402.3             314.4          418.0
-clk_core FF     326.2             256.9          348.3
-clk_reg  SS     212.6             161.4          219.4
-clk_reg  TT     165.6             128.8          172.7
-clk_reg  FF     139.8             110.7          146.8
+clk_core SS     549.6             417.7          576.3
+clk_core TT     413.7             316.6          439.6
+clk_core FF     337.0             257.5          360.3
+clk_reg  SS     211.7             163.4          220.1
+clk_reg  TT     164.4             129.6          172.7
+clk_reg  FF     138.4             110.9          146.2
 ======== ====== ================= ============== =============
 
 The mean is stated in each constraint view and equals sign-off's figure for
-r19. The shortest and longest are the rising edge's clock tree paths of the
+r23. The shortest and longest are the rising edge's clock tree paths of the
 Liberty views, which include the SRAMs' clock pins. Their midpoint is not the
-mean (366 against 402 ps at TT), so the top must balance to the mean. A view
+mean (378 against 414 ps at TT), so the top must balance to the mean. A view
 taken before routing is not used, because its latency differs from the
-routed block's. The slice's SRAM clock pins arrive at least 40 ps before its
-mean register arrival at SS and TT, but only 29.4 ps before it at FF in r19,
-and the registers on port paths lie within 13.1 ps of the mean.
+routed block's.
+
+The project's clock report on r23's routed parasitics finds the slice's SRAM
+clock pins at least 40 ps ahead of its mean register arrival at every corner
+(the least lead is 74.2, 62.7 and 49.6 ps at SS, TT and FF), where r19 had
+only 29.4 ps at FF. The ``clk_core`` registers on port paths lie within
+16.4 ps of that mean, and the three ``clk_reg`` port registers 21.5 to
+35.6 ps before it. The same report puts the IDFT's 16 SRAM banks 37.9 ps
+apart at SS, over its 30 ps limit, so the report misses at SS. The spread
+lies inside the slice, and the timing figures above include it.
 
 Resets and test mode
 --------------------
@@ -336,7 +347,7 @@ alone does is specified in :doc:`interface`, section Resets.
 
 ``scan_en`` and ``test_mode`` must be 0 in functional operation. In ``shift`` both are 1, the reset synchronizers are
 bypassed so the reset pins act directly, and every clock gate is open. Each
-slice has 16 scan chains of 1,027 or 1,028 flops (r19). Chain 15 begins with
+slice has 16 scan chains of 1,027 or 1,028 flops (r23). Chain 15 begins with
 the ``clk_reg`` flops, followed by a lockup latch, so ``scan_in[15]`` is
 timed from ``clk_reg`` and the other inputs from ``clk_core``. The scan flops
 have only an inverting output, so every chain inverts at each stage, and the
@@ -358,11 +369,11 @@ slice at points on the M9 straps under each pad.
 ================================================ ================================
 Item                                             Value
 ================================================ ================================
-Slice power at TT, workload (r19)                171.3 mW, of which macros 126.9 mW
-Current per rail at 0.70 V                       245 mA, 7.0 mA per VDD bump, 10.2 per VSS
+Slice power at TT, workload (r23)                170.8 mW, of which macros 126.9 mW
+Current per rail at 0.70 V                       244 mA, 7.0 mA per VDD bump, 10.2 per VSS
 Static drop limit per rail                       3% of 0.70 V, 21 mV
 Slice's share                                    2.0%, 14 mV
-Slice's drop (r19)                               1.85% on VDD (13.0 mV), 1.70% on VSS (11.9 mV)
+Slice's drop (r23)                               1.51% on VDD (10.6 mV), 1.63% on VSS (11.4 mV)
 Top's share                                      1.0%, 7 mV
 ================================================ ================================
 
@@ -370,8 +381,8 @@ The drop in the top's grid between a bump and the slice's M9 adds to the
 slice's own drop at every cell, so the specification's 3% is shared between
 the two levels. The top's check must add the slice's reported drop to its
 own. The plan's estimate of 113 mW held the macros at 73 mW, and sign-off's
-power from the workload is 171.3 mW, so the current per rail is half as much
-again as planned (245 against 161 mA).
+power from the workload is 170.8 mW, so the current per rail is half as much
+again as planned (244 against 161 mA).
 
 Revisions
 ---------
@@ -383,17 +394,17 @@ their order, the outline and the clock tree kept, so the abstract and the
 bump sites are the same in every revision. The timing views, the parasitics
 and the clock figures are each revision's own.
 
-======== ================================ ============================================ ========================
-Revision Ports                            Registers                                    Views (r19 onward)
-======== ================================ ============================================ ========================
-A        As above                         As in :doc:`interface`                       Built from r19
-B        No change                        No change. Butterfly outputs round half to   Not yet built: no routed
-                                          even inside the IDFT.                        database
-C        No change                        ``MODE`` (0x0019) bit 0 is the pi/2-BPSK     Not yet built: no routed
-                                          mode bit, read and written like ``MOD`` and  database
+======== ================================ ============================================ ==========================
+Revision Ports                            Registers                                    Views
+======== ================================ ============================================ ==========================
+A        As above                         As in :doc:`interface`                       Built from r23
+B        No change                        No change. Butterfly outputs round half to   Built by ``make views`` on
+                                          even inside the IDFT.                        B's own routed database
+C        No change                        ``MODE`` (0x0019) bit 0 is the pi/2-BPSK     Built by ``make views`` on
+                                          mode bit, read and written like ``MOD`` and  C's own routed database
                                           0 after a core reset, where A and B read 0.
                                           Bits 31:1 read 0.
-======== ================================ ============================================ ========================
+======== ================================ ============================================ ==========================
 
 On revisions A and B ``MODE`` is read-only and a write to it is ignored.
 Revision C contains B's rounding.
