@@ -79,14 +79,63 @@ full route; the time goes to pin access and the first iteration's tiles,
 not to the nets. Splitting the changed nets into smaller windows, as the
 functional ECOs do, is the next step for memory.
 
-Not finished
-------------
+Sign-off
+--------
 
-Sign-off, the views and the functional ECOs of revisions B and C started at
-20:53 UTC and were stopped unfinished when the session ended, so r23 has no
-verdict. The routed databases (``5_2_route.odb``, ``5_3_eco_placed.odb``,
-``5_3_eco.odb``, ``6_final.odb`` and the GDS) are in the build folder of
-the run and are not part of the repository. The IDFT bank spread was
-measured pin by pin on the global route's parasitics only (SS 16.8 ps,
-FF 26.7 ps); the same listing on the routed parasitics was stopped after
-its first bank to give the ECO's router the memory.
+The stopped sign-off was started again on the same build folder at commit
+1b30c9a (``make signoff NUM_CORES=12``). Every stage's inputs hashed as
+before, so make went straight to ``scripts/signoff.sh``. Sign-off ran from
+22:07 to 00:10 UTC, beside the functional ECO of revision B at four
+threads.
+
+::
+
+    SIGNOFF PASS evm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... setup_slack_ns=0.012358 hold_slack_ns=0.008333 timed_endpoints=70296 power_mw=170.77
+
+The project's own checks on the same database:
+
+=====================================  ==========================================
+Check                                  Result
+=====================================  ==========================================
+Scan shift, final netlist              16 of 16 chains, 2,184 shift cycles, pass
+Clock report SS                        MISS: IDFT banks spread 37.9 ps (limit 30)
+Clock report TT                        pass, banks 23.1 ps
+Clock report FF                        pass, banks 24.0 ps
+Least SRAM lead SS / TT / FF           74.2 / 62.7 / 49.6 ps (limit 40)
+Four-state reset                       pass
+Layout report                          pass, 129,465 cells, 48.7% final
+Views read back                        pass (LEF, Liberty in a four-slice top, GDS)
+=====================================  ==========================================
+
+=====================================  ====================  ====================
+Sign-off figure                        r22                   r23
+=====================================  ====================  ====================
+Verdict                                FAIL (pending rows    PASS, 28 checks
+                                       with nothing left)
+Setup slack                            +3.5 ps               +12.4 ps
+Hold slack                             +7.2 ps               +8.3 ps
+Power at TT, workload                  170.8 mW              170.8 mW
+Static IR drop VDD / VSS               not recorded          1.51% / 1.63%
+IDFT bank spread SS / TT / FF          37.9 / 23.2 / 23.9    37.9 / 23.1 / 24.0
+=====================================  ====================  ====================
+
+The incremental ECO route leaves 8.9 ps more setup slack at sign-off than
+r22's whole-design route, probably because the 126,800 untouched nets keep
+the wires that the repair was timed on. This was not traced path by path.
+
+The bank spread at SS is the one miss. The same clock report on the global
+route's parasitics read 16.8 ps at SS and 26.7 ps at FF. From global route
+to the routed database the bank pins arrive 28 to 59 ps earlier at SS, and
+by how much depends on the bank: ``u_idft.u_buf1_bank7`` gains 59.1 ps,
+``u_idft.u_buf0_bank4`` 27.7 ps. Each bank reaches its gate copy through its
+own tap and a chain of 1 to 16 balance buffers, balanced on estimates, so
+chains of different length and wire react differently to the routed
+parasitics. The shared bank tap now on the tree stage removes those chains
+(``runs/r23_bank_taps.rst``); it was not in this run.
+
+Not checked
+-----------
+
+The sign-off of revisions B and C is not part of this record. The run's
+databases are in its build folder and not in the repository.

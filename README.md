@@ -8,7 +8,7 @@ points, up to 3,240, four lanes), and reports EVM per symbol and per slot
 with the in-band emission of every resource block. It is hardened as one flat
 block in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with 21 SRAMs.
 
-![Final routed database of run r19 (`make final-picture`): cells coloured by unit, SRAMs outlined, wiring and the power grid not drawn](runs/r19_final_units.png)
+![Final routed database of run r23 (`make final-picture`): cells coloured by unit, SRAMs outlined, wiring and the power grid not drawn](runs/r23_final_units.png)
 
 The specification is in `doc/`: `doc/plan.rst` (design, floorplan, clocking,
 budgets, revisions), `doc/interface.rst` (ports, registers, records, resets),
@@ -19,31 +19,35 @@ the four-slice top).
 
 ## Targets of revision A
 
-Figures come from run r22 (`runs/r22_release.rst`, `make signoff
-NUM_CORES=12` in a clean clone of commit 3f20f86) unless a row names
-another run.
+Figures come from run r23 (`runs/r23_release.rst`, `make signoff
+NUM_CORES=12` in a clean clone of commit 1404517, continued at commit
+1b30c9a from the ECO stage on) unless a row names another run. Sign-off
+gave SIGNOFF PASS for `evm_slice` (28 checks). The tree stage on main has
+changed since (the shared IDFT bank tap), so main does not rebuild r23's
+database.
 
 | Target (the specification's) | Required | Measured | Run |
 |---|---|---|---|
-| Full-band symbol (M = 3,240) at 4 lanes | at most 6,000 cycles | 5,767 cycles | r22 sign-off, bench run `workload` |
+| Full-band symbol (M = 3,240) at 4 lanes | at most 6,000 cycles | 5,767 cycles | r23 sign-off, bench run `workload` |
 | Full-band symbol within the 120 kHz symbol | at most 8,900 cycles | 5,767 cycles | same |
-| Bench runs bit-exact against the model | every run passes | 12 runs of `design.json` and 6 directed runs pass on the RTL, the synthesized and the final netlist | r22 sign-off |
-| Coverage | 90% of lines and branches | passes; 99.5% of lines and 98.2% of branches by the twelve runs alone in r19 | r22 and r19 sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | passes, 75.0% of control (86.7% of all in r19); eight survivors traced in `tests/tb/survivors.rst` (four proved unobservable, one proved within its unit, three argued and not proved) | r22 sign-off; `make formal-survivors` |
-| Core clock at SS, placed, ideal clock | WNS no worse than -50 ps | -2.3 ps | r22 (r21a the same) |
-| Setup at SS, routed and extracted | no negative slack | +3.5 ps | r22 sign-off |
-| Hold, routed and extracted | no negative slack | +7.2 ps | r22 sign-off |
-| Clock-pin slew at TT | at most 60 ps | passes sign-off's clock checks | r22 sign-off |
-| SRAM clock lead over the mean register arrival | at least 40 ps at every corner | passes at SS, TT and FF | r22 clock report |
-| IDFT bank spread | at most 30 ps at every corner | 37.9 ps at SS (miss), 23.2 ps at TT, 23.9 ps at FF | r22 clock report |
-| Setup / hold uncertainty | 30 / 8 ps | in the SDC of both modes; sign-off's sdc check passes | r22 sign-off |
-| Starting utilization | 46% | 46.0% at floorplan; 48.7% final | r22 |
-| Cells | the requirements' "about 50,000", corrected in the plan to about 111,000 at synthesis (`LANES` = 4) | 111,031 at synthesis; 129,462 final, of which about 5,800 hold buffers | r22 |
-| Scan | 16 chains within one flop, lockup latch into `clk_core` | 16 chains; the shift simulation passes on the final netlist (2,184 shift cycles) | r22 |
-| Electrical | Liberty's limits | pass | r22 sign-off |
-| Routing | no overflow, no routing violation | no overflow; detailed routing 26,566 markers in its first iteration and none after its seventh | r22 |
-| DRC, LVS, equivalence, crossings, IR drop (3% per rail) | sign-off checks pass | pass | r22 sign-off |
-| Power | reported | 170.8 mW at TT | r22 sign-off |
+| Bench runs bit-exact against the model | every run passes | 12 runs of `design.json` and 6 directed runs pass on the RTL, the synthesized and the final netlist | r23 sign-off |
+| Coverage | 90% of lines and branches | 99.5% of lines and 98.1% of branches by the design's own bench | r23 sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | passes, 86.7% of all and 75.0% of control; eight survivors traced in `tests/tb/survivors.rst` (four proved unobservable, one proved within its unit, three argued and not proved) | r23 sign-off; `make formal-survivors` |
+| Core clock at SS, placed, ideal clock | WNS no worse than -50 ps | -2.3 ps | r23 |
+| Setup at SS, routed and extracted | no negative slack | +12.4 ps | r23 sign-off |
+| Hold, routed and extracted | no negative slack | +8.3 ps | r23 sign-off |
+| Clock-pin slew at TT | at most 60 ps | passes sign-off's clock checks | r23 sign-off |
+| SRAM clock lead over the mean register arrival | at least 40 ps at every corner | least 74.2, 62.7 and 49.6 ps at SS, TT and FF | r23 clock report |
+| IDFT bank spread | at most 30 ps at every corner | 37.9 ps at SS (miss), 23.1 ps at TT, 24.0 ps at FF | r23 clock report |
+| Setup / hold uncertainty | 30 / 8 ps | in the SDC of both modes; sign-off's sdc check passes | r23 sign-off |
+| Starting utilization | 46% | 46.0% at floorplan, 46.8% placed; 48.7% final | r23 |
+| Cells | the requirements' "about 50,000", corrected in the plan to about 111,000 at synthesis (`LANES` = 4) | 111,031 at synthesis; 129,465 final, of which about 5,800 hold buffers | r23 |
+| Scan | 16 chains within one flop, lockup latch into `clk_core` | 16 chains; the shift simulation passes on the final netlist (2,184 shift cycles) | r23 |
+| Electrical | Liberty's limits | pass | r23 sign-off |
+| Routing | no overflow, no routing violation | no overflow; detailed routing 26,923 markers in its first iteration and none in its seventh; the ECO stage's window none in its sixth | r23 |
+| DRC, LVS, equivalence, crossings | sign-off checks pass | pass | r23 sign-off |
+| IR drop | at most 3% per rail | 1.51% on VDD, 1.63% on VSS (static) | r23 sign-off |
+| Power | reported | 170.8 mW at TT | r23 sign-off |
 
 ## Revisions B and C
 
@@ -54,26 +58,24 @@ another run.
 
 ## State
 
-Revision A is not signed off. r22's sign-off gave SIGNOFF FAIL only because
-three pending rows of r19 had nothing left under them, and those rows are
-removed. Run r23 (`runs/r23_release.rst`, a clean clone of commit 1404517
-with the ECO stage from commit 1b30c9a) repeated r22 to global route
-figure for figure and routed clean, and its ECO stage now routes only the
-1,708 nets that the repair changed (none left with a marker, setup +7.0 ps
-and hold +7.2 ps on the flow's extraction). Its sign-off was started and
-stopped unfinished, so it has no verdict. The project's clock report
-misses the IDFT bank spread at SS in r22 (`signoff/pending`).
+Revision A passes sign-off in run r23 (SIGNOFF PASS, 28 checks, setup
++12.4 ps and hold +8.3 ps) and every project check but one: the clock
+report at SS, where the 16 IDFT banks spread 37.9 ps against the plan's
+30 ps. So revision A is not signed off as a whole, and the miss stands in
+`signoff/pending`. Release 1.0 is not made.
 
 Open:
 
 - **IDFT bank spread.** In r22 and r23 each bank's clock runs through its
-  own tap and a balance chain of 1 to 16 buffers, balanced at SS on
-  placement estimates, which cannot stay balanced across corners and
-  routing (r23's global route: 16.8 ps at SS, 26.7 ps at FF). The tree
-  stage now gives the 16 banks one tap and one chain, then a buffer tree to
-  their gate copies: 6.9, 6.9 and 6.8 ps at SS, TT and FF on the tree's
-  estimate, and setup after the tree's repair within 0.7 ps of before
-  (`runs/r23_bank_taps.rst`). It is not yet routed, and r23 predates it.
+  own tap and a balance chain of 1 to 16 buffers. The chains were balanced
+  on estimates, and routing moves each bank by a different amount (r23: 28
+  to 59 ps earlier than at global route, so 16.8 ps there became 37.9 ps).
+  The tree stage on main gives the 16 banks one tap, then a buffer tree to
+  their gate copies. At global route (run r24, `runs/r24_bank_taps_grt.rst`)
+  the banks spread 5.7 ps at SS and 6.0 ps at FF, but setup there is 6.1 ps
+  worse than r23's (-31.4 against -25.3 ps), because the banks now receive
+  their clock about 20 ps earlier. It is not yet routed, and r23 predates
+  it.
 - **ECO stage of revision A.** Its routing works incrementally (r23), but
   the changed nets span the die, so its one window is the whole die and
   takes as much memory as a full route (46.0 GB, 55.6 minutes).

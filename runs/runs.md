@@ -37,5 +37,5 @@ come with routing. Area is the core area, with the utilization of cells and macr
 | r21 functional ECO | 0298dc5 (r19's database) | functional ECO of revision B's synthesized netlist (r19's sources with its RTL patch) on r19's routed database, four threads under a 16 GB watch: patch 163 cells added, 23 removed, none moved or resized, 341 nets in three windows; stopped after two windows (13.0 min at 8.6 GB, 37 min at 12.8 GB with a repair attempt); revision C patched and placed on revision B's placed database with 106 cells, 10 of them flops, against 526 before the engine's fixes | 111,103 (revision B copy, r20) | not run | not run | not run | not run (incremental global route) | 0 shorts on the ECO's nets in the first window, 4 on M2 in the second (pin access); 34 and 150 markers in untouched wiring; third window not routed | 76,035 at 46.7% (r19, placed) | [r21](r21_functional_eco.rst) |
 | r22 | 4351fce | sign-off (`make signoff NUM_CORES=12` in a clean clone of commit 3f20f86): every stage to GDS, the ECO stage routing the whole design again (52 min, 47.1 GB) | 111,031 | -19.4 after the tree; -25.3 at global route; -3.8 routed (flow); -1.4 after the ECO (flow); +3.5 at sign-off | -0.99 after the tree; -1.20 at global route | +7.2 at sign-off (5,810 hold buffers up to global route, r19: 16,733) | 0 | 26,566 router markers in the first iteration, none after the seventh; sign-off's DRC passes | 76,047 at 48.7% final (129,462 cells) | [r22](r22_release.rst) |
 | r22 functional ECO | 3f20f86 (r22's database) | functional ECO of revision B (`make eco-rb-synth`) on r22's routed database at eight threads: 125 cells added, 13 removed, none moved or resized, no spacing fault after placement, 469 nets (284 patched, 185 old nets over new cells) in one window, 9.0 min at 14.4 GB, finished with fill and GDS; trials of the fixes on r19's database; revision C not run, sign-off not run | not counted | not run | not run | not run | not run (incremental global route) | 0 markers after the fourth iteration | not measured | [r22](r22_functional_eco.rst) |
-| r23 | 4351fce | ECO stage (`make signoff NUM_CORES=12` in a clean clone of commit 1404517, the ECO stage from commit 1b30c9a: its routing takes only the 1,708 changed nets, in 55.6 min at 46.0 GB, no marker left); sign-off started and stopped unfinished | 111,031 | -2.3 placed; -19.4 after the tree; -25.3 at global route; -2.2 routed (flow); +7.0 after the ECO (flow) | -0.99 after the tree; -1.20 at global route; 0.00 after the ECO | +7.2 after the ECO (flow) | 0 | 26,923 router markers in the first iteration, none after the sixth; the ECO's window 2,814 to 0 | 76,047 | [r23](r23_release.rst) |
+| r23 | 4351fce | ECO stage (`make signoff NUM_CORES=12` in a clean clone of commit 1404517, the ECO stage from commit 1b30c9a: its routing takes only the 1,708 changed nets, in 55.6 min at 46.0 GB, no marker left); sign-off continued in the next session on the same build folder: SIGNOFF PASS (28 checks); own checks pass but the clock report at SS (IDFT banks 37.9 ps) | 111,031 | -2.3 placed; -19.4 after the tree; -25.3 at global route; -2.2 routed (flow); +7.0 after the ECO (flow); +12.4 at sign-off | -0.99 after the tree; -1.20 at global route; 0.00 after the ECO | +7.2 after the ECO (flow); +8.3 at sign-off | 0 | 26,923 router markers in the first iteration, none after the sixth; the ECO's window 2,814 to 0 | 76,047 | [r23](r23_release.rst) |
 | r23 bank taps | 38d8bc4 (release build's placement) | tree stage at four threads: IDFT banks on one tap, bank spread on the estimate 6.9 / 6.9 / 6.8 ps at SS / TT / FF (baseline 20.5 / 13.2 / 23.3); its repair stopped for memory. Trial of the change without the target margin through the tree's repair | 111,052 | trial: -39.7 after the tree's repair (baseline -19.4); committed tree not repaired | trial: -2.66 (baseline -0.99) | trial: +1.0 (baseline -0.1) | not run | not run | 76,047 at 47.2% (placed) | [r23](r23_bank_taps.rst) |
