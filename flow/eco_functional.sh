@@ -26,3 +26,9 @@ for ((group = 0; group < groups; group++)); do
 done
 run eco_finish flow/eco_finish_functional.tcl
 cat $BUILD_DIR/reports/eco_summary.txt
+
+# markers left in a routing window fail the ECO, with its database kept for a look
+if grep -q "^routing_group .* markers [1-9]" $BUILD_DIR/reports/eco_summary.txt; then
+  echo "eco_functional: routing left markers"
+  exit 1
+fi
