@@ -53,6 +53,7 @@ proc set_die {block box} {
 }
 
 source flow/eco_access.tcl
+clear_access_points $block
 
 set grid [$block getGCellGrid]
 set die [$block getDieArea]
@@ -141,11 +142,6 @@ for {set route_attempts 1} {1} {incr route_attempts} {
                    [expr {([lindex $window_x 0] + [lindex $window_x 1] * [lindex $window_x 2]) / double($dbu)}] \
                    [expr {([lindex $window_y 0] + [lindex $window_y 1] * [lindex $window_y 2]) / double($dbu)}]]
   puts "eco route: attempt $route_attempts, [llength $routed_nets] nets in the window $window_um um"
-
-  # An attempt that stops can leave the access points of its own window in the database, where the
-  # next attempt reads them as its own. In r23's revision B the second attempt of a window began with
-  # 321 markers against 161 in the first and kept 104 shorts, so each attempt starts without them.
-  clear_access_points $block
   set_grid $grid $window_x $window_y
   set_die $block [list [lindex $window_x 0] [lindex $window_y 0] \
                     [expr {[lindex $window_x 0] + [lindex $window_x 1] * [lindex $window_x 2]}] \

@@ -9,9 +9,13 @@ set eco_droute_iterations 5
 set eco_access_retries 3
 
 # the router works in windows of whole gcells around the changed nets' guides, this much wider, and
-# each window at most this large (run r20 has the memory that windows took)
+# each window at most this large (run r20 has the memory that windows took). Groups are split by the
+# centres of their nets, so their windows overlap, and a later group must route around the wires of
+# the groups before it. Revision B fits one window on r22's database (clean, 14.4 GB at eight
+# threads), but on r23's it was split in three and the middle window kept 104 markers against wires
+# that it could not move, so the limit now holds revision B in one window.
 set eco_window_margin_um 5
-set eco_window_max_um2 9000
+set eco_window_max_um2 16000
 
 # cells that a functional ECO may add or move, as the specification allows
 set eco_cell_limit 400
