@@ -9,8 +9,8 @@
 # is not padded again below. The target is the latest sink arrival of the unpadded tree, and at
 # least $balance_target_margin after its latest register. The first round counts a buffer at the
 # set step, which is on the long side so as not to overshoot; each later round is timed again,
-# counts a buffer as the chains already in measure it, and adds chain and trim buffers where they
-# bring a branch nearer the target.
+# counts a buffer as the chains already in measure it, and adds where a branch is still more than
+# half a step short.
 #
 # SRAM clock pins count as sinks whose arrival is taken a lead later than it is, so that they come
 # that far ahead of the registers. The lead is counted at the slow corner, and must hold at the
@@ -22,11 +22,10 @@
 # the registers are padded, and counts the largest of these and $sram_clock_lead for every SRAM
 # pin, so that the banks stay together. Where that lead would make an SRAM pin the latest sink of
 # the unpadded tree, the first round lowers the fast lead towards $sram_clock_lead_fast_min.
-# A branch gets a chain of balance buffers and up to two trim buffers ($balance_trim_buffer, about
-# two thirds of a step), so that its length is set to about a third of a step; the first round
-# gives a register branch whole steps alone. A branch that clocks SRAMs alone gets nothing below
-# it, and a branch with SRAMs and registers under it is padded by whole steps rounded down, which
-# leaves the rest to the branches below.
+# A branch that clocks SRAMs alone gets a chain of balance buffers and up to two trim buffers
+# ($balance_trim_buffer, about two thirds of a step), so that its length is set to about a third
+# of a step, and nothing below it, and a branch with SRAMs and registers under it is padded by whole
+# steps rounded down, which leaves the rest to the branches below.
 #
 # Needs: $block, $db, $balance_buffer, $balance_step, $balance_rounds, $balance_ratio,
 # $balance_trim_buffer, $balance_trim_step, $sram_clock_lead, $sram_clock_lead_fast and
@@ -116,8 +115,8 @@ proc balance_measure {net} {
   return $latest
 }
 
-# chain buffers and trim buffers for a branch's need: the first round stays at or under the need,
-# the later ones come nearest to it
+# chain buffers and trim buffers for an SRAM branch's need: the first round stays at or under
+# the need, the later ones come nearest to it
 proc balance_pick {need} {
   global balance_step balance_trim_step balance_round_up
   set best {0 0}
@@ -196,15 +195,9 @@ proc balance_visit {net added} {
     }
   }
   if {[llength $registers] > 0 && [llength $branches] > 0} {
-    set need [expr {$balance_target - $latest_register - $added}]
-    if {$balance_round_up > 0.0} {
-      lassign [balance_pick $need] count trims
-    } else {
-      set count [expr {int(floor($need / $balance_step))}]
-      set trims 0
-    }
-    if {$count + $trims >= 1} {
-      balance_chain $net $registers $count $trims
+    set count [expr {int(floor(($balance_target - $latest_register - $added) / $balance_step + $balance_round_up))}]
+    if {$count >= 1} {
+      balance_chain $net $registers $count
     }
   } elseif {[llength $registers] > 0} {
     # a net of registers alone was padded as a whole by its parent
@@ -218,13 +211,8 @@ proc balance_visit {net added} {
       # rounded down, so that an SRAM pin is not pushed past its lead from above
       set count [expr {int(floor($need / $balance_step))}]
       set trims 0
-    } elseif {$balance_round_up > 0.0} {
-      # Later rounds set a register branch to within about a third of a step with trim buffers.
-      # A whole step on every branch over half a step short put a copy of lane 3's sum select
-      # 13 ps after the mean register arrival at global route, and its paths failed by 31 ps.
-      lassign [balance_pick $need] count trims
     } else {
-      set count [expr {int(floor($need / $balance_step))}]
+      set count [expr {int(floor($need / $balance_step + $balance_round_up))}]
       set trims 0
     }
     set below $added

@@ -89,7 +89,7 @@ set balance_rounds 4
 # lanes, where a capture branch lost a chain buffer that its launch branch kept
 set balance_target_margin 21
 
-# trim buffers of the balancing, their delay counted in the first round, and a chain buffer's early
+# trim buffers of SRAM branches, their delay counted in the first round, and a chain buffer's early
 # delay at the fast corner against its late delay at the slow one, also for the first round (0.51
 # measured on the chains of a trial; with 0.6, the first round padded the SRAM pins for a lead 18 ps
 # short of the one that the later rounds counted, and the banks spread over 19.6 ps)
