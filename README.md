@@ -73,9 +73,12 @@ Open:
   The tree stage on main gives the 16 banks one tap, then a buffer tree to
   their gate copies. At global route (run r24, `runs/r24_bank_taps_grt.rst`)
   the banks spread 5.7 ps at SS and 6.0 ps at FF, but setup there is 6.1 ps
-  worse than r23's (-31.4 against -25.3 ps), because the banks now receive
-  their clock about 20 ps earlier. It is not yet routed, and r23 predates
-  it.
+  worse than r23's (-31.4 against -25.3 ps). The loss is on the IDFT lanes'
+  sum-select paths, where one copy's clock branch got a second balance
+  buffer and launches 13 ps after the mean, not at the banks, whose earlier
+  clock the repair absorbs. Trim buffers in the later balancing rounds
+  gained only 1.1 ps and were taken back. The change is not yet routed,
+  and r23 predates it.
 - **ECO stage of revision A.** Its routing works incrementally (r23), but
   the changed nets span the die, so its one window is the whole die and
   takes as much memory as a full route (46.0 GB, 55.6 minutes).
