@@ -19,6 +19,8 @@ run() {
     > $BUILD_DIR/logs/$1.log 2>&1 || { tail -20 $BUILD_DIR/logs/$1.log; exit 1; }
 }
 
+# the summary collects every group file, so none may be left from an earlier split
+rm -f $BUILD_DIR/eco_group_*.txt $BUILD_DIR/eco_route_*.log
 run eco_patch eco/$revision/eco.tcl
 groups=$(cat $BUILD_DIR/eco_groups.txt)
 for ((group = 0; group < groups; group++)); do
