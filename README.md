@@ -53,8 +53,8 @@ database.
 
 | Revision | Change | State |
 |---|---|---|
-| B, `evm_slice-rb` | butterfly outputs round half to even | RTL patch and tests in `eco/rb`; function-level sign-off passes (r21). Physical ECO on r22's routed database: 125 cells added, 13 removed, none moved, routed with no marker in one window (`runs/r22_functional_eco.rst`); no timing or sign-off yet |
-| C, `evm_slice-rc` | pi/2-BPSK mode bit, on B | RTL patch and tests in `eco/rc`; function-level sign-off passes (r21); no routed database |
+| B, `evm_slice-rb` | butterfly outputs round half to even | RTL patch and tests in `eco/rb`. Physical ECO on r23's routed database of revision A (`runs/r23_functional_eco.rst`): 125 cells added, 13 removed, none resized or moved, 444 nets rerouted in one window with no marker left. Sign-off was started and had not ended when the session closed: its first 20 checks pass, among them slack (setup +12.6 ps, hold +8.3 ps), frozen, electrical, LVS, equivalence and power. Views built and read back. Scan shift passes (16 chains); the clock report misses at SS as revision A's (banks 37.9 ps), and passes at TT and FF |
+| C, `evm_slice-rc` | pi/2-BPSK mode bit, on B | RTL patch and tests in `eco/rc`; function-level sign-off passes (r21). The physical ECO on B's database of r23 placed its change (106 cells added, 10 of them flops, from the mode register to the IDFT buffers' tag copies, each on the clock leaf of its neighbours and in an existing scan chain, which then hold 1,027 or 1,028 flops) and split its 372 nets into three routing windows; it was stopped in its first window to give B's sign-off the cores, so C has no routed database |
 
 ## State
 
@@ -62,7 +62,9 @@ Revision A passes sign-off in run r23 (SIGNOFF PASS, 28 checks, setup
 +12.4 ps and hold +8.3 ps) and every project check but one: the clock
 report at SS, where the 16 IDFT banks spread 37.9 ps against the plan's
 30 ps. So revision A is not signed off as a whole, and the miss stands in
-`signoff/pending`. Release 1.0 is not made.
+`signoff/pending`. Revision B, made on that database, has the same miss and
+no finished sign-off, and revision C has no routed database. Release 1.0 is
+not made.
 
 Open:
 
@@ -85,8 +87,14 @@ Open:
 - **Repeatability of detailed routing.** At 12 threads the router's first
   iteration found 26,923 markers in r23 against 26,566 in r22 on the same
   global route, so the routed database differs between runs.
-- **Revisions B and C.** No sign-off of either, and no timing repair in the
-  functional ECO. Views exist only for revision A.
+- **Revisions B and C.** B's sign-off did not finish, and C was not
+  routed. When the changed nets do not fit one window, the functional ECO
+  splits them into groups whose windows overlap: on r23's database B's
+  middle window kept 104 markers that the router could not clear (cause not
+  found), and the ECO now fails on any marker left. C needs three windows
+  at the present limit. The functional ECO has no timing repair, and each
+  routing session spends most of its time on pin access over the whole
+  design (25 minutes at eight threads for B).
 - **Repeatability at 12 threads.** Detailed placement in the tree's repair
   mirrored 44,167 cells in r22 against 44,170 in r21b, and global route
   ended at -25.3 ps against -27.2 ps. Synthesis and placement rebuild byte
