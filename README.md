@@ -172,6 +172,7 @@ platform is read from `$FLOW_HOME`.
   macro, the clock tree stage, the scan shift simulation of its netlist and
   its failure on a broken chain, and `signoff run --early` on the placed
   database. It ends in a line `N passed, N failed`, and fails unless all 19
-  steps report. A local run of the CI script on commit 38d8bc4 passed its
-  19 steps in 56 minutes on this machine, beside a flow run (the flow
-  through placement alone took 36 of them).
+  steps report. A local run of the CI script on commit e1292be passed its
+  19 steps in 59 minutes on this machine, beside sign-off and a functional
+  ECO. Later commits change only the functional ECO's scripts and settings,
+  which CI does not run, and the records.
