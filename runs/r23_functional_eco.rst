@@ -49,7 +49,7 @@ Fixes
   three-window summary above.
 - The one-window run then failed that check on the group files of the
   three-window run, which the summary collects. Those files are now removed
-  before the patch. For this run they were moved aside by hand and the
+  before the patch. For this run they were moved out of the build folder and the
   finishing session was run again, which rewrote the same database, GDS
   and netlist (same sizes) with a clean summary.
 
@@ -122,4 +122,4 @@ Not checked
   ir, rtl, clocks, sdc, constrained, exceptions, goals) did not report.
 - The cause of the 104 stuck markers in the three-window run.
 - The ECO's own summary for this run was written by running the finishing
-  session a second time by hand, as above.
+  session a second time outside make, as above.
