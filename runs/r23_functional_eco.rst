@@ -93,9 +93,10 @@ checks that had reported all passed:
 
 ::
 
-    PASS  size, structure, placement, design, bench, grid, coverage, frozen (5 of 5),
+    PASS  lock, size, structure, placement, design, bench, grid, coverage, frozen (5 of 5),
           crossings, macros, electrical, parasitics, slack (36 of 36), corners, lvs,
-          equiv, power
+          equiv, power, gatesim, exceptions, clocks, constrained, sdc, ir, routing, drc,
+          mutants
 
 Sign-off's timing tables give setup +12.6 ps (``func``, SS) and hold
 +8.3 ps (FF), against +12.4 and +8.3 ps for revision A. The project's own
@@ -118,8 +119,9 @@ has no routed database.
 Not checked
 -----------
 
-- Revision B's remaining sign-off checks (gatesim, mutants, routing, drc,
-  ir, rtl, clocks, sdc, constrained, exceptions, goals) did not report.
+- Revision B's rtl check and its goal (cells added and moved, 125 against
+  400) had not reported when the session closed (at 04:00 UTC, 88 minutes
+  into sign-off), so revision B has no verdict.
 - The cause of the 104 stuck markers in the three-window run.
 - The ECO's own summary for this run was written by running the finishing
   session a second time outside make, as above.
