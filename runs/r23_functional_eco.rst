@@ -88,22 +88,61 @@ Sign-off of revision B
 --record`` started at 02:32 UTC on the one-window database, with the views
 built and read back beside it (``make views-check
 BUILD_DIR=build/evm_slice_rb VIEW_DB_FROM_FLOW=0 NUM_CORES=4``, pass). The
-session closed before sign-off ended, so revision B has no verdict. The
-checks that had reported all passed:
+session closed after 27 checks had passed and before the rtl check and the
+goal had reported.
+
+It was run again from the start in the next session, at seven jobs
+(``-j 7``), from 05:06 to 06:40 UTC, with revision C's ECO routing at eight
+threads beside it. The verdict:
 
 ::
 
-    PASS  lock, size, structure, placement, design, bench, grid, coverage, frozen (5 of 5),
-          crossings, macros, electrical, parasitics, slack (36 of 36), corners, lvs,
-          equiv, power, gatesim, exceptions, clocks, constrained, sdc, ir, routing, drc,
-          mutants
+    FAIL  rtl          4 of 6 items passed, 5302 s
+            fail registers: 748 of 16569 registers' next states differ from the RTL: u_chest.a_negate,
+                 u_chest.u_mult_a.carry[10], ... and 743 more
+            fail macros: 20 of 1895 macro inputs differ from the RTL: u_idft.u_buf1_bank7.u_macro/clk, ...
+            note: 111 registers of the RTL have no partner: u_dmrs_gen.u_sincos.y_stage[0][19],
+                 u_idft.u_sequencer.delay[11][14], ... and 106 more
+            note: 54 registers of the final netlist have no partner: scan_lockup_15, sram_clock_gate_0, ...
+    SIGNOFF FAIL evm_slice-rb (not signed off): 28 passed; failed: rtl; not applicable: antenna,
+                 rebuilt, levels, faults, record
 
-Sign-off's timing tables give setup +12.6 ps (``func``, SS) and hold
-+8.3 ps (FF), against +12.4 and +8.3 ps for revision A. The project's own
-checks on B's database and views: the scan shift passes through all 16
-chains (2,184 shift cycles), and the clock report misses at SS on the IDFT
-bank spread, 37.9 ps as in revision A, since the ECO leaves the tree alone
-(TT 23.1 ps and FF 24.0 ps pass; least SRAM lead 74.2, 62.7 and 49.6 ps).
+Every other check passed, among them equiv (the final netlist proved equal
+to revision B's synthesized netlist), gatesim (the bench, in revision B's
+rounding mode, on the synthesized and the final netlist), bench, mutants,
+frozen (5 of 5), slack (36 of 36), routing, DRC, LVS, IR and the goal
+(``eco_cells`` = 125 against 400). Sign-off's figures went into
+``runs/signoff.csv`` under ``evm_slice-rb``: setup +12.6 ps (``func``, SS),
+hold +8.3 ps (FF), 170.79 mW, 111,739 cells at synthesis, 832,043 um of
+wire.
+
+The rtl check compares the final netlist with revision B's RTL. Its
+``points.txt`` lists 748 unmatched registers: 456 are the IDFT lanes' ``v``,
+``t3`` and ``t4`` (38 bits, three registers, four lanes), which the rounding
+feeds, 122 the channel estimator's multiplier sums and carries, about 110
+the DMRS sine and cosine stages and the rest in ``evm``. The 20 macro
+inputs are the clock pins of the 16 IDFT banks and of the four channel
+weight memories, which the flow's SRAM clock gates drive; 20 of those 21
+gates have no partner. The 111 registers of the RTL without partner are
+ones that synthesis removes (``delay[11][14]`` and its like, the low bits of
+``rotate_q_sum`` and ``s2_sum``), which revision A's check matched without a
+note.
+
+The check ran differently for the two revisions. Revision A's (r23, the
+same sign-off version) read the RTL once, ran its ABC proof at a conflict
+limit of 3,000 (``&fraig -x -C 3000``), rested 1,059 points on the random
+runs and found no difference in them; only ``scan_lockup_15`` had no
+partner. Revision B's also read the RTL a second way (the folder
+``read_slang-optimised``, an hour into the check) and ran ABC at a limit of
+100. Since equiv proved the final netlist equal to revision B's synthesized
+netlist, and the bench passes on both netlists in revision B's mode, the
+failure lies between that synthesized netlist and the RTL as the rtl check
+matched them; whether it is a real difference or the matching under a
+smaller budget was not settled in this session. The next step is the rtl
+check alone (``--only rtl`` into its own folder) with nothing beside it,
+and if it fails the same way, the same check on revision A's database for
+comparison. The machine's memory was given to revision A's detailed
+routing instead (run r25).
 
 Revision C
 ----------
@@ -113,15 +152,43 @@ Revision C
 beside it and in an existing scan chain, which then hold 1,027 or 1,028
 flops) and split its 372 nets (157 of them old nets over new cells) into
 three groups at the 16,000 um2 limit. It was stopped during the first
-group's pin access to give revision B's sign-off the cores, so revision C
-has no routed database.
+group's pin access to give revision B's sign-off the cores.
+
+In the next session ``make eco-rc ECO_CORES=8`` ran again from the patch.
+The first group's window (145.9 to 218.9 um east, 126.5 to 229.1 um north,
+93 nets) stopped at the end of each routing attempt on a pin without access
+point (DRT-1231), each time on a pin of an untouched net, which the engine
+then adds to the group:
+
+::
+
+    attempt 1 stopped at u_idft.u_load.u_storage.usize[7]$_DFF_P_/SI and u_regs.reg_idft_aux[62]$_SDFFE_PN0P_/SI
+    attempt 2 stopped at u_idft.u_sequencer.read_step[0]$_SDFF_PP0_/SI
+    attempt 3 stopped at u_dmrs_gen.s2_cs[10]$_DFF_P_/D
+
+Each attempt took about 17 minutes, most of it pin access over the whole
+design, and routed its window to 301 markers in the first iteration. The
+four cells lie inside the window, 5 to 16 um from the nearest new cell, so
+the new cells' placement is not what took their access away. The fourth
+attempt, the last that the settings allow, was stopped at 06:41 UTC so that
+revision A's detailed routing could have the machine. Revision C has no
+routed database.
+
+A likely cause, not yet tested: the engine shrinks the die to the window
+while the router runs, and the router works out access once for each class
+of cells (same master, orientation and offset to the tracks) on one of its
+members. Where that member lies outside the shrunken die, every member of
+the class, inside the window too, may be left without access. Two remedies
+follow from that: take every pin of the window that has no access point
+after the first attempt at once, not one at a time, or keep the whole die
+during pin access.
 
 Not checked
 -----------
 
-- Revision B's rtl check and its goal (cells added and moved, 125 against
-  400) had not reported when the session closed (at 04:00 UTC, 88 minutes
-  into sign-off), so revision B has no verdict.
+- Whether revision B's rtl failure is a real difference or the check's
+  matching under its smaller budget (above).
+- Revision C's routing, and the cause of the pins that lose access.
 - The cause of the 104 stuck markers in the three-window run.
-- The ECO's own summary for this run was written by running the finishing
-  session a second time outside make, as above.
+- The ECO's own summary for the one-window run was written by running the
+  finishing session a second time outside make, as above.
