@@ -167,28 +167,47 @@ then adds to the group:
     attempt 3 stopped at u_dmrs_gen.s2_cs[10]$_DFF_P_/D
 
 Each attempt took about 17 minutes, most of it pin access over the whole
-design, and routed its window to 301 markers in the first iteration. The
-four cells lie inside the window, 5 to 16 um from the nearest new cell, so
-the new cells' placement is not what took their access away. The fourth
-attempt, the last that the settings allow, was stopped at 06:41 UTC so that
-revision A's detailed routing could have the machine. Revision C has no
-routed database.
+design. The four cells lie inside the window, 5 to 16 um from the nearest
+new cell, so the new cells' placement is not what took their access away.
+The fourth attempt ran its five iterations without stopping, but the
+markers stayed:
 
-A likely cause, not yet tested: the engine shrinks the die to the window
-while the router runs, and the router works out access once for each class
-of cells (same master, orientation and offset to the tracks) on one of its
-members. Where that member lies outside the shrunken die, every member of
-the class, inside the window too, may be left without access. Two remedies
-follow from that: take every pin of the window that has no access point
-after the first attempt at once, not one at a time, or keep the whole die
-during pin access.
+::
+
+    attempt 4 markers by iteration: 963, 666, 653, 647, 647, 647
+
+Nearly every one of the 647 is between a net of the group and an untouched
+net (shorts 265, end-of-line keep-out 161, rechecks 93, metal spacing 31,
+cut spacing 32 and others); 250 lie within 20 um of (190, 160) um, around
+the sequencer's configuration registers. Unlike revision B, revision C adds
+flops, each on the clock leaf of its neighbours, so four clock leaf nets
+(``clknet_3_7__leaf__092244_``, ``clknet_3_7__leaf__092245_``,
+``clknet_leaf_21__098774__clone_1``, ``clknet_leaf_53_clk_core_regs``) are in
+the group and rerouted whole under their non-default rule; they carry 91
+of the markers, the first alone 48. The run was stopped at 06:41 UTC while
+the session wrote the attempt's results, so that revision A's detailed
+routing could have the machine; with markers left the ECO would have
+failed. Revision C has no routed database.
+
+Two causes are likely, neither tested yet. The router's message
+(DRT-1231) comes when a routing tile takes up a net whose pin has no access
+point inside that tile; here these are untouched nets, which the router
+rips up in its first iteration after they share a marker with a net of
+the group. Taking every untouched signal net of the last iteration's
+markers into the group at the first stop, rather than one pin an attempt,
+would turn the four attempts into two. The stuck markers point at the
+clock leaf nets: rerouting a whole leaf at double spacing in a full region,
+where only the new flop's clock pin needs a branch. Keeping a touched leaf's
+wiring and routing only the branch to its new pins, or placing the new
+flops where their leaf has room, are the next things to try.
 
 Not checked
 -----------
 
 - Whether revision B's rtl failure is a real difference or the check's
   matching under its smaller budget (above).
-- Revision C's routing, and the cause of the pins that lose access.
+- Revision C's routing: the cause of the pins that lose access and of the
+  647 markers that stay.
 - The cause of the 104 stuck markers in the three-window run.
 - The ECO's own summary for the one-window run was written by running the
   finishing session a second time outside make, as above.

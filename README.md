@@ -54,7 +54,7 @@ database.
 | Revision | Change | State |
 |---|---|---|
 | B, `evm_slice-rb` | butterfly outputs round half to even | RTL patch and tests in `eco/rb`. Physical ECO on r23's routed database of revision A (`runs/r23_functional_eco.rst`): 125 cells added, 13 removed, none resized or moved, 444 nets rerouted in one window with no marker left. Sign-off gives SIGNOFF FAIL on the rtl check alone: 748 registers and the clock pins of 20 SRAMs are unmatched against revision B's RTL, whether from a real difference or from the check's matching was not settled (equiv proves the final netlist equal to B's synthesized one, and the bench passes on both netlists). The 28 other checks pass, among them slack (setup +12.6 ps, hold +8.3 ps), frozen, routing, DRC, LVS, gatesim, mutants and the goal (125 cells added and moved against 400). Views built and read back. Scan shift passes (16 chains); the clock report misses at SS as revision A's (banks 37.9 ps), and passes at TT and FF |
-| C, `evm_slice-rc` | pi/2-BPSK mode bit, on B | RTL patch and tests in `eco/rc`; function-level sign-off passes (r21). The physical ECO on B's database of r23 places its change (106 cells added, 10 of them flops, from the mode register to the IDFT buffers' tag copies, each on the clock leaf of its neighbours and in an existing scan chain, which then hold 1,027 or 1,028 flops) and splits its 372 nets into three routing windows. Its first window stopped at the end of each routing attempt on a pin of an untouched net without access point (four pins in three attempts, about 17 minutes each), and the run was stopped in its last attempt, so C has no routed database |
+| C, `evm_slice-rc` | pi/2-BPSK mode bit, on B | RTL patch and tests in `eco/rc`; function-level sign-off passes (r21). The physical ECO on B's database of r23 places its change (106 cells added, 10 of them flops, from the mode register to the IDFT buffers' tag copies, each on the clock leaf of its neighbours and in an existing scan chain, which then hold 1,027 or 1,028 flops) and splits its 372 nets into three routing windows. Its first window stopped three times on pins of untouched nets without access point (about 17 minutes an attempt), and its fourth attempt ended its iterations with 647 markers, nearly all between the group's nets and untouched wiring, 91 of them on the four clock leaf nets that the new flops join and that are rerouted whole. C has no routed database |
 
 ## State
 
