@@ -62,9 +62,9 @@ Revision A passes sign-off in run r23 (SIGNOFF PASS, 28 checks, setup
 +12.4 ps and hold +8.3 ps) and every project check but one: the clock
 report at SS, where the 16 IDFT banks spread 37.9 ps against the plan's
 30 ps. So revision A is not signed off as a whole, and the miss stands in
-`signoff/pending`. Revision B, made on that database, has the same miss and
-no finished sign-off, and revision C has no routed database. Release 1.0 is
-not made.
+`signoff/pending`. Revision B, made on that database, has the same miss, and
+its sign-off fails on the rtl check alone (SIGNOFF FAIL, 28 checks pass).
+Revision C has no routed database. Release 1.0 is not made.
 
 Open:
 
@@ -87,14 +87,21 @@ Open:
 - **Repeatability of detailed routing.** At 12 threads the router's first
   iteration found 26,923 markers in r23 against 26,566 in r22 on the same
   global route, so the routed database differs between runs.
-- **Revisions B and C.** B's sign-off did not finish, and C was not
-  routed. When the changed nets do not fit one window, the functional ECO
-  splits them into groups whose windows overlap: on r23's database B's
-  middle window kept 104 markers that the router could not clear (cause not
-  found), and the ECO now fails on any marker left. C needs three windows
-  at the present limit. The functional ECO has no timing repair, and each
-  routing session spends most of its time on pin access over the whole
-  design (25 minutes at eight threads for B).
+- **Revisions B and C.** B's rtl check finds 748 registers and the clock
+  pins of 20 SRAMs unmatched against B's RTL, all of them registers that
+  revision A's check proved; equiv proves B's final netlist equal to its
+  synthesized one, and the bench passes on both in B's rounding mode. The
+  check took a different course for B (a second reading of the RTL and a
+  smaller proof budget), and whether the failure is real or the check's
+  matching was not settled. C's first routing window stops on pins of
+  untouched nets without access point, and keeps 647 markers at the end of
+  its iterations, 91 of them on the clock leaf nets that its new flops join,
+  which the engine reroutes whole under their non-default rule. When the
+  changed nets do not fit one window, the windows overlap: on r23's
+  database B's middle window kept 104 markers (cause not found). The ECO
+  fails on any marker left. The functional ECO has no timing repair, and
+  each routing session spends most of its time on pin access over the
+  whole design (about 12 to 15 minutes at eight threads).
 - **Repeatability at 12 threads.** Detailed placement in the tree's repair
   mirrored 44,167 cells in r22 against 44,170 in r21b, and global route
   ended at -25.3 ps against -27.2 ps. Synthesis and placement rebuild byte
