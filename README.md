@@ -38,7 +38,7 @@ database.
 | Hold, routed and extracted | no negative slack | +8.3 ps | r23 sign-off |
 | Clock-pin slew at TT | at most 60 ps | passes sign-off's clock checks | r23 sign-off |
 | SRAM clock lead over the mean register arrival | at least 40 ps at every corner | least 74.2, 62.7 and 49.6 ps at SS, TT and FF | r23 clock report |
-| IDFT bank spread | at most 30 ps at every corner | 37.9 ps at SS (miss), 23.1 ps at TT, 24.0 ps at FF | r23 clock report |
+| IDFT bank spread | at most 30 ps at every corner | 37.9 ps at SS (miss), 23.1 ps at TT, 24.0 ps at FF; with the shared bank tap of main's tree stage, 14.7, 13.8 and 12.9 ps on the routed database before its ECO stage (least SRAM lead 78.4, 55.6 and 43.3 ps) | r23 clock report; r25 clock report (`runs/r25_bank_tap_routed.rst`), not signed off |
 | Setup / hold uncertainty | 30 / 8 ps | in the SDC of both modes; sign-off's sdc check passes | r23 sign-off |
 | Starting utilization | 46% | 46.0% at floorplan, 46.8% placed; 48.7% final | r23 |
 | Cells | the requirements' "about 50,000", corrected in the plan to about 111,000 at synthesis (`LANES` = 4) | 111,031 at synthesis; 129,465 final, of which about 5,800 hold buffers | r23 |
@@ -73,14 +73,14 @@ Open:
   on estimates, and routing moves each bank by a different amount (r23: 28
   to 59 ps earlier than at global route, so 16.8 ps there became 37.9 ps).
   The tree stage on main gives the 16 banks one tap, then a buffer tree to
-  their gate copies. At global route (run r24, `runs/r24_bank_taps_grt.rst`)
-  the banks spread 5.7 ps at SS and 6.0 ps at FF, but setup there is 6.1 ps
-  worse than r23's (-31.4 against -25.3 ps). The loss is on the IDFT lanes'
-  sum-select paths, where one copy's clock branch got a second balance
-  buffer and launches 13 ps after the mean, not at the banks, whose earlier
-  clock the repair absorbs. Trim buffers in the later balancing rounds
-  gained only 1.1 ps and were taken back. The change is not yet routed,
-  and r23 predates it.
+  their gate copies. Routed in run r25 (`runs/r25_bank_tap_routed.rst`),
+  the banks spread 14.7, 13.8 and 12.9 ps at SS, TT and FF, and the clock
+  report passes at every corner; the least SRAM lead at FF fell to 43.3 ps
+  (the emission memory), 3.3 ps above the plan's limit. Setup at global
+  route is 6.1 ps worse than r23's (-31.4 against -25.3 ps, run r24: a lane
+  sum-select clock branch), routing gave back 24.8 ps and the ECO stage's
+  repair reads +13.2 ps setup and +8.7 ps hold. r25 has not been signed
+  off, so the item stays open in `signoff/pending` with r23's figure.
 - **ECO stage of revision A.** Its routing works incrementally (r23), but
   the changed nets span the die, so its one window is the whole die and
   takes as much memory as a full route (46.0 GB, 55.6 minutes).
