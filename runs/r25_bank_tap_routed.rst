@@ -91,14 +91,43 @@ repair added 218 more cells than r23's for them.
 ECO routing and the finished database
 -------------------------------------
 
-ECO_ROUTE_RESULT
+The ECO stage's routing did not converge. The repair changed 2,504 nets
+and cleared 520 old nets over its 515 changed cells, so the window again
+was the whole die, with 3,024 nets against r23's 1,708. The first attempt
+stopped on a pin without access point (DRT-1231, the scan enable pin of
+``u_idft.g_lane[3].u_lane.cu_digits_re[5]``, net ``net20666``), and the
+second ran its iterations with the markers stuck::
+
+    markers by iteration: 6,654  1,747  1,586  1,477  1,474  1,474
+    incremental nets 3025 changed 2504 cleared 520 markers 1474
+    eco_route: incremental routing markers 1474; the whole design is routed next
+
+Of the 1,474 left, 792 are shorts, 526 end-of-line keep-outs and 84 metal
+spacing, on M2 (525), M3 (467), M4 (217) and above, spread over the die
+(no 20 um square holds more than 54). 296 involve a clock net. The
+stage then fell back to routing the whole design, as its rule provides.
+That takes about 70 minutes, and it was stopped at 10:31 UTC so that the
+session could close within its time, so r25 has no finished database: its
+stages end at ``5_3_eco_placed.odb`` (the ECO repair's database, in the
+build folder). The next run of ``make gds`` starts again from the ECO
+routing.
+
+This is the second failure of the same kind this session: revision C's
+functional ECO on r23's database also ended with stuck markers between
+its nets and untouched wiring, and also stopped on pins of untouched nets
+without access point. r23's ECO stage (1,708 nets) converged. The larger
+repair here (508 cells against 290) follows from the deeper routed hold
+misses.
 
 Not run or not checked
 ----------------------
 
-- Sign-off of this database, and the project's own checks on its views
-  (the clock report above is on the routed database before the ECO stage,
-  whose routing may move clock wires).
+- The ECO stage's routing (incremental routing kept 1,474 markers; the
+  whole-design fallback was stopped), so no GDS, sign-off or views, and no
+  clock report after the ECO stage, whose routing may move clock wires.
+- Why the incremental routing's markers stay; the same question is open
+  for revision C's functional ECO and for revision B's three-window run
+  (``runs/r23_functional_eco.rst``).
 - The routed hold misses (-18.8 ps on 34 endpoints) were repaired by the
   ECO stage and not broken down by cause.
 - Revisions B and C on this database.

@@ -79,9 +79,15 @@ Open:
   (the emission memory), 3.3 ps above the plan's limit. Setup at global
   route is 6.1 ps worse than r23's (-31.4 against -25.3 ps, run r24: a lane
   sum-select clock branch), routing gave back 24.8 ps and the ECO stage's
-  repair reads +13.2 ps setup and +8.7 ps hold. r25 has not been signed
-  off, so the item stays open in `signoff/pending` with r23's figure.
-- **ECO stage of revision A.** Its routing works incrementally (r23), but
+  repair reads +13.2 ps setup and +8.7 ps hold. The ECO stage's routing
+  of r25 did not converge (1,474 markers left by incremental routing of
+  3,024 nets; the whole-design fallback was stopped at the session's
+  end), so r25 has no finished database and no sign-off, and the item stays
+  open in `signoff/pending` with r23's figure.
+- **ECO stage of revision A.** On r25's database its incremental routing
+  kept 1,474 markers between the repair's nets and untouched wiring after
+  stopping once on a pin without access point, the failure seen in
+  revision C's functional ECO. It works on r23's database (1,708 nets), but
   the changed nets span the die, so its one window is the whole die and
   takes as much memory as a full route (46.0 GB, 55.6 minutes).
 - **Repeatability of detailed routing.** At 12 threads the router's first
@@ -182,4 +188,4 @@ platform is read from `$FLOW_HOME`.
   steps report. A local run of the CI script on commit e1292be passed its
   19 steps in 59 minutes on this machine, beside sign-off and a functional
   ECO. Later commits change only the functional ECO's scripts and settings,
-  which CI does not run, and the records.
+  which CI does not run, the text of a pending row, and the records.
