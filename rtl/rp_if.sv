@@ -72,8 +72,8 @@ module rp_if (
   );
 
   // port handshake
-  // the request to the core stays up until rp_ack rises, so a request withdrawn in the core
-  // always belongs to a transfer whose acknowledge the host already has
+  // the request to the core stays up until the host lowers rp_req, so the core holds a transfer until
+  // the host has shown that it has the acknowledge, and a core reset before then applies a write again
   always_ff @(posedge clk_reg) begin
     if (!rst_reg_n) begin
       port_state <= PORT_IDLE;
@@ -95,12 +95,14 @@ module rp_if (
           end
         end
         PORT_CAPTURE: begin
-          req_cdc <= 1'b0;
           rp_ack <= 1'b1;
           port_state <= PORT_ACK;
         end
         default: begin
-          if (!rp_req && !ack_synced) begin
+          if (!rp_req) begin
+            req_cdc <= 1'b0;
+          end
+          if (!req_cdc && !ack_synced) begin
             rp_ack <= 1'b0;
             port_state <= PORT_IDLE;
           end
@@ -145,9 +147,9 @@ module rp_if (
   assign acc_wdata = wdata_cdc;
 
   // acknowledge
-  // a core reset freezes the handshake, so a transfer in flight completes after it, and a write
-  // already acknowledged is applied again because the reset has cleared its register; the port
-  // reset, synchronized into this domain, clears the handshake
+  // a core reset freezes the handshake, so a transfer in flight completes after it, and a write whose
+  // request is still up is applied again because the reset has cleared its register. the port reset,
+  // synchronized into this domain, clears the handshake
   always_ff @(posedge clk) begin
     if (!port_ready) begin
       ack_cdc <= 1'b0;
