@@ -40,10 +40,12 @@ Angle
 
 ``angle(c)`` gives the phase of the complex value ``c`` as a signed 16-bit
 phase. Both parts are shifted together, left or right, until the wider one
-fills exactly 21 signed bits. A value in the left half-plane is negated and
-its accumulator starts at half a turn. Sixteen CORDIC vectoring stages then
-drive y towards zero with the same table, and the accumulator rounds half up
-from 2^-20 to 2^-16 turn. The zero vector gives a fixed, meaningless phase.
+fills exactly 21 signed bits. A value with x < 0 lies in the left half-plane,
+is negated, and starts its accumulator at half a turn. Sixteen CORDIC
+vectoring stages then drive y towards zero with the same table. A stage with
+y >= 0 turns clockwise and adds its table entry, and any other stage turns
+counter-clockwise and subtracts it. Every right shift floors, in the scaling
+and in the stages. The accumulator rounds half up from 2^-20 to 2^-16 turn. The zero vector gives a fixed, meaningless phase.
 
 DMRS sequence
 -------------

@@ -197,9 +197,15 @@ step (0.0061 rad) turns the entry to first order,
    cos' = 4 X - Y R + 8,   sin' = 4 Y + X R + 8   (in 2^-18)
 
 with R the residual in 2^-17 rad from a 128-entry table, and both products
-formed from the Booth digits of R with their rows cut below 2^-18. The table
-is scaled by 1 - h^2/6, h being the half step, which cancels the mean growth
-of the first-order turn. In the second octant the turn goes the other way
+formed from the six radix-4 Booth digits of R with their rows cut below
+2^-18. Entry t of the first table is
+
+   (X, Y) = round(2^16 (1 - h^2/6) (cos a, sin a)),   a = (128 t + 64) 2^-16 turn,
+
+with h = 128 pi / 2^16, the half step in radians. The factor 1 - h^2/6
+cancels the mean growth of the first-order turn. For the low seven phase
+bits rho, the residual is R = round(4 pi (rho - 64)). Both tables round half
+up. In the second octant the turn goes the other way
 and cosine and sine swap. The results, cut to Q14, are exact on the axes.
 Against the exact twiddle at the 16-bit phase, the generator's error is at
 most 6.2 x 10^-5 and 2.7 x 10^-5 RMS, most of it from Q14 itself. The
@@ -296,9 +302,11 @@ write-back, the transform takes
 
 cycles from its start to the next transform's start, which is the symbol
 period when symbols follow each other. The idle buffer needs about M + 10
-cycles to unload the previous result and load the next symbol behind it, and
-the slice's capture stream delivers a full carrier in 3,300 cycles, so for
-every size the period is T(M) or the carrier's 3,300 cycles, whichever is
+cycles to unload the previous result and load the next symbol behind it. The
+capture stream delivers a full carrier in 3,300 cycles, and every data symbol
+also waits at its first allocated subcarrier while ``cfo`` computes its
+common phase, so a data symbol takes 3,371 cycles when the transform is
+shorter. For every size the period is T(M) or 3,371 cycles, whichever is
 larger. The table gives T(M) from the model check, which the unit bench
 confirms at M = 3,240.
 

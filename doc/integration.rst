@@ -227,7 +227,10 @@ the request has passed it, so the top may treat them as the slice does: one
 ``clk_core`` period for the request and one ``clk_reg`` period for the held
 inputs, without a hold requirement into ``clk_core``.
 
-Run r23 meets the slice's share at every port and corner. The two ports that
+The SRAM macros have a typical view only, derated by 10% at every corner
+(:doc:`plan`, section Memories), so every slack, arrival and skew figure in
+this document is an estimate. Run r23 meets the slice's share at every port
+and corner. The two ports that
 r19 missed at SS now pass there. ``cap_tready`` has 89.3 ps of setup slack,
 launched from the capture port's own flop, and ``cap_tvalid`` 54.8 ps into
 ``u_cap_if.in_tvalid``. The least port margin is on the capture data at SS

@@ -71,7 +71,9 @@ start, and dropped.
   since ``cap_tready`` comes from a flop and cannot see ``cap_tuser`` in advance
   (a stray beat then waits with the next slot's first beat),
 * at the first data symbol of a slot until the phase between the DMRS
-  symbols has been measured, and
+  symbols has been measured,
+* at the first allocated subcarrier of every data symbol, for up to 71
+  cycles while its common phase is computed, and
 * while the IDFT has no free buffer for the data symbol being loaded.
 
 Every ``cap_*`` input goes straight into a flop, so ``cap_tready`` is decided
@@ -155,8 +157,12 @@ Address  Name          Type  Fields
 ======== ============= ===== ========================================================
 0x0000   ID            RO    0x4C455631
 0x0001   CTRL          RW    0: ``ENABLE``
-0x0002   STATUS        RO    0: capture busy, 1: IDFT busy, 2: result busy,
-                             31:16: slots completed
+0x0002   STATUS        RO    0: set while a slot is being captured or is still in
+                             the front end, 1: set while an IDFT buffer is
+                             loading, transforming or unloading, 2: set while a
+                             record waits for or is on the result stream,
+                             31:16: emission tables sent since the core reset,
+                             wrapping at 2^16
 0x0003   IRQ_STATUS    W1C   0: ``SLOT_DONE``, 1: ``FORMAT_ERROR``, 2: ``SET_TAKEN``
 0x0004   IRQ_ENABLE    RW    0: ``SLOT_DONE``, 1: ``FORMAT_ERROR``, 2: ``SET_TAKEN``
 0x0005   ARM           W1S   0: 1 while the slot set is armed
@@ -222,8 +228,8 @@ Where requests meet
   complete.
 * A slot's emission table is read for the result stream only once the last
   sum of its last symbol has been written. A small allocation can finish its
-  symbol records while the capture is still adding the carrier's last
-  resource blocks, and the table then waits.
+  symbol records and its slot record while the capture is still adding the
+  carrier's last resource blocks, and the table then waits.
 * The emission memory holds two tables that alternate by slot. The capture
   of a slot waits at its first beat until the table of the slot two before
   has been sent, so the result stream's backpressure can stall the capture
@@ -240,7 +246,10 @@ register port reset takes effect, and ends, two ``clk_reg`` cycles after
 ``rst_reg_n`` changes. The core reset passes one more flop, so it takes
 effect, and ends, three ``clk_core`` cycles after ``rst_core_n`` changes. The
 synchronizer's output leads it by one cycle and clears only the flop that
-drives ``cap_tready``. The capture port therefore closes one edge before the
+drives ``cap_tready``. Counting the first rising edge after a pin changes as
+edge 1, ``cap_tready`` is low after edge 3 of ``clk_core`` and the other core
+flops are cleared, or leave reset, at edge 4, while ``rp_ack`` and ``rp_irq``
+are low after edge 3 of ``clk_reg``. The capture port therefore closes one edge before the
 logic behind it is cleared, and ``cap_tready`` comes straight from a flop with
 no reset logic in front of the pin. Each reset must be held low for at least
 four cycles of its own clock, and each clock must run while its reset is
@@ -258,7 +267,12 @@ arrives during the core reset waits and is served after it.
 A register port reset lowers ``rp_ack`` and ``rp_irq`` and ignores
 ``rp_req`` while it lasts. A transfer in flight is either completed in the
 core or not at all, and its acknowledge is lost, so the host must repeat it
-after the reset ends. The core, its slot and both streams run on unaffected.
+after the reset ends. A repeated write of 1 to ``ARM`` or to ``IRQ_STATUS``
+is not harmless when the first one was completed, because it can arm a set
+again after a slot start has taken it, or clear a later event. Software
+therefore reads ``ARM`` and ``IRQ_STATUS`` back first, and repeats a write
+of 1 to ``ARM`` only if ``ARM`` reads 0 and no slot start has set
+``SET_TAKEN`` since the write was made. The core, its slot and both streams run on unaffected.
 
 No port accepts a transfer while the logic behind it is in reset. The first
 access after a reset ends, on either port, is served normally.

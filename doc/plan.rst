@@ -177,8 +177,8 @@ In ``shift`` both are 1 and both clocks come from the tester at 100 MHz.
 The register file lives in ``clk_core``. ``rp_req`` is registered in
 ``clk_reg`` and synchronized into ``clk_core`` by two flops, and the
 acknowledge returns through a two-flop synchronizer into ``clk_reg``.
-Address, write flag and write data are held by the host for the whole
-handshake and sampled in ``clk_core``. ``rp_irq`` is a level from
+Address, write flag and write data are held by the host until ``rp_ack``
+rises and sampled in ``clk_core``. ``rp_irq`` is a level from
 ``clk_core``, synchronized into ``clk_reg``.
 
 Each reset pin (``rst_core_n``, ``rst_reg_n``) passes through a two-flop
@@ -404,7 +404,9 @@ pipeline`_). The powers of two are taken as radix-4 digits, with one radix-2
 digit when the exponent is odd. The two buffers swap roles every symbol
 period, so the period is the larger of T(M) and the time that the idle buffer
 needs to unload and load. The load takes one cycle per carrier subcarrier
-(3,300 for 275 resource blocks). The unload of M points, at one word in two
+(3,300 for 275 resource blocks), and each data symbol waits 71 cycles more at
+its first allocated subcarrier while ``cfo`` computes its common phase, so a
+data symbol never takes less than 3,371 cycles. The unload of M points, at one word in two
 cycles, runs ahead of the load in the same storage order and never sets the
 period.
 
@@ -418,7 +420,15 @@ cycle counts differ from this table, the IDFT section governs.
 At 4 lanes the worst size, M = 3,240 = 4 x 2 x 3^4 x 5, takes 7 passes of 810
 cycles and 98 cycles of pipeline drain, 5,768 cycles in all. This is 232
 cycles inside the specification's 6,000. Every size with a transform shorter
-than the load of a full carrier runs at the carrier's 3,300 cycles.
+than 3,371 cycles runs at 3,371 cycles.
+
+The 6,000 and 8,900-cycle targets hold for every symbol of a full-band slot:
+both DMRS symbols, the first data symbol, whose weights are formed as it
+passes, and every later data symbol. A symbol's time is measured at the
+capture port, from the accepted last beat of the symbol before it to its own
+accepted last beat, with slots following each other at full rate and
+``res_tready`` held at 1. The testbench's workload run reports the largest
+such time.
 
 Bank read path
 --------------

@@ -4,6 +4,7 @@ import sys
 
 LARGEST_SIZE = 3240
 CARRIER_SUBCARRIERS = 3300
+COMMON_PHASE_WAIT = 71
 PIPELINE_CYCLES = 14
 LANE_COUNTS = (4, 6)
 REQUIRED_AT_4_LANES = 6000
@@ -51,7 +52,7 @@ def table_rows():
             cycles = transform_cycles(size, lanes)
             row.append(f"{cycles:,}")
         for lanes in LANE_COUNTS:
-            period = max(transform_cycles(size, lanes), CARRIER_SUBCARRIERS)
+            period = max(transform_cycles(size, lanes), CARRIER_SUBCARRIERS + COMMON_PHASE_WAIT)
             row.append(f"{period:,}")
         rows.append(row)
     return rows
@@ -90,7 +91,9 @@ def main():
         f"The table has {len(sizes)} sizes. The longest transform takes {worst[4]:,} cycles at 4 lanes "
         f"(the specification allows {REQUIRED_AT_4_LANES:,}) and {worst[6]:,} at 6 lanes, against "
         f"{SYMBOL_CYCLES_120KHZ:,} cycles in a symbol at 120 kHz spacing. The symbol columns take a full "
-        f"carrier of {CARRIER_SUBCARRIERS:,} subcarriers, whose load sets the period wherever the transform is shorter.",
+        f"carrier of {CARRIER_SUBCARRIERS:,} subcarriers and the {COMMON_PHASE_WAIT}-cycle wait for each data "
+        f"symbol's common phase, {CARRIER_SUBCARRIERS + COMMON_PHASE_WAIT:,} cycles, which set the period "
+        f"wherever the transform is shorter.",
     ]
     text = "\n".join(lines) + "\n"
 
