@@ -1,7 +1,8 @@
 # Detailed routing of the ECO's placement, in a session of its own and along the guides of the ECO's
 # global route. Only the nets that the repair changed are routed, with every other wire kept, in one
-# window over the changed nets (flow/eco_route_window.tcl, as the functional ECOs route). Where that
-# stops or leaves markers, the session ends without a database, and a second session
+# window over the changed nets (flow/eco_route_window.tcl, as the functional ECOs route). Where the
+# window would cover most of the die, or the routing stops or leaves markers, the session ends without
+# a database, and a second session
 # (ECO_ROUTE_WHOLE=1) takes every signal wire out and routes the whole design as the routing stage
 # does, as the runs up to r22 did.
 
@@ -51,6 +52,34 @@ if {!$whole} {
     incr cleared
   }
   puts "eco_route: $changed_nets changed nets, $cleared old nets over [llength $cells] changed cells"
+
+  # A window that covers most of the die opens as many tiles as a whole route and keeps no memory or
+  # time. On r25's database such a window (3,024 nets) kept 1,474 markers against untouched wiring, so
+  # the whole design is routed at once instead
+  set span {}
+  foreach net [dict values $touched] {
+    foreach guide [$net getGuides] {
+      set rect [$guide getBox]
+      if {$span eq ""} {
+        set span [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      } else {
+        lassign $span x0 y0 x1 y1
+        set span [list [expr {min($x0, [$rect xMin])}] [expr {min($y0, [$rect yMin])}] \
+                    [expr {max($x1, [$rect xMax])}] [expr {max($y1, [$rect yMax])}]]
+      }
+    }
+  }
+  set die [$block getDieArea]
+  lassign $span x0 y0 x1 y1
+  set span_percent [expr {$span eq "" ? 0.0 : 100.0 * ($x1 - $x0) * ($y1 - $y0) / ([$die dx] * double([$die dy]))}]
+  if {$span_percent > $eco_incremental_span_percent} {
+    set handle [open $build/5_3_eco_incremental.txt w]
+    puts $handle [format "incremental nets %d changed %d cleared %d skipped: the changed nets span %.0f%% of the die" \
+                    [dict size $touched] $changed_nets $cleared $span_percent]
+    close $handle
+    puts [format "eco_route: the changed nets span %.0f%% of the die; the whole design is routed next" $span_percent]
+    exit 0
+  }
 
   set route_tag ""
   set failed [catch {source flow/eco_route_window.tcl} message]

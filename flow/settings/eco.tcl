@@ -19,3 +19,7 @@ set eco_endpoint_buffer BUFx2_ASAP7_75t_R
 # the margin is twice that; capacitance was not measured and takes the same margin
 set eco_slew_margin 20
 set eco_cap_margin 20
+
+# the repair's nets are routed in a window of their own only while their guides span at most this
+# share of the die (percent); beyond it the whole design is routed again
+set eco_incremental_span_percent 50
