@@ -4,8 +4,9 @@
 # router runs, and the other nets' guides are set aside so that none lies outside the grid. The die
 # area is cut down with it, because the router stretches the first and last gcell of each axis to the
 # die's edges, which made the window's edge tiles cover most of the die (25 GB within seconds in r20).
-# All three are put back afterwards. A net that the router must open again (DRT-1231) gets its guides
-# back and widens the window on the next attempt.
+# All three are put back afterwards. A net that the router must open again (DRT-1231), or an untouched
+# net in a marker that the iterations left, gets its guides back and widens the window on the next
+# attempt.
 
 proc grid_pattern {grid axis} {
   if {$axis eq "x"} {
@@ -134,6 +135,7 @@ proc restore_all {} {
 }
 
 set reopened {}
+set marker_rounds 0
 for {set route_attempts 1} {1} {incr route_attempts} {
   lassign [guides_box $routed_nets] x0 y0 x1 y1
   set window_x [window_pattern $full_x $x0 $x1 $margin]
@@ -153,7 +155,45 @@ for {set route_attempts 1} {1} {incr route_attempts} {
   set_grid $grid $full_x $full_y
   set_die $block $full_die
   if {!$failed} {
-    break
+    # Markers that stay at the end are nearly all between the window's nets and untouched wiring,
+    # which the router may not move (revision C on r23, 647 markers). The untouched signal nets of
+    # those markers are taken into the window, and the window is routed again from its guides
+    set blocking [dict create]
+    if {[file exists $reports/eco_drc$route_tag.rpt]} {
+      set handle [open $reports/eco_drc$route_tag.rpt]
+      set report [read $handle]
+      close $handle
+      foreach {all sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $report] {
+        foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+          set net [$block findNet $name]
+          if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getId]]} {
+            dict set blocking [$net getId] $net
+          }
+        }
+      }
+    }
+    if {[dict size $blocking] == 0 || $marker_rounds >= $eco_marker_retries} {
+      break
+    }
+    incr marker_rounds
+    foreach net $routed_nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    dict for {id net} $blocking {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      restore_guides $net
+      restore_rule $net
+      dict set touched $id $net
+      lappend routed_nets $net
+      lappend reopened [list $route_attempts markers [$net getName]]
+    }
+    puts "eco route: attempt $route_attempts left markers on [dict size $blocking] untouched nets, which are routed\
+      again with the window's nets"
+    continue
   }
 
   # a pin without access point: its net is routed again, on its own guides

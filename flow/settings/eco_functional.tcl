@@ -8,6 +8,9 @@ set eco_droute_iterations 5
 # routing attempts after a stop on a pin without access point, each with that pin's net taken out
 set eco_access_retries 3
 
+# routing attempts after markers are left, each with the untouched nets of those markers taken in
+set eco_marker_retries 1
+
 # the router works in windows of whole gcells around the changed nets' guides, this much wider, and
 # each window at most this large (run r20 has the memory that windows took). Groups are split by the
 # centres of their nets, so their windows overlap, and a later group must route around the wires of
