@@ -136,38 +136,62 @@ module chest (
   assign z1_write = zs_valid & !zs_second & element[0];
   assign dmrs_read = zs_valid & zs_second;
 
-  // engine sequence: a slot of ten cycles per comb element, two ticks of five cycles, one weight a tick
+  // engine requests: a DMRS word read in every fourth cycle and a weight word write in another, both flops
+  // decided a cycle ahead, so that the fetch can keep out of their cycles
   logic        engine_active;
-  logic [4:0]  tick;
-  logic        tick_b;
-  logic [10:0] read_count;
-  logic        reads_done;
-  logic        emitting;
-  logic        emit_first;
-  logic [10:0] elements_left;
-  logic        last_element;
-  logic [11:0] weight_index;
-  logic [7:0]  entry_valid;
+  logic [1:0]  frame;
+  logic [9:0]  slot_words;
+  logic [9:0]  read_count;
   logic        engine_read;
-  logic        weight_done;
+  logic        engine_read_next;
   logic        weight_write;
+  logic        weight_write_next;
+  logic        fetch_read;
+  logic [11:0] weight_index;
+  logic [9:0]  write_word;
 
-  assign engine_read = engine_active & tick_b & tick[4] & !reads_done;
+  assign slot_words = ctx_m[11:2];
+  assign engine_read_next = engine_active & (frame == 2'd3) & (read_count != slot_words);
+  assign write_word = weight_index[11:2];
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      engine_active <= 1'b0;
+      frame <= 2'd0;
+      read_count <= 10'd0;
+      engine_read <= 1'b0;
+      weight_write <= 1'b0;
+    end else begin
+      engine_read <= engine_read_next;
+      weight_write <= weight_write_next;
+      if (phi_rot_valid) begin
+        engine_active <= 1'b1;
+        frame <= 2'd3;
+        read_count <= 10'd0;
+      end else if (engine_active) begin
+        frame <= frame + 2'd1;
+        if (engine_read) begin
+          read_count <= read_count + 10'd1;
+        end
+        if (weight_write & (write_word == slot_words - 10'd1)) begin
+          engine_active <= 1'b0;
+        end
+      end
+    end
+  end
 
   // read returns: the macro, lane and kind of each read travel with it
-  logic [2:1] dmrs_return;
-  logic [2:1] engine_return;
-  logic [2:1] fetch_return;
-  logic [1:0] read_macro [1:2];
-  logic       read_odd [1:2];
-  logic [1:0] read_lane [1:2];
-  logic [11:0] fetch_index;
-  logic [10:0] read_element;
+  logic [2:1]   dmrs_return;
+  logic [2:1]   engine_return;
+  logic [2:1]   fetch_return;
+  logic [1:0]   read_macro [1:2];
+  logic         read_odd [1:2];
+  logic [1:0]   read_lane [1:2];
+  logic [2:1]   engine_first;
+  logic [2:1]   engine_last;
+  logic [11:0]  fetch_index;
   logic [127:0] read_word;
-  logic        fetch_read;
 
-  assign fetch_read = w_take;
-  assign read_element = dmrs_read ? element : read_count;
   assign read_word = mem_rdata[read_macro[2]];
 
   always_ff @(posedge gated_clk) begin
@@ -178,29 +202,29 @@ module chest (
     end else begin
       dmrs_return <= {dmrs_return[1], dmrs_read};
       engine_return <= {engine_return[1], engine_read};
-      fetch_return <= {fetch_return[1], fetch_read};
+      fetch_return <= {fetch_return[1], w_take};
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    read_macro[1] <= fetch_read ? fetch_index[3:2] : read_element[2:1];
-    read_odd[1] <= read_element[0];
+    read_macro[1] <= fetch_read ? fetch_index[3:2] : dmrs_read ? element[2:1] : read_count[1:0];
+    read_odd[1] <= element[0];
     read_lane[1] <= fetch_index[1:0];
     read_macro[2] <= read_macro[1];
     read_odd[2] <= read_odd[1];
     read_lane[2] <= read_lane[1];
+    engine_first <= {engine_first[1], read_count == 10'd0};
+    engine_last <= {engine_last[1], read_count == slot_words - 10'd1};
   end
 
   // Z1 of the element in lane comb, Z2 in lane 1 - comb, of the even or odd half
   logic [31:0] z1_hold;
   logic [31:0] z2_hold;
   logic [31:0] lane_z1;
-  logic [31:0] lane_z2;
   logic        merge_write;
   logic [127:0] merged_word;
 
   assign lane_z1 = read_word[32*{read_odd[2], slot_comb}+:32];
-  assign lane_z2 = read_word[32*{read_odd[2], !slot_comb}+:32];
   assign merge_write = dmrs_return[2] & read_odd[2];
 
   // the even element's Z2 is still in z2_hold when the odd one returns
@@ -222,7 +246,7 @@ module chest (
   clock_gate u_hold_gate (
     .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (unit_enable & (dmrs_return[2] | engine_return[2])),
+    .enable      (unit_enable & (dmrs_return[2])),
     .test_enable (test_mode),
     .gated_clk   (hold_clk)
   );
@@ -237,7 +261,7 @@ module chest (
 
   always_ff @(posedge hold_clk) begin
     z1_hold <= lane_z1;
-    z2_hold <= dmrs_return[2] ? z_element : lane_z2;
+    z2_hold <= z_element;
   end
 
   // booth code of a weight part: three bits a digit, negative, two and one
@@ -255,9 +279,31 @@ module chest (
     return code;
   endfunction
 
+  // fetch: a take of lane 0 reads its word, and lanes 1 to 3 come from the word kept beside it
+  logic [95:0] fetch_buffer;
   logic [31:0] fetched;
+  logic        buffer_clk;
 
-  assign fetched = read_word[32*read_lane[2]+:32];
+  clock_gate u_buffer_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (unit_enable & (fetch_return[2] & (read_lane[2] == 2'd0))),
+    .test_enable (test_mode),
+    .gated_clk   (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
+    fetch_buffer <= read_word[127:32];
+  end
+
+  always_comb begin
+    case (read_lane[2])
+      2'd0: fetched = read_word[31:0];
+      2'd1: fetched = fetch_buffer[31:0];
+      2'd2: fetched = fetch_buffer[63:32];
+      default: fetched = fetch_buffer[95:64];
+    endcase
+  end
 
   always_ff @(posedge fetch_clk) begin
     w_code <= {booth_code(fetched[31:16]), booth_code(fetched[15:0])};
@@ -299,87 +345,46 @@ module chest (
   logic signed [16:0] a_multiplicand;
   logic signed [15:0] a_booth;
   logic               a_negate;
-  logic               a_round;
   logic signed [16:0] b_multiplicand;
   logic signed [15:0] b_booth;
   logic               b_negate;
   logic signed [32:0] a_product;
   logic signed [32:0] b_product;
-
-  logic [15:0] entry_i;
-  logic [15:0] entry_q;
-  logic [15:0] reciprocal;
-  logic        reciprocal_special;
-  logic [31:0] scale;
-  logic [15:0] delay_i [1:5];
-  logic [15:0] delay_q [1:5];
+  logic [15:0]        reciprocal;
+  logic               divide_last_special;
 
   // operand selects for the next cycle, registered so that each operand is one and-or level from flops.
-  // the correlation takes both multipliers in the two cycles after a hold load
-  logic [4:0] next_tick;
-  logic       next_tick_b;
-  logic       next_correlation;
-  logic       next_engine;
-  logic [4:0] a_multiplicand_select;
-  logic [6:0] a_booth_select;
-  logic [3:0] b_multiplicand_select;
-  logic       next_spin;
-
-  assign next_tick = phi_rot_valid ? 5'b10000 : engine_active ? {tick[3:0], tick[4]} : tick;
-  assign next_tick_b = phi_rot_valid | (tick_b ^ (engine_active & tick[4]));
-  assign next_correlation = dmrs_return[2] | corr_stage[1];
-  assign next_engine = !next_correlation;
-  assign next_spin = next_tick[2] | next_tick[3];
+  // the correlation takes both multipliers in the two cycles after a hold load, and the engine takes the
+  // first one for GAIN * R while it runs
+  logic [2:0] a_select;
+  logic [1:0] b_select;
 
   always_ff @(posedge gated_clk) begin
-    a_multiplicand_select <= {next_engine & next_tick[4],
-                              next_engine & next_tick[1],
-                              next_engine & next_tick[0],
-                              corr_stage[1] | (next_engine & next_spin & next_tick_b),
-                              dmrs_return[2] | (next_engine & next_spin & !next_tick_b)};
-    a_booth_select <= {next_engine & next_tick[4],
-                       next_engine & ((next_tick[2] & next_tick_b) | (next_tick[3] & !next_tick_b)),
-                       next_engine & ((next_tick[2] & !next_tick_b) | (next_tick[3] & next_tick_b)),
-                       next_engine & next_tick[1],
-                       next_engine & next_tick[0],
-                       corr_stage[1],
-                       dmrs_return[2]};
-    a_negate <= next_engine & ((next_tick[2] & next_tick_b) | (next_tick[4] & reciprocal_special));
-    a_round <= next_engine & next_spin & !next_tick_b;
-    b_multiplicand_select <= {next_engine & (next_tick[4] | next_tick[2] | next_tick[0]),
-                              next_engine & (next_tick[3] | next_tick[1]),
-                              corr_stage[1],
-                              dmrs_return[2]};
-    b_negate <= corr_stage[1] | (next_engine & (next_tick[1] | next_tick[2]));
+    a_select <= {engine_active, corr_stage[1], dmrs_return[2]};
+    a_negate <= engine_active & divide_last_special;
+    b_select <= {corr_stage[1], dmrs_return[2]};
+    b_negate <= corr_stage[1];
   end
 
   always_comb begin
-    a_multiplicand = ({17{a_multiplicand_select[0]}} & 17'($signed(z2_hold[15:0])))
-                   | ({17{a_multiplicand_select[1]}} & 17'($signed(z2_hold[31:16])))
-                   | ({17{a_multiplicand_select[2]}} & 17'($signed(entry_i)))
-                   | ({17{a_multiplicand_select[3]}} & 17'($signed(entry_q)))
-                   | ({17{a_multiplicand_select[4]}} & {1'b0, ctx_gain});
-    a_booth = ({16{a_booth_select[0]}} & z1_hold[15:0])
-            | ({16{a_booth_select[1]}} & z1_hold[31:16])
-            | ({16{a_booth_select[2]}} & entry_i)
-            | ({16{a_booth_select[3]}} & entry_q)
-            | ({16{a_booth_select[4]}} & phi_cos)
-            | ({16{a_booth_select[5]}} & phi_sin)
-            | ({16{a_booth_select[6]}} & reciprocal);
-    b_multiplicand = ({17{b_multiplicand_select[0]}} & 17'($signed(z2_hold[31:16])))
-                   | ({17{b_multiplicand_select[1]}} & 17'($signed(z2_hold[15:0])))
-                   | ({17{b_multiplicand_select[2]}} & {1'b0, scale[31:16]})
-                   | ({17{b_multiplicand_select[3]}} & {1'b0, scale[15:0]});
+    a_multiplicand = ({17{a_select[0]}} & 17'($signed(z2_hold[15:0])))
+                   | ({17{a_select[1]}} & 17'($signed(z2_hold[31:16])))
+                   | ({17{a_select[2]}} & {1'b0, ctx_gain});
+    a_booth = ({16{a_select[0]}} & z1_hold[15:0])
+            | ({16{a_select[1]}} & z1_hold[31:16])
+            | ({16{a_select[2]}} & reciprocal);
+    b_multiplicand = ({17{b_select[0]}} & 17'($signed(z2_hold[31:16])))
+                   | ({17{b_select[1]}} & 17'($signed(z2_hold[15:0])));
   end
 
-  // the booth operand of the second multiplier is a register of its own, loaded a cycle ahead: the Z1
-  // halves for the correlation, H q for ticks 1 and 2 and H i for ticks 3 and 4
+  // the booth operand of the second multiplier is a register of its own, loaded a cycle ahead with the
+  // Z1 halves
   logic b_booth_clk;
 
   clock_gate u_b_booth_gate (
     .clk         (clk),
     .rst_n       (rst_n),
-    .enable      (unit_enable & (dmrs_return[2] | corr_stage[1] | (engine_active & (tick[0] | tick[2])))),
+    .enable      (unit_enable & (dmrs_return[2] | corr_stage[1])),
     .test_enable (test_mode),
     .gated_clk   (b_booth_clk)
   );
@@ -387,12 +392,8 @@ module chest (
   always_ff @(posedge b_booth_clk) begin
     if (dmrs_return[2]) begin
       b_booth <= lane_z1[15:0];
-    end else if (corr_stage[1]) begin
-      b_booth <= z1_hold[31:16];
-    end else if (tick[0]) begin
-      b_booth <= delay_q[5];
     end else begin
-      b_booth <= delay_i[5];
+      b_booth <= z1_hold[31:16];
     end
   end
 
@@ -401,7 +402,7 @@ module chest (
     .a       (a_multiplicand),
     .b       (a_booth),
     .negate  (a_negate),
-    .round   (a_round),
+    .round   (1'b0),
     .product (a_product)
   );
 
@@ -418,39 +419,22 @@ module chest (
   // index 0 takes the real parts, index 1 the imaginary parts
   logic [1:0]  acc_add;
   logic [1:0]  acc_restart;
-  logic [1:0]  acc_engine;
   logic [43:0] acc_value [2];
   logic [1:0]  norm_shift;
   logic [43:0] norm_value [2];
 
-  // product-valid cycles of the engine: real part at 5 (restart) and 0, imaginary part at 6 and 1
-  logic engine_re_restart;
-  logic engine_re_add;
-  logic engine_im_restart;
-  logic engine_im_add;
-
-  assign engine_re_restart = engine_active & tick_b & tick[0];
-  assign engine_re_add = engine_active & !tick_b & tick[0];
-  assign engine_im_restart = engine_active & tick_b & tick[1];
-  assign engine_im_add = engine_active & !tick_b & tick[1];
-
-  assign acc_add[0] = corr_stage[4] | corr_stage[5] | engine_re_restart | engine_re_add;
-  assign acc_add[1] = corr_stage[4] | corr_stage[5] | engine_im_restart | engine_im_add;
-  assign acc_restart[0] = (corr_stage[4] & corr_first[4]) | engine_re_restart;
-  assign acc_restart[1] = (corr_stage[4] & corr_first[4]) | engine_im_restart;
-  assign acc_engine[0] = engine_re_restart;
-  assign acc_engine[1] = engine_im_restart;
+  assign acc_add[0] = corr_stage[4] | corr_stage[5];
+  assign acc_add[1] = corr_stage[4] | corr_stage[5];
+  assign acc_restart[0] = corr_stage[4] & corr_first[4];
+  assign acc_restart[1] = corr_stage[4] & corr_first[4];
 
   for (genvar part = 0; part < 2; part++) begin : g_acc
     logic signed [32:0] product;
-    logic [15:0]        z1_part;
-    logic [43:0]        addend;
     logic [16:0]        low;
     logic [15:0]        middle;
     logic [10:0]        high;
     logic [2:1]         add_stage;
     logic [2:1]         restart_stage;
-    logic [2:1]         engine_stage;
     logic [15:0]        product_middle;
     logic               high_sign;
     logic               low_carry;
@@ -464,11 +448,10 @@ module chest (
     logic               high_out;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign product = (part == 1 & !engine_active) ? b_product : a_product;
-    assign z1_part = (part == 0) ? z1_hold[15:0] : z1_hold[31:16];
-    assign addend = {{13{z1_part[15]}}, z1_part, 15'd0};
+    assign product = (part == 1) ? b_product : a_product;
+
     eq_add #(.WIDTH(17)) u_low_add (
-      .a         (acc_restart[part] ? (acc_engine[part] ? addend[16:0] : 17'd0) : low),
+      .a         (acc_restart[part] ? 17'd0 : low),
       .b         (product[16:0]),
       .carry_in  (1'b0),
       .sum       (low_sum[16:0]),
@@ -476,7 +459,7 @@ module chest (
     );
 
     eq_add #(.WIDTH(16)) u_middle_add (
-      .a         (restart_stage[1] ? (engine_stage[1] ? addend[32:17] : 16'd0) : middle),
+      .a         (restart_stage[1] ? 16'd0 : middle),
       .b         (product_middle),
       .carry_in  (low_carry),
       .sum       (middle_sum[15:0]),
@@ -484,7 +467,7 @@ module chest (
     );
 
     eq_add #(.WIDTH(11)) u_high_add (
-      .a         (restart_stage[2] ? (engine_stage[2] ? addend[43:33] : 11'd0) : high),
+      .a         (restart_stage[2] ? 11'd0 : high),
       .b         ({11{high_sign}}),
       .carry_in  (middle_carry),
       .sum       (high_sum),
@@ -501,9 +484,7 @@ module chest (
 
     always_ff @(posedge gated_clk) begin
       restart_stage <= {restart_stage[1], acc_restart[part]};
-      engine_stage <= {engine_stage[1], acc_engine[part]};
     end
-
     // each piece is clocked only when it adds or shifts
     logic low_clk;
     logic middle_clk;
@@ -653,142 +634,223 @@ module chest (
   assign norm_i = acc_value[0][20:0];
   assign norm_q = acc_value[1][20:0];
 
-  // engine sequence
-  logic [10:0] slot_elements;
+  // weight engine: one weight a cycle, each stage one multiplier or one add. cycles below count from the
+  // cycle in which an entry (H of one subcarrier) is in its register
+  logic engine_clk;
+  logic rotation_clk;
 
-  assign slot_elements = ctx_m[11:1];
-
-  // clocks of the weight pipeline registers, by the ticks at which they load
-  logic [4:0] tick_clk;
-  logic       tick_14_clk;
-  logic       tick_20_clk;
-  logic       tick_31_clk;
-  logic       tick_42_clk;
-  logic       divide_clk;
-
-  for (genvar k = 0; k < 5; k++) begin : g_tick_gate
-    clock_gate u_tick_gate (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .enable      (unit_enable & (engine_active & tick[k])),
-      .test_enable (test_mode),
-      .gated_clk   (tick_clk[k])
-    );
-  end
-
-  clock_gate u_tick_14_gate (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .enable      (unit_enable & (engine_active & (tick[1] | tick[4]))),
-    .test_enable (test_mode),
-    .gated_clk   (tick_14_clk)
-  );
-
-  clock_gate u_tick_20_gate (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .enable      (unit_enable & (engine_active & (tick[2] | tick[0]))),
-    .test_enable (test_mode),
-    .gated_clk   (tick_20_clk)
-  );
-
-  clock_gate u_tick_31_gate (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .enable      (unit_enable & (engine_active & (tick[3] | tick[1]))),
-    .test_enable (test_mode),
-    .gated_clk   (tick_31_clk)
-  );
-
-  clock_gate u_tick_42_gate (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .enable      (unit_enable & (engine_active & (tick[4] | tick[2]))),
-    .test_enable (test_mode),
-    .gated_clk   (tick_42_clk)
-  );
-
-  clock_gate u_divide_gate (
+  clock_gate u_engine_gate (
     .clk         (clk),
     .rst_n       (rst_n),
     .enable      (unit_enable & (engine_active)),
     .test_enable (test_mode),
-    .gated_clk   (divide_clk)
+    .gated_clk   (engine_clk)
   );
+
+  clock_gate u_rotation_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (unit_enable & (phi_rot_valid)),
+    .test_enable (test_mode),
+    .gated_clk   (rotation_clk)
+  );
+
+  // rotation by -phi, booth coded once a slot
+  logic [23:0] cos_code;
+  logic [23:0] sin_code;
+
+  always_ff @(posedge rotation_clk) begin
+    cos_code <= booth_code(phi_cos);
+    sin_code <= booth_code(phi_sin);
+  end
+
+  // DMRS word of two comb elements, taken part by part in the four cycles after it returns: H i and H q
+  // of the even element, then of the odd one
+  logic [127:0] dmrs_word;
+  logic         word_first;
+  logic         word_last;
+  logic         word_clk;
+  logic         rotate_valid;
+  logic [1:0]   rotate_part;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (unit_enable & (engine_return[2])),
+    .test_enable (test_mode),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    dmrs_word <= read_word;
+    word_first <= engine_first[2];
+    word_last <= engine_last[2];
+  end
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      engine_active <= 1'b0;
-      tick <= 5'd0;
-      tick_b <= 1'b0;
-      read_count <= 11'd0;
-      reads_done <= 1'b0;
-      emitting <= 1'b0;
-      emit_first <= 1'b0;
-      elements_left <= 11'd0;
-      last_element <= 1'b0;
-      weight_index <= 12'd0;
-    end else if (phi_rot_valid) begin
-      engine_active <= 1'b1;
-      tick <= 5'b10000;
-      tick_b <= 1'b1;
-      read_count <= 11'd0;
-      reads_done <= 1'b0;
-      emitting <= 1'b0;
-      emit_first <= 1'b1;
-      elements_left <= slot_elements;
-      last_element <= 1'b0;
-      weight_index <= 12'd0;
-    end else if (engine_active) begin
-      tick <= {tick[3:0], tick[4]};
-      if (tick[4]) begin
-        tick_b <= !tick_b;
-      end
-      if (engine_read) begin
-        read_count <= read_count + 11'd1;
-      end
-      reads_done <= read_count == slot_elements;
-      // emission runs from the slot after the first element to the flush slot after the last one
-      if (tick_b & tick[4]) begin
-        if (!emitting & emit_first & (read_count != 11'd0)) begin
-          emitting <= 1'b1;
-        end else if (emitting) begin
-          emit_first <= 1'b0;
-          if (last_element) begin
-            emitting <= 1'b0;
-          end else begin
-            elements_left <= elements_left - 11'd1;
-            last_element <= elements_left == 11'd1;
-          end
-        end
-      end
-      if (weight_done) begin
-        weight_index <= weight_index + 12'd1;
-      end
-      // done once the flush slot has passed and the last entry has left the weight pipeline
-      if (!emitting & !emit_first & (entry_valid == 8'd0)) begin
-        engine_active <= 1'b0;
-      end
+      rotate_valid <= 1'b0;
+    end else begin
+      rotate_valid <= engine_return[2] | (rotate_valid & (rotate_part != 2'd3));
     end
   end
 
-  // channel estimate on the comb: H = sat(acc >> 16), real part at phase 3, imaginary part at phase 4
+  always_ff @(posedge gated_clk) begin
+    rotate_part <= engine_return[2] ? 2'd0 : rotate_part + 2'd1;
+  end
+
+  // H = sat((Z1 2^15 + Z2 rot + 3 2^14) >> 16): round_shift(Z1 + round_shift(Z2 rot, 15), 1) in one sum
+  logic [31:0] z1_element;
+  logic [31:0] z2_element;
+  logic [15:0] z1_part;
+  logic [32:0] rotate_sum;
+  logic [32:0] rotate_carry;
+
+  assign z1_element = dmrs_word[32*{rotate_part[1], slot_comb}+:32];
+  assign z2_element = dmrs_word[32*{rotate_part[1], !slot_comb}+:32];
+
+  eq_mult #(.A_WIDTH(16), .B_WIDTH(16), .WIDTH(33), .ROUND(33'h0c000)) u_rotate (
+    .clk      (engine_clk),
+    .a_first  (z2_element[15:0]),
+    .b_first  (rotate_part[0] ? sin_code : cos_code),
+    .a_second (z2_element[31:16]),
+    .b_second (rotate_part[0] ? cos_code : sin_code),
+    .subtract (!rotate_part[0]),
+    .sum      (rotate_sum),
+    .carry    (rotate_carry)
+  );
+
+  always_ff @(posedge engine_clk) begin
+    z1_part <= rotate_part[0] ? z1_element[31:16] : z1_element[15:0];
+  end
+
+  // part flags: valid, imaginary, first and last element of the slot
+  logic [3:0] rotate_flags [1:3];
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      for (int k = 1; k <= 3; k++) begin
+        rotate_flags[k] <= 4'd0;
+      end
+    end else begin
+      rotate_flags[1] <= {rotate_valid, rotate_part[0], word_first & !rotate_part[1], word_last & rotate_part[1]};
+      rotate_flags[2] <= rotate_flags[1];
+      rotate_flags[3] <= rotate_flags[2];
+    end
+  end
+
+  // Z1 joins the carry-save sum, then bits 15:0 give their carry alone and bits 32:16 are added
+  logic [32:0] z1_scaled;
+  logic [32:0] estimate_sum;
+  logic [32:0] estimate_carry;
+  logic [16:0] estimate_high_sum;
+  logic [16:0] estimate_high_carry;
+  logic        estimate_low_carry;
+  logic        estimate_carry_in;
+  logic [16:0] estimate;
+  logic [15:0] h_part;
+
+  // only the carry of the low half is kept, and the estimate's top carry is a sign copy
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] estimate_low;
+  logic        estimate_out;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign z1_scaled = {{2{z1_part[15]}}, z1_part, 15'd0};
+  assign estimate_sum = rotate_sum ^ rotate_carry ^ z1_scaled;
+  assign estimate_carry = {(rotate_sum[31:0] & rotate_carry[31:0]) | (rotate_sum[31:0] & z1_scaled[31:0])
+                           | (rotate_carry[31:0] & z1_scaled[31:0]), 1'b0};
+
+  eq_add #(.WIDTH(16)) u_estimate_low (
+    .a         (estimate_sum[15:0]),
+    .b         (estimate_carry[15:0]),
+    .carry_in  (1'b0),
+    .sum       (estimate_low),
+    .carry_out (estimate_low_carry)
+  );
+
+  always_ff @(posedge engine_clk) begin
+    estimate_high_sum <= estimate_sum[32:16];
+    estimate_high_carry <= estimate_carry[32:16];
+    estimate_carry_in <= estimate_low_carry;
+  end
+
+  eq_add #(.WIDTH(17)) u_estimate_high (
+    .a         (estimate_high_sum),
+    .b         (estimate_high_carry),
+    .carry_in  (estimate_carry_in),
+    .sum       (estimate),
+    .carry_out (estimate_out)
+  );
+
+  // channel estimate on the comb, saturated
   function automatic logic [15:0] saturate_h(input logic [32:16] value);
     return (value[32] == value[31]) ? value[31:16] : {value[32], {15{!value[32]}}};
   endfunction
 
+  always_ff @(posedge engine_clk) begin
+    h_part <= saturate_h(estimate);
+  end
+
+  // comb pairs: H i is held until H q comes, and the pair before stays for the empty-comb average
   logic [31:0] comb_h;
   logic [31:0] previous_h;
-  logic        emit_i_first;
-  logic        emit_q_first;
-  logic        emit_i_second;
-  logic        emit_q_second;
-  logic        first_valid;
-  logic        second_valid;
+  logic [15:0] h_i_hold;
+  logic        comb_first;
+  logic        comb_last;
+  logic        h_i_clk;
+  logic        comb_clk;
+  logic        pair_new;
+  logic        pair_second;
+  logic        pair_flush;
+
+  clock_gate u_h_i_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (unit_enable & (rotate_flags[3][3] & !rotate_flags[3][2])),
+    .test_enable (test_mode),
+    .gated_clk   (h_i_clk)
+  );
+
+  clock_gate u_comb_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (unit_enable & (rotate_flags[3][3] & rotate_flags[3][2])),
+    .test_enable (test_mode),
+    .gated_clk   (comb_clk)
+  );
+
+  always_ff @(posedge h_i_clk) begin
+    h_i_hold <= h_part;
+  end
+
+  always_ff @(posedge comb_clk) begin
+    comb_h <= {h_part, h_i_hold};
+    previous_h <= comb_h;
+    comb_first <= rotate_flags[3][1];
+    comb_last <= rotate_flags[3][0];
+  end
+
+  // each pair gives two entries in the two cycles after it: the empty-comb subcarrier below the comb one,
+  // then the comb one. comb 0 has no entry below its first element and a last entry after its last one
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      pair_new <= 1'b0;
+      pair_second <= 1'b0;
+      pair_flush <= 1'b0;
+    end else begin
+      pair_new <= rotate_flags[3][3] & rotate_flags[3][2];
+      pair_second <= pair_new;
+      pair_flush <= pair_second & comb_last & !slot_comb;
+    end
+  end
+
+  // empty comb: the average of both neighbours, or the one neighbour at either end of the allocation
   logic [15:0] average_i;
   logic [15:0] average_q;
-  logic [15:0] first_i;
-  logic [15:0] first_q;
+  logic        use_average;
+  logic [31:0] entry;
+  logic        entry_valid;
 
   // the rounding shift drops the low bit, and the top carry is only a sign copy
   /* verilator lint_off UNUSEDSIGNAL */
@@ -796,11 +858,6 @@ module chest (
   logic [16:0] sum_q;
   logic [1:0]  sum_out;
   /* verilator lint_on UNUSEDSIGNAL */
-
-  assign emit_i_first = emitting & !tick_b & tick[4];
-  assign emit_q_first = emitting & tick_b & tick[0];
-  assign emit_i_second = emitting & tick_b & tick[4];
-  assign emit_q_second = emitting & !tick_b & tick[0] & !emit_first;
 
   eq_add #(.WIDTH(17)) u_average_i (
     .a         (17'($signed(previous_h[15:0]))),
@@ -820,181 +877,119 @@ module chest (
 
   assign average_i = sum_i[16:1];
   assign average_q = sum_q[16:1];
+  assign use_average = pair_new & !(slot_comb & comb_first);
 
-  // the first entry of an element is the empty-comb subcarrier below it for comb 0, above it for comb 1
-  always_comb begin
-    if (last_element) begin
-      first_i = previous_h[15:0];
-      first_q = previous_h[31:16];
-    end else if (emit_first) begin
-      first_i = comb_h[15:0];
-      first_q = comb_h[31:16];
-    end else begin
-      first_i = average_i;
-      first_q = average_q;
-    end
+  always_ff @(posedge engine_clk) begin
+    entry <= use_average ? {average_q, average_i} : comb_h;
   end
 
-  assign first_valid = slot_comb ? !last_element : !emit_first;
-  assign second_valid = !last_element;
-
-  logic comb_i_clk;
-  logic comb_q_clk;
-  logic entry_i_clk;
-  logic entry_q_clk;
-  logic previous_i_clk;
-  logic previous_q_clk;
-
-  clock_gate u_comb_i_gate (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .enable      (unit_enable & (engine_active & !tick_b & tick[3])),
-    .test_enable (test_mode),
-    .gated_clk   (comb_i_clk)
-  );
-
-  clock_gate u_comb_q_gate (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .enable      (unit_enable & (engine_active & !tick_b & tick[4])),
-    .test_enable (test_mode),
-    .gated_clk   (comb_q_clk)
-  );
-
-  clock_gate u_entry_i_gate (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .enable      (unit_enable & (emit_i_first | emit_i_second)),
-    .test_enable (test_mode),
-    .gated_clk   (entry_i_clk)
-  );
-
-  clock_gate u_entry_q_gate (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .enable      (unit_enable & (emit_q_first | emit_q_second)),
-    .test_enable (test_mode),
-    .gated_clk   (entry_q_clk)
-  );
-
-  clock_gate u_previous_i_gate (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .enable      (unit_enable & (emit_i_first)),
-    .test_enable (test_mode),
-    .gated_clk   (previous_i_clk)
-  );
-
-  clock_gate u_previous_q_gate (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .enable      (unit_enable & (emit_q_first)),
-    .test_enable (test_mode),
-    .gated_clk   (previous_q_clk)
-  );
-
-  always_ff @(posedge comb_i_clk) begin
-    comb_h[15:0] <= saturate_h(acc_value[0][32:16]);
-  end
-
-  always_ff @(posedge comb_q_clk) begin
-    comb_h[31:16] <= saturate_h(acc_value[1][32:16]);
-  end
-
-  always_ff @(posedge entry_i_clk) begin
-    entry_i <= emit_i_first ? first_i : previous_h[15:0];
-  end
-
-  always_ff @(posedge entry_q_clk) begin
-    entry_q <= emit_q_first ? first_q : previous_h[31:16];
-  end
-
-  always_ff @(posedge previous_i_clk) begin
-    previous_h[15:0] <= comb_h[15:0];
-  end
-
-  always_ff @(posedge previous_q_clk) begin
-    previous_h[31:16] <= comb_h[31:16];
-  end
-
-  // entry valid per tick, from the emission to the weight, and the estimate delayed to the P * H products
-  always_ff @(posedge tick_clk[4]) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      entry_valid <= '0;
+      entry_valid <= 1'b0;
     end else begin
-      entry_valid <= {entry_valid[6:0], (emit_i_first & first_valid) | (emit_i_second & second_valid)};
+      entry_valid <= pair_second | pair_flush | (pair_new & (slot_comb | !comb_first));
     end
   end
 
-  always_ff @(posedge tick_clk[4]) begin
-    delay_i[1] <= entry_i;
-    for (int k = 2; k <= 5; k++) begin
-      delay_i[k] <= delay_i[k-1];
+  // entry valid through the weight pipeline, cycle 30 giving the weight
+  localparam int WEIGHT_CYCLE = 30;
+
+  logic [WEIGHT_CYCLE:1] weight_valid;
+  logic                  weight_done;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      weight_valid <= '0;
+    end else begin
+      weight_valid <= {weight_valid[WEIGHT_CYCLE-1:1], entry_valid};
     end
   end
 
-  always_ff @(posedge tick_clk[0]) begin
-    delay_q[1] <= entry_q;
-    for (int k = 2; k <= 5; k++) begin
-      delay_q[k] <= delay_q[k-1];
+  assign weight_done = weight_valid[WEIGHT_CYCLE];
+
+  // the estimate travels beside the quotient to the P * H products in cycle 25
+  localparam int PRODUCT_CYCLE = 25;
+
+  logic [31:0] h_delay [1:PRODUCT_CYCLE];
+
+  always_ff @(posedge engine_clk) begin
+    h_delay[1] <= entry;
+    for (int k = 2; k <= PRODUCT_CYCLE; k++) begin
+      h_delay[k] <= h_delay[k-1];
     end
   end
 
-  // power D = Hi^2 + Hq^2, squares valid at ticks 3 and 4, sum in two halves
-  logic [31:0] square_i;
+  // power D = Hi^2 + Hq^2: booth codes in cycle 1, squares in carry-save form in cycle 2, the sum in two
+  // halves in cycles 3 and 4
+  logic [23:0] square_code_i;
+  logic [23:0] square_code_q;
+  logic [31:0] square_sum;
+  logic [31:0] square_carry;
   logic [15:0] power_low;
   logic        power_carry;
-  logic [15:0] square_q_high;
-  logic [15:0] power_high;
-  logic [16:0] power_low_sum;
   logic [15:0] power_high_sum;
+  logic [15:0] power_high_carry;
+  logic [15:0] power_high;
+  logic [31:0] power;
 
   // D fits in 32 bits
   /* verilator lint_off UNUSEDSIGNAL */
+  logic [16:0] power_low_sum;
   logic        power_out;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  always_ff @(posedge engine_clk) begin
+    square_code_i <= booth_code(entry[15:0]);
+    square_code_q <= booth_code(entry[31:16]);
+  end
+
+  eq_mult #(.A_WIDTH(16), .B_WIDTH(16), .WIDTH(32)) u_square (
+    .clk      (engine_clk),
+    .a_first  (h_delay[1][15:0]),
+    .b_first  (square_code_i),
+    .a_second (h_delay[1][31:16]),
+    .b_second (square_code_q),
+    .subtract (1'b0),
+    .sum      (square_sum),
+    .carry    (square_carry)
+  );
+
   eq_add #(.WIDTH(16)) u_power_low (
-    .a         (square_i[15:0]),
-    .b         (a_product[15:0]),
+    .a         (square_sum[15:0]),
+    .b         (square_carry[15:0]),
     .carry_in  (1'b0),
     .sum       (power_low_sum[15:0]),
     .carry_out (power_low_sum[16])
   );
 
+  always_ff @(posedge engine_clk) begin
+    {power_carry, power_low} <= power_low_sum;
+    power_high_sum <= square_sum[31:16];
+    power_high_carry <= square_carry[31:16];
+  end
+
   eq_add #(.WIDTH(16)) u_power_high (
-    .a         (square_i[31:16]),
-    .b         (square_q_high),
+    .a         (power_high_sum),
+    .b         (power_high_carry),
     .carry_in  (power_carry),
-    .sum       (power_high_sum),
+    .sum       (power_high),
     .carry_out (power_out)
   );
 
-  always_ff @(posedge tick_clk[3]) begin
-    square_i <= a_product[31:0];
+  always_ff @(posedge engine_clk) begin
+    power <= {power_high, power_low};
   end
 
-  always_ff @(posedge tick_clk[4]) begin
-    {power_carry, power_low} <= power_low_sum;
-    square_q_high <= a_product[31:16];
-  end
-
-  always_ff @(posedge tick_clk[0]) begin
-    power_high <= power_high_sum;
-  end
-
-  // normalize: the leading zeros lz of D at tick 1, then m = D << lz with 2^15 <= m < 2^16 at tick 2. the
+  // normalize: the leading zeros lz of D in cycle 5, then m = D << lz with 2^15 <= m < 2^16 in cycle 6. the
   // weight's rounding shift 21 + e is 37 - lz
-  logic [31:0] power;
   logic [4:0]  leading_zeros;
   logic [4:0]  power_zeros;
+  logic [31:0] power_held;
 
   // only the top half of the normalized power is the divisor
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] normalized;
   /* verilator lint_on UNUSEDSIGNAL */
-
-  assign power = {power_high, power_low};
 
   always_comb begin
     leading_zeros = 5'd0;
@@ -1005,27 +1000,27 @@ module chest (
     end
   end
 
-  always_ff @(posedge tick_clk[1]) begin
+  always_ff @(posedge engine_clk) begin
     power_zeros <= leading_zeros;
+    power_held <= power;
   end
 
-  assign normalized = power << power_zeros;
+  assign normalized = power_held << power_zeros;
 
   // R = floor((2^31 - 1) / m), equal to floor(2^31 / m) except at m = 2^15, which is flagged. after the
   // quotient bit 15, which is always 1, the remainder is ~m. the remainder is not restored: a negative one
-  // adds m in the next step, so no step waits on a select. three stages take five quotient bits each, and
-  // a stage keeps four of them, since the fifth goes straight to the next stage at tick 2
-  logic [15:0] divide_m [1:3];
-  logic [16:0] divide_r [1:3];
-  logic [4:0]  divide_shift [1:3];
-  logic        divide_special [1:3];
-  logic [16:0] next_r [1:3];
-  logic [3:1]  next_bit;
-  logic [3:0]  quotient_1;
-  logic [8:0]  quotient_2;
-  logic [13:0] quotient_3;
+  // adds m in the next step, so no step waits on a select. step k of 15 is in cycle 6 + k, and the last
+  // quotient bit goes straight into the reciprocal
+  localparam int STEPS = 15;
 
-  for (genvar stage = 1; stage <= 3; stage++) begin : g_divide
+  logic [16:0]         divide_r [0:STEPS-1];
+  logic [15:0]         divide_m [0:STEPS-1];
+  logic [STEPS-1:0]    divide_special;
+  logic [STEPS-2:0]    quotient [1:STEPS-1];
+  logic [16:0]         next_r [1:STEPS];
+  logic [STEPS:1]      next_bit;
+
+  for (genvar step = 1; step <= STEPS; step++) begin : g_divide
     logic add;
 
     // the remainder is 17 bits wide, and its carry out is not needed
@@ -1033,58 +1028,63 @@ module chest (
     logic divide_out;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign add = divide_r[stage][16];
+    assign add = divide_r[step-1][16];
 
     eq_add #(.WIDTH(17)) u_step (
-      .a         ({divide_r[stage][15:0], 1'b1}),
-      .b         ({1'b0, divide_m[stage]} ^ {17{!add}}),
+      .a         ({divide_r[step-1][15:0], 1'b1}),
+      .b         ({1'b0, divide_m[step-1]} ^ {17{!add}}),
       .carry_in  (!add),
-      .sum       (next_r[stage]),
+      .sum       (next_r[step]),
       .carry_out (divide_out)
     );
 
-    assign next_bit[stage] = !next_r[stage][16];
+    assign next_bit[step] = !next_r[step][16];
   end
 
-  logic [4:0] reciprocal_shift;
+  // the last remainder is not needed, nor the quotient bits above a stage's own
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [16:0] last_r;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  always_ff @(posedge divide_clk) begin
-    quotient_1 <= {quotient_1[2:0], next_bit[1]};
-    if (tick[2]) begin
-      divide_r[1] <= {1'b0, ~normalized[31:16]};
-      divide_r[2] <= next_r[1];
-      divide_r[3] <= next_r[2];
-      quotient_2 <= {4'd0, quotient_1, next_bit[1]};
-      quotient_3 <= {4'd0, quotient_2, next_bit[2]};
-    end else begin
-      for (int stage = 1; stage <= 3; stage++) begin
-        divide_r[stage] <= next_r[stage];
-      end
-      quotient_2 <= {quotient_2[7:0], next_bit[2]};
-      quotient_3 <= {quotient_3[12:0], next_bit[3]};
+  assign last_r = next_r[STEPS];
+  assign divide_last_special = divide_special[STEPS-1];
+
+  always_ff @(posedge engine_clk) begin
+    divide_r[0] <= {1'b0, ~normalized[31:16]};
+    divide_m[0] <= normalized[31:16];
+    divide_special[0] <= normalized[31:16] == 16'h8000;
+    for (int k = 1; k < STEPS; k++) begin
+      divide_r[k] <= next_r[k];
+      divide_m[k] <= divide_m[k-1];
+      divide_special[k] <= divide_special[k-1];
+    end
+    quotient[1] <= (STEPS-1)'(next_bit[1]);
+    for (int k = 2; k < STEPS; k++) begin
+      quotient[k] <= {quotient[k-1][STEPS-3:0], next_bit[k]};
     end
   end
 
   // the quotient goes to the multiplier as a booth operand: R - 2^15, or -2^15 negated at R = 2^16
-  always_ff @(posedge tick_clk[2]) begin
-    divide_m[1] <= normalized[31:16];
-    divide_shift[1] <= power_zeros;
-    divide_special[1] <= normalized[31:16] == 16'h8000;
-    for (int stage = 2; stage <= 3; stage++) begin
-      divide_m[stage] <= divide_m[stage-1];
-      divide_shift[stage] <= divide_shift[stage-1];
-      divide_special[stage] <= divide_special[stage-1];
-    end
-    reciprocal <= divide_special[3] ? 16'h8000 : {1'b0, quotient_3, next_bit[3]};
-    reciprocal_shift <= divide_shift[3];
-    reciprocal_special <= divide_special[3];
+  always_ff @(posedge engine_clk) begin
+    reciprocal <= divide_special[STEPS-1] ? 16'h8000 : {1'b0, quotient[STEPS-1], next_bit[STEPS]};
   end
 
-  // P = GAIN * R = GAIN * (R - 2^15) + GAIN 2^15, with the product valid at tick 2. at R = 2^16 the
-  // product is GAIN * -2^15 negated
-  logic [4:0]  product_shift;
-  logic [4:0]  scale_shift;
+  // lz to the rounding shift in cycle 29
+  localparam int SHIFT_CYCLE = 29;
+
+  logic [4:0] shift_delay [6:SHIFT_CYCLE];
+
+  always_ff @(posedge engine_clk) begin
+    shift_delay[6] <= power_zeros;
+    for (int k = 7; k <= SHIFT_CYCLE; k++) begin
+      shift_delay[k] <= shift_delay[k-1];
+    end
+  end
+
+  // P = GAIN * R = GAIN * (R - 2^15) + GAIN 2^15: operands in cycle 21, product in cycle 24, P in cycle 25.
+  // at R = 2^16 the product is GAIN * -2^15 negated
   logic [16:0] scale_high;
+  logic [31:0] scale;
 
   // P fits in 32 bits
   /* verilator lint_off UNUSEDSIGNAL */
@@ -1099,115 +1099,136 @@ module chest (
     .carry_out (scale_out)
   );
 
-  always_ff @(posedge tick_clk[4]) begin
-    product_shift <= reciprocal_shift;
-  end
-
-  always_ff @(posedge tick_clk[2]) begin
+  always_ff @(posedge engine_clk) begin
     scale <= {scale_high, a_product[14:0]};
-    scale_shift <= product_shift;
   end
 
-  // P * H = A 2^16 + B, with A = P_hi H valid at ticks 1 (H i) and 4 (H q), B at ticks 2 and 0.
-  // the rounding shift is at least 6, so bits 4:0 never reach the weight
-  logic [32:0] high_product;
-  logic [16:0] total_middle;
-  logic        total_carry;
-  logic [15:5] total_low;
-  logic        low_sign;
-  logic [48:5] total;
-  logic [4:0]  total_shift;
-  logic [17:0] total_middle_sum;
-  logic [15:0] total_high_sum;
+  // W = sat(round_shift(P H, 37 - lz)), Wq of -P Hq: products in carry-save form in cycle 26, the total in
+  // three pieces in cycles 27 to 29, then a shift right by 36 - lz, and in cycle 30 add one and halve. the
+  // rounding shift is at least 6, so bits 4:0 reach the weight only by their carry
+  logic [15:0] weight_part [2];
 
-  // the total fits in 44 bits
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic        total_out;
-  /* verilator lint_on UNUSEDSIGNAL */
+  for (genvar part = 0; part < 2; part++) begin : g_weight
+    logic [48:0] product_sum;
+    logic [48:0] product_carry;
+    logic [16:5] total_low;
+    logic [16:5] low_held;
+    logic        low_carry;
+    logic [31:0] upper_sum;
+    logic [31:0] upper_carry;
+    logic [15:0] total_middle;
+    logic        middle_carry;
+    logic [15:0] top_sum;
+    logic [15:0] top_carry;
+    logic [48:5] total;
+    logic [16:0] middle_sum;
+    logic [15:0] high_sum;
+    logic [43:0] shifted;
+    logic [16:0] rounding;
+    logic        rounding_fits;
+    logic        rounding_sign;
 
-  eq_add #(.WIDTH(17)) u_total_middle (
-    .a         (high_product[16:0]),
-    .b         (b_product[32:16]),
-    .carry_in  (1'b0),
-    .sum       (total_middle_sum[16:0]),
-    .carry_out (total_middle_sum[17])
-  );
+    // bits 4:0 of the low piece and the top carry are not needed, and the halving drops the low bit
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic        high_out;
+    logic [17:0] low_sum;
+    logic [17:0] rounded;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-  eq_add #(.WIDTH(16)) u_total_high (
-    .a         (high_product[32:17]),
-    .b         ({16{low_sign}}),
-    .carry_in  (total_carry),
-    .sum       (total_high_sum),
-    .carry_out (total_out)
-  );
+    chest_wide_mult #(.A_WIDTH(33), .WIDTH(49), .NEGATE(part == 1)) u_product (
+      .clk   (engine_clk),
+      .a     ({1'b0, scale}),
+      .b     (h_delay[PRODUCT_CYCLE][16*part+:16]),
+      .sum   (product_sum),
+      .carry (product_carry)
+    );
 
-  always_ff @(posedge tick_14_clk) begin
-    high_product <= b_product;
-  end
+    eq_add #(.WIDTH(17)) u_low (
+      .a         (product_sum[16:0]),
+      .b         (product_carry[16:0]),
+      .carry_in  (1'b0),
+      .sum       (low_sum[16:0]),
+      .carry_out (low_sum[17])
+    );
 
-  always_ff @(posedge tick_20_clk) begin
-    {total_carry, total_middle} <= total_middle_sum;
-    total_low <= b_product[15:5];
-    low_sign <= b_product[32];
-  end
+    always_ff @(posedge engine_clk) begin
+      {low_carry, total_low} <= low_sum[17:5];
+      upper_sum <= product_sum[48:17];
+      upper_carry <= product_carry[48:17];
+    end
 
-  always_ff @(posedge tick_31_clk) begin
-    total <= {total_high_sum, total_middle, total_low};
-  end
+    eq_add #(.WIDTH(16)) u_middle (
+      .a         (upper_sum[15:0]),
+      .b         (upper_carry[15:0]),
+      .carry_in  (low_carry),
+      .sum       (middle_sum[15:0]),
+      .carry_out (middle_sum[16])
+    );
 
-  always_ff @(posedge tick_clk[2]) begin
-    total_shift <= scale_shift;
-  end
+    always_ff @(posedge engine_clk) begin
+      {middle_carry, total_middle} <= middle_sum;
+      top_sum <= upper_sum[31:16];
+      top_carry <= upper_carry[31:16];
+      low_held <= total_low;
+    end
 
-  // W = sat(round_shift(P H, 37 - lz)): shift right by 36 - lz, then add one and halve, at ticks 4 and 2
-  logic [43:0] shifted;
-  logic [16:0] rounding;
-  logic        rounding_fits;
-  logic        rounding_sign;
-  logic [15:0] weight;
+    eq_add #(.WIDTH(16)) u_high (
+      .a         (top_sum),
+      .b         (top_carry),
+      .carry_in  (middle_carry),
+      .sum       (high_sum),
+      .carry_out (high_out)
+    );
 
-  // the halving drops the low bit of the sum
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [17:0] rounded;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic        weight_q;
+    always_ff @(posedge engine_clk) begin
+      total <= {high_sum, total_middle, low_held};
+    end
 
-  assign shifted = 44'($signed(total) >>> ~total_shift);
+    assign shifted = 44'($signed(total) >>> ~shift_delay[SHIFT_CYCLE]);
 
-  always_ff @(posedge tick_42_clk) begin
-    rounding <= shifted[16:0];
-    rounding_fits <= fits(shifted, 17);
-    rounding_sign <= shifted[43];
-  end
+    always_ff @(posedge engine_clk) begin
+      rounding <= shifted[16:0];
+      rounding_fits <= fits(shifted, 17);
+      rounding_sign <= shifted[43];
+    end
 
-  assign rounded = {rounding[16], rounding} + 18'd1;
+    assign rounded = {rounding[16], rounding} + 18'd1;
 
-  always_comb begin
-    if (!rounding_fits) begin
-      weight = {rounding_sign, {15{!rounding_sign}}};
-    end else if (rounded[17:16] == 2'b01) begin
-      weight = 16'h7fff;
-    end else begin
-      weight = rounded[16:1];
+    always_comb begin
+      if (!rounding_fits) begin
+        weight_part[part] = {rounding_sign, {15{!rounding_sign}}};
+      end else if (rounded[17:16] == 2'b01) begin
+        weight_part[part] = 16'h7fff;
+      end else begin
+        weight_part[part] = rounded[16:1];
+      end
     end
   end
 
-  // the real part of a weight finishes at tick 0 and the imaginary part at tick 3
+  // weights of a word collect in the write data fields, and lane 3 sends the write
   logic [1:0] weight_lane;
+  logic [1:0] next_lane;
 
   assign weight_lane = weight_index[1:0];
-  assign weight_q = tick[3];
-  assign weight_done = engine_active & entry_valid[7] & weight_q;
-  assign weight_write = weight_done & (weight_lane == 2'd3);
+  assign next_lane = weight_lane + 2'(weight_done);
+  assign weight_write_next = weight_valid[WEIGHT_CYCLE-1] & (next_lane == 2'd3);
 
-  // requests for the next cycle; the engine owns its cycles and the fetch is allowed only outside them
-  logic [9:0]  write_word;
-  logic [9:0]  engine_word;
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      weight_index <= 12'd0;
+    end else if (phi_rot_valid) begin
+      weight_index <= 12'd0;
+    end else if (weight_done) begin
+      weight_index <= weight_index + 12'd1;
+    end
+  end
+
+  // requests for the next cycle. the engine's read and write have their own cycles, which a fetch keeps out of
   logic [9:0]  fetch_word;
+  logic [9:0]  dmrs_word_index;
 
-  assign write_word = weight_index[11:2];
-  assign engine_word = read_element[10:1];
   assign fetch_word = fetch_index[11:2];
+  assign dmrs_word_index = element[10:1];
 
   // at most one request a cycle sets an address: the merge write goes to the word its read left in the
   // address register, and only the DMRS read of the next element can come with it, in another macro
@@ -1218,12 +1239,12 @@ module chest (
     next_ce = 4'd0;
     next_we = 4'd0;
     if (z1_write | dmrs_read) begin
-      next_address = element[10:3];
-      next_ce[element[2:1]] = 1'b1;
-      next_we[element[2:1]] = z1_write;
+      next_address = dmrs_word_index[9:2];
+      next_ce[dmrs_word_index[1:0]] = 1'b1;
+      next_we[dmrs_word_index[1:0]] = z1_write;
     end else if (engine_read) begin
-      next_address = engine_word[9:2];
-      next_ce[engine_word[1:0]] = 1'b1;
+      next_address = read_count[9:2];
+      next_ce[read_count[1:0]] = 1'b1;
     end else if (weight_write) begin
       next_address = write_word[9:2];
       next_ce[write_word[1:0]] = 1'b1;
@@ -1270,17 +1291,15 @@ module chest (
   end
 
   // write data in 16-bit fields: a Z1 pair in both halves, a merged word, or one part of a weight
-  logic weight_i_done;
   logic [127:0] pair_word;
 
-  assign weight_i_done = engine_active & entry_valid[7] & tick[0];
   assign pair_word = {zs_data, zs_data, z_element, z_element};
 
   for (genvar field = 0; field < 8; field++) begin : g_wdata
     logic field_clk;
     logic field_weight;
 
-    assign field_weight = (weight_lane == 2'(field / 2)) & ((field % 2 == 0) ? weight_i_done : weight_done);
+    assign field_weight = weight_done & (weight_lane == 2'(field / 2));
 
     clock_gate u_wdata_gate (
       .clk         (clk),
@@ -1298,22 +1317,25 @@ module chest (
       end else if (merge_write) begin
         data <= merged_word[16*field+:16];
       end else begin
-        data <= weight;
+        data <= weight_part[field % 2];
       end
     end
 
     assign mem_wdata[16*field+:16] = data;
   end
 
-  // fetch: words written so far and words left to the fetch in this symbol
-  // a take allowed now is read in the next cycle, which must not be the engine's read or write cycle
+  // fetch: words written so far, and words written but not yet begun in this symbol. a take allowed now
+  // comes in the next cycle, and one of lane 0 reads its word there, so that cycle must not be the
+  // engine's read or write
   logic [9:0] frontier;
   logic [9:0] fetch_words;
+  logic [1:0] take_lane;
   logic       engine_next;
 
-  assign engine_next = engine_active & ((tick_b & tick[3]) | tick[2]);
-  assign w_allow = (fetch_words != 10'd0) & !(w_take & (fetch_index[1:0] == 2'd3) & (fetch_words == 10'd1))
-                 & !engine_next;
+  assign fetch_read = w_take & (fetch_index[1:0] == 2'd0);
+  assign take_lane = fetch_index[1:0] + 2'(w_take);
+  assign engine_next = engine_read_next | weight_write_next;
+  assign w_allow = (take_lane != 2'd0) | ((fetch_words != 10'd0) & !engine_next);
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -1333,8 +1355,7 @@ module chest (
         if (weight_write) begin
           frontier <= frontier + 10'd1;
         end
-        fetch_words <= (sym_begin ? frontier : fetch_words) + 10'(weight_write)
-                     - 10'(w_take & (fetch_index[1:0] == 2'd3));
+        fetch_words <= (sym_begin ? frontier : fetch_words) + 10'(weight_write) - 10'(fetch_read);
       end
     end
   end
@@ -1347,7 +1368,8 @@ module chest (
   end
 
   // the next slot's DMRS comes well after the last weight read of this slot, and its correlation only
-  // after cfo has taken the last one
+  // after cfo has taken the last one. the engine's read and write never share a cycle, a fetch read never
+  // takes one of theirs, and every weight word is written after its DMRS word was read
   always_ff @(posedge gated_clk) begin
     if (rst_n & (z1_write | dmrs_read)) begin
       assert (!engine_active & !fetch_read);
@@ -1357,6 +1379,17 @@ module chest (
     end
     if (rst_n & fetch_read) begin
       assert (!engine_read & !weight_write);
+      assert (fetch_words != 10'd0);
+    end
+    if (rst_n & engine_read) begin
+      assert (!weight_write);
+    end
+    if (rst_n & weight_write) begin
+      assert (weight_lane == 2'd3);
+      assert (write_word < read_count);
+    end
+    if (rst_n & phi_rot_valid) begin
+      assert (!engine_active);
     end
     if (rst_n & zs_valid) begin
       assert (!element_previous);

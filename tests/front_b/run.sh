@@ -8,10 +8,10 @@ mkdir -p "$out"
 python3 "$here/gen.py" "$out/vectors"
 
 models="$here/models/fakeram_256x128.sv $here/models/ICGx1_ASAP7_75t_R.sv"
-common="$root/rtl/eq_add.sv $root/rtl/clock_gate.sv $root/rtl/sram_256x128.sv"
-chest="$root/rtl/chest.sv $root/rtl/chest_mult.sv"
+common="$root/rtl/eq_add.sv $root/rtl/eq_mult.sv $root/rtl/clock_gate.sv $root/rtl/sram_256x128.sv"
+chest="$root/rtl/chest.sv $root/rtl/chest_mult.sv $root/rtl/chest_wide_mult.sv"
 cfo="$root/rtl/cfo.sv"
-eq="$root/rtl/eq.sv $root/rtl/eq_mult.sv"
+eq="$root/rtl/eq.sv"
 
 lint() {
   local name=$1
