@@ -1360,6 +1360,20 @@ module chest (
     end
   end
 
+  // the first weight word is written a fixed time after the rotation, 45 cycles for comb 0 and 44 for
+  // comb 1, and a fetch of lane 0 may follow two cycles later: the first data symbol waits for no more
+  localparam int FIRST_WRITE = 45;
+
+  logic [5:0] rotation_age;
+
+  always_ff @(posedge gated_clk) begin
+    if (phi_rot_valid) begin
+      rotation_age <= 6'd1;
+    end else if (rotation_age != 6'd63) begin
+      rotation_age <= rotation_age + 6'd1;
+    end
+  end
+
   // despread gives at most one element in two cycles, which the hold registers rely on
   logic element_previous;
 
@@ -1390,6 +1404,9 @@ module chest (
     end
     if (rst_n & phi_rot_valid) begin
       assert (!engine_active);
+    end
+    if (rst_n & weight_write & (write_word == 10'd0)) begin
+      assert (rotation_age == 6'(FIRST_WRITE) - 6'(slot_comb));
     end
     if (rst_n & zs_valid) begin
       assert (!element_previous);

@@ -57,6 +57,9 @@ module chest_tb;
   logic [31:0] weights [];
   int          clock_count = 0;
 
+  // cycles from the rotation to the first weight that a fetch may take
+  localparam int FIRST_TAKE = 47;
+
   always @(posedge clk) begin
     clock_count <= clock_count + 1;
   end
@@ -130,6 +133,8 @@ module chest_tb;
     int spacing;
     int percent;
     int began;
+    int rotation_cycle;
+    int first_take;
     logic [15:0] gain;
     logic [31:0] rotation;
     logic [20:0] expect_i;
@@ -191,6 +196,7 @@ module chest_tb;
       phi_cos = rotation[15:0];
       phi_sin = rotation[31:16];
       phi_rot_valid = 1'b1;
+      rotation_cycle = clock_count;
       tick(1);
       phi_rot_valid = 1'b0;
 
@@ -205,6 +211,9 @@ module chest_tb;
           w_take = ready && ($urandom_range(99, 0) < percent);
           if (w_take) begin
             expect_w.push_back(weights[j]);
+            if (j == 0) begin
+              first_take = clock_count;
+            end
             j++;
           end
           tick(1);
@@ -212,6 +221,14 @@ module chest_tb;
         w_take = 1'b0;
         if (percent == 100 && m >= 120) begin
           $display("FIGURE chest_symbol_cycles_m%0d_symbol%0d %0d", m, symbol, clock_count - began);
+        end
+
+        // taken whenever allowed, the first symbol's weights come one a cycle from a fixed delay after the
+        // rotation
+        if (percent == 100 && symbol == 0) begin
+          $display("FIGURE chest_first_take_cycles_m%0d %0d", m, first_take - rotation_cycle);
+          check($sformatf("first weight delay, M = %0d", m), 64'(first_take - rotation_cycle <= FIRST_TAKE), 64'd1);
+          check($sformatf("first symbol's weight cycles, M = %0d", m), 64'(clock_count - first_take), 64'(m));
         end
       end
       tick(4);
