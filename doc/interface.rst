@@ -71,7 +71,8 @@ start, and dropped.
   since ``cap_tready`` comes from a flop and cannot see ``cap_tuser`` in advance
   (a stray beat then waits with the next slot's first beat),
 * at the first data symbol of a slot until the phase between the DMRS
-  symbols has been measured, and
+  symbols has been measured, and for at most 47 cycles after it while the
+  first weights are formed, and
 * while the IDFT has no free buffer for the data symbol being loaded.
 
 Every ``cap_*`` input goes straight into a flop, so ``cap_tready`` is decided

@@ -1413,7 +1413,7 @@ module chest (
     end
   end
 
-  assign unit_busy = engine_active | (|mem_ce) | (|dmrs_return) | (|engine_return) | (|fetch_return)
+  assign unit_busy = engine_active | engine_read | weight_write | (|mem_ce) | (|dmrs_return) | (|engine_return) | (|fetch_return)
                    | (|corr_stage) | (|corr_end) | (|acc_add) | (norm_state == NORM_SCALE) | norm_valid;
 
 endmodule

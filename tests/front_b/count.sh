@@ -37,7 +37,7 @@ module ICGx1_ASAP7_75t_R (
 endmodule
 STUBS
 
-sources="$root/rtl/chest.sv $root/rtl/chest_mult.sv $root/rtl/cfo.sv"
+sources="$root/rtl/chest.sv $root/rtl/chest_mult.sv $root/rtl/chest_wide_mult.sv $root/rtl/cfo.sv"
 sources="$sources $root/rtl/eq.sv $root/rtl/eq_mult.sv $root/rtl/eq_add.sv $root/rtl/clock_gate.sv $root/rtl/sram_256x128.sv"
 
 synthesize() {

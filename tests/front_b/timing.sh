@@ -50,7 +50,7 @@ liberty=""
 for lib in "${libs[@]}"; do
   liberty="$liberty -liberty $lib"
 done
-sources="$root/rtl/chest.sv $root/rtl/chest_mult.sv $root/rtl/cfo.sv $root/rtl/eq.sv $root/rtl/eq_mult.sv $root/rtl/eq_add.sv"
+sources="$root/rtl/chest.sv $root/rtl/chest_mult.sv $root/rtl/chest_wide_mult.sv $root/rtl/cfo.sv $root/rtl/eq.sv $root/rtl/eq_mult.sv $root/rtl/eq_add.sv"
 sources="$sources $root/rtl/clock_gate.sv $root/rtl/sram_256x128.sv $here/timing_top.sv $out/blackboxes.sv"
 
 yosys -q -l "$out/synth.log" -p "
