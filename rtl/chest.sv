@@ -699,22 +699,38 @@ module chest (
     rotate_part <= engine_return[2] ? 2'd0 : rotate_part + 2'd1;
   end
 
-  // H = sat((Z1 2^15 + Z2 rot + 3 2^14) >> 16): round_shift(Z1 + round_shift(Z2 rot, 15), 1) in one sum
+  // H = sat((Z1 2^15 + Z2 rot + 3 2^14) >> 16): round_shift(Z1 + round_shift(Z2 rot, 15), 1) in one sum.
+  // H i = Z2 i cos - Z2 q sin and H q = Z2 q cos + Z2 i sin, so the two parts of Z2 swap places between them
+  // and the booth operands stay fixed
   logic [31:0] z1_element;
-  logic [31:0] z2_element;
+  logic [31:0] even_z2;
+  logic [31:0] odd_z2;
+  logic [15:0] rotate_cos;
+  logic [15:0] rotate_sin;
   logic [15:0] z1_part;
   logic [32:0] rotate_sum;
   logic [32:0] rotate_carry;
 
   assign z1_element = dmrs_word[32*{rotate_part[1], slot_comb}+:32];
-  assign z2_element = dmrs_word[32*{rotate_part[1], !slot_comb}+:32];
+  assign even_z2 = read_word[32*{1'b0, !slot_comb}+:32];
+  assign odd_z2 = dmrs_word[32*{1'b1, !slot_comb}+:32];
+
+  always_ff @(posedge engine_clk) begin
+    if (engine_return[2]) begin
+      {rotate_sin, rotate_cos} <= even_z2;
+    end else if (rotate_part == 2'd1) begin
+      {rotate_sin, rotate_cos} <= odd_z2;
+    end else begin
+      {rotate_sin, rotate_cos} <= {rotate_cos, rotate_sin};
+    end
+  end
 
   eq_mult #(.A_WIDTH(16), .B_WIDTH(16), .WIDTH(33), .ROUND(33'h0c000)) u_rotate (
     .clk      (engine_clk),
-    .a_first  (z2_element[15:0]),
-    .b_first  (rotate_part[0] ? sin_code : cos_code),
-    .a_second (z2_element[31:16]),
-    .b_second (rotate_part[0] ? cos_code : sin_code),
+    .a_first  (rotate_cos),
+    .b_first  (cos_code),
+    .a_second (rotate_sin),
+    .b_second (sin_code),
     .subtract (!rotate_part[0]),
     .sum      (rotate_sum),
     .carry    (rotate_carry)
