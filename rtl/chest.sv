@@ -309,10 +309,11 @@ module chest (
     w_code <= {booth_code(fetched[31:16]), booth_code(fetched[15:0])};
   end
 
-  // correlation products: the hold load is followed by two product cycles on both multipliers
-  logic [5:1] corr_stage;
-  logic [4:1] corr_first;
-  logic [5:1] corr_last;
+  // correlation products: the hold load is followed by two product cycles on both P * H multipliers,
+  // whose sums come four cycles later
+  logic [6:1] corr_stage;
+  logic [5:1] corr_first;
+  logic [6:1] corr_last;
   logic       dmrs_first;
   logic       dmrs_last;
 
@@ -320,7 +321,7 @@ module chest (
     if (!rst_n) begin
       corr_stage <= '0;
     end else begin
-      corr_stage <= {corr_stage[4:1], dmrs_return[2]};
+      corr_stage <= {corr_stage[5:1], dmrs_return[2]};
     end
   end
 
@@ -337,82 +338,31 @@ module chest (
   assign dmrs_last = read_last[2];
 
   always_ff @(posedge gated_clk) begin
-    corr_first <= {corr_first[3:1], dmrs_first};
-    corr_last <= {corr_last[4:1], dmrs_last};
+    corr_first <= {corr_first[4:1], dmrs_first};
+    corr_last <= {corr_last[5:1], dmrs_last};
   end
 
-  // multiplier operands
-  logic signed [16:0] a_multiplicand;
-  logic signed [15:0] a_booth;
+  // GAIN * R on a multiplier of its own, operands straight from flops
   logic               a_negate;
-  logic signed [16:0] b_multiplicand;
-  logic signed [15:0] b_booth;
-  logic               b_negate;
-  logic signed [32:0] a_product;
-  logic signed [32:0] b_product;
   logic [15:0]        reciprocal;
+
+  // GAIN * (R - 2^15) fits in 32 bits
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [32:0] a_product;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic               divide_last_special;
 
-  // operand selects for the next cycle, registered so that each operand is one and-or level from flops.
-  // the correlation takes both multipliers in the two cycles after a hold load, and the engine takes the
-  // first one for GAIN * R while it runs
-  logic [2:0] a_select;
-  logic [1:0] b_select;
-
   always_ff @(posedge gated_clk) begin
-    a_select <= {engine_active, corr_stage[1], dmrs_return[2]};
     a_negate <= engine_active & divide_last_special;
-    b_select <= {corr_stage[1], dmrs_return[2]};
-    b_negate <= corr_stage[1];
-  end
-
-  always_comb begin
-    a_multiplicand = ({17{a_select[0]}} & 17'($signed(z2_hold[15:0])))
-                   | ({17{a_select[1]}} & 17'($signed(z2_hold[31:16])))
-                   | ({17{a_select[2]}} & {1'b0, ctx_gain});
-    a_booth = ({16{a_select[0]}} & z1_hold[15:0])
-            | ({16{a_select[1]}} & z1_hold[31:16])
-            | ({16{a_select[2]}} & reciprocal);
-    b_multiplicand = ({17{b_select[0]}} & 17'($signed(z2_hold[31:16])))
-                   | ({17{b_select[1]}} & 17'($signed(z2_hold[15:0])));
-  end
-
-  // the booth operand of the second multiplier is a register of its own, loaded a cycle ahead with the
-  // Z1 halves
-  logic b_booth_clk;
-
-  clock_gate u_b_booth_gate (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .enable      (unit_enable & (dmrs_return[2] | corr_stage[1])),
-    .test_enable (test_mode),
-    .gated_clk   (b_booth_clk)
-  );
-
-  always_ff @(posedge b_booth_clk) begin
-    if (dmrs_return[2]) begin
-      b_booth <= lane_z1[15:0];
-    end else begin
-      b_booth <= z1_hold[31:16];
-    end
   end
 
   chest_mult u_mult_a (
     .clk     (gated_clk),
-    .a       (a_multiplicand),
-    .b       (a_booth),
+    .a       ({1'b0, ctx_gain}),
+    .b       (reciprocal),
     .negate  (a_negate),
     .round   (1'b0),
     .product (a_product)
-  );
-
-  chest_mult u_mult_b (
-    .clk     (gated_clk),
-    .a       (b_multiplicand),
-    .b       (b_booth),
-    .negate  (b_negate),
-    .round   (1'b0),
-    .product (b_product)
   );
 
   // accumulators in three pieces, 16:0, 32:17 and 43:33, each a cycle after the one below.
@@ -423,10 +373,12 @@ module chest (
   logic [1:0]  norm_shift;
   logic [43:0] norm_value [2];
 
-  assign acc_add[0] = corr_stage[4] | corr_stage[5];
-  assign acc_add[1] = corr_stage[4] | corr_stage[5];
-  assign acc_restart[0] = corr_stage[4] & corr_first[4];
-  assign acc_restart[1] = corr_stage[4] & corr_first[4];
+  logic [32:0] corr_product [2];
+
+  assign acc_add[0] = corr_stage[5] | corr_stage[6];
+  assign acc_add[1] = corr_stage[5] | corr_stage[6];
+  assign acc_restart[0] = corr_stage[5] & corr_first[5];
+  assign acc_restart[1] = corr_stage[5] & corr_first[5];
 
   for (genvar part = 0; part < 2; part++) begin : g_acc
     logic signed [32:0] product;
@@ -448,7 +400,7 @@ module chest (
     logic               high_out;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign product = (part == 1) ? b_product : a_product;
+    assign product = corr_product[part];
 
     eq_add #(.WIDTH(17)) u_low_add (
       .a         (acc_restart[part] ? 17'd0 : low),
@@ -572,7 +524,7 @@ module chest (
     if (!rst_n) begin
       corr_end <= '0;
     end else begin
-      corr_end <= {corr_end[2:1], corr_stage[5] & corr_last[5]};
+      corr_end <= {corr_end[2:1], corr_stage[6] & corr_last[6]};
     end
   end
 
@@ -926,11 +878,11 @@ module chest (
   // the estimate travels beside the quotient to the P * H products in cycle 25
   localparam int PRODUCT_CYCLE = 25;
 
-  logic [31:0] h_delay [1:PRODUCT_CYCLE];
+  logic [31:0] h_delay [1:PRODUCT_CYCLE-1];
 
   always_ff @(posedge engine_clk) begin
     h_delay[1] <= entry;
-    for (int k = 2; k <= PRODUCT_CYCLE; k++) begin
+    for (int k = 2; k < PRODUCT_CYCLE; k++) begin
       h_delay[k] <= h_delay[k-1];
     end
   end
@@ -1100,7 +1052,6 @@ module chest (
   // P = GAIN * R = GAIN * (R - 2^15) + GAIN 2^15: operands in cycle 21, product in cycle 24, P in cycle 25.
   // at R = 2^16 the product is GAIN * -2^15 negated
   logic [16:0] scale_high;
-  logic [31:0] scale;
 
   // P fits in 32 bits
   /* verilator lint_off UNUSEDSIGNAL */
@@ -1115,8 +1066,33 @@ module chest (
     .carry_out (scale_out)
   );
 
-  always_ff @(posedge engine_clk) begin
-    scale <= {scale_high, a_product[14:0]};
+  // operands of the P * H multipliers, which take the correlation's products in the two cycles after a
+  // hold load: Z2 i by Z1 i and -Z1 q, then Z2 q by Z1 q and Z1 i
+  logic        product_clk;
+  logic [32:0] product_a;
+  logic [31:0] product_b;
+  logic        product_negate;
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (unit_enable & (engine_active | dmrs_return[2] | (|corr_stage))),
+    .test_enable (test_mode),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    if (dmrs_return[2]) begin
+      product_a <= 33'($signed(z_element[15:0]));
+      product_b <= lane_z1;
+    end else if (corr_stage[1]) begin
+      product_a <= 33'($signed(z2_hold[31:16]));
+      product_b <= {z1_hold[15:0], z1_hold[31:16]};
+    end else begin
+      product_a <= {1'b0, scale_high, a_product[14:0]};
+      product_b <= h_delay[PRODUCT_CYCLE-1];
+    end
+    product_negate <= engine_active | dmrs_return[2];
   end
 
   // W = sat(round_shift(P H, 37 - lz)), Wq of -P Hq: products in carry-save form in cycle 26, the total in
@@ -1127,8 +1103,8 @@ module chest (
   for (genvar part = 0; part < 2; part++) begin : g_weight
     logic [48:0] product_sum;
     logic [48:0] product_carry;
-    logic [16:5] total_low;
-    logic [16:5] low_held;
+    logic [16:0] total_low;
+    logic [16:0] low_held;
     logic        low_carry;
     logic [31:0] upper_sum;
     logic [31:0] upper_carry;
@@ -1136,7 +1112,8 @@ module chest (
     logic        middle_carry;
     logic [15:0] top_sum;
     logic [15:0] top_carry;
-    logic [48:5] total;
+    logic [48:0] total;
+    logic [17:0] low_sum;
     logic [16:0] middle_sum;
     logic [15:0] high_sum;
     logic [43:0] shifted;
@@ -1147,16 +1124,16 @@ module chest (
     // bits 4:0 of the low piece and the top carry are not needed, and the halving drops the low bit
     /* verilator lint_off UNUSEDSIGNAL */
     logic        high_out;
-    logic [17:0] low_sum;
     logic [17:0] rounded;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    chest_wide_mult #(.A_WIDTH(33), .WIDTH(49), .NEGATE(part == 1)) u_product (
-      .clk   (engine_clk),
-      .a     ({1'b0, scale}),
-      .b     (h_delay[PRODUCT_CYCLE][16*part+:16]),
-      .sum   (product_sum),
-      .carry (product_carry)
+    chest_wide_mult #(.A_WIDTH(33), .WIDTH(49)) u_product (
+      .clk    (product_clk),
+      .a      (product_a),
+      .b      (product_b[16*part+:16]),
+      .negate ((part == 1) & product_negate),
+      .sum    (product_sum),
+      .carry  (product_carry)
     );
 
     eq_add #(.WIDTH(17)) u_low (
@@ -1167,8 +1144,8 @@ module chest (
       .carry_out (low_sum[17])
     );
 
-    always_ff @(posedge engine_clk) begin
-      {low_carry, total_low} <= low_sum[17:5];
+    always_ff @(posedge product_clk) begin
+      {low_carry, total_low} <= low_sum;
       upper_sum <= product_sum[48:17];
       upper_carry <= product_carry[48:17];
     end
@@ -1181,7 +1158,7 @@ module chest (
       .carry_out (middle_sum[16])
     );
 
-    always_ff @(posedge engine_clk) begin
+    always_ff @(posedge product_clk) begin
       {middle_carry, total_middle} <= middle_sum;
       top_sum <= upper_sum[31:16];
       top_carry <= upper_carry[31:16];
@@ -1196,11 +1173,11 @@ module chest (
       .carry_out (high_out)
     );
 
-    always_ff @(posedge engine_clk) begin
+    always_ff @(posedge product_clk) begin
       total <= {high_sum, total_middle, low_held};
     end
 
-    assign shifted = 44'($signed(total) >>> ~shift_delay[SHIFT_CYCLE]);
+    assign shifted = 44'($signed(total[48:5]) >>> ~shift_delay[SHIFT_CYCLE]);
 
     always_ff @(posedge engine_clk) begin
       rounding <= shifted[16:0];
@@ -1220,6 +1197,9 @@ module chest (
       end
     end
   end
+
+  assign corr_product[0] = g_weight[0].total[32:0];
+  assign corr_product[1] = g_weight[1].total[32:0];
 
   // weights of a word collect in the write data fields, and lane 3 sends the write
   logic [1:0] weight_lane;
@@ -1404,7 +1384,7 @@ module chest (
     if (rst_n & (z1_write | dmrs_read)) begin
       assert (!engine_active & !fetch_read);
     end
-    if (rst_n & corr_stage[4] & corr_first[4]) begin
+    if (rst_n & corr_stage[5] & corr_first[5]) begin
       assert (norm_state == NORM_IDLE);
     end
     if (rst_n & fetch_read) begin

@@ -1,11 +1,11 @@
 module chest_wide_mult #(
   parameter int A_WIDTH = 33,
-  parameter int WIDTH = 49,
-  parameter bit NEGATE = 1'b0
+  parameter int WIDTH = 49
 ) (
   input  logic                      clk,
   input  logic signed [A_WIDTH-1:0] a,
   input  logic signed [15:0]        b,
+  input  logic                      negate,
   output logic [WIDTH-1:0]          sum,
   output logic [WIDTH-1:0]          carry
 );
@@ -62,7 +62,7 @@ module chest_wide_mult #(
     assign code = window[2*digit+:3];
     assign one = code[1] ^ code[0];
     assign two = (code == 3'b011) | (code == 3'b100);
-    assign invert = code[2] ^ NEGATE;
+    assign invert = code[2] ^ negate;
     assign magnitude = one ? {a[A_WIDTH-1], a} : two ? {a, 1'b0} : '0;
     assign partial = invert ? ~magnitude : magnitude;
 
