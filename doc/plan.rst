@@ -916,7 +916,7 @@ Synthesized size
 The first synthesis of the whole RTL gave 241,066 cells, of which the IDFT
 held 149,939. The IDFT's lane arithmetic was then narrowed (three guard bits
 ahead of the twiddle multiply, three-multiplier products, a small twiddle
-generator per lane), front end B shares one iterative CORDIC and makes the
+generator per lane), front end B shares one iterative CORDIC and made the
 first symbol's weights at one every five cycles, and synthesis infers clock
 gates for enables of four flops or more. Run r04 then counts 107,364 cells
 and 15,472 flops (``runs/synth_cells.txt`` gives each unit):
@@ -957,6 +957,16 @@ IDFT (lanes, twiddle generators, control)     32,000       53,834    54,556
 ``evm``                                       2,500        4,811     5,113
 Total                                         57,500       107,364   110,962
 ============================================  ===========  ========  ========
+
+The weight engine of ``chest`` was then pipelined to one weight a cycle, so
+that the first data symbol is taken at one subcarrier a cycle like the others.
+The Z2 rotation and the power each take a multiplier of two products, P * H
+takes two multipliers of 33 by 16 bits, which also form the correlation of the
+DMRS symbols, GAIN * R takes one of 17 by 16 bits, and the reciprocal takes 15
+stages of one quotient bit each. ``chest`` grows from 9,597 to 20,235 cells
+(1,591 to 3,723 flops), and the synthesized total from 111,434 to 122,070
+cells, 10% above the planned 111,000. The outline and region widths above were
+derived before this growth.
 
 The first estimate was low for three reasons. It counted the datapath of
 each unit and left out control and storage in flops, such as the two phase
