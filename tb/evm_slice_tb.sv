@@ -790,6 +790,7 @@ module evm_slice_tb;
     @(core_sample);
     if (cap_tready !== 1'b0 || res_tvalid !== 1'b0)
       fail($sformatf("cap_tready %b res_tvalid %b during the power-on reset", cap_tready, res_tvalid));
+    $asserton;
 
     @(negedge clk_reg);
     rst_reg_n = 1'b1;
@@ -1623,7 +1624,11 @@ module evm_slice_tb;
       finish_fail($sformatf("no beat or register transfer for %0d cycles", quiet_limit));
     end
 
+  // the design's assertions are judged only once the power-on reset has acted, because the reset
+  // synchronizers start from random values and may leave the core out of reset on random state for
+  // its first edges
   initial begin : main
+    $assertoff;
     for (int slot = 0; slot < MAX_SLOTS; slot++) begin
       symbol_record_count[slot] = 0;
       symbol_record_size[slot] = 0;
