@@ -12,6 +12,7 @@ module evm_slice_tb;
 
   // the design's default LANES, which the bench cannot read through the ports
   localparam int LANES = 4;
+  localparam int FULL_BAND_SIZE = 3240;
 
   localparam logic [31:0] ID_VALUE = 32'h4C45_5631;
 
@@ -678,6 +679,16 @@ module evm_slice_tb;
   longint dmrs_end [int];
   longint slot_end [int];
 
+  // every accepted last beat, for the symbol times; a symbol is at full rate when each of its beats,
+  // from the one after the last beat before it, was offered in the cycle after the beat ahead of it
+  // was accepted or held until it was
+  longint symbol_end [$];
+  int symbol_slot [$];
+  int symbol_number [$];
+  int symbol_beat_count [$];
+  bit symbol_full_rate [$];
+  bit capture_gap = 1'b1;
+
   task automatic offer_beat(input logic [129:0] beat, output bit accepted);
     accepted = 1'b0;
     @(negedge clk_core);
@@ -700,6 +711,7 @@ module evm_slice_tb;
     repeat (cycles) begin
       @(negedge clk_core);
       cap_tvalid = 1'b0;
+      capture_gap = 1'b1;
     end
   endtask
 
@@ -711,8 +723,10 @@ module evm_slice_tb;
   task automatic drive_capture(input int repeat_index, input int first, input int last);
     int global_slot = 0;
     int symbols_ended = 0;
+    int beats = 0;
 
     capture_running = 1'b1;
+    capture_gap = 1'b1;
     for (int i = first; i < last; i++) begin
       logic [129:0] beat = cap_mem[i];
       bit accepted;
@@ -730,6 +744,7 @@ module evm_slice_tb;
           while (regs_done < global_slot) begin
             @(negedge clk_core);
             cap_tvalid = 1'b0;
+            capture_gap = 1'b1;
             if (cap_abort) begin
               capture_running = 1'b0;
               return;
@@ -759,7 +774,15 @@ module evm_slice_tb;
         start_accepted[global_slot] = core_cycle;
         slot_started = global_slot;
       end
+      beats = beats + 1;
       if (cap_mem[i][128]) begin
+        symbol_end.push_back(core_cycle);
+        symbol_slot.push_back(global_slot);
+        symbol_number.push_back(symbols_ended);
+        symbol_beat_count.push_back(beats);
+        symbol_full_rate.push_back(!capture_gap);
+        capture_gap = 1'b0;
+        beats = 0;
         symbols_ended = symbols_ended + 1;
         if (symbols_ended == 2)
           dmrs_end[global_slot] = core_cycle;
@@ -831,35 +854,49 @@ module evm_slice_tb;
     wait_results(res_total);
   endtask
 
-  // steady-state symbol period: mean spacing of the symbol records of full-band slots, leaving out
-  // each slot's first spacing, which holds the pipeline's fill
+  function automatic string symbol_name(input int index);
+    if (symbol_number[index] < 2)
+      return $sformatf("slot %0d DMRS symbol %0d", symbol_slot[index], symbol_number[index]);
+    return $sformatf("slot %0d data symbol %0d", symbol_slot[index], symbol_number[index] - 2);
+  endfunction
+
+  function automatic longint symbol_time(input int index);
+    return symbol_end[index] - symbol_end[index - 1];
+  endfunction
+
+  // the longest capture time of any symbol of the full-band slots, each from the accepted last beat
+  // of the symbol before to its own; the run's first symbol has none before it and is left out
   task automatic report_workload();
-    longint total = 0;
-    int spacings = 0;
-    longint shortest = 0;
-    longint longest = 0;
+    longint longest [3] = '{0, 0, 0};
+    int longest_index = 0;
+    int measured = 0;
 
-    for (int slot = 0; slot < num_slots && slot < MAX_SLOTS; slot++) begin
-      int count = symbol_record_count[slot] < 16 ? symbol_record_count[slot] : 16;
+    for (int index = 0; index < symbol_end.size(); index++) begin
+      int kind = symbol_number[index] < 2 ? 0 : symbol_number[index] == 2 ? 1 : 2;
 
-      if (symbol_record_size[slot] != 3240 || count < 4)
+      if (symbol_slot[index] >= MAX_SLOTS || symbol_record_size[symbol_slot[index]] != FULL_BAND_SIZE)
         continue;
-      for (int k = 2; k < count; k++) begin
-        longint spacing = symbol_record_cycle[slot][k] - symbol_record_cycle[slot][k - 1];
-
-        total = total + spacing;
-        spacings = spacings + 1;
-        if (shortest == 0 || spacing < shortest)
-          shortest = spacing;
-        if (spacing > longest)
-          longest = spacing;
+      if (index == 0) begin
+        $display("%s has no symbol before it and is left out", symbol_name(index));
+        continue;
       end
+      if (!symbol_full_rate[index]) begin
+        fail($sformatf("%s was not offered at full rate", symbol_name(index)));
+        continue;
+      end
+      measured = measured + 1;
+      if (symbol_time(index) > longest[kind])
+        longest[kind] = symbol_time(index);
+      if (longest_index == 0 || symbol_time(index) > symbol_time(longest_index))
+        longest_index = index;
     end
-    if (spacings == 0)
-      fail("no full-band slot with four or more data symbols to measure");
+    if (measured == 0)
+      fail("no symbol of a full-band slot to measure");
     else begin
-      $display("symbol record spacing over %0d full-band symbols: %0d to %0d cycles", spacings, shortest, longest);
-      $display("FIGURE symbol_cycles %0d", (total + spacings - 1) / spacings);
+      $display("capture time over %0d full-band symbols: DMRS symbols up to %0d, first data symbols up to %0d, other data symbols up to %0d cycles",
+               measured, longest[0], longest[1], longest[2]);
+      $display("longest: %s, %0d cycles", symbol_name(longest_index), symbol_time(longest_index));
+      $display("FIGURE symbol_cycles %0d", symbol_time(longest_index));
       $display("FIGURE lanes %0d", LANES);
     end
   endtask
