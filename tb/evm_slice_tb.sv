@@ -445,6 +445,11 @@ module evm_slice_tb;
   bit reg_read_transfer = 1'b0;
   longint reg_request_cycle = 0;
   longint reg_ack_cycle = 0;
+  realtime reg_request_time = 0;
+  realtime ack_rise_time = 0;
+
+  always @(posedge rp_ack)
+    ack_rise_time = $realtime;
 
   initial begin : register_monitor
     bit ack_before = 1'b0;
@@ -516,6 +521,7 @@ module evm_slice_tb;
     rp_req = 1'b1;
     reg_read_transfer = !write;
     reg_request_cycle = core_cycle;
+    reg_request_time = $realtime;
     if (write && address == ADDR_CTRL && data[0])
       enable_requested = 1'b1;
     if (write && address == ADDR_ARM && data[0]) begin
@@ -1389,6 +1395,80 @@ module evm_slice_tb;
     finish_checks(num_slots, IRQ_SLOTS_DONE);
   endtask
 
+  // one write with the core reset pin falling at a given time after its request and held low for five
+  // core cycles, then the read after the reset has ended
+  task automatic write_against_reset(input logic [15:0] address, input logic [31:0] value, input realtime offset,
+                                     output logic [31:0] read_back);
+    logic [31:0] ignored;
+    bit completed;
+    longint rise;
+
+    reg_write(address, '0);
+    reg_lock();
+    fork
+      reg_transfer(1'b1, address, value, 0, ignored, completed);
+      begin
+        wait (rp_req);
+        #(offset);
+        rst_core_n = 1'b0;
+        #(5 * core_period);
+        rst_core_n = 1'b1;
+      end
+    join
+    reg_busy = 1'b0;
+    rise = core_cycle;
+    while (core_cycle < rise + 4)
+      @(core_sample);
+    reg_read(address, read_back);
+  endtask
+
+  // the reset falls at every quarter core cycle from the request to the host's sample of rp_ack, the
+  // clk_reg edge after the one at which rp_ack rises; the write must stand for every fall before that
+  // sample. clk_reg runs at exactly ten core cycles, so every transfer has the phase of the first
+  task automatic test_reset_write();
+    logic [15:0] addresses [2] = '{16'h0015, ADDR_IRQ_ENABLE};
+    string names [2] = '{"GAIN", "IRQ_ENABLE"};
+    realtime step = core_period / 4.0;
+
+    foreach (addresses[r]) begin
+      logic [31:0] value;
+      realtime sample;
+      int points = 0;
+      int lost = 0;
+      realtime first_lost = 0;
+      realtime last_lost = 0;
+      bit at_sample = 1'b0;
+
+      // the handshake without a reset
+      reg_write(addresses[r], '0);
+      reg_write(addresses[r], 32'h5);
+      sample = $rtoi((ack_rise_time + reg_period - reg_request_time) * 1000.0 + 0.5) / 1000.0;
+      reg_expect(addresses[r], 32'h5, {names[r], " without a reset"});
+
+      for (int n = 0; n * step <= sample; n++) begin
+        write_against_reset(addresses[r], 32'h5, n * step, value);
+        if (value !== 32'h5 && value !== 32'h0)
+          fail($sformatf("%s reads %08h after a write of 5 and a core reset", names[r], value));
+        if (n * step < sample) begin
+          points = points + 1;
+          if (value !== 32'h5) begin
+            if (lost == 0)
+              first_lost = n * step;
+            last_lost = n * step;
+            lost = lost + 1;
+          end
+        end else begin
+          at_sample = value === 32'h5;
+        end
+      end
+      $display("%s: host samples rp_ack %0.2f ns after the request, the write stands after %0d of %0d core resets before it, and %0s after one at it",
+               names[r], sample, points - lost, points, at_sample ? "also" : "not");
+      if (lost > 0)
+        fail($sformatf("%s write lost by %0d core resets falling %0.2f to %0.2f ns after the request",
+                       names[r], lost, first_lost, last_lost));
+    end
+  endtask
+
   // register port reset alone, with the core's slots running on
   task automatic test_reg_reset();
     logic [31:0] value;
@@ -1675,6 +1755,8 @@ module evm_slice_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("records=%s", records));
     void'($urandom(seed));
+    if (test_name == "reset_write")
+      reg_period = 10.0;
     $display("run test=%s case=%s seed=%0d records=%s, clk_core %0.3f ns, clk_reg %0.3f ns",
              test_name, case_name, seed, records, core_period, reg_period);
     load_case(case_name);
@@ -1695,6 +1777,7 @@ module evm_slice_tb;
       "table_stall": test_table_stall();
       "table_swap": test_table_swap();
       "back_to_back": test_back_to_back();
+      "reset_write": test_reset_write();
       default: finish_fail({"unknown test ", test_name});
     endcase
 
