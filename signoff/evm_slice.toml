@@ -71,8 +71,8 @@ input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
 # directed runs of the top-level bench: a slot's first beat held on a half-written set, emission
-# tables under a stalled result stream, phase tables written while a slot reads its own copy, and a
-# write against a core reset swept across its handshake
+# tables under a stalled result stream, phase tables written while a slot reads its own copy, a write
+# against a core reset swept across its handshake, and the capture time of every symbol at full rate
 [[extra_bench]]
 top = "evm_slice_tb"
 files = ["tb/evm_slice_tb.sv"]
@@ -84,6 +84,7 @@ plusargs = [
   "+test=case +case=phi_repeat",
   "+test=case +case=full_carrier",
   "+test=reset_write +case=short",
+  "+test=symbol_times +case=emission_stall",
 ]
 
 # crossings between clk_reg and clk_core, all in the register port, and the reset pins

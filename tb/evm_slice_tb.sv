@@ -919,6 +919,43 @@ module evm_slice_tb;
     finish_checks(num_slots, IRQ_SLOTS_DONE);
   endtask
 
+  // a symbol at full rate takes one subcarrier a cycle, and waits besides as the specification gives
+  // (Interface, Capture stream): at a slot's first data symbol for the phase between the DMRS symbols
+  // and then for the first weights, and at every data symbol's first allocated subcarrier for its
+  // common phase. The phase wait has no figure there. Its bound covers the angle and the rotation
+  // by -phi on the shared CORDIC, two passes of 16 steps at two cycles a step with the fold, the map
+  // and the rounding, and the correlation's pipeline behind the last DMRS beat.
+  localparam int CYCLES_PER_BEAT = 4;
+  localparam int PHASE_WAIT = 150;
+  localparam int FIRST_WEIGHTS_WAIT = 47;
+  localparam int COMMON_PHASE_WAIT = 71;
+  localparam int SYMBOL_CYCLES_LIMIT = 8900;
+  localparam int SYMBOL_CYCLES_LIMIT_AT_4_LANES = 6000;
+
+  // every symbol of the case offered at full rate, each from the accepted last beat of the symbol
+  // before to its own; the case must keep every data symbol clear of a wait for an IDFT buffer
+  task automatic test_symbol_times();
+    run_case_plain(1);
+    $display("%s has no symbol before it and is left out", symbol_name(0));
+    for (int index = 1; index < symbol_end.size(); index++) begin
+      longint bound = CYCLES_PER_BEAT * symbol_beat_count[index];
+
+      if (symbol_number[index] == 2)
+        bound = bound + PHASE_WAIT + FIRST_WEIGHTS_WAIT;
+      if (symbol_number[index] >= 2)
+        bound = bound + COMMON_PHASE_WAIT;
+      $display("%s: %0d cycles, bound %0d", symbol_name(index), symbol_time(index), bound);
+      if (!symbol_full_rate[index])
+        fail($sformatf("%s was not offered at full rate", symbol_name(index)));
+      else if (symbol_time(index) > bound || symbol_time(index) > SYMBOL_CYCLES_LIMIT
+               || symbol_time(index) * LANES > 4 * SYMBOL_CYCLES_LIMIT_AT_4_LANES)
+        fail($sformatf("%s took %0d cycles, over its bound of %0d or the symbol's %0d (%0d at four lanes)",
+                       symbol_name(index), symbol_time(index), bound, SYMBOL_CYCLES_LIMIT,
+                       SYMBOL_CYCLES_LIMIT_AT_4_LANES));
+    end
+    finish_checks(num_slots, IRQ_SLOTS_DONE);
+  endtask
+
   // random gaps and backpressure, and the result stream held at the first table until the capture
   // has waited 500 cycles
   task automatic test_stalls();
@@ -1777,6 +1814,7 @@ module evm_slice_tb;
       "table_stall": test_table_stall();
       "table_swap": test_table_swap();
       "back_to_back": test_back_to_back();
+      "symbol_times": test_symbol_times();
       "reset_write": test_reset_write();
       default: finish_fail({"unknown test ", test_name});
     endcase
