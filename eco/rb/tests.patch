@@ -1,8 +1,8 @@
 diff --git a/tb/evm_slice_tb.sv b/tb/evm_slice_tb.sv
-index 7921df4..d0df653 100644
+index a41ea49..6acc93b 100644
 --- a/tb/evm_slice_tb.sv
 +++ b/tb/evm_slice_tb.sv
-@@ -123,7 +123,7 @@ module evm_slice_tb;
+@@ -124,7 +124,7 @@ module evm_slice_tb;
    // run options, with the record file of the revision under test
    string test_name = "";
    string case_name = "";

@@ -1,8 +1,8 @@
 diff --git a/tb/evm_slice_tb.sv b/tb/evm_slice_tb.sv
-index d0df653..4a1e8d0 100644
+index 6acc93b..5d0ae3f 100644
 --- a/tb/evm_slice_tb.sv
 +++ b/tb/evm_slice_tb.sv
-@@ -50,6 +50,7 @@ module evm_slice_tb;
+@@ -51,6 +51,7 @@ module evm_slice_tb;
      '{16'h0016, 32'h000F_FFFF},
      '{16'h0017, 32'h0000_FFFF},
      '{16'h0018, 32'h0000_0003},
@@ -10,7 +10,7 @@ index d0df653..4a1e8d0 100644
      '{16'h001E, 32'hFFFF_FFFF},
      '{16'h0020, 32'h87FF_07FF},
      '{16'h0021, 32'h007F_FFFF},
-@@ -123,7 +124,7 @@ module evm_slice_tb;
+@@ -124,7 +125,7 @@ module evm_slice_tb;
    // run options, with the record file of the revision under test
    string test_name = "";
    string case_name = "";
@@ -19,7 +19,7 @@ index d0df653..4a1e8d0 100644
    int seed = 1;
    real core_period = 1.0;
  
-@@ -911,7 +912,6 @@ module evm_slice_tb;
+@@ -992,7 +993,6 @@ module evm_slice_tb;
      reg_expect(ADDR_ID, ID_VALUE, what);
      reg_expect(ADDR_STATUS, '0, what);
      reg_expect(ADDR_IRQ_STATUS, '0, what);
@@ -27,7 +27,7 @@ index d0df653..4a1e8d0 100644
      foreach (rw_registers[i])
        reg_expect(rw_registers[i].address, '0, what);
      reg_expect(ADDR_IDFT_AUX1, '0, what);
-@@ -958,11 +958,9 @@ module evm_slice_tb;
+@@ -1039,11 +1039,9 @@ module evm_slice_tb;
      // read-only registers ignore writes
      reg_write(ADDR_ID, 32'hFFFF_FFFF);
      reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
@@ -39,7 +39,7 @@ index d0df653..4a1e8d0 100644
      reg_expect(ADDR_IRQ_STATUS, '0, "IRQ_STATUS after a write at idle");
  
      // ARM is set by a write of 1 alone and cleared only by a slot start or a core reset
-@@ -1281,6 +1279,7 @@ module evm_slice_tb;
+@@ -1363,6 +1361,7 @@ module evm_slice_tb;
          reg_expect(ADDR_STATUS, '0, "STATUS after a core reset");
          reg_expect(ADDR_IRQ_STATUS, '0, "IRQ_STATUS after a core reset");
          reg_expect(ADDR_ARM, '0, "ARM after a core reset");
@@ -47,7 +47,7 @@ index d0df653..4a1e8d0 100644
          write_case_registers(0, 0, num_slots - 1);
        end
        begin
-@@ -1307,6 +1306,8 @@ module evm_slice_tb;
+@@ -1389,6 +1388,8 @@ module evm_slice_tb;
      reg_expect(ADDR_STATUS, 32'h0000_0001, "STATUS in the DMRS symbols of the first slot");
      reg_write(ADDR_ARM, 32'h1);
      reg_expect(ADDR_ARM, 32'h1, "ARM written during a slot");
