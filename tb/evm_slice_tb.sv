@@ -12,6 +12,7 @@ module evm_slice_tb;
 
   // the design's default LANES, which the bench cannot read through the ports
   localparam int LANES = 4;
+  localparam int FULL_BAND_SIZE = 3240;
 
   localparam logic [31:0] ID_VALUE = 32'h4C45_5631;
 
@@ -444,6 +445,11 @@ module evm_slice_tb;
   bit reg_read_transfer = 1'b0;
   longint reg_request_cycle = 0;
   longint reg_ack_cycle = 0;
+  realtime reg_request_time = 0;
+  realtime ack_rise_time = 0;
+
+  always @(posedge rp_ack)
+    ack_rise_time = $realtime;
 
   initial begin : register_monitor
     bit ack_before = 1'b0;
@@ -515,6 +521,7 @@ module evm_slice_tb;
     rp_req = 1'b1;
     reg_read_transfer = !write;
     reg_request_cycle = core_cycle;
+    reg_request_time = $realtime;
     if (write && address == ADDR_CTRL && data[0])
       enable_requested = 1'b1;
     if (write && address == ADDR_ARM && data[0]) begin
@@ -678,6 +685,16 @@ module evm_slice_tb;
   longint dmrs_end [int];
   longint slot_end [int];
 
+  // every accepted last beat, for the symbol times; a symbol is at full rate when each of its beats,
+  // from the one after the last beat before it, was offered in the cycle after the beat ahead of it
+  // was accepted or held until it was
+  longint symbol_end [$];
+  int symbol_slot [$];
+  int symbol_number [$];
+  int symbol_beat_count [$];
+  bit symbol_full_rate [$];
+  bit capture_gap = 1'b1;
+
   task automatic offer_beat(input logic [129:0] beat, output bit accepted);
     accepted = 1'b0;
     @(negedge clk_core);
@@ -700,6 +717,7 @@ module evm_slice_tb;
     repeat (cycles) begin
       @(negedge clk_core);
       cap_tvalid = 1'b0;
+      capture_gap = 1'b1;
     end
   endtask
 
@@ -711,8 +729,10 @@ module evm_slice_tb;
   task automatic drive_capture(input int repeat_index, input int first, input int last);
     int global_slot = 0;
     int symbols_ended = 0;
+    int beats = 0;
 
     capture_running = 1'b1;
+    capture_gap = 1'b1;
     for (int i = first; i < last; i++) begin
       logic [129:0] beat = cap_mem[i];
       bit accepted;
@@ -730,6 +750,7 @@ module evm_slice_tb;
           while (regs_done < global_slot) begin
             @(negedge clk_core);
             cap_tvalid = 1'b0;
+            capture_gap = 1'b1;
             if (cap_abort) begin
               capture_running = 1'b0;
               return;
@@ -759,7 +780,15 @@ module evm_slice_tb;
         start_accepted[global_slot] = core_cycle;
         slot_started = global_slot;
       end
+      beats = beats + 1;
       if (cap_mem[i][128]) begin
+        symbol_end.push_back(core_cycle);
+        symbol_slot.push_back(global_slot);
+        symbol_number.push_back(symbols_ended);
+        symbol_beat_count.push_back(beats);
+        symbol_full_rate.push_back(!capture_gap);
+        capture_gap = 1'b0;
+        beats = 0;
         symbols_ended = symbols_ended + 1;
         if (symbols_ended == 2)
           dmrs_end[global_slot] = core_cycle;
@@ -790,6 +819,7 @@ module evm_slice_tb;
     @(core_sample);
     if (cap_tready !== 1'b0 || res_tvalid !== 1'b0)
       fail($sformatf("cap_tready %b res_tvalid %b during the power-on reset", cap_tready, res_tvalid));
+    $asserton;
 
     @(negedge clk_reg);
     rst_reg_n = 1'b1;
@@ -830,35 +860,49 @@ module evm_slice_tb;
     wait_results(res_total);
   endtask
 
-  // steady-state symbol period: mean spacing of the symbol records of full-band slots, leaving out
-  // each slot's first spacing, which holds the pipeline's fill
+  function automatic string symbol_name(input int index);
+    if (symbol_number[index] < 2)
+      return $sformatf("slot %0d DMRS symbol %0d", symbol_slot[index], symbol_number[index]);
+    return $sformatf("slot %0d data symbol %0d", symbol_slot[index], symbol_number[index] - 2);
+  endfunction
+
+  function automatic longint symbol_time(input int index);
+    return symbol_end[index] - symbol_end[index - 1];
+  endfunction
+
+  // the longest capture time of any symbol of the full-band slots, each from the accepted last beat
+  // of the symbol before to its own; the run's first symbol has none before it and is left out
   task automatic report_workload();
-    longint total = 0;
-    int spacings = 0;
-    longint shortest = 0;
-    longint longest = 0;
+    longint longest [3] = '{0, 0, 0};
+    int longest_index = 0;
+    int measured = 0;
 
-    for (int slot = 0; slot < num_slots && slot < MAX_SLOTS; slot++) begin
-      int count = symbol_record_count[slot] < 16 ? symbol_record_count[slot] : 16;
+    for (int index = 0; index < symbol_end.size(); index++) begin
+      int kind = symbol_number[index] < 2 ? 0 : symbol_number[index] == 2 ? 1 : 2;
 
-      if (symbol_record_size[slot] != 3240 || count < 4)
+      if (symbol_slot[index] >= MAX_SLOTS || symbol_record_size[symbol_slot[index]] != FULL_BAND_SIZE)
         continue;
-      for (int k = 2; k < count; k++) begin
-        longint spacing = symbol_record_cycle[slot][k] - symbol_record_cycle[slot][k - 1];
-
-        total = total + spacing;
-        spacings = spacings + 1;
-        if (shortest == 0 || spacing < shortest)
-          shortest = spacing;
-        if (spacing > longest)
-          longest = spacing;
+      if (index == 0) begin
+        $display("%s has no symbol before it and is left out", symbol_name(index));
+        continue;
       end
+      if (!symbol_full_rate[index]) begin
+        fail($sformatf("%s was not offered at full rate", symbol_name(index)));
+        continue;
+      end
+      measured = measured + 1;
+      if (symbol_time(index) > longest[kind])
+        longest[kind] = symbol_time(index);
+      if (longest_index == 0 || symbol_time(index) > symbol_time(longest_index))
+        longest_index = index;
     end
-    if (spacings == 0)
-      fail("no full-band slot with four or more data symbols to measure");
+    if (measured == 0)
+      fail("no symbol of a full-band slot to measure");
     else begin
-      $display("symbol record spacing over %0d full-band symbols: %0d to %0d cycles", spacings, shortest, longest);
-      $display("FIGURE symbol_cycles %0d", (total + spacings - 1) / spacings);
+      $display("capture time over %0d full-band symbols: DMRS symbols up to %0d, first data symbols up to %0d, other data symbols up to %0d cycles",
+               measured, longest[0], longest[1], longest[2]);
+      $display("longest: %s, %0d cycles", symbol_name(longest_index), symbol_time(longest_index));
+      $display("FIGURE symbol_cycles %0d", symbol_time(longest_index));
       $display("FIGURE lanes %0d", LANES);
     end
   endtask
@@ -872,6 +916,43 @@ module evm_slice_tb;
 
   task automatic test_case();
     run_case_plain(1);
+    finish_checks(num_slots, IRQ_SLOTS_DONE);
+  endtask
+
+  // a symbol at full rate takes one subcarrier a cycle, and waits besides as the specification gives
+  // (Interface, Capture stream): at a slot's first data symbol for the phase between the DMRS symbols
+  // and then for the first weights, and at every data symbol's first allocated subcarrier for its
+  // common phase. The phase wait has no figure there. Its bound covers the angle and the rotation
+  // by -phi on the shared CORDIC, two passes of 16 steps at two cycles a step with the fold, the map
+  // and the rounding, and the correlation's pipeline behind the last DMRS beat.
+  localparam int CYCLES_PER_BEAT = 4;
+  localparam int PHASE_WAIT = 150;
+  localparam int FIRST_WEIGHTS_WAIT = 47;
+  localparam int COMMON_PHASE_WAIT = 71;
+  localparam int SYMBOL_CYCLES_LIMIT = 8900;
+  localparam int SYMBOL_CYCLES_LIMIT_AT_4_LANES = 6000;
+
+  // every symbol of the case offered at full rate, each from the accepted last beat of the symbol
+  // before to its own; the case must keep every data symbol clear of a wait for an IDFT buffer
+  task automatic test_symbol_times();
+    run_case_plain(1);
+    $display("%s has no symbol before it and is left out", symbol_name(0));
+    for (int index = 1; index < symbol_end.size(); index++) begin
+      longint bound = CYCLES_PER_BEAT * symbol_beat_count[index];
+
+      if (symbol_number[index] == 2)
+        bound = bound + PHASE_WAIT + FIRST_WEIGHTS_WAIT;
+      if (symbol_number[index] >= 2)
+        bound = bound + COMMON_PHASE_WAIT;
+      $display("%s: %0d cycles, bound %0d", symbol_name(index), symbol_time(index), bound);
+      if (!symbol_full_rate[index])
+        fail($sformatf("%s was not offered at full rate", symbol_name(index)));
+      else if (symbol_time(index) > bound || symbol_time(index) > SYMBOL_CYCLES_LIMIT
+               || symbol_time(index) * LANES > 4 * SYMBOL_CYCLES_LIMIT_AT_4_LANES)
+        fail($sformatf("%s took %0d cycles, over its bound of %0d or the symbol's %0d (%0d at four lanes)",
+                       symbol_name(index), symbol_time(index), bound, SYMBOL_CYCLES_LIMIT,
+                       SYMBOL_CYCLES_LIMIT_AT_4_LANES));
+    end
     finish_checks(num_slots, IRQ_SLOTS_DONE);
   endtask
 
@@ -1351,6 +1432,80 @@ module evm_slice_tb;
     finish_checks(num_slots, IRQ_SLOTS_DONE);
   endtask
 
+  // one write with the core reset pin falling at a given time after its request and held low for five
+  // core cycles, then the read after the reset has ended
+  task automatic write_against_reset(input logic [15:0] address, input logic [31:0] value, input realtime offset,
+                                     output logic [31:0] read_back);
+    logic [31:0] ignored;
+    bit completed;
+    longint rise;
+
+    reg_write(address, '0);
+    reg_lock();
+    fork
+      reg_transfer(1'b1, address, value, 0, ignored, completed);
+      begin
+        wait (rp_req);
+        #(offset);
+        rst_core_n = 1'b0;
+        #(5 * core_period);
+        rst_core_n = 1'b1;
+      end
+    join
+    reg_busy = 1'b0;
+    rise = core_cycle;
+    while (core_cycle < rise + 4)
+      @(core_sample);
+    reg_read(address, read_back);
+  endtask
+
+  // the reset falls at every quarter core cycle from the request to the host's sample of rp_ack, the
+  // clk_reg edge after the one at which rp_ack rises; the write must stand for every fall before that
+  // sample. clk_reg runs at exactly ten core cycles, so every transfer has the phase of the first
+  task automatic test_reset_write();
+    logic [15:0] addresses [2] = '{16'h0015, ADDR_IRQ_ENABLE};
+    string names [2] = '{"GAIN", "IRQ_ENABLE"};
+    realtime step = core_period / 4.0;
+
+    foreach (addresses[r]) begin
+      logic [31:0] value;
+      realtime sample;
+      int points = 0;
+      int lost = 0;
+      realtime first_lost = 0;
+      realtime last_lost = 0;
+      bit at_sample = 1'b0;
+
+      // the handshake without a reset
+      reg_write(addresses[r], '0);
+      reg_write(addresses[r], 32'h5);
+      sample = $rtoi((ack_rise_time + reg_period - reg_request_time) * 1000.0 + 0.5) / 1000.0;
+      reg_expect(addresses[r], 32'h5, {names[r], " without a reset"});
+
+      for (int n = 0; n * step <= sample; n++) begin
+        write_against_reset(addresses[r], 32'h5, n * step, value);
+        if (value !== 32'h5 && value !== 32'h0)
+          fail($sformatf("%s reads %08h after a write of 5 and a core reset", names[r], value));
+        if (n * step < sample) begin
+          points = points + 1;
+          if (value !== 32'h5) begin
+            if (lost == 0)
+              first_lost = n * step;
+            last_lost = n * step;
+            lost = lost + 1;
+          end
+        end else begin
+          at_sample = value === 32'h5;
+        end
+      end
+      $display("%s: host samples rp_ack %0.2f ns after the request, the write stands after %0d of %0d core resets before it, and %0s after one at it",
+               names[r], sample, points - lost, points, at_sample ? "also" : "not");
+      if (lost > 0)
+        fail($sformatf("%s write lost by %0d core resets falling %0.2f to %0.2f ns after the request",
+                       names[r], lost, first_lost, last_lost));
+    end
+  endtask
+
   // register port reset alone, with the core's slots running on
   task automatic test_reg_reset();
     logic [31:0] value;
@@ -1623,7 +1778,11 @@ module evm_slice_tb;
       finish_fail($sformatf("no beat or register transfer for %0d cycles", quiet_limit));
     end
 
+  // the design's assertions are judged only once the power-on reset has acted, because the reset
+  // synchronizers start from random values and may leave the core out of reset on random state for
+  // its first edges
   initial begin : main
+    $assertoff;
     for (int slot = 0; slot < MAX_SLOTS; slot++) begin
       symbol_record_count[slot] = 0;
       symbol_record_size[slot] = 0;
@@ -1633,6 +1792,8 @@ module evm_slice_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("records=%s", records));
     void'($urandom(seed));
+    if (test_name == "reset_write")
+      reg_period = 10.0;
     $display("run test=%s case=%s seed=%0d records=%s, clk_core %0.3f ns, clk_reg %0.3f ns",
              test_name, case_name, seed, records, core_period, reg_period);
     load_case(case_name);
@@ -1653,6 +1814,8 @@ module evm_slice_tb;
       "table_stall": test_table_stall();
       "table_swap": test_table_swap();
       "back_to_back": test_back_to_back();
+      "symbol_times": test_symbol_times();
+      "reset_write": test_reset_write();
       default: finish_fail({"unknown test ", test_name});
     endcase
 
