@@ -70,9 +70,13 @@ start, and dropped.
   table of the slot two before has not yet been sent on the result stream,
   since ``cap_tready`` comes from a flop and cannot see ``cap_tuser`` in advance
   (a stray beat then waits with the next slot's first beat),
+* at the first beat of a slot until the equalizer has taken the last data
+  subcarrier of the slot before, for 2 cycles when that subcarrier ends the
+  slot and the equalizer is not held for a reason below,
 * at the first data symbol of a slot until the phase between the DMRS
-  symbols has been measured, and for at most 47 cycles after it while the
-  first weights are formed,
+  symbols has been measured, at most 150 cycles after the last beat of the
+  second DMRS symbol is accepted, and for at most 47 cycles after it while
+  the first weights are formed,
 * at the first allocated subcarrier of every data symbol, for up to 71
   cycles while its common phase is computed, and
 * while the IDFT has no free buffer for the data symbol being loaded.

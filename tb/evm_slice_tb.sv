@@ -920,12 +920,11 @@ module evm_slice_tb;
   endtask
 
   // a symbol at full rate takes one subcarrier a cycle, and waits besides as the specification gives
-  // (Interface, Capture stream): at a slot's first data symbol for the phase between the DMRS symbols
-  // and then for the first weights, and at every data symbol's first allocated subcarrier for its
-  // common phase. The phase wait has no figure there. Its bound covers the angle and the rotation
-  // by -phi on the shared CORDIC, two passes of 16 steps at two cycles a step with the fold, the map
-  // and the rounding, and the correlation's pipeline behind the last DMRS beat.
+  // (Interface, Capture stream): at a slot's first beat for the last data subcarrier of the slot
+  // before, at a slot's first data symbol for the phase between the DMRS symbols and then for the
+  // first weights, and at every data symbol's first allocated subcarrier for its common phase
   localparam int CYCLES_PER_BEAT = 4;
+  localparam int SLOT_TURN_WAIT = 2;
   localparam int PHASE_WAIT = 150;
   localparam int FIRST_WEIGHTS_WAIT = 47;
   localparam int COMMON_PHASE_WAIT = 71;
@@ -940,6 +939,8 @@ module evm_slice_tb;
     for (int index = 1; index < symbol_end.size(); index++) begin
       longint bound = CYCLES_PER_BEAT * symbol_beat_count[index];
 
+      if (symbol_number[index] == 0)
+        bound = bound + SLOT_TURN_WAIT;
       if (symbol_number[index] == 2)
         bound = bound + PHASE_WAIT + FIRST_WEIGHTS_WAIT;
       if (symbol_number[index] >= 2)
