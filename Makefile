@@ -22,7 +22,7 @@ signoff: gds
 
 # formal proofs of the surviving mutants, each a task of tests/formal/survivor_N
 FORMAL_SURVIVORS := survivor_5:size survivor_5:shadow survivor_4:tag survivor_1:proof survivor_7:proof survivor_7:closed \
-  survivor_3:proof
+  survivor_3:proof survivor_9:proof survivor_10:proof survivor_10:spacing
 
 .PHONY: formal-survivors
 formal-survivors:
