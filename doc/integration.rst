@@ -146,7 +146,11 @@ Outline and pins
 
 The die of r23 is 342.036 x 229.5 um, long axis east-west. The plan's first
 estimate of 303.75 x 202.5 um was replaced when the outline was derived from
-the synthesized area.
+the synthesized area. The RTL has grown since r23 (the weight engine of
+``chest`` forms one weight a cycle), and at the same 46% its outline is
+350.622 x 235.170 um (run r26). The pin spans below and every figure of this
+document are r23's, and they will be read again from the views of the
+mended design's routed database.
 
 ===== ================================================================ ===== ===========================
 Edge  Pins                                                             Layer Span along the edge (um)

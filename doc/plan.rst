@@ -975,8 +975,11 @@ takes two multipliers of 33 by 16 bits, which also form the correlation of the
 DMRS symbols, GAIN * R takes one of 17 by 16 bits, and the reciprocal takes 15
 stages of one quotient bit each. ``chest`` grows from 9,597 to 20,235 cells
 (1,591 to 3,723 flops), and the synthesized total from 111,434 to 122,070
-cells, 10% above the planned 111,000. The outline and region widths above were
-derived before this growth.
+cells, 10% above the planned 111,000 (run r26, ``runs/r26_synth_cells.txt``).
+The floorplan stage derives the outline again at 46%, 350.622 x 235.170 um in
+r26, and the front-end region widens from about 46 to 54 um. The outline is
+then 82,455 um2, over the specification's outline limit of 79,000 um2, which
+was set at 46% on the smaller RTL.
 
 The first estimate was low for three reasons. It counted the datapath of
 each unit and left out control and storage in flops, such as the two phase
