@@ -151,8 +151,10 @@ A transfer is a four-phase handshake on ``clk_reg``. The host sets
 four until ``rp_ack`` rises. For a read, ``rp_rdata`` is valid from the
 rise of ``rp_ack`` until ``rp_ack`` falls. The host then lowers ``rp_req``
 and the slice lowers ``rp_ack``. A new transfer starts only after
-``rp_ack`` has fallen. A transfer takes about four ``clk_reg`` cycles and
-six ``clk_core`` cycles in each direction.
+``rp_ack`` has fallen. ``rp_ack`` rises four ``clk_reg`` cycles after the
+edge that samples ``rp_req`` high, and falls three cycles after the edge that
+samples it low, when the core's part of each crossing, five and three
+``clk_core`` cycles, fits within one ``clk_reg`` cycle.
 
 Addresses are of 32-bit words. A read of an unmapped address returns zero
 and a write to one is ignored. A write to a read-only register is ignored.
