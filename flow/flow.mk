@@ -143,7 +143,8 @@ $(BUILD_DIR)/5_3_eco_placed.odb: $(BUILD_DIR)/eco.hash
 	$(call RUN,5_3_eco) openroad -exit -no_init -threads $(NUM_CORES) flow/eco.tcl \
 	  > $(LOGS)/5_3_eco.log 2>&1 || (tail -20 $(LOGS)/5_3_eco.log; exit 1)
 
-# the changed nets alone first; the whole design only where that leaves markers or stops
+# the changed nets alone first while they span at most half of the die; the whole design where they
+# span more, or where that leaves markers or stops
 $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/eco_route.hash
 	@rm -f $@
 	$(call RUN,5_3_eco_route) openroad -exit -no_init -threads $(NUM_CORES) flow/eco_route.tcl \

@@ -8,7 +8,7 @@ points, up to 3,240, four lanes), and reports EVM per symbol and per slot
 with the in-band emission of every resource block. It is hardened as one flat
 block in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with 21 SRAMs.
 
-![Final routed database of run r23 (`make final-picture`): cells coloured by unit, SRAMs outlined, wiring and the power grid not drawn](runs/r23_final_units.png)
+![Final routed database of run r23, on the RTL before the two mends (`make final-picture`): cells coloured by unit, SRAMs outlined, wiring and the power grid not drawn](runs/r23_final_units.png)
 
 The specification is in `doc/`: `doc/plan.rst` (design, floorplan, clocking,
 budgets, revisions), `doc/interface.rst` (ports, registers, records, resets),
@@ -19,37 +19,58 @@ the four-slice top).
 
 ## Targets of revision A
 
-Figures come from run r23 (`runs/r23_release.rst`, `make signoff
-NUM_CORES=12` in a clean clone of commit 1404517, continued at commit
-1b30c9a from the ECO stage on) unless a row names another run. Sign-off
-gave SIGNOFF PASS for `evm_slice` (28 checks). The tree stage on main has
-changed since (the shared IDFT bank tap), so main does not rebuild r23's
-database.
+The RTL on main differs from that of run r23 in two mends, and its layout
+is not finished. The register port keeps its request to the core up until
+the host lowers `rp_req`, so a write whose acknowledge the host has not yet
+sampled is applied again after a core reset. The weight engine of `chest`
+forms one weight a cycle, so a slot's first data symbol is taken at one
+subcarrier a cycle (16,380 cycles before, 3,431 after, at M = 3,240). The
+mended RTL is larger (122,070 cells at synthesis against 111,031), and at
+the requirements' starting utilization of 46% its outline is 82,455 um2,
+over the specification's outline limit of 79,000 um2.
+
+Function-level figures come from the function sign-off of main's RTL in a
+local run of the CI script on commit 7d03c23 (`signoff run --only
+lock,design,bench,coverage,mutants`). Physical figures of the mended RTL
+come from run r26 (`runs/r26_mended_rtl.rst`, a clean clone of commit
+f6471e5, whose RTL and flow equal main's), which was routed and taken
+through its ECO stage to a GDS but not signed off. The rows
+marked r23 come from run r23 (`runs/r23_release.rst`) on the RTL before the
+mends (commit 1404517), which gave SIGNOFF PASS for `evm_slice` (28
+checks); they do not describe main's RTL and stand until r26 is signed off.
+Timing figures rest on the SRAM macros' typical-only view with a 10%
+derate, so they are estimates.
 
 | Target (the specification's) | Required | Measured | Run |
 |---|---|---|---|
-| Full-band symbol (M = 3,240) at 4 lanes | at most 6,000 cycles | 5,767 cycles | r23 sign-off, bench run `workload` |
-| Full-band symbol within the 120 kHz symbol | at most 8,900 cycles | 5,767 cycles | same |
-| Bench runs bit-exact against the model | every run passes | 12 runs of `design.json` and 6 directed runs pass on the RTL, the synthesized and the final netlist | r23 sign-off |
-| Coverage | 90% of lines and branches | 99.5% of lines and 98.1% of branches by the design's own bench | r23 sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | passes, 86.7% of all and 75.0% of control; eight survivors traced in `tests/tb/survivors.rst` (four proved unobservable, one proved within its unit, three argued and not proved) | r23 sign-off; `make formal-survivors` |
-| Core clock at SS, placed, ideal clock | WNS no worse than -50 ps | -2.3 ps | r23 |
-| Setup at SS, routed and extracted | no negative slack | +12.4 ps | r23 sign-off |
-| Hold, routed and extracted | no negative slack | +8.3 ps | r23 sign-off |
+| Every symbol of back-to-back full-band slots (M = 3,240), DMRS and first data symbols included, at 4 lanes | at most 6,000 cycles | 5,768 cycles, the largest time of any one symbol from the accepted last beat of the symbol before it (the IDFT of a data symbol); DMRS symbols take 3,300 and first data symbols at most 3,431 | function sign-off on 7d03c23, bench run `workload` |
+| The same within the 120 kHz symbol | at most 8,900 cycles | 5,768 cycles | same |
+| Bench runs bit-exact against the model | every run passes | the 12 runs of `design.json` pass in the bench check and the 8 directed runs in the coverage check, on the RTL | function sign-off on 7d03c23 |
+| Coverage | 90% of lines and branches | 99.5% of lines and 98.3% of branches by the design's own bench | same |
+| Mutants | 26 of 30, 14 of 20 in control | passes, 86.7% of all and 70.0% of control; ten survivors, each traced in `tests/tb/survivors.rst`: five proved unobservable, one proved within its unit, one proved under an argued bound on the element spacing, three argued and not proved | same |
+| Core clock at SS, placed, ideal clock | WNS no worse than -50 ps | -3.4 ps (estimate) | r26 |
+| Setup at SS, routed and extracted | no negative slack | -38.1 ps routed (196 endpoints), -0.4 ps after the ECO stage's repair on the routed parasitics, -43.4 ps (25 endpoints) after the stage routed the whole design again (estimates); +12.4 ps at sign-off on the RTL before the mends | r26; r23 sign-off |
+| Hold, routed and extracted | no negative slack | -6.8 ps routed (5 endpoints), +9.0 ps after the ECO stage's repair and +0.1 ps after its whole-design route (estimates); +8.3 ps at sign-off on the RTL before the mends | r26; r23 sign-off |
 | Clock-pin slew at TT | at most 60 ps | passes sign-off's clock checks | r23 sign-off |
-| SRAM clock lead over the mean register arrival | at least 40 ps at every corner | least 74.2, 62.7 and 49.6 ps at SS, TT and FF | r23 clock report |
-| IDFT bank spread | at most 30 ps at every corner | 37.9 ps at SS (miss), 23.1 ps at TT, 24.0 ps at FF; with the shared bank tap of main's tree stage, 14.7, 13.8 and 12.9 ps on the routed database before its ECO stage (least SRAM lead 78.4, 55.6 and 43.3 ps) | r23 clock report; r25 clock report (`runs/r25_bank_tap_routed.rst`), not signed off |
+| SRAM clock lead over the mean register arrival | at least 40 ps at every corner | least 45.1, 27.2 and 17.3 ps at SS, TT and FF (miss at TT and FF, buffer 1's banks; estimates); 74.2, 62.7 and 49.6 ps in r23 | r26 clock report on the routed parasitics; r23 clock report |
+| IDFT bank spread | at most 30 ps at every corner | 43.2, 39.5 and 37.2 ps at SS, TT and FF (miss; the east half of the bank tree's top net is routed round a congested area); on the RTL before the mends 37.9, 23.1 and 24.0 ps in r23, and 14.7, 13.8 and 12.9 ps in r25 (estimates) | r26 clock report on the routed parasitics; r23 and r25 clock reports |
 | Setup / hold uncertainty | 30 / 8 ps | in the SDC of both modes; sign-off's sdc check passes | r23 sign-off |
-| Starting utilization | 46% | 46.0% at floorplan, 46.8% placed; 48.7% final | r23 |
-| Cells | the requirements' "about 50,000", corrected in the plan to about 111,000 at synthesis (`LANES` = 4) | 111,031 at synthesis; 129,465 final, of which about 5,800 hold buffers | r23 |
-| Scan | 16 chains within one flop, lockup latch into `clk_core` | 16 chains; the shift simulation passes on the final netlist (2,184 shift cycles) | r23 |
+| Starting utilization | 46% | 46.0% at floorplan, 47.2% placed | r26 |
+| Outline | the specification's 79,000 um2 | 350.622 x 235.170 um, 82,455 um2 (miss, listed in `signoff/pending`) | r26 |
+| Cells | the requirements' "about 50,000", corrected in the plan to about 111,000 at synthesis (`LANES` = 4) | 122,070 at synthesis | r26 |
+| Scan | 16 chains within one flop, lockup latch into `clk_core` | 16 chains; the shift simulation passes on the tree stage's netlist | CI on 7d03c23 |
 | Electrical | Liberty's limits | pass | r23 sign-off |
-| Routing | no overflow, no routing violation | no overflow; detailed routing 26,923 markers in its first iteration and none in its seventh; the ECO stage's window none in its sixth | r23 |
-| DRC, LVS, equivalence, crossings | sign-off checks pass | pass | r23 sign-off |
-| IR drop | at most 3% per rail | 1.51% on VDD, 1.63% on VSS (static) | r23 sign-off |
-| Power | reported | 170.8 mW at TT | r23 sign-off |
+| Routing | no overflow, no routing violation | no overflow; detailed routing 29,485 markers in its first iteration and none in its seventh (65 minutes) | r26 |
+| DRC, LVS, equivalence, crossings | sign-off checks pass | pass on the RTL before the mends | r23 sign-off |
+| IR drop | at most 3% per rail | 1.51% on VDD, 1.63% on VSS (static) on the RTL before the mends | r23 sign-off |
+| Power | reported | 170.8 mW at TT on the RTL before the mends | r23 sign-off |
 
 ## Revisions B and C
+
+Both revisions were made on r23's database of revision A, before the two
+mends, and must be made again on the mended design's routed database. Their
+RTL patches and tests apply to main's sources, and their unit benches pass
+there.
 
 | Revision | Change | State |
 |---|---|---|
@@ -58,70 +79,94 @@ database.
 
 ## State
 
-Revision A passes sign-off in run r23 (SIGNOFF PASS, 28 checks, setup
-+12.4 ps and hold +8.3 ps) and every project check but one: the clock
-report at SS, where the 16 IDFT banks spread 37.9 ps against the plan's
-30 ps. So revision A is not signed off as a whole, and the miss stands in
-`signoff/pending`. Revision B, made on that database, has the same miss, and
-its sign-off fails on the rtl check alone (SIGNOFF FAIL, 28 checks pass).
-Revision C has no routed database. Release 1.0 is not made.
+Main's RTL is not signed off. Its function-level checks pass (bench,
+coverage and mutants). Its first layout, run r26, was routed with no
+marker, but the ECO stage's whole-design route left 4 markers, the layout
+misses the clock report at every corner (IDFT banks 43.2,
+39.5 and 37.2 ps apart at SS, TT and FF) and its setup after the ECO
+stage is -43.4 ps, so it was not taken to sign-off. Run r23,
+on the RTL before the two mends, passed sign-off (SIGNOFF PASS, 28 checks)
+and every project check but the clock report at SS (IDFT bank spread
+37.9 ps against the plan's 30 ps). Revision B, made on r23's database,
+fails sign-off on the rtl check alone, and revision C has no routed
+database. Release 1.0 is not made.
 
 Open:
 
+- **Layout of the mended RTL.** In run r26 the global route takes the
+  east half of the IDFT bank tree's top net round a congested area at the
+  east edge of the lanes (94.8 against 54.7 ps to the two repeaters), and
+  detailed routing follows it, so buffer 1's banks run about 37 ps behind
+  buffer 0's. The tree stage balances on the placement estimate, which
+  counts both halves straight. The worst setup paths run from a copy of
+  lane 3's sum select to its operand registers, whose clock is among the
+  tree's earliest. Still to come: a tree whose long clock nets are routed
+  straight, or balanced at their routed length, then the final database, the sign-off of revision A and the project's
+  own checks on it (scan shift, four-state reset, clock report at every
+  corner, layout report, views), then revisions B and C on its database.
+- **Outline.** At 46% the mended RTL needs 82,455 um2 against the
+  specification's 79,000 um2, which was fixed at 46% on the RTL before the
+  weight engine's mend. The requirements' 46% is held, and the outline
+  limit stands in `signoff/pending` as a miss. The four-slice top must
+  place the larger slice.
 - **IDFT bank spread.** In r22 and r23 each bank's clock runs through its
   own tap and a balance chain of 1 to 16 buffers. The chains were balanced
   on estimates, and routing moves each bank by a different amount (r23: 28
   to 59 ps earlier than at global route, so 16.8 ps there became 37.9 ps).
   The tree stage on main gives the 16 banks one tap, then a buffer tree to
-  their gate copies. Routed in run r25 (`runs/r25_bank_tap_routed.rst`),
-  the banks spread 14.7, 13.8 and 12.9 ps at SS, TT and FF, and the clock
-  report passes at every corner; the least SRAM lead at FF fell to 43.3 ps
-  (the emission memory), 3.3 ps above the plan's limit. Setup at global
-  route is 6.1 ps worse than r23's (-31.4 against -25.3 ps, run r24: a lane
-  sum-select clock branch), routing gave back 24.8 ps and the ECO stage's
-  repair reads +13.2 ps setup and +8.7 ps hold. The ECO stage's routing
-  of r25 did not converge (1,474 markers left by incremental routing of
-  3,024 nets; the whole-design fallback was stopped at the session's
-  end), so r25 has no finished database and no sign-off, and the item stays
-  open in `signoff/pending` with r23's figure.
+  their gate copies. Routed in run r25 (`runs/r25_bank_tap_routed.rst`,
+  RTL before the mends), the banks spread 14.7, 13.8 and 12.9 ps at SS, TT
+  and FF, and the clock report passes at every corner, with the least SRAM
+  lead at FF at 43.3 ps (the emission memory), 3.3 ps above the plan's
+  limit. r25 has no finished database, so the item stays open in
+  `signoff/pending` with r23's figure until r26 is signed off.
 - **ECO stage of revision A.** On r25's database its incremental routing
-  kept 1,474 markers between the repair's nets and untouched wiring after
-  stopping once on a pin without access point, the failure seen in
-  revision C's functional ECO. It works on r23's database (1,708 nets), but
-  the changed nets span the die, so its one window is the whole die and
-  takes as much memory as a full route (46.0 GB, 55.6 minutes).
+  of 3,024 nets spanning the die kept 1,474 markers between the repair's
+  nets and untouched wiring. The stage now routes the whole design at once
+  when the repair's nets span more than half of the die, which r26 took
+  (4,620 nets over the whole die, 70 minutes). That route left 4 markers,
+  which the whole-design branch does not check, and it gave back the
+  repair's setup (-0.4 to -43.4 ps), since the repair's margin assumes
+  unchanged wiring is kept. A window that keeps markers now takes the
+  untouched nets of those markers in and is routed once more; that change
+  has not run yet.
 - **Repeatability of detailed routing.** At 12 threads the router's first
   iteration found 26,923 markers in r23 against 26,566 in r22 on the same
   global route, so the routed database differs between runs.
-- **Revisions B and C.** B's rtl check finds 748 registers and the clock
-  pins of 20 SRAMs unmatched against B's RTL, all of them registers that
-  revision A's check proved; equiv proves B's final netlist equal to its
-  synthesized one, and the bench passes on both in B's rounding mode. The
-  check took a different course for B (a second reading of the RTL and a
-  smaller proof budget), and whether the failure is real or the check's
-  matching was not settled. C's first routing window stops on pins of
-  untouched nets without access point, and keeps 647 markers at the end of
-  its iterations, 91 of them on the clock leaf nets that its new flops join,
-  which the engine reroutes whole under their non-default rule. When the
-  changed nets do not fit one window, the windows overlap: on r23's
-  database B's middle window kept 104 markers (cause not found). The ECO
-  fails on any marker left. The functional ECO has no timing repair, and
-  each routing session spends most of its time on pin access over the
-  whole design (about 12 to 15 minutes at eight threads).
+- **Revisions B and C.** Both were made on r23's database and must be made
+  again on the mended design's. B's rtl check found 748 registers and the
+  clock pins of 20 SRAMs unmatched against B's RTL, all of them registers
+  that revision A's check proved; equiv proves B's final netlist equal to
+  its synthesized one, and the bench passes on both in B's rounding mode.
+  Whether the failure is real or the check's matching was not settled. C's
+  first routing window stopped on pins of untouched nets without access
+  point, and kept 647 markers at the end of its iterations, 91 of them on
+  the clock leaf nets that its new flops join, which the engine reroutes
+  whole under their non-default rule. The ECO fails on any marker left. The
+  functional ECO has no timing repair, and each routing session spends most
+  of its time on pin access over the whole design (about 12 to 15 minutes
+  at eight threads).
 - **Repeatability at 12 threads.** Detailed placement in the tree's repair
   mirrored 44,167 cells in r22 against 44,170 in r21b, and global route
   ended at -25.3 ps against -27.2 ps. Synthesis and placement rebuild byte
   for byte.
 - **Size.** The requirements ask for about 50,000 cells. The block has
-  111,031 at synthesis, about half of them in the IDFT, with `LANES` at 4,
+  122,070 at synthesis, about 45% of them in the IDFT, with `LANES` at 4,
   the smallest value that the bank mapping allows. The plan's size was
   corrected rather than the function cut (`doc/plan.rst`, Synthesized size).
+- **Surviving mutants.** Three of the ten rest on arguments about slot
+  timing across units, and the proof of `despread.sv:116` (x_last inverted)
+  assumes that DMRS elements come at least two cycles apart, which is argued
+  from `cap_if` and `seq` and seen in every bench run but not proved.
 
 Known weaknesses, each listed with its reason in `runs/rtl_freeze.md`: three
 surviving mutants whose arguments rest on slot timing across units, one
 stray IDFT write after a core reset, and the flow's shift-mode timing, which
 sees only the ungated registers because the kit's clock-gate views stop the
-clock with `test_mode` held.
+clock with `test_mode` held. The design's assertions are held off in the
+top-level bench until the power-on reset has acted, since with random
+start-up state the reset synchronizers can start released; an assertion
+failure in that window would not be seen.
 
 ## Tools
 
@@ -147,9 +192,10 @@ platform is read from `$FLOW_HOME`.
   threads, revision A took about four hours to sign-off; in r23, on a
   slower machine, five and a half to the GDS. Detailed routing and the ECO
   stage's routing peak at 46 to 47 GB, so nothing else may run beside them.
-  The ECO stage is two stages (`5_3_eco_placed.odb`, then `5_3_eco.odb`),
-  and its routing falls back to the whole design only where routing the
-  changed nets leaves a marker.
+  The ECO stage is two stages (`5_3_eco_placed.odb`, then `5_3_eco.odb`).
+  Its routing takes only the changed nets while their guides span at most
+  half of the die, and routes the whole design again when they span more
+  or when routing the changed nets leaves a marker.
 - `make views` builds the hand-off views of the routed database in
   `BUILD_DIR` into `BUILD_DIR/views/`: GDS, netlist, LEF abstract, a Liberty
   view at SS, TT and FF (each written in a session with its corner alone),
@@ -185,7 +231,7 @@ platform is read from `$FLOW_HOME`.
   macro, the clock tree stage, the scan shift simulation of its netlist and
   its failure on a broken chain, and `signoff run --early` on the placed
   database. It ends in a line `N passed, N failed`, and fails unless all 19
-  steps report. A local run of the CI script on commit e1292be passed its
-  19 steps in 59 minutes on this machine, beside sign-off and a functional
-  ECO. Later commits change only the functional ECO's scripts and settings,
-  which CI does not run, the text of a pending row, and the records.
+  steps report. A local run of the CI script on commit 7d03c23 passed its
+  19 steps in 32 minutes on this machine, beside run r26's first stages.
+  Later commits add the formal proofs of two surviving mutants, which CI
+  does not run, and change only documents, a pending row and the records.
