@@ -58,9 +58,8 @@ read_sdc $place_sdc
 unset_case_analysis [get_ports $repair_free_ports]
 set_propagated_clock [all_clocks]
 source $rc_script
-source flow/rc_upper.tcl
 set_dont_use $dont_use_cells
-set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $route_clock_bottom_layer-$route_clock_top_layer
+set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $route_clock_bottom_layer-$route_top_layer
 
 proc summary {stage} {
   global reports

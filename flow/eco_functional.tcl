@@ -17,7 +17,7 @@ set prefix $::env(ECO_PREFIX)
 read_db $::env(ECO_BASE_DB)
 set block [ord::get_db_block]
 set db [ord::get_db]
-set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $route_clock_bottom_layer-$route_clock_top_layer
+set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $route_clock_bottom_layer-$route_top_layer
 if {![grt::have_routes]} {
   error "eco_functional: the database holds no global route"
 }

@@ -16,7 +16,7 @@ set reports $work/reports
 
 read_db $work/eco_placed.odb
 set block [ord::get_db_block]
-source flow/detail_layers.tcl
+set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $route_clock_bottom_layer-$route_top_layer
 if {![grt::have_routes]} {
   error "eco_route: the database holds no global route"
 }
@@ -29,13 +29,9 @@ foreach net [$block getNets] {
   }
 }
 puts "eco_route: wires of $rerouted nets taken out"
-# signals kept off the clock's top layer outside the trunk nets' corridors (flow/upper_keepout.tcl)
-source flow/upper_keepout.tcl
-set keepout [upper_layer_keepout $block $route_clock_top_layer $upper_keepout_margin_um]
 detailed_route -output_drc $reports/eco_drc_whole.rpt \
   -droute_end_iter $eco_whole_route_iterations \
   -drc_report_iter_step 1 -verbose 1
-remove_keepout $keepout
 
 set markers 0
 if {[file exists $reports/eco_drc_whole.rpt]} {

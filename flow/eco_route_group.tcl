@@ -16,7 +16,7 @@ set route_tag _$group
 
 read_db [expr {$group == 0 ? "$build/eco_placed.odb" : "$build/eco_routed.odb"}]
 set block [ord::get_db_block]
-source flow/detail_layers.tcl
+set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $route_clock_bottom_layer-$route_top_layer
 
 set touched [dict create]
 foreach name [lindex $groups $group] {
@@ -34,20 +34,7 @@ foreach later [lrange $groups [expr {$group + 1}] end] {
   }
 }
 
-# signal nets that the routing stage wired on the clock's top layer are routed again, and the layer is
-# kept for the trunk nets' corridors while the window routes (flow/upper_keepout.tcl)
-source flow/upper_keepout.tcl
-set strays 0
-foreach net [upper_layer_strays $block $route_clock_top_layer] {
-  if {![$net isSpecial] && ![dict exists $touched [$net getId]]} {
-    odb::dbWire_destroy [$net getWire]
-    dict set touched [$net getId] $net
-    incr strays
-  }
-}
-set keepout [upper_layer_keepout $block $route_clock_top_layer $upper_keepout_margin_um]
 source flow/eco_route_window.tcl
-remove_keepout $keepout
 foreach net $waiting {
   $net clearSpecial
 }
@@ -80,7 +67,7 @@ foreach line [split $report \n] {
 
 set handle [open $build/eco_group_$group.txt w]
 puts $handle "routing_group $group nets [dict size $touched] window_um $window_um attempts $route_attempts\
-  markers $markers on_its_nets $own_markers upper_layer_strays $strays"
+  markers $markers on_its_nets $own_markers"
 foreach entry $reopened {
   puts $handle "access_retry [join $entry { }]"
 }

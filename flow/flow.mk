@@ -83,13 +83,13 @@ CTS_INPUTS := flow/cts.tcl flow/clone_gates.tcl flow/balance.tcl flow/scan.tcl f
   flow/settings/cts.tcl $(FLOW_SDC) $(BUILD_DIR)/3_place.odb
 CTS_REPAIR_INPUTS := flow/cts_repair.tcl flow/libraries.tcl flow/settings/platform.tcl flow/settings/place.tcl \
   flow/settings/cts.tcl $(FLOW_SDC) $(BUILD_DIR)/4_1_tree.odb
-GRT_INPUTS := flow/grt.tcl flow/rc_upper.tcl flow/hold_endpoints.tcl flow/libraries.tcl flow/settings/platform.tcl flow/settings/route.tcl \
+GRT_INPUTS := flow/grt.tcl flow/hold_endpoints.tcl flow/libraries.tcl flow/settings/platform.tcl flow/settings/route.tcl \
   $(FLOW_SDC) $(BUILD_DIR)/4_cts.odb
-ROUTE_INPUTS := flow/route.tcl flow/detail_layers.tcl flow/upper_keepout.tcl flow/settings/route.tcl $(BUILD_DIR)/5_1_grt.odb
-ECO_INPUTS := flow/eco.tcl flow/rc_upper.tcl flow/hold_endpoints.tcl flow/libraries.tcl flow/settings/platform.tcl flow/settings/place.tcl \
+ROUTE_INPUTS := flow/route.tcl flow/settings/route.tcl $(BUILD_DIR)/5_1_grt.odb
+ECO_INPUTS := flow/eco.tcl flow/hold_endpoints.tcl flow/libraries.tcl flow/settings/platform.tcl flow/settings/place.tcl \
   flow/settings/route.tcl flow/settings/eco.tcl flow/settings/eco_functional.tcl flow/eco_clear.tcl flow/eco_groups.tcl \
   flow/extract.tcl $(FLOW_SDC)
-ECO_ROUTE_INPUTS := flow/eco_timing.sh flow/detail_layers.tcl flow/upper_keepout.tcl flow/eco_route_group.tcl flow/eco_route_window.tcl flow/eco_access.tcl \
+ECO_ROUTE_INPUTS := flow/eco_timing.sh flow/eco_route_group.tcl flow/eco_route_window.tcl flow/eco_access.tcl \
   flow/eco_route.tcl flow/eco_result.tcl flow/libraries.tcl flow/settings/platform.tcl flow/settings/place.tcl \
   flow/settings/route.tcl flow/settings/eco.tcl flow/settings/eco_functional.tcl $(FLOW_SDC)
 # SKIP_ECO=1 finishes the routed database as it stands, without the ECO stage
@@ -309,7 +309,7 @@ $(ECO_REVISIONS:%=eco-%-synth): eco-%-synth: eco-%-src
 # of its scripts, the revision's netlist or the database before changes.
 ECO_CORES ?= 4
 ECO_FUNCTIONAL_INPUTS := flow/eco_functional.sh flow/eco_functional.tcl flow/eco_cones.py flow/eco_flops.tcl \
-  flow/eco_spacing.tcl flow/eco_access.tcl flow/eco_clear.tcl flow/eco_groups.tcl flow/detail_layers.tcl flow/upper_keepout.tcl flow/eco_route_group.tcl flow/eco_route_window.tcl \
+  flow/eco_spacing.tcl flow/eco_access.tcl flow/eco_clear.tcl flow/eco_groups.tcl flow/eco_route_group.tcl flow/eco_route_window.tcl \
   flow/eco_finish_functional.tcl flow/settings/eco_functional.tcl flow/settings/place.tcl \
   flow/settings/platform.tcl flow/settings/route.tcl
 ECO_BASE_rb := build/$(DESIGN)/6_final.odb

@@ -10,15 +10,11 @@ read_sdc $place_sdc
 unset_case_analysis [get_ports $repair_free_ports]
 set_propagated_clock [all_clocks]
 source $rc_script
-source flow/rc_upper.tcl
 set_dont_use $dont_use_cells
 
-set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $route_clock_bottom_layer-$route_clock_top_layer
+set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $route_clock_bottom_layer-$route_top_layer
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
-}
-foreach {layer adjustment box} $route_region_adjustments {
-  set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
 }
 pin_access
 global_route -congestion_report_file $reports/grt_congestion.rpt -congestion_iterations 100 -verbose

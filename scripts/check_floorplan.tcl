@@ -186,14 +186,44 @@ if {$pin_failures == 0} {
   result 1 pin_sides "$signal_ports ports on their edges"
 }
 
-# signal routing layers, as the flow set them in the database
+# routing layers: the requirements give signals M1 to M7 and M8 and M9 to power alone, so every
+# layer that the flow's settings name for routing, signal or clock, lies within M1 to M7, and the
+# database holds the platform's signal and clock ranges
+source flow/settings/route.tcl
+source flow/settings/cts.tcl
+source flow/settings/eco_functional.tcl
 set tech [ord::get_db_tech]
-set bottom [[$tech findLayer [lindex [split $signal_layers -] 0]] getRoutingLevel]
-set top [[$tech findLayer [lindex [split $signal_layers -] 1]] getRoutingLevel]
-set stored_bottom [$block getMinRoutingLayer]
-set stored_top [$block getMaxRoutingLayer]
-result [expr {$signal_layers eq "M1-M7" && $stored_bottom == $bottom && $stored_top == $top}] routing_layers \
-  "flow settings $signal_layers, database levels $stored_bottom to $stored_top"
+set lowest [[$tech findLayer M1] getRoutingLevel]
+set highest [[$tech findLayer M7] getRoutingLevel]
+set named 0
+set outside {}
+foreach variable [lsort [info globals *_layer*]] {
+  if {![regexp {_layers?$} $variable]} {
+    continue
+  }
+  foreach name [split [set ::$variable] " -"] {
+    if {$name eq ""} {
+      continue
+    }
+    incr named
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL" || [$layer getRoutingLevel] < $lowest || [$layer getRoutingLevel] > $highest} {
+      lappend outside "$variable=$name"
+    }
+  }
+}
+result [expr {$named > 0 && [llength $outside] == 0}] routing_layers \
+  [expr {[llength $outside] ? "outside M1 to M7: [join $outside {, }]" : "$named layers named by the settings, all within M1 to M7"}]
+proc level_range {range} {
+  set tech [ord::get_db_tech]
+  lassign [split $range -] bottom top
+  return [list [[$tech findLayer $bottom] getRoutingLevel] [[$tech findLayer $top] getRoutingLevel]]
+}
+set stored_signal [list [$block getMinRoutingLayer] [$block getMaxRoutingLayer]]
+set stored_clock [list [$block getMinLayerForClock] [$block getMaxLayerForClock]]
+result [expr {$stored_signal eq [level_range $signal_layers] && $stored_clock eq [level_range $clock_layers]}] \
+  database_layers "signal levels [join $stored_signal { to }] (settings $signal_layers),\
+  clock levels [join $stored_clock { to }] (settings $clock_layers)"
 
 if {$failures} {
   puts "floorplan check: $failures failures"

@@ -23,7 +23,7 @@ proc stamp {what} {
 read_db $::env(ECO_BASE_DB)
 set block [ord::get_db_block]
 set db [ord::get_db]
-set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $route_clock_bottom_layer-$route_clock_top_layer
+set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $route_clock_bottom_layer-$route_top_layer
 
 proc fingerprint {net} {
   set wire [$net getWire]
@@ -128,7 +128,6 @@ dict for {id net} $touched {
   }
 }
 global_route -end_incremental
-source flow/detail_layers.tcl
 stamp "placed, global route"
 
 if {$::env(ECO_PROBE_WINDOW)} {

@@ -22,7 +22,7 @@ read_sdc $place_sdc
 unset_case_analysis [get_ports $repair_free_ports]
 set_propagated_clock [all_clocks]
 source $rc_script
-set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $route_clock_bottom_layer-$route_clock_top_layer
+set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $route_clock_bottom_layer-$route_top_layer
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

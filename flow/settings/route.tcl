@@ -3,33 +3,11 @@ set route_bottom_layer M2
 set route_top_layer M7
 set route_clock_bottom_layer M4
 
-# The tree's nets that drive no register (its trunk: the root, the bank tree and the repeaters) may
-# also take M8, where the power grid's straps leave 7.6 um of each 10.8 um free and no signal routes;
-# the global router gives the clock layers to those nets alone and keeps leaf nets on the signal
-# layers. On r26's tree with M7 on top, the global route took the east half of the bank tree's top net
-# (sram_bank_buffer_net_0) 36 um north round the congested east edge of the lanes, 94.8 ps against the
-# west half's 54.7 ps, and the IDFT banks spread 40 ps. A trial global route of r26's tree with M8
-# took that half straight along M8 (70.7 um) and the west half along M6 with one 8 um jog, with no
-# overflow, and put 0.75% of M8's capacity to use
-set route_clock_top_layer M8
-
 # global-route capacity held back for the detailed router, by layer. r09 (a flat 0.25) left M2 and
 # M3 at 25% usage and M4 to M7 at 2 to 14%, and detailed routing's first iteration then found 35,040
 # violations, mostly end-of-line and short markers on M2 and M3 among the cells' pins: more of M2
 # and M3 is held back so that the global route lifts longer wires to M4 and M5
 set route_adjustments {M2 0.6 M3 0.5 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
-
-# Capacity held back by region: {layer adjustment {x0 y0 x1 y1}} with the box in um. The global
-# router's two-dimensional pass counts M8's whole capacity, which only the trunk nets may use, and a
-# layer adjustment on M8 is ignored (0% reduction in r28's first start). In r27 it planned the lanes'
-# congested east edge with M8 counted: the trunk and other non-leaf clock nets came down through it
-# (2,046 um2 of M8 guides there), M6 carried 9,371 um2 of guides there against r26's 7,922, and
-# detailed routing kept 148 markers in x 250 to 280, y 100 to 150 um. Trial global routes of r26's
-# tree: M8 held back by 0.8 over that edge alone left 75 um2 of M8 guides and 8,448 um2 of M6 there,
-# took the bank tree's east half along M6 with one 9 um jog, and read banks 15.9 ps apart and the
-# least SRAM lead 85.4 ps at SS; held back by 0.5 over the die, M6 rose to 9,854 um2; by 0.8 over the
-# die, the trunk lost M8 and the bank net detoured as in r26
-set route_region_adjustments {M8 0.8 {240 90 295 165}}
 
 # repair at global route
 set grt_setup_margin 0
