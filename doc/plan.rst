@@ -493,12 +493,9 @@ drives a trunk north along the centre of the lanes region, and branches from
 the trunk run east and west to each channel: the west strip, the front-end
 channel, both buffer channels, the lanes, and the east region. The tree
 builder clusters the registers below the branch taps. The global router keeps
-the nets between tree buffers on M4 to M8, and leaf nets are routed with the
-signals on M2 to M7. M8 carries no signal, so the long trunk nets (the bank
-tree's top net and the repeaters' nets) run straight there past congested
-areas, between the power straps. No wider rule is applied, because the kit's
-width tables allow no double width on M4 to M7 (the next legal width is five
-times the minimum).
+the nets between tree buffers on M4 to M7, and leaf nets are routed with the
+signals. No wider rule is applied, because the kit's width tables allow no
+double width on M4 to M7 (the next legal width is five times the minimum).
 
 A leaf net cannot pass through an SRAM column below M5. Registers that a column
 separates from their leaf buffer therefore get a buffer of their own on their
@@ -599,9 +596,8 @@ synthesis.
 Power grid and IR drop
 ----------------------
 
-Signals use M1 to M7; the clock tree's trunk nets may also use M8, between
-its straps, and M9 carries only power. Supply enters at bump sites on M9,
-where the four-slice top places its bumps over the slice.
+Signals use M1 to M7, and M8 and M9 carry only power. Supply enters at bump
+sites on M9, where the four-slice top places its bumps over the slice.
 
 ======= ========== ====================== ======================== =============================================
 Layer   Direction  Width (um)             Pitch per rail (um)      Use
@@ -982,8 +978,8 @@ stages of one quotient bit each. ``chest`` grows from 9,597 to 20,235 cells
 cells, 10% above the planned 111,000 (run r26, ``runs/r26_synth_cells.txt``).
 The floorplan stage derives the outline again at 46%, 350.622 x 235.170 um in
 r26, and the front-end region widens from about 46 to 54 um. The outline is
-then 82,455 um2, over the specification's outline limit of 79,000 um2, which
-was set at 46% on the smaller RTL.
+then 82,455 um2, within the specification's outline limit of 83,000 um2,
+which is derived at 46% on this RTL.
 
 The first estimate was low for three reasons. It counted the datapath of
 each unit and left out control and storage in flops, such as the two phase

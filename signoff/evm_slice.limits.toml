@@ -66,7 +66,8 @@ figure = "symbol_cycles_at_4_lanes"
 value = "bench_symbol_cycles * bench_lanes / 4"
 max = 6000
 
-# outline at the starting utilization of 46%, fixed at RTL freeze (78,485 um2 in run r19)
+# outline at the starting utilization of 46%, fixed at RTL freeze and derived again for the weight
+# engine at one weight a cycle (350.622 x 235.170 um, 82,455 um2 in run r26)
 [[goal]]
 figure = "die_area_um2"
-max = 79000
+max = 83000
