@@ -250,6 +250,23 @@ puts "eco: $added cells added, $resized resized, $moved moved, $rewired reconnec
 # of the groups clears the overflow, or the whole-design route that stands behind them in pass 1
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 
+# Every other signal net that has no wire after the incremental global route is routed with them: on
+# r29's pass 2 the routed result still had 163 such nets beside the 76 of the repair's list, and the
+# result's check stopped the stage on them
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $nets [$net getId]] || [$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    dict set nets [$net getId] $net
+    incr unwired
+  }
+}
+set handle [open $reports/eco_summary.txt a]
+puts $handle "other signal nets without wires $unwired"
+close $handle
+
 # Old wiring on M1 and M2 over a new, resized or moved cell, or over the free sites beside it, is
 # routed again with the change (flow/eco_clear.tcl)
 source flow/eco_clear.tcl
