@@ -132,12 +132,17 @@ foreach inst $reg_flops {
 }
 set reg_order [nearest_first $items [$pin_box xMin] [$pin_box yMin]]
 
-# no chain ends on a synchronizer's first stage, which would leave its input free in shift
+# no chain ends on a synchronizer's first stage, which would leave its input free in shift, and no
+# clk_reg flop before the lockup latch is one, since the latch would then load the stage beside its
+# second (r29's sign-off failed its crossings check on u_rp_if.u_irq_sync.stage1 there)
 for {set chain 0} {$chain < $chains} {incr chain} {
   set last [lindex $order($chain) end]
   if {[string match $sync_first_stage [$last getName]]} {
     set order($chain) [concat [lrange $order($chain) 0 end-2] [list $last [lindex $order($chain) end-1]]]
   }
+}
+if {[string match $sync_first_stage [[lindex $reg_order end] getName]]} {
+  set reg_order [concat [lrange $reg_order 0 end-2] [list [lindex $reg_order end] [lindex $reg_order end-1]]]
 }
 
 proc port_buffer {block db name} {
