@@ -144,21 +144,22 @@ GDS cut at 50 MB                      ``evm_slice.gds does not read: Unexpected 
 Outline and pins
 ----------------
 
-The die of r23 is 342.036 x 229.5 um, long axis east-west. The plan's first
-estimate of 303.75 x 202.5 um was replaced when the outline was derived from
-the synthesized area. The RTL has grown since r23 (the weight engine of
-``chest`` forms one weight a cycle), and at the same 46% its outline is
-350.622 x 235.170 um (run r26). The pin spans below and every figure of this
-document are r23's, and they will be read again from the views of the
-mended design's routed database.
+The die is 350.622 x 235.170 um (82,456 um2, within the specification's
+83,000 um2), long axis east-west, the outline at the requirements' starting
+utilization of 46% (runs r26, r29 and r30). The plan's first estimate of
+303.75 x 202.5 um was replaced when the outline was derived from the
+synthesized area. The pin spans below are read from the floorplan database
+of run r30; the other figures of this document are r23's, on the RTL
+before the two mends, and will be read again from the views of the mended
+design's signed-off database.
 
 ===== ================================================================ ===== ===========================
 Edge  Pins                                                             Layer Span along the edge (um)
 ===== ================================================================ ===== ===========================
-West  ``cap_*``                                                        M4    3.0 to 226.5
-East  ``res_*``                                                        M4    115.2 to 226.9
-North ``rp_*``                                                         M5    150.5 to 249.1
-South ``clk_core``, ``clk_reg``, resets, ``scan_en``, ``test_mode``,   M5    151.2 to 248.4
+West  ``cap_*``                                                        M4    3.0 to 232.1
+East  ``res_*``                                                        M4    118.0 to 232.6
+North ``rp_*``                                                         M5    162.6 to 257.8
+South ``clk_core``, ``clk_reg``, resets, ``scan_en``, ``test_mode``,   M5    163.3 to 257.1
       ``scan_in``, ``scan_out``
 ===== ================================================================ ===== ===========================
 

@@ -45,3 +45,4 @@ come with routing. Area is the core area, with the utilization of cells and macr
 | r26 mended RTL | f6471e5 | first layout of the mended RTL (rp_if request held until the host lowers rp_req; chest weight engine at one weight a cycle), clean clone at 12 threads: synthesis to global route 77 min, detailed routing, ECO stage; clock report on the routed parasitics misses at every corner (IDFT banks 43.2 / 39.5 / 37.2 ps at SS / TT / FF, the east half of the bank tree's top net detoured round congestion); not signed off | 122,070 | -3.4 placed; -24.8 after the tree's repair; -59.1 at global route; -38.1 routed (196 endpoints); -0.4 after the ECO repair (flow); -43.4 after the ECO stage's whole-design route (25 endpoints) | -6.39 at global route; -2.44 routed | +5.1 at global route; -6.8 routed (5 endpoints); +9.0 after the ECO repair (flow) | 0 | markers 29,485, 2,660, 1,390, 28, 4, 4, 0 (65 min, 49.0 GB); the ECO stage skipped its window (changed nets span 100% of the die) and routed the whole design again (70 min, 48.6 GB, 4 markers left, which the stage did not catch); hold +0.1 after it | 79,944 at 47.2% (placed); die 82,455 | [r26](r26_mended_rtl.rst) |
 | r27 clock trunk on M8 | 0533961 (main's RTL; flow cc24c3f to 98bc44d) | global route, detailed route and the ECO stage's first pass from r26's tree at 12 threads, with the tree's trunk nets on M4 to M8; clock report on the routed parasitics passes at every corner (IDFT banks 10.3 / 8.4 / 7.3 ps, least SRAM lead 76.6 / 57.2 / 46.3 ps at SS / TT / FF); the ECO's whole-design route stopped; not signed off | 122,070 (r26) | -55.7 at global route before repair, -29.5 after (capture-stream inputs); -37.8 routed (108 endpoints); +2.4 after the ECO repair (flow) | -2.01 at global route; -1.59 routed | +10.0 at global route; -3.3 routed (16 endpoints); +8.6 after the ECO repair (flow) | 0 | markers 33,840, 3,302, 1,763, 270, 184, 166, 148 (90 min, 48.1 GB), at the lanes' east edge; the ECO's whole-design route (2,731 nets over the window's bound) 34,037 to 129 after seven iterations, stopped | 79,944 (r26 placement) | [r27](r27_clock_trunk.rst) |
 | r28 M8 held back at the east edge | 0533961 (main's RTL; flow fd85af7) | global route from r26's tree at 12 threads with M8 held back by 0.8 over the lanes' east edge, then detailed routing; the ECO stage started, not ended; clock report at SS on the global route passes (banks 9.6 ps, least SRAM lead 86.0 ps) | 122,070 (r26) | -78.5 at global route before repair, -28.8 after (capture-stream inputs) | -2.44 at global route | +9.7 at global route | 0 | markers 34,027, 3,203, 1,617, 161, 96, 96, 11 (106 min, 48.8 GB), at the lanes' east edge | 79,944 (r26 placement) | [r28](r28_m8_region.rst) |
+| r29 | b161e11 (flow 275be86 to b161e11; r26's stages to the routing stage, same input hashes) | sign-off of revision A (`make signoff NUM_CORES=12`): SIGNOFF FAIL, 25 passed, failed crossings (scan lockup after a synchronizer's first stage), slack and clocks (port skew of `u_res_if.slot_empty`, 57.3 ps at SS against 50); B and C not read, build lost with the machine | 122,080 | -38.1 routed (r26); -0.4 after pass 1's repair (flow); -43.4 after its whole-design route; +4.0 after pass 2's repair (flow); -40.2 after its window route; -40.2 at sign-off (SS, 19 endpoints) | not read | +9.0 after pass 1's repair (flow); +0.1 after its route; -3.6 after pass 2's window route (flow); +4.0 at sign-off (FF) | 0 | r26's route; pass 1 whole-design route 29,857 to 0 in eight iterations (74 min, 48.8 GB); pass 2 window 580 to 0 (25 min, 47.7 GB); sign-off's drc passes | 79,944 (core), die 82,456 | [r29](r29_signoff.rst) |
