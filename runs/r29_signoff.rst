@@ -101,7 +101,7 @@ The three failures:
   next layout.
 - **slack**: the setup miss above.
 - **clocks**: port skew. The clock of ``u_res_if.slot_empty``, a register
-  on a port path, arrives 57.3, 54.9 and 51.8 ps after the mean of the
+  on a port path, arrives 57.3, 54.9 and 51.8 ps away from the mean of the
   port-path registers at SS, TT and FF, against 50 ps (5% of the period).
 
 Passed, among the 25: routing (no net above M7), drc, lvs, rtl (against

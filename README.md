@@ -91,7 +91,7 @@ Open:
   and its routing brings the miss back (pass 1: -0.4 to -43.4 ps; pass 2:
   +4.0 to -40.2 ps); the cause of that difference was not found before
   r29's build was lost.
-- **Port skew.** `u_res_if.slot_empty` is clocked 57.3 ps after the mean
+- **Port skew.** `u_res_if.slot_empty` is clocked 57.3 ps away from the mean
   of the port-path registers at SS (limit 50 ps).
 - **Crossings.** The clk_reg scan chain ended on the interrupt
   synchronizer's first stage ahead of the lockup latch. The scan stitching
