@@ -526,6 +526,15 @@ macros' 50 ps input hold then needs little padding, and the bank read path
 gains the same time. Registers on port paths must lie within 30 ps of the
 mean register arrival at every corner.
 
+One group of registers is clocked late on purpose (useful skew). The IDFT
+lanes' operand registers (``operand_re`` and ``operand_im``, 40 a lane)
+capture the lanes' longest paths, from the sum select and the butterfly,
+about 940 ps of data at SS. Their launch and capture registers hang on
+branches that part at the root, where the 5% derates on both sides cost
+about 60 ps. Their own outgoing paths have over 200 ps of slack, so the
+tree stage puts two balance buffers, about 60 ps at SS, in front of them
+on each net that clocks them, after the balancing.
+
 The tree builder's own latency balancing is not used. Its delay buffers
 balanced whole gated sub-trees by an estimate made before legalisation, and in
 r08 left the means of the gated branches 180 ps apart on a tree whose mean

@@ -546,6 +546,7 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 source flow/balance.tcl
+source flow/skew.tcl
 global_connect
 detailed_placement
 estimate_parasitics -placement

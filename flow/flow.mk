@@ -79,7 +79,7 @@ check-floorplan: $(BUILD_DIR)/3_place.odb
 	openroad -exit -no_init scripts/check_floorplan.tcl
 
 # clock tree, routing and finishing
-CTS_INPUTS := flow/cts.tcl flow/clone_gates.tcl flow/balance.tcl flow/scan.tcl flow/libraries.tcl flow/settings/platform.tcl flow/settings/place.tcl \
+CTS_INPUTS := flow/cts.tcl flow/clone_gates.tcl flow/balance.tcl flow/skew.tcl flow/scan.tcl flow/libraries.tcl flow/settings/platform.tcl flow/settings/place.tcl \
   flow/settings/cts.tcl $(FLOW_SDC) $(BUILD_DIR)/3_place.odb
 CTS_REPAIR_INPUTS := flow/cts_repair.tcl flow/libraries.tcl flow/settings/platform.tcl flow/settings/place.tcl \
   flow/settings/cts.tcl $(FLOW_SDC) $(BUILD_DIR)/4_1_tree.odb

@@ -97,3 +97,13 @@ set balance_trim_buffer BUFx6f_ASAP7_75t_L
 set balance_trim_step 19
 set balance_ratio 0.51
 set sram_tap_buffer BUFx16f_ASAP7_75t_L
+
+# useful skew (flow/skew.tcl): the IDFT lanes' operand registers capture the lanes' longest paths
+# (sum select and butterfly into operand_re and operand_im, about 940 ps of data at SS), and their
+# launch and capture registers hang on clock branches that part at the root, so the 5% derates on
+# both sides cost them about 60 ps. They were the worst endpoints of r26, r29 and r30 at global
+# route and after routing (-81.2 ps at r30's global route, -40.2 ps at r29's sign-off). Their own
+# outgoing paths had 248 to 313 ps of slack on a global-route estimate of r30's database, against
+# 10 to 78 ps into them, so they are clocked two balance buffers (about 60 ps at SS) late
+set skew_late_registers {{^u_idft\.g_lane\\?\[[0-9]+\\?\]\.u_lane\.operand_(re|im)\\?\[}}
+set skew_late_buffers 2
