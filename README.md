@@ -80,17 +80,32 @@ match, equivalence, gate simulation, IR drop, the outline goal and every
 function-level check; crossings, slack and clocks fail. Revisions B and C
 have no sign-off on the mended design. Release 1.0 is not made.
 
+Since r29, the machine that held its build was replaced. Run r30
+(`runs/r30_rebuild.rst`) built the design again from synthesis at commit
+cfad1f1, with the scan stitching mended; it reached detailed routing
+(-81.2 ps of setup at global route, lane 3's operand paths again) and was
+stopped there, so the crossings check has not yet run on the mended
+stitching. Commit 1715884 adds useful skew for the IDFT lanes' operand
+registers, and run r31 (`runs/r31_operand_skew.rst`) tried it on r30's
+placement up to the global route's setup repair, which ended at -19.5 ps over 36 endpoints against r30's -81.3 ps over 289
+(the tree's repair: -5.5 ps against -24.8 ps); its hold repair was still
+running when the session landed.
+Neither is signed off, and the figures of the table above stay r29's.
+
 Open:
 
-- **Setup, -40.2 ps.** The worst paths run from
-  `u_idft.g_lane[3].u_lane.e[32]` into the same lane's operand register
-  (`operand_im[16]`): the capture clock arrives about 100 ps before the
-  launch clock (512 against 611 ps), through different branches below the
-  tree's top split, the capture side through a long-wire buffer and a
-  cloned clock gate. The ECO stage's repair reads +4.0 ps on its estimate
-  and its routing brings the miss back (pass 1: -0.4 to -43.4 ps; pass 2:
-  +4.0 to -40.2 ps); the cause of that difference was not found before
-  r29's build was lost.
+- **Setup, -40.2 ps at r29's sign-off.** The worst paths run from
+  `u_idft.g_lane[3].u_lane.e[32]` and `sum_select[3]` into the same lane's
+  operand registers (`operand_im`). Launch and capture share the tree only
+  down to its root buffer, and on the roughly 450 ps that each then takes
+  through its own branch, gate copy and balance chains the 5% derates on
+  both sides cost about 60 ps, of which the reconvergence credit gives
+  back 23 ps (r30: -81.2 ps at global route). The ECO stage's
+  repair read +4.0 ps on its estimate in r29 and its routing brought the
+  miss back (pass 1: -0.4 to -43.4 ps; pass 2: +4.0 to -40.2 ps). The
+  tree stage now clocks the 160 operand registers two balance buffers late
+  (`flow/skew.tcl`), since their own outgoing paths have over 200 ps of
+  slack (r30); a layout with it has not been routed or signed off.
 - **Port skew.** `u_res_if.slot_empty` is clocked 57.3 ps away from the mean
   of the port-path registers at SS (limit 50 ps).
 - **Crossings.** The clk_reg scan chain ended on the interrupt
@@ -202,7 +217,7 @@ platform is read from `$FLOW_HOME`.
   macro, the clock tree stage, the scan shift simulation of its netlist and
   its failure on a broken chain, and `signoff run --early` on the placed
   database. It ends in a line `N passed, N failed`, and fails unless all 19
-  steps report. A local run of the CI script on commit 7d03c23 passed its
-  19 steps in 32 minutes on this machine, beside run r26's first stages.
-  Later commits add the formal proofs of two surviving mutants, which CI
-  does not run, and change only documents, a pending row and the records.
+  steps report. A local run of the CI script on commit 1715884 passed its
+  19 steps in 69 minutes on this machine, beside run r30's detailed
+  routing and run r31's global route. Later commits change only documents
+  and the records.
