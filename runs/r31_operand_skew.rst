@@ -69,3 +69,12 @@ The whole layout with the useful skew: global route, detailed route, the
 ECO stage, finish and sign-off at every level, and revisions B and C on its
 database. On this machine, with nothing beside it, that takes about six
 hours at 12 threads from synthesis.
+
+Not checked
+-----------
+
+``flow/skew.tcl`` stops the tree stage when no register matches its
+patterns or a match is not a register; neither stop has been seen on a bad
+input. The useful skew's effect on hold at FF and on the scan shift paths
+into the operand registers was left to the repairs and has not been read
+on a routed database.
