@@ -41,6 +41,8 @@ Global route, before repair            -171.2 / -22.2 ps     -176.3 / -23.0 ps
 Global route, setup repair's end      -19.5 ps (36          -81.3 ps (289
                                       endpoints)            endpoints)
 Hold endpoints after setup repair     1,882                 1,845
+Global route, after the stage         -27.2 ps (114             -81.2 ps (378
+                                      endpoints), hold +9.9     endpoints), hold +9.7
 Overflow, wire                        none, 1,144,435 um    none, 1,144,295 um
 ====================================  ====================  ====================
 
@@ -57,10 +59,13 @@ resized (1,470 of them threshold swaps) and 16 pin swaps; r30's ended at
 lane 3's ``r[20]`` and lane 1's ``partial`` registers, not operand
 registers; whether those paths start at the operand registers, which the
 skew has made later, was not read. The figures are from the repair's
-log (``logs/5_1_grt.log``); its hold repair, with 1,882 endpoints to mend,
-was still running (about 2,000 buffers in) when the session had to land,
-so the stage's closing figures (``grt_summary.txt``) were not read and the
-run was stopped there.
+log (``logs/5_1_grt.log``). The hold repair then added 2,071 buffers and
+112 more in front of endpoints, and the stage ended (``grt_summary.txt``)
+at -27.2 ps of setup over 114 endpoints and +9.9 ps of hold, against r30's
+-81.2 ps over 378 and +9.7 ps. Its worst paths are now the capture
+stream's inputs (``cap_tdata[21]`` into ``u_cap_if.in_data[21]``, -27.2 ps,
+and the other ``cap_tdata`` bits), as in r27 and r28 (-29.5 and -28.8 ps
+there); no IDFT path is among the eight worst.
 
 Next
 ----

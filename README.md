@@ -87,9 +87,10 @@ cfad1f1, with the scan stitching mended; it reached detailed routing
 stopped there, so the crossings check has not yet run on the mended
 stitching. Commit 1715884 adds useful skew for the IDFT lanes' operand
 registers, and run r31 (`runs/r31_operand_skew.rst`) tried it on r30's
-placement up to the global route's setup repair, which ended at -19.5 ps over 36 endpoints against r30's -81.3 ps over 289
-(the tree's repair: -5.5 ps against -24.8 ps); its hold repair was still
-running when the session landed.
+placement up to the end of the global-route stage: -27.2 ps of setup over
+114 endpoints, the capture stream's inputs, and +9.9 ps of hold, against
+r30's -81.2 ps over 378 in lane 3's operand paths (after the tree's
+repair: -5.5 ps against -24.8 ps).
 Neither is signed off, and the figures of the table above stay r29's.
 
 Open:
