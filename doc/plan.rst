@@ -535,6 +535,20 @@ about 60 ps. Their own outgoing paths have over 200 ps of slack, so the
 tree stage puts two balance buffers, about 60 ps at SS, in front of them
 on each net that clocks them, after the balancing.
 
+The balancing times the tree on a placement estimate of its wires, which reads
+a long branch short. ``u_res_if.slot_empty`` sits at the east edge, about
+130 um from its cluster's leaf buffer, behind a balance buffer and two
+repeaters: +2.6 ps from the mean on the tree stage's estimate, +36.7 ps at
+global route (r31) and 57.3 ps at r29's sign-off, over the sign-off's 50 ps
+window for registers on port paths. Each pass of the ECO stage therefore
+measures the latency of every register on a port path on the routed
+parasitics, midway between early and late as the port budgets count it, and
+takes out balance buffers above a register that lies more than 30 ps after
+the mean at some corner (``flow/eco_port_clock.tcl``): lowest first, only a
+buffer that drives one cell and has at most 16 register pins below it, none
+of which may then come more than 30 ps before the mean. The changed clock
+nets are routed again with the repair's own.
+
 The tree builder's own latency balancing is not used. Its delay buffers
 balanced whole gated sub-trees by an estimate made before legalisation, and in
 r08 left the means of the gated branches 180 ps apart on a tree whose mean

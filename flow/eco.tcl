@@ -10,6 +10,7 @@ source flow/settings/route.tcl
 source flow/settings/eco.tcl
 source flow/settings/eco_functional.tcl
 source flow/hold_endpoints.tcl
+source flow/eco_port_clock.tcl
 
 set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
 if {![info exists eco_source($pass)]} {
@@ -91,6 +92,17 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# registers on port paths clocked too late are brought towards the clock's mean first, so that the
+# repairs that follow time their paths on the new clock (flow/eco_port_clock.tcl)
+set port_clock_removed [port_clock_trim $block clk_core $eco_port_clock_inputs $eco_port_clock_outputs \
+                          $eco_port_clock_late $eco_port_clock_max_sinks clock_balance $reports/eco_port_clock.txt]
+set handle [open $reports/eco_port_clock.txt]
+set port_clock_lines [split [string trim [read $handle]] \n]
+close $handle
+set handle [open $reports/eco_summary.txt a]
+puts $handle "port clock: [lindex $port_clock_lines end]"
+close $handle
 
 # slew and capacitance first, with margins, since the routing that follows moves them
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_before.txt
@@ -243,6 +255,9 @@ dict for {name inst} $changed {
   } else {
     puts $handle "reconnected [[$inst getMaster] getName] $name"
   }
+}
+foreach name $port_clock_removed {
+  puts $handle "removed clock balance buffer $name"
 }
 close $handle
 puts "eco: $added cells added, $resized resized, $moved moved, $rewired reconnected (pin swaps or merged nets), $swapped threshold swaps in place; [dict size $nets] nets to route again"

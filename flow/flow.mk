@@ -86,7 +86,7 @@ CTS_REPAIR_INPUTS := flow/cts_repair.tcl flow/libraries.tcl flow/settings/platfo
 GRT_INPUTS := flow/grt.tcl flow/hold_endpoints.tcl flow/libraries.tcl flow/settings/platform.tcl flow/settings/route.tcl \
   $(FLOW_SDC) $(BUILD_DIR)/4_cts.odb
 ROUTE_INPUTS := flow/route.tcl flow/settings/route.tcl $(BUILD_DIR)/5_1_grt.odb
-ECO_INPUTS := flow/eco.tcl flow/hold_endpoints.tcl flow/libraries.tcl flow/settings/platform.tcl flow/settings/place.tcl \
+ECO_INPUTS := flow/eco.tcl flow/eco_port_clock.tcl flow/hold_endpoints.tcl flow/libraries.tcl flow/settings/platform.tcl flow/settings/place.tcl \
   flow/settings/route.tcl flow/settings/eco.tcl flow/settings/eco_functional.tcl flow/eco_clear.tcl flow/eco_groups.tcl \
   flow/extract.tcl $(FLOW_SDC)
 ECO_ROUTE_INPUTS := flow/eco_timing.sh flow/eco_route_group.tcl flow/eco_route_window.tcl flow/eco_access.tcl \

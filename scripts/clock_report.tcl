@@ -61,7 +61,7 @@ foreach clock {clk_core clk_reg} {
     if {[[$inst getMaster] isBlock]} {
       continue
     }
-    set register_pin($clock,[get_full_name $pin]) 1
+    set register_pin($clock,[$inst getName]) $pin
     lappend late [get_property $pin arrival_max_rise]
     lappend early [get_property $pin arrival_min_rise]
   }
@@ -77,28 +77,17 @@ foreach clock {clk_core clk_reg} {
   puts $handle [format "%-10s %-18s %7d %9.1f %9.1f %9.1f %9.1f" $clock "registers early" $count $low $mean $high [expr {$high - $low}]]
 }
 
-# registers that the stream and register ports reach
-set port_inputs [get_ports {cap_* res_tready rp_req rp_we rp_addr* rp_wdata*}]
-set port_outputs [get_ports {cap_tready res_tdata* res_tvalid res_tlast res_tuser* rp_rdata* rp_ack rp_irq}]
-set port_registers {}
-foreach path_end [find_timing_paths -from $port_inputs -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-  set pin [get_property $path_end endpoint]
-  if {![get_property $pin is_port]} {
-    lappend port_registers [[sta::sta_to_db_pin $pin] getInst]
-  }
-}
-foreach path_end [find_timing_paths -to $port_outputs -group_path_count 100000 -endpoint_path_count 1] {
-  set pin [get_property $path_end startpoint]
-  if {![get_property $pin is_port]} {
-    lappend port_registers [[sta::sta_to_db_pin $pin] getInst]
-  }
-}
+# every register on a path from or to the streams', the register port's and the scan chains' ports
+# (the ECO stage's list, flow/settings/eco.tcl)
+source flow/settings/eco.tcl
+source flow/eco_port_clock.tcl
+set port_registers [port_clock_registers $eco_port_clock_inputs $eco_port_clock_outputs]
 foreach clock {clk_core clk_reg} {
   set late {}
   foreach inst [lsort -unique $port_registers] {
-    set clock_pin [$inst getName]/CLK
-    if {[info exists register_pin($clock,$clock_pin)]} {
-      lappend late [get_property [get_pins $clock_pin] arrival_max_rise]
+    # by the database's instance name: the timer's full names escape brackets otherwise
+    if {[info exists register_pin($clock,[$inst getName])]} {
+      lappend late [get_property $register_pin($clock,[$inst getName]) arrival_max_rise]
     }
   }
   lassign [stats $late] count low mean high

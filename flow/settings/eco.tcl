@@ -46,3 +46,17 @@ set eco_window_max_nets 2000
 # pin access over the whole design, so the bound takes the die in one window; r23's window over the
 # whole die (1,708 nets) took 55.6 minutes at 46.0 GB alone on the machine
 set eco_timing_window_max_um2 100000
+
+# Registers on port paths whose clock latency lies more than this many ps after the clock's mean at
+# some corner lose balance buffers above them (flow/eco_port_clock.tcl). Sign-off's window is 50 ps
+# (the specification's port skew, 5% of the period); the margin covers the move of the routing that
+# follows, which took u_res_if.slot_empty to 57.3 ps at r29's sign-off. A buffer is taken out only
+# where at most eco_port_clock_max_sinks register pins hang below it
+set eco_port_clock_late 30.0
+set eco_port_clock_max_sinks 16
+# the ports whose paths the sign-off holds to that window: the streams', the register port's and the
+# scan chains' (shift mode)
+set eco_port_clock_inputs {cap_tdata[*] cap_tvalid cap_tlast cap_tuser res_tready rp_req rp_we rp_addr[*] rp_wdata[*]
+  scan_in[*]}
+set eco_port_clock_outputs {cap_tready res_tdata[*] res_tvalid res_tlast res_tuser[*] rp_rdata[*] rp_ack rp_irq
+  scan_out[*]}
