@@ -45,6 +45,7 @@ flow_group() {
   step "$record" floorplan_check make check-floorplan
   step "$record" floorplan_check_fails_on_bad_input bash -c 'openroad -exit -no_init tests/cases/floorplan/misoriented_macro.tcl && ! CHECK_ODB=build/evm_slice/misoriented_macro.odb openroad -exit -no_init scripts/check_floorplan.tcl'
   step "$record" flow_tree make tree NUM_CORES=8
+  step "$record" skew_stops_on_bad_patterns openroad -exit -no_init tests/cases/skew/bad_patterns.tcl
   step "$record" scan_shift scripts/scan_shift.sh build/evm_slice/4_1_tree.v build/evm_slice/reports/scan_chains.txt
   step "$record" scan_shift_fails_on_broken_chain bash -c 'scripts/scan_shift.sh --break 15 build/evm_slice/4_1_tree.v build/evm_slice/reports/scan_chains.txt | tee /dev/stderr | grep -q "^chain 15 .*FAIL"'
   step "$record" signoff_early signoff run signoff/evm_slice.toml --early build/evm_slice/3_place.odb --out build/signoff-early -j 8

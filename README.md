@@ -215,9 +215,10 @@ platform is read from `$FLOW_HOME`.
   simulation, the unit testbenches of revisions B and C inside their source
   copies, `signoff run --only lock,design,bench,coverage,mutants`, the flow
   through placement, the floorplan check and its failure on a mis-oriented
-  macro, the clock tree stage, the scan shift simulation of its netlist and
+  macro, the clock tree stage, the useful-skew script's stop on two bad
+  late-register patterns, the scan shift simulation of its netlist and
   its failure on a broken chain, and `signoff run --early` on the placed
-  database. It ends in a line `N passed, N failed`, and fails unless all 19
+  database. It ends in a line `N passed, N failed`, and fails unless all 20
   steps report. A local run of the CI script on commit 1715884 passed its
   19 steps in 69 minutes on this machine, beside run r30's detailed
   routing and run r31's global route. Later commits change only documents
