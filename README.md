@@ -90,12 +90,27 @@ registers, and run r31 (`runs/r31_operand_skew.rst`) tried it on r30's
 placement up to the end of the global-route stage: -27.2 ps of setup over
 114 endpoints, the capture stream's inputs, and +9.9 ps of hold, against
 r30's -81.2 ps over 378 in lane 3's operand paths (after the tree's
-repair: -5.5 ps against -24.8 ps).
-Neither is signed off, and the figures of the table above stay r29's.
+repair: -5.5 ps against -24.8 ps). Run r32
+(`runs/r32_operand_skew_routed.rst`) routed r31's global route clean (no
+marker after the seventh iteration, 2:58 at 12 threads): on the ECO stage's
+extraction, -38.1 ps of setup over 144 endpoints, all of the worst in the
+capture stream's input registers, and -10.1 ps of hold. Its ECO stage, with
+the port-clock step of commit 59600f2, took one balance buffer out above
+`u_res_if.slot_empty` and repaired to +3.2 ps of setup and +6.8 ps of hold
+on its estimate; its whole-design route was stopped with the session in
+its fourth iteration (640 markers), so no routed result of the repair has
+been read.
+None of them is signed off, and the figures of the table above stay r29's.
 
 Open:
 
-- **Setup, -40.2 ps at r29's sign-off.** The worst paths run from
+- **Setup, -40.2 ps at r29's sign-off.** With the useful skew (r32) the
+  routed database's worst paths are the capture stream's inputs
+  (`cap_tdata` into `u_cap_if.in_data`, -38.1 ps; at r31's global route
+  the input path of `cap_tdata[21]` held ten buffers of the hold repair,
+  whose input budget is 0 ps of hold at the clock's mean); the ECO's
+  estimate reads +3.2 ps after its repair, and no routed result of it has
+  been read. In r29 the worst paths ran from
   `u_idft.g_lane[3].u_lane.e[32]` and `sum_select[3]` into the same lane's
   operand registers (`operand_im`). Launch and capture share the tree only
   down to its root buffer, and on the roughly 450 ps that each then takes
@@ -106,9 +121,17 @@ Open:
   miss back (pass 1: -0.4 to -43.4 ps; pass 2: +4.0 to -40.2 ps). The
   tree stage now clocks the 160 operand registers two balance buffers late
   (`flow/skew.tcl`), since their own outgoing paths have over 200 ps of
-  slack (r30); a layout with it has not been routed or signed off.
-- **Port skew.** `u_res_if.slot_empty` is clocked 57.3 ps away from the mean
-  of the port-path registers at SS (limit 50 ps).
+  slack (r30); r32 routes it, and it is not yet signed off.
+- **Port skew.** `u_res_if.slot_empty` was clocked 57.3 ps after the
+  clock's mean at SS in r29's sign-off (window 50 ps). It sits at the east
+  edge, about 130 um from its cluster's leaf buffer, and the tree stage's
+  placement estimate reads that branch short. Each ECO pass now takes
+  balance buffers out above any register on a port path that lies more
+  than 30 ps after the mean at some corner (`flow/eco_port_clock.tcl`). On
+  r32's routed database it was +46.9 / +43.7 ps at SS / FF (midway
+  between early and late), and the step took out one buffer, about
+  +4.8 / +18.7 ps after it on the step's own estimate; no sign-off has read
+  it yet.
 - **Crossings.** The clk_reg scan chain ended on the interrupt
   synchronizer's first stage ahead of the lockup latch. The scan stitching
   now keeps such a flop off the chain's end (the tree stage on r26's
@@ -118,7 +141,11 @@ Open:
   routed parasitics read the banks 43.2, 39.5 and 37.2 ps apart at SS, TT
   and FF against the plan's 30 ps, and the least SRAM lead 27.2 and
   17.3 ps at TT and FF against 40 ps: the bank tree's top net detours
-  round the lanes' congested east edge. Listed in `signoff/pending`. The
+  round the lanes' congested east edge. Listed in `signoff/pending`. On
+  r32's routed database (the useful skew's layout): 47.2 and 41.0 ps at SS
+  and FF, and buffer 1's banks lead by 12.1 ps at FF; the 42 ps between
+  the two buffers' banks arise on the one net that feeds both halves of
+  the bank tree. The
   trunk on M8 (runs r27 and r28) closed them, but breaks the requirements'
   rule that M8 and M9 carry power alone, and is not used.
 - **ECO stage records.** Pass 2 reads pass 1's `eco_1/eco_whole.txt`,
@@ -219,7 +246,6 @@ platform is read from `$FLOW_HOME`.
   late-register patterns, the scan shift simulation of its netlist and
   its failure on a broken chain, and `signoff run --early` on the placed
   database. It ends in a line `N passed, N failed`, and fails unless all 20
-  steps report. A local run of the CI script on commit 1715884 passed its
-  19 steps in 69 minutes on this machine, beside run r30's detailed
-  routing and run r31's global route. Later commits change only documents
-  and the records.
+  steps report. A local run of the CI script on commit 755517b passed its
+  20 steps in 57 minutes on this machine, beside run r32's ECO stage.
+  Later commits change only documents and the records.
