@@ -23,8 +23,21 @@ file mkdir $reports
 
 # Pass 2 repairs what a whole-design route of pass 1 moved. Where pass 1 routed its changes in a
 # window, every unchanged net kept its wires and pass 1's margins stand, so pass 2 takes pass 1's
-# result as it is
-if {$pass == 2 && ![file exists $build/eco_1/eco_whole.txt]} {
+# result as it is. How pass 1 routed is read from the record that its routing writes beside
+# 5_3_eco.odb (flow/eco_timing.sh), outside the work folder that a new pass 1 deletes
+if {$pass == 2} {
+  set record $build/eco_1_routing.txt
+  if {![file exists $record]} {
+    error "eco: pass 2 needs $record, which pass 1's routing writes with its database (flow/eco_timing.sh)"
+  }
+  set handle [open $record]
+  set pass1_routing [string trim [read $handle]]
+  close $handle
+  if {$pass1_routing ni {whole windows}} {
+    error "eco: $record reads '$pass1_routing', not whole or windows"
+  }
+}
+if {$pass == 2 && $pass1_routing eq "windows"} {
   read_db $build/$eco_source($pass).odb
   write_db $work/eco_placed.odb
   set handle [open $work/eco_state.tcl w]

@@ -13,7 +13,9 @@ run() {
   /usr/bin/time -v -o $logs/$1.time openroad -exit -no_init -threads $NUM_CORES $2 > $logs/$1.log 2>&1
 }
 
-rm -f $work/eco_group_*.txt $work/eco_whole.txt $work/eco_routed.odb
+# how the pass routed (whole or windows), kept beside its database for the pass after it
+record=$BUILD_DIR/eco_${pass}_routing.txt
+rm -f $work/eco_group_*.txt $work/eco_whole.txt $work/eco_routed.odb $record
 groups=$(cat $work/eco_groups.txt)
 windows=ok
 if [ "$groups" = whole ]; then
@@ -43,3 +45,4 @@ if [ "$windows" != ok ]; then
   cat $work/eco_whole.txt
 fi
 ECO_PASS=$pass run eco_${pass}_result flow/eco_result.tcl || { tail -20 $logs/eco_${pass}_result.log; exit 1; }
+if [ "$windows" = ok ]; then echo windows > $record; else echo whole > $record; fi

@@ -109,9 +109,6 @@ Each failed sign-off check stands in `signoff/pending` with its figure.
   its east half (98 against 56 ps in r32). A trunk on M8 closed both
   (runs r27 and r28) but breaks the requirements' rule that M8 and M9
   carry power alone, so it is not used.
-- **ECO stage records.** Pass 2 reads pass 1's `eco_1/eco_whole.txt`,
-  which make does not track, and pass 1 deletes its work folder when it
-  starts: a pass 1 whose route is not run again leaves pass 2 without it.
 - **Repeatability.** At 12 threads detailed routing's first iteration
   found 26,923 markers in r23 against 26,566 in r22 on the same global
   route; r30's global route differed from r26's on the same inputs at 12
