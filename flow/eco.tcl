@@ -104,6 +104,12 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus LOCKED
 }
 
+# a master's footprint: its name without the threshold flavour
+proc footprint {master_name} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master_name {} base
+  return $base
+}
+
 global_route -start_incremental
 
 # registers on port paths clocked too late are brought towards the clock's mean first, so that the
@@ -135,10 +141,29 @@ puts $handle "slew repair: cells added $slew_added resized $slew_resized"
 close $handle
 summary electrical
 
+# The setup repair runs outside an incremental global route. Inside one, every net on a cell whose
+# master changes is marked for the global router, which takes its detailed wires at the session's end,
+# so that a threshold swap, which keeps the cell's pins, sent its nets to be routed again: on r32's
+# pass 1, 838 swaps left 827 nets without wire. Cells that the setup repair resized to another
+# footprint or whose pins it swapped are marked for the router in the session that follows, below
+global_route -end_incremental -allow_congestion
+foreach inst [$block getInsts] {
+  set setup_before([$inst getName]) [list [[$inst getMaster] getName] [connections $inst]]
+}
+
 # sizing, threshold swaps and pin swaps only: on the routed parasitics, buffer removal crashed the
 # repair (signal 11 in UnbufferMove, r11) and rebuffering failed on every net it tried (RSZ-0075)
 repair_timing -setup -setup_margin $eco_setup_margin($pass) -repair_tns $eco_repair_tns_percent \
   -max_iterations $eco_setup_iterations -skip_buffer_removal -skip_buffering -skip_gate_cloning -verbose
+set setup_marked {}
+foreach inst [$block getInsts] {
+  set id [$inst getName]
+  lassign $setup_before($id) master pins
+  if {[footprint $master] ne [footprint [[$inst getMaster] getName]] || $pins ne [connections $inst]} {
+    lappend setup_marked $inst
+  }
+}
+global_route -start_incremental
 if {[catch {repair_timing -hold -hold_margin $eco_hold_margin($pass) -max_passes $eco_hold_passes \
              -max_buffer_percent $eco_hold_buffer_percent -verbose} message]} {
   puts "eco: hold repair stopped: $message"
@@ -156,10 +181,6 @@ report_check_types -max_slew -max_capacitance -violators > $reports/eco_electric
 # ECO rerouted 2,107 nets, most of them only for 573 such swaps. A cell whose pins were swapped
 # keeps its place, but its nets are routed again, as are those of a cell whose net was merged into
 # another when repair took a buffer out again (r11: 525 cells, whose old nets lost their wires)
-proc footprint {master_name} {
-  regsub {_ASAP7_75t_(L|R|SL)$} $master_name {} base
-  return $base
-}
 set changed {}
 set added 0
 set resized 0
@@ -276,6 +297,12 @@ close $handle
 puts "eco: $added cells added, $resized resized, $moved moved, $rewired reconnected (pin swaps or merged nets), $swapped threshold swaps in place; [dict size $nets] nets to route again"
 # The guides may overflow: r19's repair (1,687 cells) stopped here on GRT-0116. The detailed routing
 # of the groups clears the overflow, or the whole-design route that stands behind them in pass 1
+# cells that the setup repair resized to another footprint or pin-swapped, outside the session, are
+# marked for the global router now (a master swap onto itself marks every net on the cell); the
+# timing work is done, and their nets' wires went above
+foreach inst $setup_marked {
+  $inst swapMaster [$inst getMaster]
+}
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 
 # Every other signal net that has no wire after the incremental global route is routed with them: on
