@@ -25,12 +25,15 @@ Release 1.0 is not made, and nothing is signed off.
   (`runs/r29_signoff.rst`), on main's RTL: **SIGNOFF FAIL**, 25 checks
   passed; crossings, slack and clocks failed. Its build is lost: the
   project's own checks and revisions B and C were not read on it.
-- **Main's flow** (commit 755517b and later) differs from r29's in three
-  mends, none yet signed off: the scan stitching keeps a synchronizer's
-  first stage off a chain's end; the tree stage clocks the IDFT lanes' 160
-  operand registers two balance buffers late (`flow/skew.tcl`); each ECO
-  pass takes balance buffers out above registers on port paths that lie
-  more than 30 ps after the clock's mean (`flow/eco_port_clock.tcl`).
+- **Main's flow** differs from r29's in these mends, none yet signed off:
+  the scan stitching keeps a synchronizer's first stage off a chain's end;
+  the tree stage clocks the IDFT lanes' 160 operand registers two balance
+  buffers late (`flow/skew.tcl`); each ECO pass takes balance buffers out
+  above registers on port paths that lie more than 30 ps after the clock's
+  mean (`flow/eco_port_clock.tcl`); the ECO's setup repair runs outside an
+  incremental global route, so that its threshold swaps keep their nets'
+  wires; and pass 2 learns how pass 1 routed from a record kept beside
+  pass 1's database.
 - **Its latest layout, run r32** (`runs/r32_operand_skew_routed.rst`), is
   routed with no marker; its ECO stage, finish and sign-off have not
   finished.
@@ -214,6 +217,5 @@ platform is read from `$FLOW_HOME`.
   late-register patterns, the scan shift simulation of its netlist and
   its failure on a broken chain, and `signoff run --early` on the placed
   database. It ends in a line `N passed, N failed`, and fails unless all 20
-  steps report. A local run of the CI script on commit 755517b passed its
-  20 steps in 57 minutes on this machine, beside run r32's ECO stage.
-  Later commits change only documents and the records.
+  steps report. A local run of the CI script on commit 03d2a12 passed its
+  20 steps in 36 minutes on this machine, beside run r33's tree stage.
