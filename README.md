@@ -8,7 +8,7 @@ points, up to 3,240, four lanes), and reports EVM per symbol and per slot
 with the in-band emission of every resource block. It is hardened as one flat
 block in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with 21 SRAMs.
 
-![Final routed database of run r29, the mended RTL (`make final-picture`): cells coloured by unit, SRAMs outlined, wiring and the power grid not drawn](runs/r29_final_units.png)
+![Final routed database of run r33 (`make final-picture`): cells coloured by unit, SRAMs outlined, wiring and the power grid not drawn](runs/r33_final_units.png)
 
 The specification is in `doc/`: `doc/plan.rst` (design, floorplan, clocking,
 budgets, revisions), `doc/interface.rst` (ports, registers, records, resets),
@@ -21,58 +21,56 @@ the four-slice top).
 
 Release 1.0 is not made, and nothing is signed off.
 
-- **Last layout that finished sign-off: run r29, at commit b161e11**
-  (`runs/r29_signoff.rst`), on main's RTL: **SIGNOFF FAIL**, 25 checks
-  passed; crossings, slack and clocks failed. Its build is lost: the
-  project's own checks and revisions B and C were not read on it.
-- **Main's flow** differs from r29's in these mends, none yet signed off:
-  the scan stitching keeps a synchronizer's first stage off a chain's end;
-  the tree stage clocks the IDFT lanes' 160 operand registers two balance
-  buffers late (`flow/skew.tcl`); each ECO pass takes balance buffers out
-  above registers on port paths that lie more than 30 ps after the clock's
-  mean (`flow/eco_port_clock.tcl`); the ECO's setup repair runs outside an
-  incremental global route, so that its threshold swaps keep their nets'
-  wires; and pass 2 learns how pass 1 routed from a record kept beside
-  pass 1's database.
-- **Its latest layout, run r32** (`runs/r32_operand_skew_routed.rst`), is
-  routed with no marker; its ECO stage, finish and sign-off have not
-  finished.
+- **Latest layout and sign-off: run r33** (`runs/r33_rebuild_routed.rst`),
+  main's RTL and flow built from synthesis at commits 712b690 to fa6fab6:
+  routed with no marker, through both ECO passes, finished and streamed.
+  Its sign-off (`make signoff` with revision A alone, at fa6fab6) gave
+  **SIGNOFF FAIL**: 25 checks passed, and crossings, slack and clocks
+  failed each on one item alone, its row in `signoff/pending` (set there
+  by r29's failures), under which nothing failed. Commit 2313413 takes
+  those rows out. No sign-off has run since, so none has passed.
 - **Revisions B and C** have no sign-off on main's RTL. Their rows in
   `runs/signoff.csv` are from run r23, on the RTL before the two mends.
+- Run r29 (commit b161e11), the layout before, failed crossings, slack
+  (-40.2 ps) and port skew (57.3 ps); main's flow mends each cause: the
+  scan stitching keeps a synchronizer's first stage off a chain's end, the
+  tree stage clocks the IDFT lanes' 160 operand registers two balance
+  buffers late (`flow/skew.tcl`), and each ECO pass takes balance buffers
+  out above registers on port paths that lie more than 30 ps after the
+  clock's mean (`flow/eco_port_clock.tcl`).
 
 ## Targets of revision A
 
-Figures are from r29's sign-off (`make signoff NUM_CORES=12` in a clean
-clone at commit b161e11, whose stages up to routing are run r26's, same
-input hashes) unless the row names another run. Timing rests on the SRAM
-macros' typical-only view with a 10% derate, so timing figures are
-estimates.
+Figures are from r33's sign-off (`make signoff NUM_CORES=12
+SIGNOFF_REVISIONS=` at commit fa6fab6, on the flow's database) unless the
+row names another run. Timing rests on the SRAM macros' typical-only view
+with a 10% derate, so timing figures are estimates.
 
 | Target (the specification's) | Required | Measured | Run |
 |---|---|---|---|
-| Every symbol of back-to-back full-band slots (M = 3,240), DMRS and first data symbols included, at 4 lanes | at most 6,000 cycles | 5,768 cycles, the largest time of any one symbol from the accepted last beat of the symbol before it (the IDFT of a data symbol); DMRS symbols take 3,300 and first data symbols at most 3,431 | r29 sign-off, bench run `workload` |
+| Every symbol of back-to-back full-band slots (M = 3,240), DMRS and first data symbols included, at 4 lanes | at most 6,000 cycles | 5,768 cycles, the largest time of any one symbol from the accepted last beat of the symbol before it (the IDFT of a data symbol) | r33 sign-off, bench run `workload` |
 | The same within the 120 kHz symbol | at most 8,900 cycles | 5,768 cycles | same |
-| Bench runs bit-exact against the model | every run passes | the 12 runs of `design.json` in the bench check and the 8 directed runs in the coverage check, on the RTL; gatesim on the final netlist | r29 sign-off |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.2% of branches | r29 sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | passes; ten survivors, each traced in `tests/tb/survivors.rst`: five proved unobservable, one proved within its unit, one proved under an argued bound on the element spacing, three argued and not proved | r29 sign-off |
-| Core clock at SS, placed, ideal clock | WNS no worse than -50 ps | -3.4 ps (estimate) | r30 |
-| Setup at SS, routed and extracted | no negative slack | **-40.2 ps** (19 of 39,226 endpoints, func, IDFT lane 3 into its operand registers): miss, in `signoff/pending` | r29 sign-off |
-| Hold, routed and extracted | no negative slack | +4.0 ps | r29 sign-off |
-| Clock-pin slew at TT | at most 60 ps | the clocks check's only failed items were the port skew below | r29 sign-off |
-| Port-path register skew | within 50 ps (5% of the period) of the mean | **57.3, 54.9 and 51.8 ps** at SS, TT and FF for `u_res_if.slot_empty`: miss, in `signoff/pending` | r29 sign-off |
-| SRAM clock lead over the mean register arrival | at least 40 ps at every corner | 45.1, 27.2 and 17.3 ps at SS, TT and FF on r26's routed parasitics (the tree that r29 signed off); 40.7 and 12.1 ps at SS and FF on r32's: miss, in `signoff/pending` | r26, r32 clock reports |
-| IDFT bank spread | at most 30 ps at every corner | 43.2, 39.5 and 37.2 ps at SS, TT and FF on r26's routed parasitics; 47.2 and 41.0 ps at SS and FF on r32's: miss, in `signoff/pending` | r26, r32 clock reports |
-| Setup / hold uncertainty | 30 / 8 ps | in the SDC of both modes; the sdc check passes | r29 sign-off |
-| Starting utilization | 46% | 46.0% at floorplan, 47.2% placed | r26 |
-| Outline | the specification's 83,000 um2 | 350.622 x 235.170 um, 82,456 um2 | r29 sign-off |
-| Cells | the requirements' "about 50,000", corrected in the plan to about 111,000 at synthesis (`LANES` = 4) | 122,080 at synthesis, 10% over the plan's figure | r29 sign-off |
-| Scan | 16 chains within one flop, lockup latch into `clk_core` | 16 chains; the shift simulation passes on the tree stage's netlist (CI); the crossings check failed in r29 (the clk_reg chain ended on a synchronizer's first stage), in `signoff/pending` | r29 sign-off; CI |
-| Electrical | Liberty's limits | pass | r29 sign-off |
-| Routing | no overflow, no routing violation, signals and clock on M1 to M7 | pass: no overflow, the routing and drc checks pass, no net above M7 | r29 sign-off |
-| DRC, LVS, equivalence, RTL match | sign-off checks pass | pass | r29 sign-off |
-| Crossings | sign-off check passes | **fails** on the scan lockup above | r29 sign-off |
-| IR drop | at most 3% per rail | passes the ir check | r29 sign-off |
-| Power | reported | 174.2 mW at TT | r29 sign-off |
+| Bench runs bit-exact against the model | every run passes | the 12 runs of `design.json` in the bench check and the 8 directed runs in the coverage check, on the RTL; gatesim (24 items) on the final netlist | r33 sign-off |
+| Coverage | 90% of lines and branches | 99.5% of lines (3,099 of 3,114), 98.3% of branches (1,126 of 1,146) | r33 sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 14 of 20 caught; ten survivors, each traced in `tests/tb/survivors.rst`: five proved unobservable, one proved within its unit, one proved under an argued bound on the element spacing, three argued and not proved | r33 sign-off |
+| Core clock at SS, placed, ideal clock | WNS no worse than -50 ps | -3.4 ps (estimate) | r33 placement |
+| Setup at SS, routed and extracted | no negative slack | +12.0 ps (func) | r33 sign-off |
+| Hold, routed and extracted | no negative slack | +4.3 ps | r33 sign-off |
+| Clock-pin slew at TT | at most 60 ps | 30.1 ps | r33 sign-off |
+| Port-path register skew | within 50 ps (5% of the period) of the mean | 30.4, 23.2 and 18.1 ps at SS, TT and FF (`u_evm.index[3][8]`) | r33 sign-off |
+| SRAM clock lead over the mean register arrival | at least 40 ps at every corner | on r32's routed parasitics 40.7 and 12.1 ps at SS and FF; r33's not read: miss, in `signoff/pending` | r32 clock report |
+| IDFT bank spread | at most 30 ps at every corner | on r32's routed parasitics 47.2 and 41.0 ps at SS and FF; r33's not read: miss, in `signoff/pending` | r32 clock report |
+| Setup / hold uncertainty | 30 / 8 ps | in the SDC of both modes; the sdc check passes | r33 sign-off |
+| Starting utilization | 46% | 46.0% at floorplan | r30 |
+| Outline | the specification's 83,000 um2 | 350.622 x 235.170 um, 82,456 um2 | r33 sign-off |
+| Cells | the requirements' "about 50,000", corrected in the plan to about 111,000 at synthesis (`LANES` = 4) | 122,080 at synthesis, 10% over the plan's figure | r33 sign-off |
+| Scan | 16 chains within one flop, lockup latch into `clk_core` | 16 chains; the lockup follows `u_rp_if.rp_rdata[1]`; the scan shift simulation of the final netlist passes | r33 own checks |
+| Electrical | Liberty's limits | pass | r33 sign-off |
+| Routing | no overflow, no routing violation, signals and clock on M1 to M7 | pass: no overflow, the routing and drc checks pass, no wire on M8 or M9 | r33 sign-off |
+| DRC, LVS, equivalence, RTL match | sign-off checks pass | pass | r33 sign-off |
+| Crossings | sign-off check passes | every item but the stale pending row passes | r33 sign-off |
+| IR drop | at most 3% per rail | 1.83% on VDD, 2.07% on VSS | r33 sign-off |
+| Power | reported | 173.5 mW at TT | r33 sign-off |
 
 ## Revisions B and C
 
@@ -89,22 +87,9 @@ benches pass there (CI). Neither has a sign-off on main's RTL.
 
 Each failed sign-off check stands in `signoff/pending` with its figure.
 
-- **Setup.** r29: -40.2 ps from IDFT lane 3's `e` and `sum_select`
-  registers into its operand registers, launch and capture on branches
-  that part at the tree's root. Main's tree stage clocks the operand
-  registers late; on r32's routed database, on the ECO stage's extraction,
-  the worst paths are the capture stream's inputs instead (`cap_tdata`
-  into `u_cap_if.in_data`, -38.1 ps over 144 endpoints; hold -10.1 ps).
-  ECO pass 1's repair reads +3.2 ps of setup and +6.8 ps of hold on its
-  estimate, not yet routed.
-- **Port skew.** r29: `u_res_if.slot_empty` 57.3 ps after the mean at SS.
-  On r32's routed database it read +46.9 / +43.7 ps at SS / FF; the ECO's
-  port-clock step took one balance buffer out above it, about +4.8 /
-  +18.7 ps after on the step's own estimate, which is not timed again
-  after the edit.
-- **Crossings.** r29: the clk_reg scan chain ended on a synchronizer's
-  first stage ahead of the lockup latch. Main's stitching puts the lockup
-  after `u_rp_if.port_state[1]`; no sign-off has read it.
+- **Sign-off verdict.** r33's sign-off failed only on three stale pending
+  rows, now gone; the next sign-off run has to read the rows as they are
+  now and give SIGNOFF PASS before anything is signed off.
 - **IDFT bank spread and SRAM lead** (project's clock report, rows
   `clock_SS`, `clock_TT`, `clock_FF` in `signoff/pending`): figures in the
   table above. The bank tree's top net, from `sram_bank_buffer_0` to the
@@ -117,8 +102,14 @@ Each failed sign-off check stands in `signoff/pending` with its figure.
   route; r30's global route differed from r26's on the same inputs at 12
   threads. A fresh global-route estimate from written guides reads the
   clock about 150 ps earlier than the flow's own session; not explained.
-- **Revisions B and C** on main's RTL (above). The functional ECO has no
-  timing repair.
+- **Revisions B and C** on main's RTL (above): neither made nor signed
+  off on r33's database. The functional ECO has no timing repair.
+- **Capture stream's inputs.** `u_cap_if` is placed 100 um or more from
+  the west edge, among the channel estimator's cells (`runs/r33_final_units.png`),
+  and its input paths carry hold buffers against the clock's spread
+  from the port budgets' reference register: they were the worst setup
+  paths of r31 and r32 and among them at r33's global route (-10.5 ps).
+  No placement bound holds `u_cap_if` at its ports.
 - **Size.** The requirements ask for about 50,000 cells; the block has
   122,080 at synthesis, about 45% of them in the IDFT, with `LANES` at 4,
   the smallest value that the bank mapping allows. The plan's size was

@@ -49,3 +49,4 @@ come with routing. Area is the core area, with the utilization of cells and macr
 | r30 | cfad1f1 | detailed route, stopped in its third iteration (`make grt` and `make route` at 12 threads in a clean clone, from synthesis on a new machine) | 122,070 | -3.4 placed; -24.8 after the tree's repair; -176.3 at global route before repair, -81.2 after (378 endpoints, IDFT lane 3 into `operand_im`) | -1.03 after the tree's repair; -7.82 at global route after repair | -17.8 placed; +1.2 after the tree's repair; +9.7 at global route | 0 | markers 29,866 and 2,585 in the first two iterations (57 and 80 minutes), stopped at 2,141 in the third | 79,944 at 47.2% (placed); die 82,456 | [r30](r30_rebuild.rst) |
 | r31 | 1715884 (r30's synthesis, floorplan and placement, same input hashes) | global route (tree, its repair and the global-route stage at three threads, with the IDFT lanes' 160 operand registers clocked two balance buffers late) | 122,070 (r30) | -5.5 after the tree's repair (16 endpoints; r30 -24.8); -171.2 at global route before repair, -19.5 after its setup repair (36 endpoints; r30 -81.3, 289); -27.2 at the stage's end (114 endpoints, capture-stream inputs; r30 -81.2, 378) | -0.05 after the tree's repair; -0.22 after the global route's setup repair (start-point TNS) | +1.5 after the tree's repair; -22.2 at global route before repair, +9.9 after (2,071 hold buffers and 112 at endpoints) | 0 | not run | 79,944 (r30 placement) | [r31](r31_operand_skew.rst) |
 | r32 | 1715884 (flow 094c569 to 755517b; r31's stages to global route, same input hashes) | detailed route, then the ECO stage (port-clock step of 59600f2): pass 1's repair and its whole-design route, stopped with the session | 122,070 (r30) | -38.1 routed (144 endpoints, capture-stream inputs); +3.2 after pass 1's repair (flow) | -1.82 routed | -10.1 routed (50 endpoints); +6.8 after pass 1's repair (flow) | 0 | markers 29,592, 2,600, 1,510, 40, 7, 7, 0 (2:58, 47.2 GB); pass 1's whole-design route 29,470, 2,451, 1,367, then 640 at 60% of the fourth iteration, stopped | 79,944 (r30 placement) | [r32](r32_operand_skew_routed.rst) |
+| r33 | 0533961 (flow 712b690 to fa6fab6, from synthesis on a new machine) | sign-off (`make signoff` with revision A alone, and a run of the timing and crossings groups); tree, its repair and the global route at three threads, the rest at 12 | 122,070 | -4.6 after the tree's repair; -11.5 at global route; +2.5 routed; +15.4 after the ECO (flow); +12.0 at sign-off | 0 at sign-off | +9.7 at global route; -24.4 routed; +4.3 after the ECO (flow); +4.3 at sign-off | 0 | markers 29,888, 2,705, 1,396, 39, 3, 3, 0 (1:10, 47.6 GB); ECO pass 1 whole-design route 30,395 to 0 in seven iterations (1:12); pass 2 one window, 0 | 79,944 | [r33](r33_rebuild_routed.rst) |
