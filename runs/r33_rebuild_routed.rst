@@ -145,3 +145,42 @@ sign-off; the port registers lie within 30.4 ps (SS), 23.2 ps (TT) and
 18.1 ps (FF) of the clock's mean, against 50 ps, the worst
 ``u_evm.index[3][8]``; clock-pin slew at TT is at most 30.1 ps; the
 crossings check passes on the mended scan stitching.
+
+Sign-off
+--------
+
+``SIGNOFF_REVISIONS= make signoff NUM_CORES=12 RUN_NAME=r33`` at commit
+fa6fab6 (revision A alone; its views and own checks beside it, with the
+timing and crossings run above and, from 22:37, revision B's synthesis and
+functional ECO at four threads). The sign-off read ``signoff/pending``
+when it started, before commit 2313413 took the three rows out::
+
+    SIGNOFF FAIL evm_slice (not signed off): 25 passed; failed: crossings, slack, clocks;
+      not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Each of the three failed on its pending row alone ("nothing fails under
+the pending row"); every other item passed. It took 3,187 s. Figures
+(``runs/signoff.csv``): setup +12.0 ps, hold +4.3 ps, 173.5 mW at TT,
+die 82,456 um2, cells 20,688 um2, wire 891,270 um, 78,812 timed endpoints,
+122,080 cells at synthesis, 5,768 cycles a symbol. Coverage 99.5% of lines
+and 98.3% of branches, mutants 26 of 30 and 14 of 20 in control, IR drop
+1.83% on VDD and 2.07% on VSS, the rtl check 7 of 7 (17,871 of 18,925
+registers' next states proved, 0 differences in 64 random runs).
+
+The project's own checks of ``scripts/signoff.sh`` all passed: the views
+(built and read back), the scan shift through every chain of the final
+netlist, the four-state reset simulation, the layout report (141,487
+cells, 48.7% utilization) and the clock report at SS, TT and FF on the
+views' parasitics (``runs/r33_final_clock_SS.txt``, ``_TT``, ``_FF``,
+written by ``scripts/clock_report.tcl``):
+
+=====================================  =======  =======  =======
+Figure                                 SS       TT       FF
+=====================================  =======  =======  =======
+IDFT banks' spread (plan: 30 ps)       12.6     11.0     10.0
+Least SRAM lead (plan: 40 ps)          85.1     65.9     52.9
+=====================================  =======  =======  =======
+
+So the clock report's rows go from ``signoff/pending`` too, which is now
+empty. Why this tree's bank net no longer detours, where r26's and r32's
+did, was not read.

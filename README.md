@@ -28,7 +28,12 @@ Release 1.0 is not made, and nothing is signed off.
   **SIGNOFF FAIL**: 25 checks passed, and crossings, slack and clocks
   failed each on one item alone, its row in `signoff/pending` (set there
   by r29's failures), under which nothing failed. Commit 2313413 takes
-  those rows out. No sign-off has run since, so none has passed.
+  those rows out. No whole sign-off has run since, so none has passed.
+  The project's own checks of the same run pass: scan shift through every
+  chain, four-state reset, the clock report at SS, TT and FF (IDFT banks
+  within 12.6 ps, SRAM lead at least 52.9 ps), the layout report and the
+  views read back; so the rows for the clock report go too, and
+  `signoff/pending` is empty.
 - **Revisions B and C** have no sign-off on main's RTL. Their rows in
   `runs/signoff.csv` are from run r23, on the RTL before the two mends.
 - Run r29 (commit b161e11), the layout before, failed crossings, slack
@@ -58,8 +63,8 @@ with a 10% derate, so timing figures are estimates.
 | Hold, routed and extracted | no negative slack | +4.3 ps | r33 sign-off |
 | Clock-pin slew at TT | at most 60 ps | 30.1 ps | r33 sign-off |
 | Port-path register skew | within 50 ps (5% of the period) of the mean | 30.4, 23.2 and 18.1 ps at SS, TT and FF (`u_evm.index[3][8]`) | r33 sign-off |
-| SRAM clock lead over the mean register arrival | at least 40 ps at every corner | on r32's routed parasitics 40.7 and 12.1 ps at SS and FF; r33's not read: miss, in `signoff/pending` | r32 clock report |
-| IDFT bank spread | at most 30 ps at every corner | on r32's routed parasitics 47.2 and 41.0 ps at SS and FF; r33's not read: miss, in `signoff/pending` | r32 clock report |
+| SRAM clock lead over the mean register arrival | at least 40 ps at every corner | least lead 85.1, 65.9 and 52.9 ps at SS, TT and FF | r33 own clock report (`runs/r33_final_clock_*.txt`) |
+| IDFT bank spread | at most 30 ps at every corner | 12.6, 11.0 and 10.0 ps at SS, TT and FF | r33 own clock report |
 | Setup / hold uncertainty | 30 / 8 ps | in the SDC of both modes; the sdc check passes | r33 sign-off |
 | Starting utilization | 46% | 46.0% at floorplan | r30 |
 | Outline | the specification's 83,000 um2 | 350.622 x 235.170 um, 82,456 um2 | r33 sign-off |
@@ -90,13 +95,6 @@ Each failed sign-off check stands in `signoff/pending` with its figure.
 - **Sign-off verdict.** r33's sign-off failed only on three stale pending
   rows, now gone; the next sign-off run has to read the rows as they are
   now and give SIGNOFF PASS before anything is signed off.
-- **IDFT bank spread and SRAM lead** (project's clock report, rows
-  `clock_SS`, `clock_TT`, `clock_FF` in `signoff/pending`): figures in the
-  table above. The bank tree's top net, from `sram_bank_buffer_0` to the
-  two half-tree repeaters, detours round the lanes' congested east edge on
-  its east half (98 against 56 ps in r32). A trunk on M8 closed both
-  (runs r27 and r28) but breaks the requirements' rule that M8 and M9
-  carry power alone, so it is not used.
 - **Repeatability.** At 12 threads detailed routing's first iteration
   found 26,923 markers in r23 against 26,566 in r22 on the same global
   route; r30's global route differed from r26's on the same inputs at 12
