@@ -184,3 +184,13 @@ Least SRAM lead (plan: 40 ps)          85.1     65.9     52.9
 So the clock report's rows go from ``signoff/pending`` too, which is now
 empty. Why this tree's bank net no longer detours, where r26's and r32's
 did, was not read.
+
+Revision B
+----------
+
+``make eco-rb ECO_CORES=4`` from 22:37, beside the sign-off: synthesis of
+B's patched copy (7:13), the functional ECO on r33's final database (112
+cells added, none removed), its 401 nets routed in one window (167.01 to
+298.68 um east, 31.35 to 116.85 um north) with no marker at the first
+attempt (21:16), fill and stream. Its sign-off and revision C were not run
+before the session's end.

@@ -85,7 +85,7 @@ benches pass there (CI). Neither has a sign-off on main's RTL.
 
 | Revision | Change | State |
 |---|---|---|
-| B, `evm_slice-rb` | butterfly outputs round half to even | RTL patch and tests in `eco/rb`. On r29's database: 418 nets routed in one window with no marker, not signed off. Its latest sign-off, on r23's database before the mends (`runs/r23_functional_eco.rst`), failed the rtl check alone (748 registers and the clock pins of 20 SRAMs unmatched against B's RTL, cause not settled) |
+| B, `evm_slice-rb` | butterfly outputs round half to even | RTL patch and tests in `eco/rb`. On r33's database (`make eco-rb ECO_CORES=4`): 112 cells added, 401 nets routed in one window with no marker, filled and streamed; not signed off. Its latest sign-off, on r23's database before the mends (`runs/r23_functional_eco.rst`), failed the rtl check alone (748 registers and the clock pins of 20 SRAMs unmatched against B's RTL, cause not settled) |
 | C, `evm_slice-rc` | pi/2-BPSK mode bit, on B | RTL patch and tests in `eco/rc`; function-level sign-off passes (r21). Not read on r29's database; on r23's its first routing window kept 647 markers |
 
 ## Open
@@ -100,8 +100,9 @@ Each failed sign-off check stands in `signoff/pending` with its figure.
   route; r30's global route differed from r26's on the same inputs at 12
   threads. A fresh global-route estimate from written guides reads the
   clock about 150 ps earlier than the flow's own session; not explained.
-- **Revisions B and C** on main's RTL (above): neither made nor signed
-  off on r33's database. The functional ECO has no timing repair.
+- **Revisions B and C** on main's RTL (above): B's functional ECO is
+  made on r33's database and not signed off; C is neither made nor signed
+  off on it. The functional ECO has no timing repair.
 - **Capture stream's inputs.** `u_cap_if` is placed 100 um or more from
   the west edge, among the channel estimator's cells (`runs/r33_final_units.png`),
   and its input paths carry hold buffers against the clock's spread
