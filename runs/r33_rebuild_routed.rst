@@ -194,3 +194,24 @@ cells added, none removed), its 401 nets routed in one window (167.01 to
 298.68 um east, 31.35 to 116.85 um north) with no marker at the first
 attempt (21:16), fill and stream. Its sign-off and revision C were not run
 before the session's end.
+
+Timing and crossings again, with the rows gone
+----------------------------------------------
+
+``signoff run signoff/evm_slice.toml --only timing,crossings --out
+build/signoff-r33-timing2 -j 6`` at commit a58812b (``signoff/pending``
+empty), on the same final database, from 23:13::
+
+    PASS  crossings    9 of 9 items passed, 89 s
+    PASS  parasitics   3 of 3 items passed, 507 s
+    PASS  electrical   13 of 13 items passed, 507 s
+    PASS  slack        36 of 36 items passed, 510 s
+    PASS  corners      11 of 11 items passed, 510 s
+    PASS  exceptions   3 of 3 items passed, 1242 s
+    PASS  constrained  19 of 19 items passed, 1243 s
+    PASS  clocks       16 of 16 items passed, 1243 s
+    PASS  sdc          21 of 21 items passed, 1243 s
+    SIGNOFF PARTIAL evm_slice (not signed off): 9 passed; not run: lock, design, bench, ...
+
+This is a partial run and signs nothing off. A whole sign-off run with the
+pending file as it is now was not made before the session's end.

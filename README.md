@@ -33,7 +33,9 @@ Release 1.0 is not made, and nothing is signed off.
   chain, four-state reset, the clock report at SS, TT and FF (IDFT banks
   within 12.6 ps, SRAM lead at least 52.9 ps), the layout report and the
   views read back; so the rows for the clock report go too, and
-  `signoff/pending` is empty.
+  `signoff/pending` is empty. A run of the timing and crossings groups
+  alone on the same database, with the rows gone, passes all nine of
+  its checks (SIGNOFF PARTIAL).
 - **Revisions B and C** have no sign-off on main's RTL. Their rows in
   `runs/signoff.csv` are from run r23, on the RTL before the two mends.
 - Run r29 (commit b161e11), the layout before, failed crossings, slack
