@@ -92,7 +92,7 @@ benches pass there (CI). Neither has a sign-off on main's RTL.
 
 ## Open
 
-Each failed sign-off check stands in `signoff/pending` with its figure.
+A sign-off check that fails stands in `signoff/pending` with its figure; none stands there now.
 
 - **Sign-off verdict.** r33's sign-off failed only on three stale pending
   rows, now gone; the next sign-off run has to read the rows as they are
@@ -102,6 +102,9 @@ Each failed sign-off check stands in `signoff/pending` with its figure.
   route; r30's global route differed from r26's on the same inputs at 12
   threads. A fresh global-route estimate from written guides reads the
   clock about 150 ps earlier than the flow's own session; not explained.
+  r33's tree stage put the useful skew on 31 clock nets (62 buffers) where
+  r31's put it on 21 (42 buffers) from the same inputs, on another
+  machine; which step first differs was not read.
 - **Revisions B and C** on main's RTL (above): B's functional ECO is
   made on r33's database and not signed off; C is neither made nor signed
   off on it. The functional ECO has no timing repair.
